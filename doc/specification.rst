@@ -1,0 +1,387 @@
+Nikawiy-CSIC specification
+==========================
+
+Nikawiy-CSIC (``csic``) is the Enhanced Type II CSI compression engine of a 5G
+handset modem. It takes the per-subband eigenvectors of the SVD engine on a
+64-bit stream, finds the best orthogonal beam group, projects every subband
+onto the chosen beams, takes a DFT across frequency units, keeps the strongest
+coefficients and packs them into a Rel-16 style precoder report for the uplink
+control encoder. It is one flat ASAP7 hard macro with 17 SRAM macros. The core
+clock ``clk_core`` runs at 1.41 GHz (709 ps) and the report stream leaves on the
+fabric clock ``clk_fab`` at 700 MHz (1,428 ps), asynchronous to it.
+
+The reference model (``model/csic_model.py``) is the executable form of the
+arithmetic below. The RTL must match it bit for bit on every report word.
+Ports, packets and report fields are defined in the interface description
+(``doc/interface.rst``).
+
+Configurations
+--------------
+
+You select the antenna geometry, rank, number of frequency units and the
+parameter combination in a configuration packet.
+
+.. table:: Supported geometries
+
+   ========  ====  ====  ====  ====  =========  ==========  ===========
+   code      N1    N2    O1    O2    ports P    beams       groups
+   ========  ====  ====  ====  ====  =========  ==========  ===========
+   0         2     1     4     1     4          8           4
+   1         2     2     4     4     8          64          16
+   2         4     1     4     1     8          16          4
+   3         4     2     4     4     16         128         16
+   4         4     4     4     4     32         256         16
+   ========  ====  ====  ====  ====  =========  ==========  ===========
+
+Beams are the O1N1 x O2N2 oversampled DFT beams of one polarization, so the
+number of beams is O1N1·O2N2 and the number of orthogonal groups is O1·O2.
+Ports are dual polarized, P = 2·N1·N2. The rank v is 1 to 4 and the number of
+frequency units N3 is 2 to 19.
+
+.. table:: Parameter combinations
+
+   ===  ===  ===============  ===============  =====
+   pc   L    pv (v = 1, 2)    pv (v = 3, 4)    β
+   ===  ===  ===============  ===============  =====
+   1    2    1/4              1/8              1/4
+   2    2    1/4              1/8              1/2
+   3    4    1/4              1/8              1/4
+   4    4    1/4              1/8              1/2
+   5    4    1/4              1/4              3/4
+   6    4    1/2              1/4              1/2
+   7    6    1/4              not allowed      1/2
+   8    6    1/4              not allowed      3/4
+   ===  ===  ===============  ===============  =====
+
+A configuration is legal when all of the following hold, and it is rejected
+with an error report otherwise:
+
+- the geometry code is 0 to 4, v is 1 to 4, N3 is 2 to 19 and pc is 1 to 8;
+- L ≤ N1·N2;
+- pc 3 to 8 are not used at 4 ports;
+- pc 7 and 8 are used only at 32 ports and at ranks 1 and 2.
+
+The derived sizes are:
+
+- Mv = ⌈pv(v)·N3⌉ bases for each layer;
+- M1 = ⌈pv(1)·N3⌉;
+- K0 = ⌈β·2L·M1⌉;
+- the coefficient budget B = K0 for v = 1 and 2·K0 otherwise.
+
+The full configuration is 32 ports, rank 4, N3 = 19 and pc 6. It gives L = 4,
+Mv = 5, M1 = 10, K0 = 40 and B = 80. Its report latency must not exceed
+32,000 core cycles.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``rnd(x, k)`` is ⌊(x + 2^(k-1)) / 2^k⌋
+for k > 0, which is rounding half up. ``sat(x, w)`` clamps x to the signed
+range of w bits, and ``usat(x, w)`` clamps a non-negative x to 2^w − 1. Every
+selection below breaks ties to the lower index, as stated for each.
+
+Eigenvectors
+  Element n of the eigenvector of frequency unit t and layer l is
+  x[t][l][n] = (xi, xq), two signed 16-bit values (Q1.15), n = 0 to P−1.
+  Elements 0 to N1N2−1 are polarization 0 and the rest polarization 1. Within a
+  polarization, element n = n1·N2 + n2.
+
+Beams
+  The beam of address j = g·N1N2 + i belongs to group g = q1·O2 + q2 and has the
+  in-group index i = i1·N2 + i2. Its DFT indices are l = O1·i1 + q1 and
+  m = O2·i2 + q2. Its phase at element (n1, n2) is, in units of 2π/16,
+
+  φ = (l·n1·16/(O1N1) + m·n2·16/(O2N2)) mod 16
+
+  (the second term is 0 when N2 = 1).
+
+Rotation
+  A lane rotates an element by e^(−j2πφ/16). Write φ = 4q + s with s = 0 to 3
+  and let C = [16384, 15137, 11585, 6270, 0], so that C[k] = round(2^14·cos(kπ/8)).
+  With R(a, k) = rnd(a·C[k], 14):
+
+  - ui = R(xi, s) + R(xq, 4−s), uq = R(xq, s) − R(xi, 4−s);
+  - q = 0 gives (ui, uq), q = 1 gives (uq, −ui), q = 2 gives (−ui, −uq) and
+    q = 3 gives (−uq, ui).
+
+  For s = 0, R(a, 0) = a and R(a, 4) = 0. The rotated element fits 17 bits.
+
+Projection
+  The projection of beam j on frequency unit t, layer l and polarization p is
+  the sum of the N1N2 rotated elements of that polarization. It is kept at its
+  full width of 21 bits for each of I and Q, with no rounding.
+
+Beam power
+  The power term of a projection is rnd(pi² + pq², 16). The wideband power of
+  beam j is usat of the sum of its terms over every t, l and both
+  polarizations, 32 bits. Because every term is non-negative, the result is
+  min(sum, 2^32 − 1) whatever order the additions take.
+
+Group selection
+  In each group g, the L strongest beams are chosen: beam i is ranked above
+  beam i' when its power is larger, or equal with i < i'. The group metric is
+  the sum of the L chosen powers (34 bits, no saturation). When L = N1N2 the
+  metric is the power of the group's strongest beam instead. The group with
+  the largest metric wins, ties to the lower g. The report carries q1, q2 and
+  the winner's L in-group indices in rank order, strongest first.
+
+Projections for the transform
+  For the winning group, the L chosen beams in rank order give the rows of the
+  projection matrix of each layer: row r = p·L + k is chosen beam k on
+  polarization p, so there are 2L rows. Entry p[r][t] is the projection of
+  row r on frequency unit t for that layer, sign-extended to 32 bits for
+  storage.
+
+Transform
+  Twiddle k is tw[k] = (wi, wq), two signed 14-bit values loaded by the
+  twiddle packet. The sender loads wi = round(4096·cos(2πk/N3)) and
+  wq = round(−4096·sin(2πk/N3)), but the engine uses whatever was loaded. For
+  each layer, row r and basis f = 0 to N3−1:
+
+  - acc = Σt p[r][t]·tw[(f·t) mod N3], as a complex product
+    (pi·wi − pq·wq, pi·wq + pq·wi), summed exactly;
+  - X[r][f] = (sat(rnd(acc_i, 12), 24), sat(rnd(acc_q, 12), 24)).
+
+Coefficient power
+  pw(X) = usat(rnd(xi² + xq², 16), 32).
+
+Basis selection
+  The basis power of f is E[f] = usat(Σr pw(X[r][f]), 32). The Mv bases of
+  largest E are chosen, ties to the lower f, and listed in increasing order of
+  f as f[0] < f[1] < ... < f[Mv−1].
+
+Candidates
+  The candidates of a layer are X[r][f[k]] for r = 0 to 2L−1 and k = 0 to
+  Mv−1, with the candidate index c = r·Mv + k.
+
+Strongest coefficient
+  The strongest coefficient c* of a layer is the candidate of largest pw, ties
+  to the lower c. Its polarization is p* = 1 when its row is L or more. Its
+  power is pw*.
+
+Per-layer reduction
+  The rank of candidate c is the number of candidates c' of the same layer with
+  pw(c') > pw(c), or pw(c') = pw(c) and c' < c. Candidate c survives when its
+  rank is less than K0 and pw(c) > 0. The strongest coefficient always
+  survives, even with pw* = 0.
+
+Merge
+  The surviving candidates other than the strongest ones, over all layers, are
+  ranked by pw, ties to the lower layer and then the lower c. The first B − v of
+  them are kept. The kept set of a layer is its strongest coefficient and its
+  kept survivors, and knz is the number kept over all layers.
+
+Reference amplitude
+  With the constants Q = [65536, 55109, 46341, 38968] (Q[k] = round(2^16·2^(−k/4))),
+  ``below(x, e)`` is true when x·2^(16 + ⌊e/4⌋) < pw*·Q[e mod 4], which is
+  x < pw*·2^(−e/4) evaluated exactly. The reference power of a layer, ref, is
+  the largest pw among its kept coefficients of polarization 1 − p*, or 0 when
+  there is none. The reference amplitude is
+  kref = 15 − #{n = 0 to 13 : below(ref, 2n + 1)}, from 1 to 15.
+  The polarization p* has kref = 15 by definition, which is not reported.
+
+Differential amplitude
+  For each kept coefficient c other than c*, in polarization p with reference
+  amplitude k (15 for p*, kref otherwise), the differential amplitude is
+  m = 7 − #{j = 0 to 6 : below(pw(c), 2(15 − k) + 4j + 2)}, from 0 to 7.
+
+Phase
+  ``psk(X)`` quantizes the angle of X to 16-PSK. With a = |xi| and b = |xq|,
+  the sector s within the quadrant is
+
+  - 0 when b·65536 ≤ a·13036;
+  - 1 otherwise when b·65536 ≤ a·43790;
+  - 2 otherwise when b·43790 ≤ a·65536;
+  - 3 otherwise when b·13036 ≤ a·65536;
+  - 4 otherwise.
+
+  The 16-PSK index is s when xi ≥ 0 and xq ≥ 0, 8 − s when xi < 0 and xq ≥ 0,
+  8 + s when xi < 0 and xq < 0, and (16 − s) mod 16 when xi ≥ 0 and xq < 0.
+  (13036 and 43790 are round(2^16·tan(π/16)) and round(2^16·tan(3π/16)).)
+  The reported phase of coefficient c is (psk(c) − psk(c*)) mod 16.
+
+Report
+------
+
+A report is one Part 1 word and the Part 2 bit stream, which are defined in the
+interface description. Part 2 is written as a sequence of fields, each most
+significant bit first, in this order:
+
+#. q1 (2 bits) and q2 (2 bits);
+#. the L in-group beam indices, 4 bits each, strongest first;
+#. for each layer l = 0 to v−1:
+
+   #. the Mv basis indices f[k], 5 bits each, in increasing order;
+   #. the strongest coefficient indicator c*, 7 bits;
+   #. the bitmap, 2L·Mv bits, bit c set when candidate c is kept, c = 0 first;
+   #. kref, 4 bits;
+   #. for each kept c other than c*, in increasing order of c, its
+      differential amplitude m (3 bits) and then its phase (4 bits).
+
+At the full configuration Part 2 has at most 856 bits (27 words).
+
+Memories
+--------
+
+.. table:: SRAM macros and their use
+
+   ==========================  =================  =====  ==============================================
+   use                         macro              count  organization
+   ==========================  =================  =====  ==============================================
+   eigenvectors                fakeram_256x64     5      word 16·s + w, bank = word / 256; s = t·v + l;
+                                                         word w holds elements 2w (bits 31:0) and 2w+1
+   beam powers                 fakeram7_256x32    1      address j = g·N1N2 + i
+   projections                 fakeram7_128x64    4      bank 2·(l mod 2) + (r mod 2); address
+                                                         (r / 2)·N3 + t; bits 31:0 I, 63:32 Q
+   transform coefficients      fakeram_256x64     4      bank = layer; address r·N3 + f;
+                                                         bits 31:0 I, 63:32 Q (24 bits sign-extended)
+   twiddles                    fakeram7_64x28     1      address k; bits 13:0 wi, 27:14 wq
+   report                      fakeram7_128x64    1      Part 2 bits, 64 a word, bit 0 of the stream
+                                                         in bit 63 of word 0
+   egress FIFO                 fakeregfile_32x46  1      write port on clk_core, read port on clk_fab
+   ==========================  =================  =====  ==============================================
+
+Every macro stands behind a wrapper in ``rtl/common``. A read issued in a
+cycle in which the stall is low returns its word two unstalled cycles later:
+the macro's output is valid for one cycle only, so the wrapper captures it in a
+landing register. When the stall rises in the cycle after a read, the landing
+register still holds the word that its consumer has not taken, and the word in
+flight goes into a one-entry skid register. After the stall the consumer takes
+the landing register first, and the skid register is moved into it next. A
+wrapper never issues a read or write while the stall is high. Seen from a unit,
+every memory therefore has a latency of exactly two cycles of unstalled time.
+
+Units and data flow
+-------------------
+
+.. table:: Units
+
+   ==============================  =======================  ================================================
+   unit                            folder                   job
+   ==============================  =======================  ================================================
+   ingress                         ``rtl/ingress``          skid buffer at the pins, packet parser,
+                                                            configuration check and derived sizes,
+                                                            eigenvector and twiddle writes
+   sequencer and stall             ``rtl/control``          passes, layer loop, report hand-off; one stall
+                                                            cause register for each floorplan region
+   beam search                     ``rtl/beam``             eigenvector banks, broadcast tree, lanes,
+                                                            squarers, power registers, beam-power memory,
+                                                            group selector, pass 2
+   frequency transform             ``rtl/transform``        projection banks and crossbar, twiddle memory,
+                                                            two complex MACs, basis power and selection,
+                                                            coefficient banks
+   coefficient selection and       ``rtl/select``           strongest coefficient, per-layer reduction,
+   quantization                                             merge, amplitudes, phases, Part 2 fields
+   report packer                   ``rtl/packer``           report memory, Part 1 word, egress FIFO, flush
+                                                            handshake, egress registers
+   ==============================  =======================  ================================================
+
+A report runs in this order:
+
+#. The ingress takes the configuration packet, an optional twiddle packet and
+   the eigenvector packet. Processing starts after the last eigenvector beat is
+   written, so the engine never reads an element ahead of its write.
+#. Pass 1 takes the beams in blocks of ``LANES``. The loop order is beam block,
+   then s = t·v + l, then polarization, then element. The broadcast delivers one
+   element a cycle to every lane, and each lane rotates it by its own phase and
+   accumulates. After the N1N2 elements of one polarization (at least 16 cycles)
+   each lane hands its projection to a holding register, and the squarer of its
+   group of up to 16 lanes adds the power term into that beam's power register,
+   one lane a cycle. At the end of a block the power registers are copied to
+   shadow registers and written to the beam-power memory one a cycle while the
+   next block runs.
+#. The group selector reads each group's N1N2 powers from the beam-power memory
+   and finds its L strongest beams by L passes of a tournament tree, and then
+   the winning group.
+#. Pass 2 uses lanes 0 to L−1. For each layer, lane k takes chosen beam k on
+   polarization 0 and then on polarization 1 for every frequency unit, and
+   writes 2L projections per frequency unit into the layer's projection bank
+   pair.
+#. The transform runs MAC 0 on even rows and MAC 1 on odd rows in lockstep on
+   one twiddle read, with MAC 1 one cycle behind so that their writes to the
+   coefficient bank never meet. Basis powers are summed as rows finish, and a
+   tournament tree picks the Mv bases of the layer.
+#. After the last layer, coefficient selection finds each layer's strongest
+   coefficient and survivors, merges them, quantizes the kept coefficients and
+   hands the Part 2 fields to the packer in report order.
+#. The packer writes Part 2 into the report memory, then sends Part 1 and
+   Part 2 through the egress FIFO. The report stays in the report memory until
+   the fabric side confirms that its last word was accepted at the port.
+
+ev_ready stays low from the last eigenvector beat of a report until that
+report's last word is confirmed, so the next report's packets can overwrite
+neither the eigenvectors, the twiddles, the configuration nor the projections
+of a report in progress.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ===========  ==================  ==============  ==========  ========  ========================================
+   clock        period              setup margin    hold        skew      logic
+   ===========  ==================  ==============  ==========  ========  ========================================
+   clk_core     709 ps (func),      21 ps           8 ps        60 ps     everything but the FIFO read side
+                10 ns (shift)
+   clk_fab      1,428 ps (func),    40 ps           8 ps                  FIFO read side, egress registers
+                10 ns (shift)
+   ===========  ==================  ==============  ==========  ========  ========================================
+
+The clocks are asynchronous. Only the FIFO pointers and the reset levels and
+acknowledges of the flush handshake cross between them, each through a
+two-flop synchronizer.
+
+Resets
+------
+
+Each reset port is asynchronous and reaches only its own reset synchronizer,
+which asserts at once and releases on the third clock edge after the port is
+released. All logic behind a synchronizer uses synchronous reset. Every
+functional clock gate is open while its domain's reset is asserted, so every
+gated register sees at least one edge of the reset.
+
+ev_ready and rpt_valid are gated after their port registers by their domain's
+synchronized reset, which asserts at once, so no transfer completes while the
+logic behind a port is in reset.
+
+Core reset alone
+  The report in progress is abandoned and the core returns to idle. The fabric
+  side sees the synchronized core reset level, stops reading the FIFO at once,
+  and if it had sent part of a report it closes that report with one word of
+  rpt_last = 1 and rpt_bits = 0 (an aborted report). It then clears its read
+  pointer and its copy of the write pointer and acknowledges. The core side
+  writes nothing until both pointers read zero.
+
+Fabric reset alone
+  The FIFO is flushed and the fabric side restarts empty. The core side sees
+  the synchronized fabric reset level, clears its write pointer and its copy
+  of the read pointer, and restarts the packer from the first word of the
+  report in the report memory, if that report's last word had not yet been
+  confirmed. The flush logic, the pointer clear and the packer restart are
+  never stalled, and the almost-full flag is held low during a flush, so a
+  flush always finishes under backpressure.
+
+Stall
+-----
+
+The stall has two causes, ``slot_hold`` and the egress FIFO's almost-full
+flag. Each floorplan region has its own cause register, which samples both
+causes directly, and drives only that region's clock-gate and SRAM enables. The
+stall therefore reaches every pipeline enable and SRAM enable in the cycle
+after its cause is registered. While the stall is high every core register
+holds, except the FIFO write pointer's synchronizers, the flush logic and the
+stall cause registers themselves. The FIFO read side and the egress registers
+are on ``clk_fab`` and never stall. A stall also drops ev_ready.
+
+The almost-full flag rises at 28 words of occupancy, as seen by the write side,
+which leaves room for the words written while the stall reaches the packer.
+
+Test
+----
+
+Test mode has 16 scan chains on clk_core and one on clk_fab
+(``scan_in[16:0]``, ``scan_out[16:0]``), stitched after placement. ``scan_en``
+drives every clock gate's test enable, and ``test_mode`` bypasses the reset
+synchronizers. In the ``shift`` mode both clocks run at 100 MHz with scan_en
+and test_mode at 1. In ``func`` both are 0. A chain never ends on the first
+stage of a synchronizer.
