@@ -1,0 +1,42 @@
+// 128x64 SRAM wrapper
+
+module csic_sram_128x64 (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        stall,
+  input  logic        req,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        enable;
+  logic        read;
+  logic [63:0] macro_data;
+
+  // Issue requests only in unstalled cycles out of reset
+  assign enable = req & ~stall & ~rst;
+  assign read = enable & ~we;
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_data)
+  );
+
+  csic_sram_landing #(
+    .WIDTH(64)
+  ) u_landing (
+    .clk        (clk),
+    .rst        (rst),
+    .stall      (stall),
+    .read       (read),
+    .macro_data (macro_data),
+    .rdata      (rdata)
+  );
+
+endmodule

@@ -1,0 +1,42 @@
+// 256x32 SRAM wrapper
+
+module csic_sram_256x32 (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        stall,
+  input  logic        req,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic        enable;
+  logic        read;
+  logic [31:0] macro_data;
+
+  // Issue requests only in unstalled cycles out of reset
+  assign enable = req & ~stall & ~rst;
+  assign read = enable & ~we;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_data)
+  );
+
+  csic_sram_landing #(
+    .WIDTH(32)
+  ) u_landing (
+    .clk        (clk),
+    .rst        (rst),
+    .stall      (stall),
+    .read       (read),
+    .macro_data (macro_data),
+    .rdata      (rdata)
+  );
+
+endmodule

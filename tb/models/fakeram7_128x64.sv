@@ -1,0 +1,27 @@
+// Model of fakeram7_128x64
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  // Drive X unless read, so held data is never relied on
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= 'x;
+  end
+
+endmodule
