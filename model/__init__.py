@@ -1,0 +1,1 @@
+# Nikawiy-CSIC reference model package
