@@ -633,16 +633,18 @@ class Stream:
             self.config = cfg
             return []
         self.config = None
+        words = error_words(rank_field, STATUS_CONFIG, tag)
         self._note({"status": STATUS_CONFIG, "config": cfg.as_dict(),
-                    "violations": cfg.violations})
-        return error_words(rank_field, STATUS_CONFIG, tag)
+                    "violations": cfg.violations, "words": words})
+        return words
 
     def _finish_eigen(self):
         cfg = self.config
         if self._index != cfg.eigen_beats:
+            words = error_words(cfg.rank - 1, STATUS_LENGTH, cfg.tag)
             self._note({"status": STATUS_LENGTH, "config": cfg.as_dict(),
-                        "beats": self._index, "expected": cfg.eigen_beats})
-            return error_words(cfg.rank - 1, STATUS_LENGTH, cfg.tag)
+                        "beats": self._index, "expected": cfg.eigen_beats, "words": words})
+            return words
 
         missing = [k for k in range(cfg.n3) if self.twiddles[k] is None]
         if missing:
@@ -654,6 +656,7 @@ class Stream:
 
     def _note(self, entry):
         if self.record:
+            entry["words_hex"] = [f"{encode_word(word):012x}" for word in entry["words"]]
             self.reports.append(entry)
 
 
