@@ -61,6 +61,10 @@ with an error report otherwise:
 - pc 3 to 8 are not used at 4 ports;
 - pc 7 and 8 are used only at 32 ports and at ranks 1 and 2.
 
+A legal configuration stays in force for every later eigenvector packet, so
+several reports can share it, until another configuration packet or a core
+reset replaces it.
+
 The derived sizes are:
 
 - Mv = ⌈pv(v)·N3⌉ bases for each layer;
