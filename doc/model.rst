@@ -118,8 +118,10 @@ and know which words are still owed.
    case             contents
    ===============  ================================================================================
    ``workload``     three back-to-back full-configuration reports (32 ports, rank 4, N3 = 19, pc 6)
-   ``mixed``        16 ports rank 2 N3 = 7 pc 4, then 8 ports rank 1 N3 = 5 pc 2
-   ``l6``           32 ports rank 2 N3 = 9 pc 7 (L = 6)
+   ``mixed``        16 ports rank 2 N3 = 7 pc 4, then 8 ports rank 1 N3 = 5 pc 2, then 32 ports rank 1
+                    N3 = 19 pc 2 with one full-scale beam and a pure tone, which saturates the
+                    transform output
+   ``l6``           32 ports rank 2 N3 = 9 pc 7, then 32 ports rank 1 N3 = 13 pc 8 (L = 6 in both)
    ``excluded``     a good configuration, then every kind of rejected configuration, each followed by
                     an eigenvector packet that is discarded; a good report; eigenvector packets one
                     beat short, one beat long and empty (status 2); a report on the kept configuration

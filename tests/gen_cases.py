@@ -70,6 +70,26 @@ def synthesize(cfg, rng, weak_layer=None, weak_shift=8):
     return ev, group
 
 
+def full_scale(cfg, rng):
+    # One matched beam with a pure tone, so the transform output saturates
+    j = rng.randrange(cfg.beams)
+    delay = rng.randrange(cfg.n3)
+    ev = []
+    for t in range(cfg.n3):
+        unit = []
+        for layer in range(cfg.rank):
+            elements = []
+            for n in range(cfg.ports):
+                gain = 31500 if n < cfg.n1n2 else 28000
+                angle = 0.1 + 2 * math.pi * (beam_phase(cfg, j, n) / 16 + delay * t / cfg.n3)
+                z = gain * cmath.exp(1j * angle)
+                elements.append((round(z.real) + rng.randint(-200, 200),
+                                 round(z.imag) + rng.randint(-200, 200)))
+            unit.append(elements)
+        ev.append(unit)
+    return ev, j // cfg.n1n2
+
+
 def random_beats(rng, count):
     return [(rng.getrandbits(60), 1 if k == count - 1 else 0) for k in range(count)]
 
@@ -88,9 +108,10 @@ class Case:
         self.segments.append((beats, words))
         return words
 
-    def report(self, geometry, rank, n3, pc, tag, twiddles=True, configure=True, **options):
+    def report(self, geometry, rank, n3, pc, tag, twiddles=True, configure=True,
+               source=synthesize, **options):
         cfg = Config.from_fields(geometry, rank, n3, pc, tag)
-        ev, planted = synthesize(cfg, self.rng, **options)
+        ev, planted = source(cfg, self.rng, **options)
         beats = config_beats(geometry, rank, n3, pc, tag) if configure else []
         if twiddles:
             beats += twiddle_beats(n3)
@@ -154,12 +175,14 @@ def mixed():
     case = Case("mixed", 102)
     case.report(3, 2, 7, 4, 4)
     case.report(1, 1, 5, 2, 5)
+    case.report(4, 1, 19, 2, 21, source=full_scale)
     return case
 
 
 def l6():
     case = Case("l6", 103)
     case.report(4, 2, 9, 7, 6)
+    case.report(4, 1, 13, 8, 20)
     return case
 
 
@@ -175,14 +198,14 @@ def excluded():
         first = False
 
     # recover with a good report
-    good = Config.from_fields(1, 1, 4, 1, 60)
-    case.report(1, 1, 4, 1, 60)
+    good = Config.from_fields(1, 1, 8, 2, 60)
+    case.report(1, 1, 8, 2, 60)
 
     # wrong lengths keep the configuration
     case.add(case.eigen_packet(good.eigen_beats - 1))
     case.add(case.eigen_packet(good.eigen_beats + 1))
     case.add(case.eigen_packet(0))
-    case.report(1, 1, 4, 1, 60, twiddles=False, configure=False)
+    case.report(1, 1, 8, 2, 60, twiddles=False, configure=False)
     return case
 
 

@@ -71,3 +71,39 @@ def test_command_line(capsys):
     dumped = capsys.readouterr().out
     assert '"beam_powers"' in dumped and '"words_hex"' in dumped
     assert main(["list"]) == 2
+
+
+def recorded(name):
+    stream = Stream(record=True)
+    stream.run(read_beats(CASES / f"{name}.in.hex"))
+    return [entry for entry in stream.reports if entry["status"] == 0]
+
+
+def test_weak_layer_case_keeps_only_its_strongest():
+    entry = recorded("weak_layer")[0]
+    layers = entry["layers"]
+    assert layers[3]["kept"] == [layers[3]["cstar"]]
+    assert all(len(layer["kept"]) > 1 for layer in layers[:3])
+
+    # the weak layer's strongest would lose the merge on its own power
+    budget = entry["config"]["budget"]
+    pool = sorted((-layer["powers"][c], number, c) for number, layer in enumerate(layers)
+                  for c in layer["survivors"])
+    assert all(number != 3 for _, number, _ in pool[:budget])
+
+
+def test_mixed_case_saturates_the_transform():
+    limit = (1 << 23) - 1
+    saturated = 0
+    for entry in recorded("mixed"):
+        for X in entry["X"]:
+            saturated += sum(value in (limit, -limit - 1)
+                             for row in X for point in row for value in point)
+    print(f"{saturated} saturated transform outputs")
+    assert saturated > 0
+
+
+def test_l6_case_covers_six_beams():
+    reports = recorded("l6")
+    assert [(entry["config"]["L"], entry["config"]["pc"]) for entry in reports] == [(6, 7), (6, 8)]
+    assert all(len(entry["beams"]) == 6 for entry in reports)
