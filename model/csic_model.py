@@ -331,9 +331,13 @@ def reference_amplitude(reference, strongest):
     return 15 - sum(below(reference, 2 * n + 1, strongest) for n in range(14))
 
 
-def differential_amplitude(value, reference, strongest):
-    return 7 - sum(below(value, 2 * (15 - reference) + 4 * j + 2, strongest)
+def differential_amplitude(value, level, strongest):
+    return 7 - sum(below(value, 2 * (15 - level) + 4 * j + 2, strongest)
                    for j in range(7))
+
+
+def polarization(cfg, c):
+    return 1 if c // cfg.mv >= cfg.L else 0
 
 
 def candidates(cfg, X, bases):
@@ -372,19 +376,17 @@ def select_layers(cfg, Xs, bases):
     for layer, entry in enumerate(layers):
         strongest = entry["cstar"]
         powers = entry["powers"]
-        kept = sorted([strongest] + [c for lay, c in merged if lay == layer])
-        pol_star = 1 if strongest // cfg.mv >= cfg.L else 0
+        kept = sorted([strongest] + [c for owner, c in merged if owner == layer])
+        pol_star = polarization(cfg, strongest)
         peak = powers[strongest]
-        other = [powers[c] for c in kept
-                 if (1 if c // cfg.mv >= cfg.L else 0) != pol_star]
+        other = [powers[c] for c in kept if polarization(cfg, c) != pol_star]
         reference = max(other) if other else 0
         kref = reference_amplitude(reference, peak)
         coefficients = []
         for c in kept:
             if c == strongest:
                 continue
-            pol = 1 if c // cfg.mv >= cfg.L else 0
-            level = 15 if pol == pol_star else kref
+            level = 15 if polarization(cfg, c) == pol_star else kref
             amplitude = differential_amplitude(powers[c], level, peak)
             phase = (psk(entry["values"][c]) - psk(entry["values"][strongest])) % 16
             coefficients.append((c, amplitude, phase))
