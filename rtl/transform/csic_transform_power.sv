@@ -1,0 +1,136 @@
+// Coefficient power
+
+module csic_transform_power (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        stall,
+  input  logic        test_en,
+  input  logic        active,
+  input  logic        even_valid,
+  input  logic [23:0] even_i,
+  input  logic [23:0] even_q,
+  input  logic        odd_valid,
+  input  logic [23:0] odd_i,
+  input  logic [23:0] odd_q,
+  output logic        power_valid,
+  output logic [31:0] power
+);
+
+  logic gclk;
+
+  logic               pick_valid;
+  logic signed [23:0] pick_i;
+  logic signed [23:0] pick_q;
+  logic signed [11:0] upper_i;
+  logic signed [11:0] upper_q;
+  logic        [11:0] lower_i;
+  logic        [11:0] lower_q;
+
+  logic               part_valid;
+  logic        [22:0] upper_square_i;
+  logic        [22:0] upper_square_q;
+  logic signed [23:0] cross_i;
+  logic signed [23:0] cross_q;
+  logic        [23:0] lower_square_i;
+  logic        [23:0] lower_square_q;
+
+  logic               sum_valid;
+  logic        [23:0] upper_sum;
+  logic signed [24:0] cross_sum;
+  logic        [25:0] lower_sum;
+
+  logic               merge_valid;
+  logic        [23:0] merge_upper;
+  logic signed [25:0] merge_middle;
+
+  csic_clock_gate u_gate (
+    .clk     (clk),
+    .en      (rst | (active & ~stall)),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // Take whichever MAC has finished, since the two never finish together
+  always_ff @(posedge gclk) begin
+    if (rst)
+      pick_valid <= 1'b0;
+    else if (!stall)
+      pick_valid <= even_valid | odd_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && (even_valid || odd_valid)) begin
+      pick_i <= odd_valid ? odd_i : even_i;
+      pick_q <= odd_valid ? odd_q : even_q;
+    end
+  end
+
+  // Square in 12-bit halves, x = 4096 upper + lower
+  assign upper_i = pick_i[23:12];
+  assign upper_q = pick_q[23:12];
+  assign lower_i = pick_i[11:0];
+  assign lower_q = pick_q[11:0];
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      part_valid <= 1'b0;
+    else if (!stall)
+      part_valid <= pick_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && pick_valid) begin
+      upper_square_i <= 23'(upper_i * upper_i);
+      upper_square_q <= 23'(upper_q * upper_q);
+      cross_i <= upper_i * $signed({1'b0, lower_i});
+      cross_q <= upper_q * $signed({1'b0, lower_q});
+      lower_square_i <= lower_i * lower_i;
+      lower_square_q <= lower_q * lower_q;
+    end
+  end
+
+  // Add I and Q by weight, with the rounding constant of rnd(s, 16)
+  always_ff @(posedge gclk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else if (!stall)
+      sum_valid <= part_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && part_valid) begin
+      upper_sum <= 24'(upper_square_i) + 24'(upper_square_q);
+      cross_sum <= cross_i + cross_q;
+      lower_sum <= 26'(lower_square_i) + 26'(lower_square_q) + 26'd32768;
+    end
+  end
+
+  // Fold the lower sum into the cross term at weight 2^13
+  always_ff @(posedge gclk) begin
+    if (rst)
+      merge_valid <= 1'b0;
+    else if (!stall)
+      merge_valid <= sum_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && sum_valid) begin
+      merge_upper <= upper_sum;
+      merge_middle <= cross_sum + $signed({1'b0, lower_sum[25:13]});
+    end
+  end
+
+  // Drop the 16 fraction bits. The sum never exceeds 2^31, so usat(., 32) needs no clamp.
+  always_ff @(posedge gclk) begin
+    if (rst)
+      power_valid <= 1'b0;
+    else if (!stall)
+      power_valid <= merge_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && merge_valid)
+      power <= {merge_upper, 8'd0} + 32'(merge_middle >>> 3);
+  end
+
+endmodule
