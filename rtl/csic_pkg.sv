@@ -6,8 +6,16 @@ package csic_pkg;
   localparam int EV_BANKS = 5;
   localparam int EV_WORDS = 1280;
 
-  // Report stream word in the egress FIFO
+  // Report stream word in the egress FIFO, tag in the top bits
   localparam int FIFO_WORD = 46;
+
+  typedef struct packed {
+    logic [5:0]  tag;
+    logic [5:0]  bits;
+    logic        part;
+    logic        last;
+    logic [31:0] data;
+  } fifo_word_t;
 
   // Active configuration and its derived sizes
   typedef struct packed {
