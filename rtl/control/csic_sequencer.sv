@@ -23,8 +23,7 @@ module csic_sequencer
   output logic       pack_start,
   output logic       pack_error,
   output logic [1:0] pack_status,
-  input  logic       report_done,
-  output logic       idle
+  input  logic       report_done
 );
 
   typedef enum logic [2:0] {
@@ -43,7 +42,6 @@ module csic_sequencer
   logic       xform_busy;
 
   assign last_layer = ({1'b0, layer} == cfg.rank - 3'd1);
-  assign idle = (state == IDLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin

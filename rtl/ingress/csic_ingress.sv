@@ -13,7 +13,6 @@ module csic_ingress
   input  logic        ev_last,
   output logic        ev_ready,
   output cfg_t        cfg,
-  output logic        cfg_valid,
   output logic        report_start,
   output logic        error_start,
   output logic [1:0]  error_status,
@@ -81,6 +80,7 @@ module csic_ingress
   logic        eigen_done;
   logic        eigen_error;
   logic        reject;
+  logic        cfg_valid;
 
   // Two-entry skid buffer at the pins
   assign ev_ready = ready_q & ~rst;
