@@ -1,0 +1,111 @@
+// Lane arm
+
+module csic_beam_arm
+  import csic_beam_pkg::*;
+#(
+  parameter int LANES = 16,
+  parameter int FIRST_LANE = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      stall,
+  input  logic                      test_en,
+  input  logic [63:0]               word_in,
+  input  beam_ctl_t                 ctl_in,
+  output logic                      ret_valid,
+  output logic [2*PROJ_BITS-1:0]    ret_data
+);
+
+  // Groups of at most 8 lanes, as even as possible, two to a squarer
+  localparam int GROUPS = (LANES + 7) / 8;
+  localparam int SQUARERS = (GROUPS + 1) / 2;
+  localparam int BASE = LANES / GROUPS;
+  localparam int EXTRA = LANES % GROUPS;
+
+  function automatic int group_lanes(int g);
+    return BASE + (g < EXTRA ? 1 : 0);
+  endfunction
+
+  function automatic int group_first(int g);
+    return g * BASE + (g < EXTRA ? g : EXTRA);
+  endfunction
+
+  function automatic int squarer_lanes(int s);
+    return group_lanes(2 * s) + (2 * s + 1 < GROUPS ? group_lanes(2 * s + 1) : 0);
+  endfunction
+
+  logic [63:0]                   word;
+  beam_ctl_t                     ctl;
+  beam_ctl_t                     group_ctl [GROUPS];
+  logic [2*PROJ_BITS*LANES-1:0]  hold;
+  logic [SQUARERS-1:0]           out_valid;
+  logic [2*PROJ_BITS-1:0]        out_data [SQUARERS];
+  logic [2*PROJ_BITS-1:0]        out_merge;
+
+  // Arm register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word <= '0;
+      ctl <= '0;
+    end else if (!stall) begin
+      ctl <= ctl_in;
+      if (ctl_in.elem && !ctl_in.half) begin
+        word <= word_in;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    csic_beam_group #(
+      .LANES      (group_lanes(g)),
+      .FIRST_LANE (FIRST_LANE + group_first(g))
+    ) u_group (
+      .clk     (clk),
+      .rst     (rst),
+      .stall   (stall),
+      .test_en (test_en),
+      .word_in (word),
+      .ctl_in  (ctl),
+      .ctl_out (group_ctl[g]),
+      .hold    (hold[2*PROJ_BITS*group_first(g) +: 2*PROJ_BITS*group_lanes(g)])
+    );
+  end
+
+  for (genvar s = 0; s < SQUARERS; s++) begin : g_squarer
+    csic_beam_squarer #(
+      .LANES      (squarer_lanes(s)),
+      .FIRST_LANE (FIRST_LANE + group_first(2 * s))
+    ) u_squarer (
+      .clk       (clk),
+      .rst       (rst),
+      .stall     (stall),
+      .test_en   (test_en),
+      .ctl_arm   (ctl),
+      .ctl_lane  (group_ctl[2 * s]),
+      .hold      (hold[2*PROJ_BITS*group_first(2 * s) +: 2*PROJ_BITS*squarer_lanes(s)]),
+      .ret_valid (out_valid[s]),
+      .ret_data  (out_data[s])
+    );
+  end
+
+  // Merge the squarers' returns; at most one answers in a cycle
+  always_comb begin
+    out_merge = '0;
+    for (int s = 0; s < SQUARERS; s++) begin
+      out_merge = out_merge | ({2*PROJ_BITS{out_valid[s]}} & out_data[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_valid <= 1'b0;
+      ret_data <= '0;
+    end else if (!stall) begin
+      ret_valid <= |out_valid;
+      if (|out_valid) begin
+        ret_data <= out_merge;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// Group selector
+
+module csic_beam_select
+  import csic_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          stall,
+  input  logic          test_en,
+  input  cfg_t          cfg,
+  input  logic          start,
+  output logic          rd_req,
+  output logic [7:0]    rd_addr,
+  input  logic [31:0]   rd_data,
+  output logic          done,
+  output logic [3:0]    group,
+  output logic [1:0]    q1,
+  output logic [1:0]    q2,
+  output logic [23:0]   beam
+);
+
+  typedef struct packed {
+    logic        ok;
+    logic [3:0]  index;
+    logic [31:0] power;
+  } node_t;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    WAIT,
+    TREE_LOW,
+    TREE_HIGH,
+    TAKE,
+    JUDGE
+  } state_t;
+
+  state_t        state;
+  logic [3:0]    index;
+  logic [3:0]    current;
+  logic          wait_more;
+  logic [1:0]    fill_valid;
+  logic [3:0]    fill_index [2];
+  logic          clk_leaf;
+  logic [31:0]   leaf [16];
+  logic [15:0]   taken;
+  logic [2:0]    pass;
+  logic [5:0][3:0] rank;
+  logic [33:0]   metric;
+  logic          have_best;
+  logic [33:0]   best_metric;
+  logic [3:0]    best_group;
+  logic [5:0][3:0] best_rank;
+  node_t         leaf_node [16];
+  node_t         level1 [8];
+  node_t         level2 [4];
+  node_t         low [4];
+  node_t         level3 [2];
+  node_t         level4;
+  node_t         win;
+  logic          last_pass;
+
+  // Keep the lower index on equal power
+  function automatic node_t stronger(input node_t lower, input node_t upper);
+    return (lower.ok && (!upper.ok || lower.power >= upper.power)) ? lower : upper;
+  endfunction
+
+  // Tournament tree, two levels a cycle
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      leaf_node[i].ok = 5'(i) < cfg.n1n2 && !taken[i];
+      leaf_node[i].index = 4'(i);
+      leaf_node[i].power = leaf[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      level1[i] = stronger(leaf_node[2*i], leaf_node[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      level2[i] = stronger(level1[2*i], level1[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      level3[i] = stronger(low[2*i], low[2*i+1]);
+    end
+    level4 = stronger(level3[0], level3[1]);
+  end
+
+  assign last_pass = pass == cfg.beams_l - 3'd1;
+
+  // Read one group's powers, then take its L strongest in turn
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      index <= '0;
+      current <= '0;
+      wait_more <= 1'b0;
+      rd_req <= 1'b0;
+      rd_addr <= '0;
+      taken <= '0;
+      pass <= '0;
+      rank <= '0;
+      metric <= '0;
+      have_best <= 1'b0;
+      best_metric <= '0;
+      best_group <= '0;
+      best_rank <= '0;
+      low <= '{default: '0};
+      win <= '0;
+      done <= 1'b0;
+      group <= '0;
+      beam <= '0;
+    end else if (!stall) begin
+      rd_req <= 1'b0;
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            current <= '0;
+            index <= '0;
+            rd_addr <= '0;
+            rd_req <= 1'b1;
+            have_best <= 1'b0;
+            state <= READ;
+          end
+        end
+        READ: begin
+          index <= index + 4'd1;
+          if (5'(index) == cfg.n1n2 - 5'd1) begin
+            wait_more <= 1'b1;
+            state <= WAIT;
+          end else begin
+            rd_req <= 1'b1;
+            rd_addr <= rd_addr + 8'd1;
+          end
+        end
+        WAIT: begin
+          wait_more <= 1'b0;
+          if (!wait_more) begin
+            taken <= '0;
+            pass <= '0;
+            rank <= '0;
+            state <= TREE_LOW;
+          end
+        end
+        TREE_LOW: begin
+          low <= level2;
+          state <= TREE_HIGH;
+        end
+        TREE_HIGH: begin
+          win <= level4;
+          state <= TAKE;
+        end
+        TAKE: begin
+          taken[win.index] <= 1'b1;
+          rank[pass] <= win.index;
+          pass <= pass + 3'd1;
+          if (pass == 3'd0) begin
+            metric <= 34'(win.power);
+          end else if (5'(cfg.beams_l) != cfg.n1n2) begin
+            metric <= metric + 34'(win.power);
+          end
+          state <= last_pass ? JUDGE : TREE_LOW;
+        end
+        default: begin
+          if (!have_best || metric > best_metric) begin
+            have_best <= 1'b1;
+            best_metric <= metric;
+            best_group <= current;
+            best_rank <= rank;
+          end
+          if (5'(current) == cfg.groups - 5'd1) begin
+            done <= 1'b1;
+            group <= (!have_best || metric > best_metric) ? current : best_group;
+            beam <= (!have_best || metric > best_metric) ? rank : best_rank;
+            state <= IDLE;
+          end else begin
+            current <= current + 4'd1;
+            index <= '0;
+            rd_req <= 1'b1;
+            rd_addr <= rd_addr + 8'd1;
+            state <= READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Capture the powers two cycles after each read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= '0;
+      fill_index <= '{default: '0};
+    end else if (!stall) begin
+      fill_valid <= {fill_valid[0], rd_req};
+      fill_index[0] <= index;
+      fill_index[1] <= fill_index[0];
+    end
+  end
+
+  csic_clock_gate u_gate_leaf (
+    .clk     (clk),
+    .en      (rst | (fill_valid[1] & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_leaf)
+  );
+
+  always_ff @(posedge clk_leaf) begin
+    if (rst) begin
+      leaf <= '{default: '0};
+    end else if (!stall && fill_valid[1]) begin
+      leaf[fill_index[1]] <= rd_data;
+    end
+  end
+
+  assign q1 = cfg.o2 == 3'd1 ? group[1:0] : group[3:2];
+  assign q2 = cfg.o2 == 3'd1 ? 2'd0 : group[1:0];
+
+endmodule

@@ -1,0 +1,253 @@
+// Power squarer
+
+module csic_beam_squarer
+  import csic_beam_pkg::*;
+#(
+  parameter int LANES = 16,
+  parameter int FIRST_LANE = 0
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             stall,
+  input  logic                             test_en,
+  input  beam_ctl_t                        ctl_arm,
+  input  beam_ctl_t                        ctl_lane,
+  input  logic [2*PROJ_BITS*LANES-1:0]     hold,
+  output logic                             ret_valid,
+  output logic [2*PROJ_BITS-1:0]           ret_data
+);
+
+  logic [2*PROJ_BITS-1:0]   hold_word [LANES];
+  logic [31:0]              power_word [LANES];
+  logic [31:0]              shadow_word [LANES];
+
+  logic                     busy;
+  logic [3:0]               count;
+  logic                     block_first;
+  logic                     block_last;
+  logic                     read_mine;
+  logic [5:0]               read_index;
+  logic                     take;
+  logic [3:0]               pick;
+
+  logic                     op_valid;
+  logic                     op_out;
+  logic [3:0]               op_lane;
+  logic                     op_first;
+  logic                     op_last;
+  logic signed [20:0]       op_i;
+  logic signed [20:0]       op_q;
+
+  logic                     sq_valid;
+  logic [3:0]               sq_lane;
+  logic                     sq_first;
+  logic                     sq_last;
+  logic [19:0]              sq_high_i;
+  logic [19:0]              sq_high_q;
+  logic signed [20:0]       sq_mid_i;
+  logic signed [20:0]       sq_mid_q;
+  logic [21:0]              sq_low_i;
+  logic [21:0]              sq_low_q;
+
+  logic                     pair_valid;
+  logic [3:0]               pair_lane;
+  logic                     pair_first;
+  logic                     pair_last;
+  logic [19:0]              pair_high;
+  logic signed [21:0]       pair_mid;
+  logic [23:0]              pair_low;
+
+  logic signed [30:0]       total;
+  logic                     term_valid;
+  logic [3:0]               term_lane;
+  logic                     term_first;
+  logic                     term_last;
+  logic [24:0]              term;
+
+  logic [32:0]              power_sum;
+  logic [31:0]              power_next;
+
+  logic                     shadow_valid;
+  logic [31:0]              shadow_out;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_hold
+    assign hold_word[k] = hold[2*PROJ_BITS*k +: 2*PROJ_BITS];
+  end
+
+  // Serve each lane once after a polarization pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      count <= '0;
+      block_first <= 1'b0;
+      block_last <= 1'b0;
+    end else if (!stall) begin
+      if (ctl_lane.elem && ctl_lane.last && !ctl_lane.pass2) begin
+        busy <= 1'b1;
+        count <= '0;
+        block_first <= ctl_lane.block_first;
+        block_last <= ctl_lane.block_last;
+      end else if (busy) begin
+        count <= count + 4'd1;
+        if (count == 4'(LANES - 1)) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Decode reads of projections and shadows
+  assign read_index = ctl_arm.read_lane - 6'(FIRST_LANE);
+  assign read_mine = ctl_arm.read && ctl_arm.read_lane >= 6'(FIRST_LANE) && ctl_arm.read_lane < 6'(FIRST_LANE + LANES);
+  assign take = busy || (read_mine && !ctl_arm.read_shadow);
+  assign pick = busy ? count : read_index[3:0];
+
+  // Fetch the operand
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      op_out <= 1'b0;
+      op_lane <= '0;
+      op_first <= 1'b0;
+      op_last <= 1'b0;
+      op_i <= '0;
+      op_q <= '0;
+    end else if (!stall) begin
+      op_valid <= busy;
+      op_out <= read_mine && !ctl_arm.read_shadow;
+      if (take) begin
+        op_lane <= pick;
+        op_first <= block_first;
+        op_last <= block_last;
+        {op_q, op_i} <= hold_word[pick];
+      end
+    end
+  end
+
+  // Square both halves of each value in three partial products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sq_valid <= 1'b0;
+      sq_lane <= '0;
+      sq_first <= 1'b0;
+      sq_last <= 1'b0;
+      sq_high_i <= '0;
+      sq_high_q <= '0;
+      sq_mid_i <= '0;
+      sq_mid_q <= '0;
+      sq_low_i <= '0;
+      sq_low_q <= '0;
+    end else if (!stall) begin
+      sq_valid <= op_valid;
+      if (op_valid) begin
+        sq_lane <= op_lane;
+        sq_first <= op_first;
+        sq_last <= op_last;
+        sq_high_i <= 20'($signed(op_i[20:11]) * $signed(op_i[20:11]));
+        sq_high_q <= 20'($signed(op_q[20:11]) * $signed(op_q[20:11]));
+        sq_mid_i <= $signed(op_i[20:11]) * $signed({1'b0, op_i[10:0]});
+        sq_mid_q <= $signed(op_q[20:11]) * $signed({1'b0, op_q[10:0]});
+        sq_low_i <= op_i[10:0] * op_i[10:0];
+        sq_low_q <= op_q[10:0] * op_q[10:0];
+      end
+    end
+  end
+
+  // Add the I and Q products, with the rounding half
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      pair_lane <= '0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_high <= '0;
+      pair_mid <= '0;
+      pair_low <= '0;
+    end else if (!stall) begin
+      pair_valid <= sq_valid;
+      if (sq_valid) begin
+        pair_lane <= sq_lane;
+        pair_first <= sq_first;
+        pair_last <= sq_last;
+        pair_high <= sq_high_i + sq_high_q;
+        pair_mid <= 22'(sq_mid_i) + 22'(sq_mid_q);
+        pair_low <= 24'(sq_low_i) + 24'(sq_low_q) + 24'd32768;
+      end
+    end
+  end
+
+  // Align the products; bits below 2^12 come from one operand only
+  assign total = $signed({1'b0, pair_high, 10'd0}) + 31'(pair_mid) + $signed({19'd0, pair_low[23:12]});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+      term_lane <= '0;
+      term_first <= 1'b0;
+      term_last <= 1'b0;
+      term <= '0;
+    end else if (!stall) begin
+      term_valid <= pair_valid;
+      if (pair_valid) begin
+        term_lane <= pair_lane;
+        term_first <= pair_first;
+        term_last <= pair_last;
+        term <= total[28:4];
+      end
+    end
+  end
+
+  // Accumulate with saturation
+  assign power_sum = {1'b0, power_word[term_lane]} + 33'(term);
+  assign power_next = term_first ? 32'(term) : (power_sum[32] ? '1 : power_sum[31:0]);
+
+  for (genvar k = 0; k < LANES; k++) begin : g_power
+    logic        gclk;
+    logic        write;
+    logic [31:0] power;
+    logic [31:0] shadow;
+
+    assign write = term_valid && term_lane == 4'(k);
+
+    csic_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst | (write & !stall)),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    // Keep the finished sum for the beam-power memory
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        power <= '0;
+        shadow <= '0;
+      end else if (!stall && write) begin
+        if (term_last) begin
+          shadow <= power_next;
+        end else begin
+          power <= power_next;
+        end
+      end
+    end
+
+    assign power_word[k] = power;
+    assign shadow_word[k] = shadow;
+  end
+
+  // Return a shadow to the hub
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_valid <= 1'b0;
+      shadow_out <= '0;
+    end else if (!stall) begin
+      shadow_valid <= read_mine && ctl_arm.read_shadow;
+      if (read_mine && ctl_arm.read_shadow) begin
+        shadow_out <= shadow_word[read_index[3:0]];
+      end
+    end
+  end
+
+  assign ret_valid = op_out | shadow_valid;
+  assign ret_data = op_out ? {op_q, op_i} : {10'd0, shadow_out};
+
+endmodule
