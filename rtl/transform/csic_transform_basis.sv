@@ -44,11 +44,11 @@ module csic_transform_basis (
   logic [1:0]  phase;
   logic [3:0]  count;
   logic [18:0] chosen;
-  entry_t      leaf [32];
-  entry_t      level1 [16];
-  entry_t      level2 [8];
-  entry_t      stage1 [8];
-  entry_t      level3 [4];
+  entry_t      leaf [19];
+  entry_t      level1 [10];
+  entry_t      level2 [5];
+  entry_t      stage1 [5];
+  entry_t      level3 [3];
   entry_t      level4 [2];
   entry_t      stage2 [2];
   entry_t      winner;
@@ -90,27 +90,25 @@ module csic_transform_basis (
 
   // Build the tournament leaves from the bases not yet chosen
   always_comb begin
-    for (int f = 0; f < 32; f++) begin
-      leaf[f].ok = 1'b0;
-      leaf[f].index = 5'(f);
-      leaf[f].value = '0;
-    end
     for (int f = 0; f < 19; f++) begin
       leaf[f].ok = (5'(f) < n3) && !chosen[f];
+      leaf[f].index = 5'(f);
       leaf[f].value = energy[f];
     end
   end
 
-  // Play two levels per stage
+  // Play two levels per stage; the last entry of an odd level passes
   always_comb begin
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 9; i++)
       level1[i] = play(leaf[2 * i], leaf[2 * i + 1]);
-    for (int i = 0; i < 8; i++)
+    level1[9] = leaf[18];
+    for (int i = 0; i < 5; i++)
       level2[i] = play(level1[2 * i], level1[2 * i + 1]);
-    for (int i = 0; i < 4; i++)
-      level3[i] = play(stage1[2 * i], stage1[2 * i + 1]);
     for (int i = 0; i < 2; i++)
-      level4[i] = play(level3[2 * i], level3[2 * i + 1]);
+      level3[i] = play(stage1[2 * i], stage1[2 * i + 1]);
+    level3[2] = stage1[4];
+    level4[0] = play(level3[0], level3[1]);
+    level4[1] = level3[2];
     winner = play(stage2[0], stage2[1]);
   end
 

@@ -51,19 +51,9 @@ module csic_transform_power (
   );
 
   // Take whichever MAC has finished, since the two never finish together
-  always_ff @(posedge gclk) begin
-    if (rst)
-      pick_valid <= 1'b0;
-    else if (!stall)
-      pick_valid <= even_valid | odd_valid;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!stall && (even_valid || odd_valid)) begin
-      pick_i <= odd_valid ? odd_i : even_i;
-      pick_q <= odd_valid ? odd_q : even_q;
-    end
-  end
+  assign pick_valid = even_valid | odd_valid;
+  assign pick_i = odd_valid ? odd_i : even_i;
+  assign pick_q = odd_valid ? odd_q : even_q;
 
   // Square in 12-bit halves, x = 4096 upper + lower
   assign upper_i = pick_i[23:12];
