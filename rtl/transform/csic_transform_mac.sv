@@ -39,31 +39,22 @@ module csic_transform_mac (
   logic signed [27:0] pq_wi_high;
   logic signed [27:0] pq_wi_low;
 
-  logic               sum_valid;
-  logic               sum_first;
-  logic               sum_last;
-  logic signed [28:0] re_high;
-  logic signed [28:0] re_low;
-  logic signed [28:0] im_high;
-  logic signed [28:0] im_low;
-  logic signed [28:0] re_join;
-  logic signed [28:0] im_join;
-
-  logic               term_valid;
-  logic               term_first;
-  logic               term_last;
-  logic signed [35:0] term_re;
-  logic signed [35:0] term_im;
-  logic        [39:0] wide_re;
-  logic        [39:0] wide_im;
+  logic        [39:0] re_rows [4];
+  logic        [39:0] im_rows [4];
+  logic        [19:0] re_base_low;
+  logic        [19:0] re_base_high;
+  logic        [2:0]  re_base_carry;
+  logic        [19:0] im_base_low;
+  logic        [19:0] im_base_high;
+  logic        [2:0]  im_base_carry;
 
   logic               acc_done;
   logic        [19:0] acc_re_low;
   logic        [19:0] acc_re_high;
-  logic               acc_re_carry;
+  logic        [2:0]  acc_re_carry;
   logic        [19:0] acc_im_low;
   logic        [19:0] acc_im_high;
-  logic               acc_im_carry;
+  logic        [2:0]  acc_im_carry;
   logic        [19:0] total_re_high;
   logic        [19:0] total_im_high;
 
@@ -133,76 +124,39 @@ module csic_transform_mac (
     end
   end
 
-  // Form the real and imaginary halves
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-    end else if (!stall) begin
-      sum_valid <= part_valid;
-      sum_first <= part_first;
-      sum_last <= part_last;
-    end
-  end
+  // Line up the half products on 40 bits
+  // Q times Q is subtracted as its complement, and the two missing ones are added to the lower real half.
+  assign re_rows[0] = {{12{pi_wi_low[27]}}, pi_wi_low};
+  assign re_rows[1] = {{5{pi_wi_high[27]}}, pi_wi_high, 7'd0};
+  assign re_rows[2] = ~{{12{pq_wq_low[27]}}, pq_wq_low};
+  assign re_rows[3] = ~{{5{pq_wq_high[27]}}, pq_wq_high, 7'd0};
+  assign im_rows[0] = {{12{pi_wq_low[27]}}, pi_wq_low};
+  assign im_rows[1] = {{5{pi_wq_high[27]}}, pi_wq_high, 7'd0};
+  assign im_rows[2] = {{12{pq_wi_low[27]}}, pq_wi_low};
+  assign im_rows[3] = {{5{pq_wi_high[27]}}, pq_wi_high, 7'd0};
 
-  always_ff @(posedge gclk) begin
-    if (!stall && part_valid) begin
-      re_high <= pi_wi_high - pq_wq_high;
-      re_low <= pi_wi_low - pq_wq_low;
-      im_high <= pi_wq_high + pq_wi_high;
-      im_low <= pi_wq_low + pq_wi_low;
-    end
-  end
-
-  // Join the halves into one product term
-  assign re_join = re_high + (re_low >>> 7);
-  assign im_join = im_high + (im_low >>> 7);
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      term_valid <= 1'b0;
-      term_first <= 1'b0;
-      term_last <= 1'b0;
-    end else if (!stall) begin
-      term_valid <= sum_valid;
-      term_first <= sum_first;
-      term_last <= sum_last;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!stall && sum_valid) begin
-      term_re <= {re_join, re_low[6:0]};
-      term_im <= {im_join, im_low[6:0]};
-    end
-  end
-
-  assign wide_re = {{4{term_re[35]}}, term_re};
-  assign wide_im = {{4{term_im[35]}}, term_im};
+  // Start each sum from the rounding constant of rnd(acc, 12), so the result needs no adder of its own
+  assign re_base_low = part_first ? 20'd2048 : acc_re_low;
+  assign re_base_high = part_first ? 20'd0 : acc_re_high;
+  assign re_base_carry = part_first ? 3'd0 : acc_re_carry;
+  assign im_base_low = part_first ? 20'd2048 : acc_im_low;
+  assign im_base_high = part_first ? 20'd0 : acc_im_high;
+  assign im_base_carry = part_first ? 3'd0 : acc_im_carry;
 
   // Accumulate in two 20-bit halves with the carry one cycle late
   always_ff @(posedge gclk) begin
     if (rst)
       acc_done <= 1'b0;
     else if (!stall)
-      acc_done <= term_valid & term_last;
+      acc_done <= part_valid & part_last;
   end
 
-  // The rounding constant of rnd(acc, 12) is loaded with the first term, so the result needs no adder of its own.
   always_ff @(posedge gclk) begin
-    if (!stall && term_valid) begin
-      if (term_first) begin
-        {acc_re_carry, acc_re_low} <= {1'b0, wide_re[19:0]} + 21'd2048;
-        acc_re_high <= wide_re[39:20];
-        {acc_im_carry, acc_im_low} <= {1'b0, wide_im[19:0]} + 21'd2048;
-        acc_im_high <= wide_im[39:20];
-      end else begin
-        {acc_re_carry, acc_re_low} <= {1'b0, acc_re_low} + {1'b0, wide_re[19:0]};
-        acc_re_high <= acc_re_high + wide_re[39:20] + 20'(acc_re_carry);
-        {acc_im_carry, acc_im_low} <= {1'b0, acc_im_low} + {1'b0, wide_im[19:0]};
-        acc_im_high <= acc_im_high + wide_im[39:20] + 20'(acc_im_carry);
-      end
+    if (!stall && part_valid) begin
+      {acc_re_carry, acc_re_low} <= 23'(re_base_low) + 23'(re_rows[0][19:0]) + 23'(re_rows[1][19:0]) + 23'(re_rows[2][19:0]) + 23'(re_rows[3][19:0]) + 23'd2;
+      acc_re_high <= re_base_high + re_rows[0][39:20] + re_rows[1][39:20] + re_rows[2][39:20] + re_rows[3][39:20] + 20'(re_base_carry);
+      {acc_im_carry, acc_im_low} <= 23'(im_base_low) + 23'(im_rows[0][19:0]) + 23'(im_rows[1][19:0]) + 23'(im_rows[2][19:0]) + 23'(im_rows[3][19:0]);
+      acc_im_high <= im_base_high + im_rows[0][39:20] + im_rows[1][39:20] + im_rows[2][39:20] + im_rows[3][39:20] + 20'(im_base_carry);
     end
   end
 

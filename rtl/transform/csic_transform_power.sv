@@ -35,13 +35,8 @@ module csic_transform_power (
   logic        [23:0] lower_square_q;
 
   logic               sum_valid;
-  logic        [23:0] upper_sum;
-  logic signed [24:0] cross_sum;
-  logic        [25:0] lower_sum;
-
-  logic               merge_valid;
-  logic        [23:0] merge_upper;
-  logic signed [25:0] merge_middle;
+  logic        [31:0] upper_sum;
+  logic        [2:0]  lower_carry;
 
   csic_clock_gate u_gate (
     .clk     (clk),
@@ -79,7 +74,8 @@ module csic_transform_power (
     end
   end
 
-  // Add I and Q by weight, with the rounding constant of rnd(s, 16)
+  // Add I and Q above bit 16, and find the carry out of the 16 bits below
+  // The lower bits hold the rounding constant of rnd(s, 16), so their carry is the only part of them that matters.
   always_ff @(posedge gclk) begin
     if (rst)
       sum_valid <= 1'b0;
@@ -89,38 +85,22 @@ module csic_transform_power (
 
   always_ff @(posedge gclk) begin
     if (!stall && part_valid) begin
-      upper_sum <= 24'(upper_square_i) + 24'(upper_square_q);
-      cross_sum <= cross_i + cross_q;
-      lower_sum <= 26'(lower_square_i) + 26'(lower_square_q) + 26'd32768;
+      upper_sum <= {1'b0, upper_square_i, 8'd0} + {1'b0, upper_square_q, 8'd0} + 32'(cross_i >>> 3) + 32'(cross_q >>> 3) + 32'(lower_square_i[23:16]) + 32'(lower_square_q[23:16]);
+      lower_carry <= 3'(({cross_i[2:0], 13'd0} + {cross_q[2:0], 13'd0} + 19'(lower_square_i[15:0]) + 19'(lower_square_q[15:0]) + 19'd32768) >> 16);
     end
   end
 
-  // Fold the lower sum into the cross term at weight 2^13
-  always_ff @(posedge gclk) begin
-    if (rst)
-      merge_valid <= 1'b0;
-    else if (!stall)
-      merge_valid <= sum_valid;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!stall && sum_valid) begin
-      merge_upper <= upper_sum;
-      merge_middle <= cross_sum + $signed({1'b0, lower_sum[25:13]});
-    end
-  end
-
-  // Drop the 16 fraction bits. The sum never exceeds 2^31, so usat(., 32) needs no clamp.
+  // Add the carry. The sum never exceeds 2^31, so usat(., 32) needs no clamp.
   always_ff @(posedge gclk) begin
     if (rst)
       power_valid <= 1'b0;
     else if (!stall)
-      power_valid <= merge_valid;
+      power_valid <= sum_valid;
   end
 
   always_ff @(posedge gclk) begin
-    if (!stall && merge_valid)
-      power <= {merge_upper, 8'd0} + 32'(merge_middle >>> 3);
+    if (!stall && sum_valid)
+      power <= upper_sum + 32'(lower_carry);
   end
 
 endmodule

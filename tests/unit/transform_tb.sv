@@ -5,7 +5,7 @@
 module transform_tb;
 
   localparam int DEPTH = 16384;
-  localparam int TAIL = 14;
+  localparam int TAIL = 11;
 
   logic           clk;
   logic           rst;
