@@ -191,7 +191,7 @@ module csic_transform (
     .rdata (twiddle_data)
   );
 
-  // Select the bank pair of the layer; the MAC operand registers take it across the corner
+  // Select the bank pair of the layer for the MAC operand registers
   assign even_proj = layer[0] ? proj_data[2] : proj_data[0];
   assign odd_proj = layer[0] ? proj_data[3] : proj_data[1];
 
@@ -255,7 +255,8 @@ module csic_transform (
     end
   end
 
-  // Write X of the MAC that finished; the one-cycle offset keeps them apart
+  // Write X of whichever MAC finished
+  // MAC 1 runs one cycle behind MAC 0, so the two never write in the same cycle.
   assign coef_write = even_valid | odd_valid;
   assign coef_write_addr = even_valid ? coef_even_addr : coef_odd_addr;
   assign coef_write_data = even_valid ? {{8{even_q[23]}}, even_q, {8{even_i[23]}}, even_i} : {{8{odd_q[23]}}, odd_q, {8{odd_i[23]}}, odd_i};

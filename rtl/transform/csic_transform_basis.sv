@@ -97,7 +97,7 @@ module csic_transform_basis (
     end
   end
 
-  // Play two levels per stage; the last entry of an odd level passes
+  // Play two levels per stage, passing the odd entry of a level up
   always_comb begin
     for (int i = 0; i < 9; i++)
       level1[i] = play(leaf[2 * i], leaf[2 * i + 1]);

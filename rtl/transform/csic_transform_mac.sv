@@ -135,7 +135,8 @@ module csic_transform_mac (
   assign im_rows[2] = {{12{pq_wi_low[27]}}, pq_wi_low};
   assign im_rows[3] = {{5{pq_wi_high[27]}}, pq_wi_high, 7'd0};
 
-  // Start each sum from the rounding constant of rnd(acc, 12), so the result needs no adder of its own
+  // Start each sum from its first term
+  // The first term comes with the rounding constant of rnd(acc, 12), so the result needs no adder of its own.
   assign re_base_low = part_first ? 20'd2048 : acc_re_low;
   assign re_base_high = part_first ? 20'd0 : acc_re_high;
   assign re_base_carry = part_first ? 3'd0 : acc_re_carry;

@@ -50,7 +50,7 @@ module csic_transform_power (
   assign pick_i = odd_valid ? odd_i : even_i;
   assign pick_q = odd_valid ? odd_q : even_q;
 
-  // Square in 12-bit halves, x = 4096 upper + lower
+  // Square in 12-bit halves (x = 4096 upper + lower)
   assign upper_i = pick_i[23:12];
   assign upper_q = pick_q[23:12];
   assign lower_i = pick_i[11:0];
@@ -90,7 +90,8 @@ module csic_transform_power (
     end
   end
 
-  // Add the carry. The sum never exceeds 2^31, so usat(., 32) needs no clamp.
+  // Add the carry
+  // The sum never exceeds 2^31, so usat(., 32) needs no clamp.
   always_ff @(posedge gclk) begin
     if (rst)
       power_valid <= 1'b0;
