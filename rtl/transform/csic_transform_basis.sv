@@ -190,7 +190,6 @@ module csic_transform_basis (
             done <= 1'b1;
           end
         end
-        default: state <= IDLE;
       endcase
     end
   end

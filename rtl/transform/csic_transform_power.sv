@@ -86,7 +86,7 @@ module csic_transform_power (
   always_ff @(posedge gclk) begin
     if (!stall && part_valid) begin
       upper_sum <= {1'b0, upper_square_i, 8'd0} + {1'b0, upper_square_q, 8'd0} + 32'(cross_i >>> 3) + 32'(cross_q >>> 3) + 32'(lower_square_i[23:16]) + 32'(lower_square_q[23:16]);
-      lower_carry <= 3'(({cross_i[2:0], 13'd0} + {cross_q[2:0], 13'd0} + 19'(lower_square_i[15:0]) + 19'(lower_square_q[15:0]) + 19'd32768) >> 16);
+      lower_carry <= 3'((19'({cross_i[2:0], 13'd0}) + 19'({cross_q[2:0], 13'd0}) + 19'(lower_square_i[15:0]) + 19'(lower_square_q[15:0]) + 19'd32768) >> 16);
     end
   end
 
