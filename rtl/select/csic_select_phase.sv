@@ -1,0 +1,156 @@
+// 16-PSK phase
+
+module csic_select_phase (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               stall,
+  input  logic               sample_valid,
+  input  logic signed [23:0] sample_i,
+  input  logic signed [23:0] sample_q,
+  output logic [3:0]         phase
+);
+
+  localparam logic [15:0] TAN_1 = 16'd13036;
+  localparam logic [15:0] TAN_3 = 16'd43790;
+
+  logic        first;
+  logic        second;
+  logic [23:0] mag_i;
+  logic [23:0] mag_q;
+  logic        negative_i;
+  logic        negative_q;
+
+  logic [23:0] scaled;
+  logic [23:0] against;
+  logic [39:0] product_1;
+  logic [39:0] product_3;
+
+  logic        test_first;
+  logic        test_second;
+  logic [23:0] high_1;
+  logic [23:0] high_3;
+  logic        sticky_1;
+  logic        sticky_3;
+  logic [23:0] level;
+  logic [1:0]  quadrant;
+
+  logic [24:0] compare_1;
+  logic [24:0] compare_3;
+  logic        inside_1;
+  logic        inside_3;
+  logic        narrow;
+  logic        middle;
+  logic        steep;
+  logic        outer;
+  logic        sector_valid;
+  logic [1:0]  sector_quadrant;
+  logic [2:0]  sector;
+
+  // Take magnitudes and signs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else if (!stall) begin
+      first <= sample_valid;
+      second <= first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && sample_valid) begin
+      mag_i <= sample_i[23] ? 24'(-sample_i) : 24'(sample_i);
+      mag_q <= sample_q[23] ? 24'(-sample_q) : 24'(sample_q);
+      negative_i <= sample_i[23];
+      negative_q <= sample_q[23];
+    end
+  end
+
+  // Scale a by tan(pi/16) and tan(3pi/16) first, then b, sharing the two constant
+  // multipliers over two cycles. Candidates reach this unit at most every other cycle.
+  assign scaled = second ? mag_q : mag_i;
+  assign against = second ? mag_i : mag_q;
+  assign product_1 = scaled * TAN_1;
+  assign product_3 = scaled * TAN_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_first <= 1'b0;
+      test_second <= 1'b0;
+    end else if (!stall) begin
+      test_first <= first;
+      test_second <= second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && (first || second)) begin
+      high_1 <= product_1[39:16];
+      high_3 <= product_3[39:16];
+      sticky_1 <= (product_1[15:0] != 16'd0);
+      sticky_3 <= (product_3[15:0] != 16'd0);
+      level <= against;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && second)
+      quadrant <= {negative_i, negative_q};
+  end
+
+  // First cycle: b * 65536 <= a * K is floor(a K / 65536) >= b.
+  // Second cycle: b * K <= a * 65536 is ceil(b K / 65536) <= a.
+  assign compare_1 = {1'b0, high_1} + {1'b0, ~level} + 25'(test_second ? sticky_1 : 1'b1);
+  assign compare_3 = {1'b0, high_3} + {1'b0, ~level} + 25'(test_second ? sticky_3 : 1'b1);
+  assign inside_1 = compare_1[24];
+  assign inside_3 = compare_3[24];
+
+  always_ff @(posedge clk) begin
+    if (!stall && test_first) begin
+      narrow <= inside_1;
+      middle <= inside_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && test_second) begin
+      steep <= ~inside_3;
+      outer <= ~inside_1;
+      sector_quadrant <= quadrant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sector_valid <= 1'b0;
+    else if (!stall)
+      sector_valid <= test_second;
+  end
+
+  // Pick the sector within the quadrant
+  always_comb begin
+    if (narrow)
+      sector = 3'd0;
+    else if (middle)
+      sector = 3'd1;
+    else if (steep)
+      sector = 3'd2;
+    else if (outer)
+      sector = 3'd3;
+    else
+      sector = 3'd4;
+  end
+
+  // Map the sector to the quadrant, xi < 0 then xq < 0
+  always_ff @(posedge clk) begin
+    if (!stall && sector_valid) begin
+      case (sector_quadrant)
+        2'b00: phase <= {1'b0, sector};
+        2'b10: phase <= 4'd8 - {1'b0, sector};
+        2'b11: phase <= 4'd8 + {1'b0, sector};
+        default: phase <= 4'(5'd16 - {2'b0, sector});
+      endcase
+    end
+  end
+
+endmodule
