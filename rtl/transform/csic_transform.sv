@@ -119,6 +119,7 @@ module csic_transform (
   end
 
   // Share each projection bank between pass 2 writes and transform reads
+  // Pass 2 fills only the other bank pair while a layer runs, so a write never meets a read.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       proj_write[b] = proj_wr_en && proj_wr_bank == 2'(b);
@@ -261,6 +262,7 @@ module csic_transform (
   assign coef_write_addr = even_valid ? coef_even_addr : coef_odd_addr;
   assign coef_write_data = even_valid ? {{8{even_q[23]}}, even_q, {8{even_i[23]}}, even_i} : {{8{odd_q[23]}}, odd_q, {8{odd_i[23]}}, odd_i};
 
+  // Share each coefficient bank with the selection unit, which reads only after the last layer
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       coef_bank_write[b] = coef_write && layer == 2'(b);
