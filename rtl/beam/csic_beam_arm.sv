@@ -12,8 +12,8 @@ module csic_beam_arm
   input  logic                      test_en,
   input  logic [63:0]               word_in,
   input  beam_ctl_t                 ctl_in,
-  output logic                      ret_valid,
-  output logic [2*PROJ_BITS-1:0]    ret_data
+  output logic                      result_valid,
+  output logic [2*PROJ_BITS-1:0]    result_data
 );
 
   // Groups of at most 8 lanes, as even as possible, two to a squarer
@@ -49,7 +49,7 @@ module csic_beam_arm
       ctl <= '0;
     end else if (!stall) begin
       ctl <= ctl_in;
-      if (ctl_in.elem && !ctl_in.half) begin
+      if (ctl_in.valid && !ctl_in.half) begin
         word <= word_in;
       end
     end
@@ -83,8 +83,8 @@ module csic_beam_arm
       .ctl_arm   (ctl),
       .ctl_lane  (group_ctl[2 * s]),
       .hold      (hold[2*PROJ_BITS*group_first(2 * s) +: 2*PROJ_BITS*squarer_lanes(s)]),
-      .ret_valid (out_valid[s]),
-      .ret_data  (out_data[s])
+      .result_valid (out_valid[s]),
+      .result_data  (out_data[s])
     );
   end
 
@@ -98,12 +98,12 @@ module csic_beam_arm
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ret_valid <= 1'b0;
-      ret_data <= '0;
+      result_valid <= 1'b0;
+      result_data <= '0;
     end else if (!stall) begin
-      ret_valid <= |out_valid;
+      result_valid <= |out_valid;
       if (|out_valid) begin
-        ret_data <= out_merge;
+        result_data <= out_merge;
       end
     end
   end

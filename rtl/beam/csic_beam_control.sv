@@ -35,14 +35,16 @@ module csic_beam_control
   output logic [63:0]               proj_wr_data
 );
 
-  // Cycles from the issue of a pass's last element to the first read of
-  // its results: a holding register is written 9 cycles after issue and a
-  // read reaches the arm 4 cycles after its own issue; the squarer's sum of
-  // local lane k is in its shadow 14 + k cycles after issue.
+  // Lags from the issue of a pass's last element to the first read of its
+  // results. A holding register is written 9 cycles after that issue and a
+  // read reaches the arm 4 cycles after its own, so projections wait 5. A
+  // squarer puts its local lane k into the shadow 14 + k cycles after the
+  // issue, and global lane k, which is never below k, is read at 14 + k.
   localparam int HOLD_LAG = 5;
   localparam int DRAIN_LAG = 10;
-  // A read's answer reaches the hub return register 7 cycles after issue
-  localparam int RET_LAG = 7;
+
+  // Cycles from the issue of a read to its word in the return register
+  localparam int RETURN_LAG = 7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -64,12 +66,12 @@ module csic_beam_control
   logic                pass2;
   logic [1:0]          layer;
 
-  logic [3:0]          cyc;
-  logic                pol;
+  logic [3:0]          slot;
+  logic                polarization;
   logic [6:0]          unit;
-  logic [4:0]          freq;
+  logic [4:0]          frequency;
   logic [8:0]          block_base;
-  logic                elem;
+  logic                slot_valid;
   logic                pass_end;
   logic                last_unit;
   logic                last_block;
@@ -88,8 +90,8 @@ module csic_beam_control
   logic                tap;
   logic                read_busy;
   logic [5:0]          read_lane;
-  logic                read_pol;
-  logic [4:0]          read_freq;
+  logic                read_polarization;
+  logic [4:0]          read_frequency;
   logic [8:0]          drain_base;
   logic [8:0]          drain_beam;
   logic                read_end;
@@ -98,14 +100,16 @@ module csic_beam_control
   logic [6:0]          row_addr;
 
   beam_ctl_t           ctl_next;
-  beam_ctl_t           ctl_q;
-  beam_ctl_t           ctl_d1;
+  beam_ctl_t           ctl_issue;
+  beam_ctl_t           ctl_read;
   write_t              write_next;
-  write_t              write_q;
-  write_t              write_pipe [RET_LAG];
-  logic [2:0]          bank_d1;
-  logic [2*PROJ_BITS-1:0] ret_data;
+  write_t              write_issue;
+  write_t              write_pipe [RETURN_LAG];
+  logic [2:0]          bank_read;
+  logic [2*PROJ_BITS-1:0] result_data;
 
+  // Phase steps of beam j along n1 and n2, l * 16 / (O1 * N1) and
+  // m * 16 / (O2 * N2) mod 16, where l and m are bit fields of j
   function automatic beam_t beam_of(input logic [2:0] geometry, input logic [7:0] j, input logic active);
     beam_t beam;
     beam.active = active;
@@ -135,11 +139,11 @@ module csic_beam_control
   endfunction
 
   // Element stream position
-  assign elem = pass2 || (5'(cyc) < cfg.n1n2);
-  assign pass_end = pass2 ? (5'(cyc) == cfg.n1n2 - 5'd1) : (cyc == 4'd15);
-  assign last_unit = pass2 ? (freq == cfg.n3 - 5'd1) : (unit == cfg.units - 7'd1);
+  assign slot_valid = pass2 || (5'(slot) < cfg.n1n2);
+  assign pass_end = pass2 ? (5'(slot) == cfg.n1n2 - 5'd1) : (slot == 4'd15);
+  assign last_unit = pass2 ? (frequency == cfg.n3 - 5'd1) : (unit == cfg.units - 7'd1);
   assign last_block = block_base + 9'(LANES) >= cfg.beams;
-  assign word = (pol ? cfg.n1n2[4:1] : 4'd0) | {1'b0, cyc[3:1]};
+  assign word = (polarization ? cfg.n1n2[4:1] : 4'd0) | {1'b0, slot[3:1]};
 
   // Beam of the lane being loaded
   assign load_beam = load_base + 9'(load_lane);
@@ -157,28 +161,29 @@ module csic_beam_control
     endcase
   end
 
-  // Read batch position
+  // Start a read batch; the lag line, the batch counter and the issue
+  // register take 3 cycles of the lag
   assign tap = pass2 ? lag[HOLD_LAG - 3] : lag[DRAIN_LAG - 3];
   assign drain_beam = drain_base + 9'(read_lane);
   assign read_end = pass2 ? (read_lane == 6'(cfg.beams_l) - 6'd1)
                           : (read_lane == 6'(LANES - 1) || drain_beam == cfg.beams - 9'd1);
-  assign read_final = pass2 ? (read_end && read_pol && read_freq == cfg.n3 - 5'd1)
+  assign read_final = pass2 ? (read_end && read_polarization && read_frequency == cfg.n3 - 5'd1)
                             : (drain_beam == cfg.beams - 9'd1);
-  assign row = read_pol ? 4'(cfg.beams_l) + 4'(read_lane) : 4'(read_lane);
-  assign row_addr = 7'(row[3:1]) * 7'(cfg.n3) + 7'(read_freq);
+  assign row = read_polarization ? 4'(cfg.beams_l) + 4'(read_lane) : 4'(read_lane);
+  assign row_addr = 7'(row[3:1]) * 7'(cfg.n3) + 7'(read_frequency);
 
   // Compose the next broadcast control
   always_comb begin
     ctl_next = '0;
     if (state == STREAM) begin
-      ctl_next.elem = elem;
-      ctl_next.half = cyc[0];
-      ctl_next.first = cyc == 4'd0;
-      ctl_next.last = 5'(cyc) == cfg.n1n2 - 5'd1;
-      ctl_next.row = (cyc[2:0] & (cfg.n2 - 3'd1)) == 3'd0;
-      ctl_next.start = cyc == 4'd0 && !pol && (pass2 ? freq == 5'd0 : unit == 7'd0);
-      ctl_next.block_first = unit == 7'd0 && !pol;
-      ctl_next.block_last = unit == cfg.units - 7'd1 && pol;
+      ctl_next.valid = slot_valid;
+      ctl_next.half = slot[0];
+      ctl_next.first = slot == 4'd0;
+      ctl_next.last = 5'(slot) == cfg.n1n2 - 5'd1;
+      ctl_next.row = (slot[2:0] & (cfg.n2 - 3'd1)) == 3'd0;
+      ctl_next.start = slot == 4'd0 && !polarization && (pass2 ? frequency == 5'd0 : unit == 7'd0);
+      ctl_next.block_first = unit == 7'd0 && !polarization;
+      ctl_next.block_last = unit == cfg.units - 7'd1 && polarization;
       ctl_next.pass2 = pass2;
     end
     if (load_busy) begin
@@ -211,10 +216,10 @@ module csic_beam_control
       state <= IDLE;
       pass2 <= 1'b0;
       layer <= '0;
-      cyc <= '0;
-      pol <= 1'b0;
+      slot <= '0;
+      polarization <= 1'b0;
       unit <= '0;
-      freq <= '0;
+      frequency <= '0;
       block_base <= '0;
       select_start <= 1'b0;
       pass2_done <= 1'b0;
@@ -235,21 +240,21 @@ module csic_beam_control
         end
         LOAD: begin
           if (load_end) begin
-            cyc <= '0;
-            pol <= 1'b0;
+            slot <= '0;
+            polarization <= 1'b0;
             unit <= pass2 ? 7'(layer) : 7'd0;
-            freq <= '0;
+            frequency <= '0;
             state <= STREAM;
           end
         end
         STREAM: begin
-          cyc <= pass_end ? 4'd0 : cyc + 4'd1;
+          slot <= pass_end ? 4'd0 : slot + 4'd1;
           if (pass_end) begin
-            pol <= !pol;
+            polarization <= !polarization;
           end
-          if (pass_end && pol) begin
+          if (pass_end && polarization) begin
             if (pass2) begin
-              freq <= freq + 5'd1;
+              frequency <= frequency + 5'd1;
               unit <= unit + 7'(cfg.rank);
             end else if (last_unit) begin
               unit <= '0;
@@ -263,7 +268,7 @@ module csic_beam_control
           end
         end
         FLUSH: begin
-          if (write_pipe[RET_LAG - 1].final_write) begin
+          if (write_pipe[RETURN_LAG - 1].final_write) begin
             if (pass2) begin
               pass2_done <= 1'b1;
               state <= IDLE;
@@ -312,18 +317,18 @@ module csic_beam_control
       lag <= '0;
       read_busy <= 1'b0;
       read_lane <= '0;
-      read_pol <= 1'b0;
-      read_freq <= '0;
+      read_polarization <= 1'b0;
+      read_frequency <= '0;
       drain_base <= '0;
     end else if (!stall) begin
-      lag <= {lag[DRAIN_LAG-4:0], ctl_q.elem && ctl_q.last && (ctl_q.pass2 || ctl_q.block_last)};
+      lag <= {lag[DRAIN_LAG-4:0], ctl_issue.valid && ctl_issue.last && (ctl_issue.pass2 || ctl_issue.block_last)};
       if (state == IDLE) begin
-        read_pol <= 1'b0;
-        read_freq <= '0;
+        read_polarization <= 1'b0;
+        read_frequency <= '0;
         drain_base <= '0;
       end else if (read_busy && read_end) begin
-        read_pol <= !read_pol;
-        read_freq <= read_freq + 5'(read_pol);
+        read_polarization <= !read_polarization;
+        read_frequency <= read_frequency + 5'(read_polarization);
         drain_base <= drain_base + 9'(LANES);
       end
       if (tap) begin
@@ -341,23 +346,23 @@ module csic_beam_control
   // Issue registers and the bank read
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctl_q <= '0;
-      ctl_d1 <= '0;
+      ctl_issue <= '0;
+      ctl_read <= '0;
       ctl_land <= '0;
-      write_q <= '0;
+      write_issue <= '0;
       ev_rd_req <= 1'b0;
       ev_rd_addr <= '0;
-      bank_d1 <= '0;
+      bank_read <= '0;
       bank_land <= '0;
     end else if (!stall) begin
-      ctl_q <= ctl_next;
-      ctl_d1 <= ctl_q;
-      ctl_land <= ctl_d1;
-      write_q <= write_next;
-      ev_rd_req <= state == STREAM && elem && !cyc[0];
+      ctl_issue <= ctl_next;
+      ctl_read <= ctl_issue;
+      ctl_land <= ctl_read;
+      write_issue <= write_next;
+      ev_rd_req <= state == STREAM && slot_valid && !slot[0];
       ev_rd_addr <= {unit, word};
-      bank_d1 <= ev_rd_addr[10:8];
-      bank_land <= bank_d1;
+      bank_read <= ev_rd_addr[10:8];
+      bank_land <= bank_read;
     end
   end
 
@@ -365,15 +370,15 @@ module csic_beam_control
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pipe <= '{default: '0};
-      ret_data <= '0;
+      result_data <= '0;
       power_addr <= '0;
     end else if (!stall) begin
-      write_pipe[0] <= write_q;
-      for (int i = 1; i < RET_LAG; i++) begin
+      write_pipe[0] <= write_issue;
+      for (int i = 1; i < RETURN_LAG; i++) begin
         write_pipe[i] <= write_pipe[i - 1];
       end
       if (west_valid || south_valid) begin
-        ret_data <= west_valid ? west_data : south_data;
+        result_data <= west_valid ? west_data : south_data;
       end
       if (state == IDLE && search_start) begin
         power_addr <= '0;
@@ -383,12 +388,12 @@ module csic_beam_control
     end
   end
 
-  assign power_wr = write_pipe[RET_LAG - 1].power;
-  assign power_data = ret_data[31:0];
-  assign proj_wr_en = write_pipe[RET_LAG - 1].proj;
-  assign proj_wr_bank = write_pipe[RET_LAG - 1].bank;
-  assign proj_wr_addr = write_pipe[RET_LAG - 1].addr;
-  assign proj_wr_data = {{(32 - PROJ_BITS){ret_data[2*PROJ_BITS-1]}}, ret_data[2*PROJ_BITS-1:PROJ_BITS],
-                         {(32 - PROJ_BITS){ret_data[PROJ_BITS-1]}}, ret_data[PROJ_BITS-1:0]};
+  assign power_wr = write_pipe[RETURN_LAG - 1].power;
+  assign power_data = result_data[31:0];
+  assign proj_wr_en = write_pipe[RETURN_LAG - 1].proj;
+  assign proj_wr_bank = write_pipe[RETURN_LAG - 1].bank;
+  assign proj_wr_addr = write_pipe[RETURN_LAG - 1].addr;
+  assign proj_wr_data = {{(32 - PROJ_BITS){result_data[2*PROJ_BITS-1]}}, result_data[2*PROJ_BITS-1:PROJ_BITS],
+                         {(32 - PROJ_BITS){result_data[PROJ_BITS-1]}}, result_data[PROJ_BITS-1:0]};
 
 endmodule

@@ -23,26 +23,26 @@ module csic_beam_group
   beam_ctl_t                ctl1;
   beam_ctl_t                ctl2;
   beam_ctl_t                ctl3;
-  logic [31:0]              elem;
-  logic signed [15:0]       elem_i;
-  logic signed [15:0]       elem_q;
-  logic signed [31:0]       prod_i [1:3];
-  logic signed [31:0]       prod_q [1:3];
-  logic signed [15:0]       part_i [4];
-  logic signed [15:0]       part_q [4];
-  logic [3:0][16:0]         rot_i;
-  logic [3:0][16:0]         rot_q;
+  logic [31:0]              element;
+  logic signed [15:0]       element_i;
+  logic signed [15:0]       element_q;
+  logic signed [31:0]       wide_i [1:3];
+  logic signed [31:0]       wide_q [1:3];
+  logic signed [15:0]       product_i [4];
+  logic signed [15:0]       product_q [4];
+  logic [3:0][16:0]         rotated_i;
+  logic [3:0][16:0]         rotated_q;
   logic                     clk_acc;
   logic                     clk_hold;
 
-  // Group register, holding each word for its two elements
+  // Hold each word for its two elements
   always_ff @(posedge clk) begin
     if (rst) begin
       word <= '0;
       ctl0 <= '0;
     end else if (!stall) begin
       ctl0 <= ctl_in;
-      if (ctl_in.elem && !ctl_in.half) begin
+      if (ctl_in.valid && !ctl_in.half) begin
         word <= word_in;
       end
     end
@@ -51,38 +51,38 @@ module csic_beam_group
   // Pick element 0, then element 1
   always_ff @(posedge clk) begin
     if (rst) begin
-      elem <= '0;
+      element <= '0;
       ctl1 <= '0;
     end else if (!stall) begin
       ctl1 <= ctl0;
-      if (ctl0.elem) begin
-        elem <= ctl0.half ? word[63:32] : word[31:0];
+      if (ctl0.valid) begin
+        element <= ctl0.half ? word[63:32] : word[31:0];
       end
     end
   end
 
-  assign elem_i = elem[15:0];
-  assign elem_q = elem[31:16];
+  assign element_i = element[15:0];
+  assign element_q = element[31:16];
 
   // Form the rounded products R(x, k) shared by the lanes
   for (genvar k = 1; k < 4; k++) begin : g_product
-    assign prod_i[k] = elem_i * COS[k] + 32'sd8192;
-    assign prod_q[k] = elem_q * COS[k] + 32'sd8192;
+    assign wide_i[k] = element_i * COS[k] + 32'sd8192;
+    assign wide_q[k] = element_q * COS[k] + 32'sd8192;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_i <= '{default: '0};
-      part_q <= '{default: '0};
+      product_i <= '{default: '0};
+      product_q <= '{default: '0};
       ctl2 <= '0;
     end else if (!stall) begin
       ctl2 <= ctl1;
-      if (ctl1.elem) begin
-        part_i[0] <= elem_i;
-        part_q[0] <= elem_q;
+      if (ctl1.valid) begin
+        product_i[0] <= element_i;
+        product_q[0] <= element_q;
         for (int k = 1; k < 4; k++) begin
-          part_i[k] <= prod_i[k][29:14];
-          part_q[k] <= prod_q[k][29:14];
+          product_i[k] <= wide_i[k][29:14];
+          product_q[k] <= wide_q[k][29:14];
         end
       end
     end
@@ -91,17 +91,17 @@ module csic_beam_group
   // Combine into the four octant rotations
   always_ff @(posedge clk) begin
     if (rst) begin
-      rot_i <= '0;
-      rot_q <= '0;
+      rotated_i <= '0;
+      rotated_q <= '0;
       ctl3 <= '0;
     end else if (!stall) begin
       ctl3 <= ctl2;
-      if (ctl2.elem) begin
-        rot_i[0] <= 17'(part_i[0]);
-        rot_q[0] <= 17'(part_q[0]);
+      if (ctl2.valid) begin
+        rotated_i[0] <= 17'(product_i[0]);
+        rotated_q[0] <= 17'(product_q[0]);
         for (int s = 1; s < 4; s++) begin
-          rot_i[s] <= 17'(part_i[s]) + 17'(part_q[4 - s]);
-          rot_q[s] <= 17'(part_q[s]) - 17'(part_i[4 - s]);
+          rotated_i[s] <= 17'(product_i[s]) + 17'(product_q[4 - s]);
+          rotated_q[s] <= 17'(product_q[s]) - 17'(product_i[4 - s]);
         end
       end
     end
@@ -112,14 +112,14 @@ module csic_beam_group
   // Gate the accumulators and holding registers
   csic_clock_gate u_gate_acc (
     .clk     (clk),
-    .en      (rst | (ctl3.elem & !stall)),
+    .en      (rst | (ctl3.valid & !stall)),
     .test_en (test_en),
     .gclk    (clk_acc)
   );
 
   csic_clock_gate u_gate_hold (
     .clk     (clk),
-    .en      (rst | (ctl3.elem & ctl3.last & !stall)),
+    .en      (rst | (ctl3.valid & ctl3.last & !stall)),
     .test_en (test_en),
     .gclk    (clk_hold)
   );
@@ -134,12 +134,12 @@ module csic_beam_group
       .rst      (rst),
       .stall    (stall),
       .ctl1     (ctl1),
-      .elem2    (ctl2.elem),
-      .elem3    (ctl3.elem),
+      .valid2    (ctl2.valid),
+      .valid3    (ctl3.valid),
       .first3   (ctl3.first),
       .last3    (ctl3.last),
-      .rot_i    (rot_i),
-      .rot_q    (rot_q),
+      .rotated_i    (rotated_i),
+      .rotated_q    (rotated_q),
       .hold     (hold[2*PROJ_BITS*k +: 2*PROJ_BITS])
     );
   end

@@ -11,25 +11,25 @@ module csic_beam_lane
   input  logic                         rst,
   input  logic                         stall,
   input  beam_ctl_t                    ctl1,
-  input  logic                         elem2,
-  input  logic                         elem3,
+  input  logic                         valid2,
+  input  logic                         valid3,
   input  logic                         first3,
   input  logic                         last3,
-  input  logic [3:0][16:0]             rot_i,
-  input  logic [3:0][16:0]             rot_q,
+  input  logic [3:0][16:0]             rotated_i,
+  input  logic [3:0][16:0]             rotated_q,
   output logic [2*PROJ_BITS-1:0]       hold
 );
 
   beam_t       beam_next;
-  beam_t       beam_cur;
-  beam_t       beam_use;
+  beam_t       beam_current;
+  beam_t       beam_in_use;
   logic [3:0]  phase;
   logic [3:0]  row_phase;
   logic [3:0]  row_step;
   logic        active2;
   logic [7:0]  pick;
-  logic        neg_i;
-  logic        neg_q;
+  logic        negate_i;
+  logic        negate_q;
   logic        active3;
   logic [16:0] term_i;
   logic [16:0] term_q;
@@ -47,10 +47,10 @@ module csic_beam_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       beam_next <= '0;
-      beam_cur <= '0;
+      beam_current <= '0;
     end else if (!stall) begin
       if (ctl1.start) begin
-        beam_cur <= beam_next;
+        beam_current <= beam_next;
       end
       if (ctl1.load && ctl1.load_lane == 6'(LANE)) begin
         beam_next <= ctl1.load_beam;
@@ -61,16 +61,16 @@ module csic_beam_lane
   end
 
   // Step the phase along n2, and along n1 at each row start
-  assign beam_use = ctl1.start ? beam_next : beam_cur;
-  assign row_step = row_phase + beam_use.step_row;
+  assign beam_in_use = ctl1.start ? beam_next : beam_current;
+  assign row_step = row_phase + beam_in_use.step_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
       row_phase <= '0;
       active2 <= 1'b0;
-    end else if (!stall && ctl1.elem) begin
-      active2 <= beam_use.active;
+    end else if (!stall && ctl1.valid) begin
+      active2 <= beam_in_use.active;
       if (ctl1.first) begin
         phase <= '0;
         row_phase <= '0;
@@ -78,7 +78,7 @@ module csic_beam_lane
         phase <= row_step;
         row_phase <= row_step;
       end else begin
-        phase <= phase + beam_use.step_col;
+        phase <= phase + beam_in_use.step_col;
       end
     end
   end
@@ -87,13 +87,13 @@ module csic_beam_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= '0;
-      neg_i <= 1'b0;
-      neg_q <= 1'b0;
+      negate_i <= 1'b0;
+      negate_q <= 1'b0;
       active3 <= 1'b0;
-    end else if (!stall && elem2) begin
+    end else if (!stall && valid2) begin
       pick <= 8'd1 << phase[2:0];
-      neg_i <= phase[3];
-      neg_q <= phase[3] ^ phase[2];
+      negate_i <= phase[3];
+      negate_q <= phase[3] ^ phase[2];
       active3 <= active2;
     end
   end
@@ -103,19 +103,19 @@ module csic_beam_lane
     term_i = '0;
     term_q = '0;
     for (int s = 0; s < 4; s++) begin
-      term_i = term_i | ({17{pick[s]}} & rot_i[s]) | ({17{pick[4 + s]}} & rot_q[s]);
-      term_q = term_q | ({17{pick[s]}} & rot_q[s]) | ({17{pick[4 + s]}} & rot_i[s]);
+      term_i = term_i | ({17{pick[s]}} & rotated_i[s]) | ({17{pick[4 + s]}} & rotated_q[s]);
+      term_q = term_q | ({17{pick[s]}} & rotated_q[s]) | ({17{pick[4 + s]}} & rotated_i[s]);
     end
   end
 
   // Negate as inverse plus one, the one entering as carry
-  assign flip_i = term_i ^ {17{neg_i}};
-  assign flip_q = term_q ^ {17{neg_q}};
+  assign flip_i = term_i ^ {17{negate_i}};
+  assign flip_q = term_q ^ {17{negate_q}};
   assign base_i = first3 ? '0 : acc_i;
   assign base_q = first3 ? '0 : acc_q;
-  assign sum_i = base_i + {{(PROJ_BITS - 17){flip_i[16]}}, flip_i} + PROJ_BITS'(neg_i);
-  assign sum_q = base_q + {{(PROJ_BITS - 17){flip_q[16]}}, flip_q} + PROJ_BITS'(neg_q);
-  assign update = elem3 && active3;
+  assign sum_i = base_i + {{(PROJ_BITS - 17){flip_i[16]}}, flip_i} + PROJ_BITS'(negate_i);
+  assign sum_q = base_q + {{(PROJ_BITS - 17){flip_q[16]}}, flip_q} + PROJ_BITS'(negate_q);
+  assign update = valid3 && active3;
 
   // Accumulate
   always_ff @(posedge clk_acc) begin

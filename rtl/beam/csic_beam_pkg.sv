@@ -11,7 +11,7 @@ package csic_beam_pkg;
 
   // Broadcast control, one element a cycle
   typedef struct packed {
-    logic       elem;
+    logic       valid;
     logic       half;
     logic       first;
     logic       last;

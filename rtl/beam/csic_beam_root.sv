@@ -20,8 +20,14 @@ module csic_beam_root
       ctl <= '0;
     end else if (!stall) begin
       ctl <= ctl_land;
-      if (ctl_land.elem && !ctl_land.half) begin
-        word <= bank_data[bank_land];
+      if (ctl_land.valid && !ctl_land.half) begin
+        case (bank_land)
+          3'd0: word <= bank_data[0];
+          3'd1: word <= bank_data[1];
+          3'd2: word <= bank_data[2];
+          3'd3: word <= bank_data[3];
+          default: word <= bank_data[4];
+        endcase
       end
     end
   end

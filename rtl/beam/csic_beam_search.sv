@@ -171,8 +171,8 @@ module csic_beam_search
     .test_en   (test_en),
     .word_in   (root_word),
     .ctl_in    (root_ctl),
-    .ret_valid (west_valid),
-    .ret_data  (west_data)
+    .result_valid (west_valid),
+    .result_data  (west_data)
   );
 
   csic_beam_arm #(
@@ -185,8 +185,8 @@ module csic_beam_search
     .test_en   (test_en),
     .word_in   (root_word),
     .ctl_in    (root_ctl),
-    .ret_valid (south_valid),
-    .ret_data  (south_data)
+    .result_valid (south_valid),
+    .result_data  (south_data)
   );
 
   // Beam-power memory, written during pass 1 and read by the selector

@@ -43,7 +43,7 @@ module csic_beam_select
   logic [3:0]    fill_index [2];
   logic          clk_leaf;
   logic [31:0]   leaf [16];
-  logic [15:0]   taken;
+  logic [15:0]   open_leaf;
   logic [2:0]    pass;
   logic [5:0][3:0] rank;
   logic [33:0]   metric;
@@ -68,7 +68,7 @@ module csic_beam_select
   // Tournament tree, two levels a cycle
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      leaf_node[i].ok = 5'(i) < cfg.n1n2 && !taken[i];
+      leaf_node[i].ok = open_leaf[i];
       leaf_node[i].index = 4'(i);
       leaf_node[i].power = leaf[i];
     end
@@ -95,7 +95,7 @@ module csic_beam_select
       wait_more <= 1'b0;
       rd_req <= 1'b0;
       rd_addr <= '0;
-      taken <= '0;
+      open_leaf <= '0;
       pass <= '0;
       rank <= '0;
       metric <= '0;
@@ -135,7 +135,9 @@ module csic_beam_select
         WAIT: begin
           wait_more <= 1'b0;
           if (!wait_more) begin
-            taken <= '0;
+            for (int i = 0; i < 16; i++) begin
+              open_leaf[i] <= 5'(i) < cfg.n1n2;
+            end
             pass <= '0;
             rank <= '0;
             state <= TREE_LOW;
@@ -150,7 +152,7 @@ module csic_beam_select
           state <= TAKE;
         end
         TAKE: begin
-          taken[win.index] <= 1'b1;
+          open_leaf[win.index] <= 1'b0;
           rank[pass] <= win.index;
           pass <= pass + 3'd1;
           if (pass == 3'd0) begin

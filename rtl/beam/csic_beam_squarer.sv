@@ -13,8 +13,8 @@ module csic_beam_squarer
   input  beam_ctl_t                        ctl_arm,
   input  beam_ctl_t                        ctl_lane,
   input  logic [2*PROJ_BITS*LANES-1:0]     hold,
-  output logic                             ret_valid,
-  output logic [2*PROJ_BITS-1:0]           ret_data
+  output logic                             result_valid,
+  output logic [2*PROJ_BITS-1:0]           result_data
 );
 
   logic [2*PROJ_BITS-1:0]   hold_word [LANES];
@@ -30,24 +30,24 @@ module csic_beam_squarer
   logic                     take;
   logic [3:0]               pick;
 
-  logic                     op_valid;
-  logic                     op_out;
-  logic [3:0]               op_lane;
-  logic                     op_first;
-  logic                     op_last;
-  logic signed [20:0]       op_i;
-  logic signed [20:0]       op_q;
+  logic                     operand_valid;
+  logic                     operand_out;
+  logic [3:0]               operand_lane;
+  logic                     operand_first;
+  logic                     operand_last;
+  logic signed [20:0]       operand_i;
+  logic signed [20:0]       operand_q;
 
-  logic                     sq_valid;
-  logic [3:0]               sq_lane;
-  logic                     sq_first;
-  logic                     sq_last;
-  logic [19:0]              sq_high_i;
-  logic [19:0]              sq_high_q;
-  logic signed [20:0]       sq_mid_i;
-  logic signed [20:0]       sq_mid_q;
-  logic [21:0]              sq_low_i;
-  logic [21:0]              sq_low_q;
+  logic                     square_valid;
+  logic [3:0]               square_lane;
+  logic                     square_first;
+  logic                     square_last;
+  logic [19:0]              square_high_i;
+  logic [19:0]              square_high_q;
+  logic signed [20:0]       square_mid_i;
+  logic signed [20:0]       square_mid_q;
+  logic [21:0]              square_low_i;
+  logic [21:0]              square_low_q;
 
   logic                     pair_valid;
   logic [3:0]               pair_lane;
@@ -59,10 +59,11 @@ module csic_beam_squarer
 
   logic signed [30:0]       total;
   logic                     term_valid;
-  logic [3:0]               term_lane;
   logic                     term_first;
   logic                     term_last;
   logic [24:0]              term;
+  logic [LANES-1:0]         term_write;
+  logic [31:0]              term_power;
 
   logic [32:0]              power_sum;
   logic [31:0]              power_next;
@@ -82,7 +83,7 @@ module csic_beam_squarer
       block_first <= 1'b0;
       block_last <= 1'b0;
     end else if (!stall) begin
-      if (ctl_lane.elem && ctl_lane.last && !ctl_lane.pass2) begin
+      if (ctl_lane.valid && ctl_lane.last && !ctl_lane.pass2) begin
         busy <= 1'b1;
         count <= '0;
         block_first <= ctl_lane.block_first;
@@ -105,21 +106,21 @@ module csic_beam_squarer
   // Fetch the operand
   always_ff @(posedge clk) begin
     if (rst) begin
-      op_valid <= 1'b0;
-      op_out <= 1'b0;
-      op_lane <= '0;
-      op_first <= 1'b0;
-      op_last <= 1'b0;
-      op_i <= '0;
-      op_q <= '0;
+      operand_valid <= 1'b0;
+      operand_out <= 1'b0;
+      operand_lane <= '0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_i <= '0;
+      operand_q <= '0;
     end else if (!stall) begin
-      op_valid <= busy;
-      op_out <= read_mine && !ctl_arm.read_shadow;
+      operand_valid <= busy;
+      operand_out <= read_mine && !ctl_arm.read_shadow;
       if (take) begin
-        op_lane <= pick;
-        op_first <= block_first;
-        op_last <= block_last;
-        {op_q, op_i} <= hold_word[pick];
+        operand_lane <= pick;
+        operand_first <= block_first;
+        operand_last <= block_last;
+        {operand_q, operand_i} <= hold_word[pick];
       end
     end
   end
@@ -127,28 +128,28 @@ module csic_beam_squarer
   // Square both halves of each value in three partial products
   always_ff @(posedge clk) begin
     if (rst) begin
-      sq_valid <= 1'b0;
-      sq_lane <= '0;
-      sq_first <= 1'b0;
-      sq_last <= 1'b0;
-      sq_high_i <= '0;
-      sq_high_q <= '0;
-      sq_mid_i <= '0;
-      sq_mid_q <= '0;
-      sq_low_i <= '0;
-      sq_low_q <= '0;
+      square_valid <= 1'b0;
+      square_lane <= '0;
+      square_first <= 1'b0;
+      square_last <= 1'b0;
+      square_high_i <= '0;
+      square_high_q <= '0;
+      square_mid_i <= '0;
+      square_mid_q <= '0;
+      square_low_i <= '0;
+      square_low_q <= '0;
     end else if (!stall) begin
-      sq_valid <= op_valid;
-      if (op_valid) begin
-        sq_lane <= op_lane;
-        sq_first <= op_first;
-        sq_last <= op_last;
-        sq_high_i <= 20'($signed(op_i[20:11]) * $signed(op_i[20:11]));
-        sq_high_q <= 20'($signed(op_q[20:11]) * $signed(op_q[20:11]));
-        sq_mid_i <= $signed(op_i[20:11]) * $signed({1'b0, op_i[10:0]});
-        sq_mid_q <= $signed(op_q[20:11]) * $signed({1'b0, op_q[10:0]});
-        sq_low_i <= op_i[10:0] * op_i[10:0];
-        sq_low_q <= op_q[10:0] * op_q[10:0];
+      square_valid <= operand_valid;
+      if (operand_valid) begin
+        square_lane <= operand_lane;
+        square_first <= operand_first;
+        square_last <= operand_last;
+        square_high_i <= 20'($signed(operand_i[20:11]) * $signed(operand_i[20:11]));
+        square_high_q <= 20'($signed(operand_q[20:11]) * $signed(operand_q[20:11]));
+        square_mid_i <= $signed(operand_i[20:11]) * $signed({1'b0, operand_i[10:0]});
+        square_mid_q <= $signed(operand_q[20:11]) * $signed({1'b0, operand_q[10:0]});
+        square_low_i <= operand_i[10:0] * operand_i[10:0];
+        square_low_q <= operand_q[10:0] * operand_q[10:0];
       end
     end
   end
@@ -164,14 +165,14 @@ module csic_beam_squarer
       pair_mid <= '0;
       pair_low <= '0;
     end else if (!stall) begin
-      pair_valid <= sq_valid;
-      if (sq_valid) begin
-        pair_lane <= sq_lane;
-        pair_first <= sq_first;
-        pair_last <= sq_last;
-        pair_high <= sq_high_i + sq_high_q;
-        pair_mid <= 22'(sq_mid_i) + 22'(sq_mid_q);
-        pair_low <= 24'(sq_low_i) + 24'(sq_low_q) + 24'd32768;
+      pair_valid <= square_valid;
+      if (square_valid) begin
+        pair_lane <= square_lane;
+        pair_first <= square_first;
+        pair_last <= square_last;
+        pair_high <= square_high_i + square_high_q;
+        pair_mid <= 22'(square_mid_i) + 22'(square_mid_q);
+        pair_low <= 24'(square_low_i) + 24'(square_low_q) + 24'd32768;
       end
     end
   end
@@ -182,14 +183,16 @@ module csic_beam_squarer
   always_ff @(posedge clk) begin
     if (rst) begin
       term_valid <= 1'b0;
-      term_lane <= '0;
+      term_write <= '0;
+      term_power <= '0;
       term_first <= 1'b0;
       term_last <= 1'b0;
       term <= '0;
     end else if (!stall) begin
       term_valid <= pair_valid;
       if (pair_valid) begin
-        term_lane <= pair_lane;
+        term_write <= LANES'(1) << pair_lane;
+        term_power <= power_word[pair_lane];
         term_first <= pair_first;
         term_last <= pair_last;
         term <= total[28:4];
@@ -197,8 +200,8 @@ module csic_beam_squarer
     end
   end
 
-  // Accumulate with saturation
-  assign power_sum = {1'b0, power_word[term_lane]} + 33'(term);
+  // Accumulate with saturation; the lane's sum was fetched with its term
+  assign power_sum = {1'b0, term_power} + 33'(term);
   assign power_next = term_first ? 32'(term) : (power_sum[32] ? '1 : power_sum[31:0]);
 
   for (genvar k = 0; k < LANES; k++) begin : g_power
@@ -207,7 +210,7 @@ module csic_beam_squarer
     logic [31:0] power;
     logic [31:0] shadow;
 
-    assign write = term_valid && term_lane == 4'(k);
+    assign write = term_valid && term_write[k];
 
     csic_clock_gate u_gate (
       .clk     (clk),
@@ -247,7 +250,7 @@ module csic_beam_squarer
     end
   end
 
-  assign ret_valid = op_out | shadow_valid;
-  assign ret_data = op_out ? {op_q, op_i} : {10'd0, shadow_out};
+  assign result_valid = operand_out | shadow_valid;
+  assign result_data = operand_out ? {operand_q, operand_i} : {10'd0, shadow_out};
 
 endmodule

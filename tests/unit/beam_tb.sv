@@ -65,6 +65,7 @@ module beam_tb;
   int          errors;
   int          cases;
   int          power_seen;
+  int          power_time;
   int          proj_seen;
   int          done_seen;
   int          power_base;
@@ -104,6 +105,7 @@ module beam_tb;
           mismatch($sformatf("power of beam %0d", power_seen), 64'(dut.u_power_mem.wdata), want);
       end
       power_seen++;
+      power_time = unit_time;
       checked++;
     end
     if (proj_wr_en) begin
@@ -174,7 +176,7 @@ module beam_tb;
       if (done_seen > 0)
         break;
     end
-    $display("  pass 1 and group selection: %0d cycles", unit_time - start_time);
+    $display("  pass 1: %0d cycles, group selection: %0d cycles", power_time - start_time, unit_time - power_time);
     if (power_seen != beams)
       mismatch("beam-power writes", 64'(power_seen), 64'(beams));
     want = vectors[power_base + beams];
