@@ -83,6 +83,7 @@ module csic_select (
 
   logic gclk;
   logic active;
+  logic start;
 
   // Report sizes
   logic [2:0] rank;
@@ -128,8 +129,6 @@ module csic_select (
   item_t              pipe [DEPTH];
   item_t              bus;
   logic               pipe_busy;
-  logic signed [23:0] sample_i;
-  logic signed [23:0] sample_q;
   logic [31:0]        power;
   logic [3:0]         phase;
   logic [7:0]         probe_global;
@@ -202,7 +201,7 @@ module csic_select (
   endfunction
 
   // Clock the unit only while a report is in selection
-  assign active = sel_start | sel_done | (issue_state != ISSUE_IDLE) | (field_state != FIELD_IDLE) | pipe_busy;
+  assign active = sel_start | start | sel_done | (issue_state != ISSUE_IDLE) | (field_state != FIELD_IDLE) | pipe_busy;
 
   csic_clock_gate u_gate (
     .clk     (clk),
@@ -211,9 +210,17 @@ module csic_select (
     .gclk    (gclk)
   );
 
+  // Register the start, which comes from another region and fans out widely
+  always_ff @(posedge gclk) begin
+    if (rst)
+      start <= 1'b0;
+    else if (!stall)
+      start <= sel_start;
+  end
+
   // Capture the report sizes
   always_ff @(posedge gclk) begin
-    if (!stall && sel_start) begin
+    if (!stall && start) begin
       rank <= cfg.rank;
       beams <= cfg.beams_l;
       mv <= cfg.mv;
@@ -230,7 +237,7 @@ module csic_select (
 
   // Row and column of candidate 40, where the second block of a layer starts
   always_ff @(posedge gclk) begin
-    if (!stall && sel_start) begin
+    if (!stall && start) begin
       case (cfg.mv)
         4'd4: {resume_row, resume_col} <= {4'd10, 4'd0};
         4'd5: {resume_row, resume_col} <= {4'd8, 4'd0};
@@ -286,7 +293,7 @@ module csic_select (
         scan_done <= 1'b0;
       case (issue_state)
         ISSUE_IDLE: begin
-          if (sel_start) begin
+          if (start) begin
             walk_layer <= 2'd0;
             walk_row <= 4'd0;
             walk_col <= 4'd0;
@@ -491,31 +498,22 @@ module csic_select (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (!stall && pipe[2].read) begin
-      sample_i <= coef_rd_data[23:0];
-      sample_q <= coef_rd_data[55:32];
-    end
-  end
-
   csic_select_power u_power (
-    .clk          (gclk),
-    .rst          (rst),
-    .stall        (stall),
-    .sample_valid (pipe[3].read),
-    .sample_i     (sample_i),
-    .sample_q     (sample_q),
-    .power        (power)
+    .clk     (gclk),
+    .rst     (rst),
+    .stall   (stall),
+    .capture (pipe[2].read),
+    .data    (coef_rd_data),
+    .power   (power)
   );
 
   csic_select_phase u_phase (
-    .clk          (gclk),
-    .rst          (rst),
-    .stall        (stall),
-    .sample_valid (pipe[3].read && (pipe[3].kind == STAR || pipe[3].kind == EMIT)),
-    .sample_i     (sample_i),
-    .sample_q     (sample_q),
-    .phase        (phase)
+    .clk     (gclk),
+    .rst     (rst),
+    .stall   (stall),
+    .capture (pipe[2].read && (pipe[2].kind == STAR || pipe[2].kind == EMIT)),
+    .data    (coef_rd_data),
+    .phase   (phase)
   );
 
   assign pipe_busy = issue.valid | pipe[1].valid | pipe[2].valid | pipe[3].valid | pipe[4].valid
@@ -584,7 +582,7 @@ module csic_select (
   end
 
   always_ff @(posedge gclk) begin
-    if (!stall && sel_start)
+    if (!stall && start)
       kept_sum <= 8'd0;
     else if (!stall && finish && nonzero == 7'd0)
       kept_sum <= kept_sum + 8'd1;
@@ -642,8 +640,9 @@ module csic_select (
     .consume           (scan_go),
     .ready             (amp_ready),
     .kref              (kref),
-    .value             (bus_power),
-    .same_polarization (bus.polarization == star_polarization[bus.layer]),
+    .value_valid       (pipe[7].valid && pipe[7].kind == EMIT),
+    .value             (power),
+    .same_polarization (pipe[7].polarization == star_polarization[pipe[7].layer]),
     .amplitude         (amplitude)
   );
 
@@ -737,7 +736,7 @@ module csic_select (
       sel_done <= 1'b0;
       case (field_state)
         FIELD_IDLE: begin
-          if (sel_start)
+          if (start)
             field_state <= FIELD_Q1;
         end
         FIELD_Q1: begin
@@ -817,7 +816,7 @@ module csic_select (
   end
 
   always_ff @(posedge gclk) begin
-    if (!stall && sel_start)
+    if (!stall && start)
       bits <= 10'd0;
     else if (!stall && bus.valid && bus.kind == EMIT)
       bits <= bits + 10'd3;

@@ -12,6 +12,7 @@ module csic_select_amplitude (
   input  logic        consume,
   output logic        ready,
   output logic [3:0]  kref,
+  input  logic        value_valid,
   input  logic [31:0] value,
   input  logic        same_polarization,
   output logic [2:0]  amplitude
@@ -161,7 +162,11 @@ module csic_select_amplitude (
       count = count + 3'(below[j]);
   end
 
-  assign amplitude = 3'd7 - count;
+  // Register m for the next stage, where the coefficient's fields are handed over
+  always_ff @(posedge clk) begin
+    if (!stall && value_valid)
+      amplitude <= 3'd7 - count;
+  end
 
   // kref = 15 - (count against P1 + count against P3)
   always_ff @(posedge clk) begin

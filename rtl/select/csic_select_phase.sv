@@ -4,24 +4,25 @@ module csic_select_phase (
   input  logic               clk,
   input  logic               rst,
   input  logic               stall,
-  input  logic               sample_valid,
-  input  logic signed [23:0] sample_i,
-  input  logic signed [23:0] sample_q,
+  input  logic               capture,
+  input  logic [63:0]        data,
   output logic [3:0]         phase
 );
 
   localparam logic [15:0] TAN_1 = 16'd13036;
   localparam logic [15:0] TAN_3 = 16'd43790;
 
+  logic               sample_valid;
+  logic signed [23:0] sample_i;
+  logic signed [23:0] sample_q;
+
   logic        first;
   logic        second;
-  logic [23:0] mag_i;
-  logic [23:0] mag_q;
+  logic [23:0] scaled;
+  logic [23:0] against;
   logic        negative_i;
   logic        negative_q;
 
-  logic [23:0] scaled;
-  logic [23:0] against;
   logic [39:0] product_1;
   logic [39:0] product_3;
 
@@ -46,6 +47,21 @@ module csic_select_phase (
   logic [1:0]  sector_quadrant;
   logic [2:0]  sector;
 
+  // Keep an own copy of the word, which halves the load on the power unit's copy
+  always_ff @(posedge clk) begin
+    if (rst)
+      sample_valid <= 1'b0;
+    else if (!stall)
+      sample_valid <= capture;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && capture) begin
+      sample_i <= data[23:0];
+      sample_q <= data[55:32];
+    end
+  end
+
   // Take magnitudes and signs
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,19 +73,20 @@ module csic_select_phase (
     end
   end
 
+  // Scale a by tan(pi/16) and tan(3pi/16) first, then b, sharing the two constant
+  // multipliers over two cycles. Candidates reach this unit at most every other cycle.
   always_ff @(posedge clk) begin
     if (!stall && sample_valid) begin
-      mag_i <= sample_i[23] ? 24'(-sample_i) : 24'(sample_i);
-      mag_q <= sample_q[23] ? 24'(-sample_q) : 24'(sample_q);
+      scaled <= sample_i[23] ? 24'(-sample_i) : 24'(sample_i);
+      against <= sample_q[23] ? 24'(-sample_q) : 24'(sample_q);
       negative_i <= sample_i[23];
       negative_q <= sample_q[23];
+    end else if (!stall && first) begin
+      scaled <= against;
+      against <= scaled;
     end
   end
 
-  // Scale a by tan(pi/16) and tan(3pi/16) first, then b, sharing the two constant
-  // multipliers over two cycles. Candidates reach this unit at most every other cycle.
-  assign scaled = second ? mag_q : mag_i;
-  assign against = second ? mag_i : mag_q;
   assign product_1 = scaled * TAN_1;
   assign product_3 = scaled * TAN_3;
 

@@ -4,11 +4,14 @@ module csic_select_power (
   input  logic               clk,
   input  logic               rst,
   input  logic               stall,
-  input  logic               sample_valid,
-  input  logic signed [23:0] sample_i,
-  input  logic signed [23:0] sample_q,
+  input  logic               capture,
+  input  logic [63:0]        data,
   output logic [31:0]        power
 );
+
+  logic               sample_valid;
+  logic signed [23:0] sample_i;
+  logic signed [23:0] sample_q;
 
   logic signed [11:0] upper_i;
   logic signed [11:0] upper_q;
@@ -31,6 +34,21 @@ module csic_select_power (
   logic               merge_valid;
   logic        [23:0] merge_upper;
   logic signed [25:0] merge_middle;
+
+  // Take the 24-bit I and Q of the coefficient word
+  always_ff @(posedge clk) begin
+    if (rst)
+      sample_valid <= 1'b0;
+    else if (!stall)
+      sample_valid <= capture;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && capture) begin
+      sample_i <= data[23:0];
+      sample_q <= data[55:32];
+    end
+  end
 
   // Split each value as 4096 upper + lower, upper signed
   assign upper_i = sample_i[23:12];

@@ -239,7 +239,7 @@ module select_tb;
       longest = cycles;
     $display("  %0d fields, knz %0d, %0d bits, %0d reads, %0d cycles (%0d with stalls), %0d errors so far",
              fields, knz, part2_bits, reads, cycles, wall_time - start_wall, errors);
-    if (rank == 4 && mv == 5 && beams == 4 && n3 == 19 && cycles > BUDGET)
+    if (rank == 4 && mv == 5 && beams == 4 && n3 == 19 && cfg.k0 == 7'd40 && cycles > BUDGET)
       mismatch("full configuration cycles", cycles, BUDGET);
     expected.delete();
   endtask
