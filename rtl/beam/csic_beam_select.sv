@@ -59,6 +59,8 @@ module csic_beam_select
   node_t         level4;
   node_t         win;
   logic          last_pass;
+  logic          better;
+  logic [3:0]    winner;
 
   // Keep the lower index on equal power
   function automatic node_t stronger(input node_t lower, input node_t upper);
@@ -85,6 +87,8 @@ module csic_beam_select
   end
 
   assign last_pass = pass == cfg.beams_l - 3'd1;
+  assign better = !have_best || metric > best_metric;
+  assign winner = better ? current : best_group;
 
   // Read one group's powers, then take its L strongest in turn
   always_ff @(posedge clk) begin
@@ -107,6 +111,8 @@ module csic_beam_select
       win <= '0;
       done <= 1'b0;
       group <= '0;
+      q1 <= '0;
+      q2 <= '0;
       beam <= '0;
     end else if (!stall) begin
       rd_req <= 1'b0;
@@ -163,7 +169,7 @@ module csic_beam_select
           state <= last_pass ? JUDGE : TREE_LOW;
         end
         default: begin
-          if (!have_best || metric > best_metric) begin
+          if (better) begin
             have_best <= 1'b1;
             best_metric <= metric;
             best_group <= current;
@@ -171,8 +177,10 @@ module csic_beam_select
           end
           if (5'(current) == cfg.groups - 5'd1) begin
             done <= 1'b1;
-            group <= (!have_best || metric > best_metric) ? current : best_group;
-            beam <= (!have_best || metric > best_metric) ? rank : best_rank;
+            group <= winner;
+            q1 <= cfg.o2 == 3'd1 ? winner[1:0] : winner[3:2];
+            q2 <= cfg.o2 == 3'd1 ? 2'd0 : winner[1:0];
+            beam <= better ? rank : best_rank;
             state <= IDLE;
           end else begin
             current <= current + 4'd1;
@@ -198,6 +206,7 @@ module csic_beam_select
     end
   end
 
+  // Gate the leaf registers
   csic_clock_gate u_gate_leaf (
     .clk     (clk),
     .en      (rst | (fill_valid[1] & !stall)),
@@ -212,8 +221,5 @@ module csic_beam_select
       leaf[fill_index[1]] <= rd_data;
     end
   end
-
-  assign q1 = cfg.o2 == 3'd1 ? group[1:0] : group[3:2];
-  assign q2 = cfg.o2 == 3'd1 ? 2'd0 : group[1:0];
 
 endmodule
