@@ -157,7 +157,7 @@ module csic_select (
   logic        stars_ready;
   logic        selected;
 
-  // Flags: survivors, then kept coefficients
+  // Survivor and kept flags
   logic [FLAGS-1:0] flags;
   logic [7:0]       read_global;
   logic             flag_read;
@@ -273,10 +273,10 @@ module csic_select (
     walk_item.block_start = ({1'b0, walk_layer} == pass_layer) && (walk_index == (pass_block ? 7'd40 : 7'd0));
   end
 
-  // A scanned candidate is sent on when kept and not the strongest
+  // Send a scanned candidate when it is kept and not the strongest
   assign emit_kept = flag_read && (walk_index != star_index[emit_layer]);
 
-  // Issue sequence
+  // Issue the candidate streams
   always_ff @(posedge gclk) begin
     if (rst) begin
       issue_state <= ISSUE_IDLE;
@@ -567,7 +567,7 @@ module csic_select (
       finish_layer <= bus.layer;
   end
 
-  // Close a layer: its strongest coefficient, the other polarization's best and its count
+  // Close a layer with its strongest coefficient, the other polarization's best and its count
   assign upper_wins = (best_power[1] > best_power[0]);
 
   always_ff @(posedge gclk) begin
@@ -673,7 +673,7 @@ module csic_select (
 
   assign layer_finished = scan_done && emit_pending == 4'd0;
 
-  // Fixed fields in report order
+  // Form the fixed fields in report order
   assign bitmap_base = layer_base(field_layer, wide) + {field_item, 4'd0};
   assign bitmap_left = count - {field_item[2:0], 4'd0};
   assign bitmap_width = (bitmap_left > 7'd16) ? 5'd16 : bitmap_left[4:0];
@@ -727,7 +727,7 @@ module csic_select (
     endcase
   end
 
-  // Field sequence; each fixed field waits for the step that makes it
+  // Step through the fields, each waiting for the step that makes it
   always_ff @(posedge gclk) begin
     if (rst) begin
       field_state <= FIELD_IDLE;
@@ -794,7 +794,7 @@ module csic_select (
     end
   end
 
-  // Hand fields over: a coefficient's amplitude, then its phase, else the fixed field
+  // Hand over a coefficient's amplitude, then its phase, else the fixed field
   always_ff @(posedge gclk) begin
     if (rst)
       fld_valid <= 1'b0;

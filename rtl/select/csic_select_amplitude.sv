@@ -127,8 +127,8 @@ module csic_select_amplitude (
   assign scale_floor = shifted;
   assign scale_sticky = (scale_source[15:0] != 16'd0) || ((scale_source[47:16] & shift_mask) != 32'd0);
 
-  // Levels: ticks 9 and 17 scale P1 and P3 for kref, 25 gives the strongest
-  // polarization's level from P2, and 26 the other polarization's from kref.
+  // Scale P1 and P3 at ticks 9 and 17 for kref, P2 at tick 25 for the strongest
+  // polarization, and the other polarization's product at tick 26, once kref is known.
   always_ff @(posedge clk) begin
     if (!stall && busy && (tick == 5'd9 || tick == 5'd17 || tick == 5'd26)) begin
       level_other <= scale_floor;
@@ -168,7 +168,7 @@ module csic_select_amplitude (
       amplitude <= 3'd7 - count;
   end
 
-  // kref = 15 - (count against P1 + count against P3)
+  // Sum the counts against P1 and P3 for kref
   always_ff @(posedge clk) begin
     if (!stall && busy && tick == 5'd10)
       below_count <= {1'b0, count};

@@ -115,8 +115,8 @@ module csic_select_phase (
       quadrant <= {negative_i, negative_q};
   end
 
-  // First cycle: b * 65536 <= a * K is floor(a K / 65536) >= b.
-  // Second cycle: b * K <= a * 65536 is ceil(b K / 65536) <= a.
+  // In the first cycle b 65536 <= a K is floor(a K / 65536) >= b, and in the second
+  // b K <= a 65536 is ceil(b K / 65536) <= a, so the sticky bit sets the carry-in.
   assign compare_1 = {1'b0, high_1} + {1'b0, ~level} + 25'(test_second ? sticky_1 : 1'b1);
   assign compare_3 = {1'b0, high_3} + {1'b0, ~level} + 25'(test_second ? sticky_3 : 1'b1);
   assign inside_1 = compare_1[24];

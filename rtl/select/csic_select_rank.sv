@@ -79,7 +79,7 @@ module csic_select_rank #(
       end
     end
 
-    // Keep a member while fewer than the limit are stronger; the strongest always stays
+    // Keep a member while fewer than the limit are stronger, and always keep the strongest
     assign kept[s] = merging ? (star[s] | (flag[s] & (room[s] != 7'd0))) : (flag[s] & (room[s] != 7'd0));
   end
 
