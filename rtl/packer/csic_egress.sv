@@ -101,8 +101,7 @@ module csic_egress
     end
   end
 
-  // Drop words not yet shown after a core reset
-  assign arriving = in_flight & ~core_req_sync;
+  assign arriving = in_flight;
 
   always_comb begin
     abort_word = '0;
@@ -135,6 +134,7 @@ module csic_egress
     end
   end
 
+  // Drop words not yet shown after a core reset
   always_ff @(posedge clk) begin
     if (rst || core_req_sync)
       hold_valid <= 1'b0;

@@ -306,7 +306,7 @@ module csic_packer
       core_ack <= 1'b0;
       open <= 1'b0;
     end else begin
-      if (fab_ack_sync && rd_sync == 6'd0 && !confirm_sync)
+      if (fab_ack_sync)
         core_req <= 1'b0;
       core_ack <= fab_req_sync;
       open <= quiet && (open || rd_sync == 6'd0);
@@ -319,10 +319,10 @@ module csic_packer
       confirm_ack <= 1'b0;
       confirmed <= 1'b0;
     end else begin
-      confirm_ack <= confirm_sync && !core_req;
+      confirm_ack <= confirm_sync;
       if (state == IDLE)
         confirmed <= 1'b0;
-      else if (state == WAIT && confirm_sync && !core_req)
+      else if (state == WAIT && confirm_sync)
         confirmed <= 1'b1;
     end
   end
