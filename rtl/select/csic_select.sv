@@ -126,13 +126,13 @@ module csic_select (
   item_t      walk_item;
 
   // Pipeline
-  item_t              pipe [DEPTH];
+  item_t              pipe [1:DEPTH-1];
   item_t              bus;
   logic               pipe_busy;
   logic [31:0]        power;
   logic [3:0]         phase;
-  logic [7:0]         probe_global;
-  logic               probe_star;
+  logic [7:0]         lookup_global;
+  logic               lookup_star;
   logic [31:0]        bus_power;
   logic               bus_flag;
   logic               bus_star;
@@ -166,7 +166,7 @@ module csic_select (
   logic [5:0]       load_slot;
 
   // Quantization
-  logic        amp_ready;
+  logic        amplitude_ready;
   logic [3:0]  kref;
   logic [2:0]  amplitude;
   logic        scan_go;
@@ -485,15 +485,14 @@ module csic_select (
   assign coef_rd_layer = issue.layer;
   assign coef_rd_addr = issue.addr;
 
-  // Follow each request to its data, two cycles on
-  assign pipe[0] = issue;
-
+  // Follow each request to its data, two cycles on, and through the power stages
   always_ff @(posedge gclk) begin
     if (rst) begin
       for (int s = 1; s < DEPTH; s++)
         pipe[s] <= '0;
     end else if (!stall) begin
-      for (int s = 1; s < DEPTH; s++)
+      pipe[1] <= issue;
+      for (int s = 2; s < DEPTH; s++)
         pipe[s] <= pipe[s-1];
     end
   end
@@ -520,9 +519,9 @@ module csic_select (
                    | pipe[5].valid | pipe[6].valid | pipe[7].valid | bus.valid | finish;
 
   // Look up the candidate's flag and whether it is its layer's strongest
-  assign probe_global = layer_base(pipe[7].layer, wide) + {1'b0, pipe[7].index};
-  assign probe_star = (pipe[7].index == star_index[pipe[7].layer]);
-  assign read_global = (issue_state == ISSUE_EMIT) ? walk_global : probe_global;
+  assign lookup_global = layer_base(pipe[7].layer, wide) + {1'b0, pipe[7].index};
+  assign lookup_star = (pipe[7].index == star_index[pipe[7].layer]);
+  assign read_global = (issue_state == ISSUE_EMIT) ? walk_global : lookup_global;
   assign flag_read = flags[read_global];
 
   always_ff @(posedge gclk) begin
@@ -536,8 +535,8 @@ module csic_select (
     if (!stall && pipe[7].valid) begin
       bus_power <= power;
       bus_flag <= flag_read;
-      bus_star <= probe_star;
-      bus_global <= probe_global;
+      bus_star <= lookup_star;
+      bus_global <= lookup_global;
     end
   end
 
@@ -626,7 +625,7 @@ module csic_select (
   end
 
   // Quantize against the strongest coefficient
-  assign scan_go = !stall && field_state == FIELD_KREF && amp_ready;
+  assign scan_go = !stall && field_state == FIELD_KREF && amplitude_ready;
 
   csic_select_amplitude u_amplitude (
     .clk               (gclk),
@@ -638,7 +637,7 @@ module csic_select (
     .other_power       (bus_power),
     .other_kept        (bus_flag),
     .consume           (scan_go),
-    .ready             (amp_ready),
+    .ready             (amplitude_ready),
     .kref              (kref),
     .value_valid       (pipe[7].valid && pipe[7].kind == EMIT),
     .value             (power),
@@ -717,7 +716,7 @@ module csic_select (
         fixed_value = bitmap_order >> (5'd16 - bitmap_width);
       end
       FIELD_KREF: begin
-        fixed_valid = amp_ready;
+        fixed_valid = amplitude_ready;
         fixed_width = 5'd4;
         fixed_value = {12'd0, kref};
       end
@@ -772,7 +771,7 @@ module csic_select (
           end
         end
         FIELD_KREF: begin
-          if (amp_ready)
+          if (amplitude_ready)
             field_state <= FIELD_COEF;
         end
         FIELD_COEF: begin
