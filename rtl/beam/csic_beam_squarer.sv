@@ -65,7 +65,6 @@ module csic_beam_squarer
   logic [LANES-1:0]         term_write;
   logic [31:0]              term_power;
 
-  logic [32:0]              power_sum;
   logic [31:0]              power_next;
 
   logic                     shadow_valid;
@@ -200,9 +199,10 @@ module csic_beam_squarer
     end
   end
 
-  // Accumulate with saturation; the lane's sum was fetched with its term
-  assign power_sum = {1'b0, term_power} + 33'(term);
-  assign power_next = term_first ? 32'(term) : (power_sum[32] ? '1 : power_sum[31:0]);
+  // Accumulate the lane's sum, fetched with its term. The sum needs no
+  // saturation because it stays below 2^31: a projection is under 741,600 in
+  // magnitude, a term under 8.4 million, and a beam takes at most 152 terms.
+  assign power_next = (term_first ? 32'd0 : term_power) + 32'(term);
 
   for (genvar k = 0; k < LANES; k++) begin : g_power
     logic        gclk;

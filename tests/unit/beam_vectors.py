@@ -21,6 +21,7 @@ CASES = [
     ("geometry_2", 2, 1, 9, 4, "random", 0, False),
     ("geometry_3", 3, 4, 2, 5, "beams", 30, False),
     ("ties", 3, 1, 2, 3, "zeros", 0, False),
+    ("largest", 4, 4, 19, 6, "largest", 0, False),
 ]
 
 
@@ -36,6 +37,9 @@ def eigenvectors(cfg, kind, rng):
             for n in range(cfg.ports):
                 if kind == "zeros":
                     ev[t][layer][n] = (0, 0)
+                elif kind == "largest":
+                    # every element at full scale, the largest power a beam can have
+                    ev[t][layer][n] = (-32768, -32768)
                 elif kind == "extreme":
                     ev[t][layer][n] = (rng.choice([-32768, 32767]), rng.choice([-32768, 32767]))
                 elif kind == "random":
