@@ -42,7 +42,7 @@ module csic_beam_arm
   logic [2*PROJ_BITS-1:0]        out_data [SQUARERS];
   logic [2*PROJ_BITS-1:0]        out_merge;
 
-  // Arm register
+  // Hold each word for its two elements
   always_ff @(posedge clk) begin
     if (rst) begin
       word <= '0;
@@ -88,7 +88,7 @@ module csic_beam_arm
     );
   end
 
-  // Merge the squarers' returns; at most one answers in a cycle
+  // Merge the squarers' returns, of which at most one is valid
   always_comb begin
     out_merge = '0;
     for (int s = 0; s < SQUARERS; s++) begin

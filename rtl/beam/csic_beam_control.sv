@@ -38,8 +38,9 @@ module csic_beam_control
   // Lags from the issue of a pass's last element to the first read of its
   // results. A holding register is written 9 cycles after that issue and a
   // read reaches the arm 4 cycles after its own, so projections wait 5. A
-  // squarer puts its local lane k into the shadow 14 + k cycles after the
-  // issue, and global lane k, which is never below k, is read at 14 + k.
+  // squarer fills the shadow of its local lane k 14 + k cycles after that
+  // issue, and lane k of the block, whose local index is at most k, is read
+  // at 14 + k.
   localparam int HOLD_LAG = 5;
   localparam int DRAIN_LAG = 10;
 
@@ -161,8 +162,8 @@ module csic_beam_control
     endcase
   end
 
-  // Start a read batch; the lag line, the batch counter and the issue
-  // register take 3 cycles of the lag
+  // Start a read batch. The lag line, the batch counter and the issue
+  // register take 3 cycles of the lag.
   assign tap = pass2 ? lag[HOLD_LAG - 3] : lag[DRAIN_LAG - 3];
   assign drain_beam = drain_base + 9'(read_lane);
   assign read_end = pass2 ? (read_lane == 6'(cfg.beams_l) - 6'd1)

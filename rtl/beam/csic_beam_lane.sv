@@ -83,7 +83,7 @@ module csic_beam_lane
     end
   end
 
-  // Decode quadrant and octant pick
+  // Decode the phase, bits 2:0 picking the rotated value and 3:2 its signs
   always_ff @(posedge clk) begin
     if (rst) begin
       pick <= '0;

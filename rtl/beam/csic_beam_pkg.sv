@@ -2,7 +2,7 @@
 
 package csic_beam_pkg;
 
-  // Lane parameters: active flag and the phase steps along n1 and n2
+  // Beam of a lane, as its phase steps along n1 and n2
   typedef struct packed {
     logic       active;
     logic [3:0] step_row;
@@ -28,7 +28,7 @@ package csic_beam_pkg;
     logic [5:0] read_lane;
   } beam_ctl_t;
 
-  // Projection in a holding register, {Q, I}
+  // Projection width, exact for the sum of 16 rotated elements
   localparam int PROJ_BITS = 21;
 
 endpackage

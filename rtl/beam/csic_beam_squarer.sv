@@ -176,7 +176,7 @@ module csic_beam_squarer
     end
   end
 
-  // Align the products; bits below 2^12 come from one operand only
+  // Align the products, leaving out the bits below 2^12 that only one of them has
   assign total = $signed({1'b0, pair_high, 10'd0}) + 31'(pair_mid) + $signed({19'd0, pair_low[23:12]});
 
   always_ff @(posedge clk) begin
@@ -200,8 +200,8 @@ module csic_beam_squarer
   end
 
   // Accumulate the lane's sum, fetched with its term. The sum needs no
-  // saturation because it stays below 2^31: a projection is under 741,600 in
-  // magnitude, a term under 8.4 million, and a beam takes at most 152 terms.
+  // saturation because it stays below 2^31. A projection is under 741,600 in
+  // magnitude, so a term is under 8.4 million, and a beam takes 152 terms.
   assign power_next = (term_first ? 32'd0 : term_power) + 32'(term);
 
   for (genvar k = 0; k < LANES; k++) begin : g_power
