@@ -55,6 +55,11 @@ module csic_ingress
   logic        beat_last;
   logic [3:0]  beat_type;
   logic        busy;
+  logic        in_packet;
+  logic        eigen_packet;
+  logic        eigen_last;
+  logic        hold;
+  logic        hold_next;
   logic        busy_next;
   logic [2:0]  check;
   geometry_t   geometry;
@@ -107,12 +112,30 @@ module csic_ingress
       tail <= {ev_last, ev_data};
   end
 
+  // Track packets at the pins, so that ready falls right after an eigenvector packet's last beat
+  assign eigen_last = push & ev_last & (in_packet ? eigen_packet : ev_data[63:60] == 4'd3);
+  assign hold_next = eigen_last | (hold & ~(pop & count == 2'd1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+      eigen_packet <= 1'b0;
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+      if (push)
+        in_packet <= ~ev_last;
+      if (push && !in_packet)
+        eigen_packet <= (ev_data[63:60] == 4'd3);
+    end
+  end
+
   // Sample the stall causes directly, so that ready falls with the stall
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= ~(slot_hold | almost_full);
     else
-      ready_q <= ~(slot_hold | almost_full) & ~count_next[1] & ~busy_next;
+      ready_q <= ~(slot_hold | almost_full) & ~count_next[1] & ~busy_next & ~hold_next;
   end
 
   assign beat = head[63:0];
