@@ -92,10 +92,10 @@ module csic
   logic         fab_ack;
   logic         confirm;
 
-  // Scan chains are stitched after placement
+  // Tie the scan outputs until the chains are stitched after placement
   assign scan_out = 17'd0;
 
-  // Reset synchronizers
+  // Synchronize the resets
   csic_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -113,7 +113,7 @@ module csic
   assign rst_core = ~rst_core_sync_n;
   assign rst_fab = ~rst_fab_sync_n;
 
-  // Stall cause registers
+  // Register the stall causes
   csic_stall u_stall (
     .clk          (clk_core),
     .slot_hold    (slot_hold),
@@ -272,7 +272,7 @@ module csic
     .confirm     (confirm)
   );
 
-  // Egress FIFO, written on the core clock and read on the fabric clock
+  // Cross the report words in the egress FIFO
   csic_regfile_32x46 u_fifo (
     .wclk  (clk_core),
     .wen   (fifo_wen),

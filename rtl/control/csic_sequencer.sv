@@ -84,7 +84,7 @@ module csic_sequencer
           end
         end
 
-        // Pass 1 and group selection
+        // Run pass 1 and group selection
         SEARCH: begin
           if (search_done) begin
             layer <= 2'd0;

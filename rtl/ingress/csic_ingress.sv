@@ -87,7 +87,7 @@ module csic_ingress
   logic        reject;
   logic        cfg_valid;
 
-  // Two-entry skid buffer at the pins
+  // Buffer two beats at the pins
   assign ev_ready = ready_q & ~rst;
   assign push = ev_valid & ev_ready;
   assign pop = (count != 2'd0) & ~busy & (check == 3'd0) & ~stall;
@@ -112,7 +112,8 @@ module csic_ingress
       tail <= {ev_last, ev_data};
   end
 
-  // Track packets at the pins, so that ready falls right after an eigenvector packet's last beat
+  // Track packets at the pins. Ready must fall in the cycle after an eigenvector
+  // packet's last beat, before the parser behind the buffer reaches that beat.
   assign eigen_last = push & ev_last & (in_packet ? eigen_packet : ev_data[63:60] == 4'd3);
   assign hold_next = eigen_last | (hold & ~(pop & count == 2'd1));
 
@@ -130,7 +131,7 @@ module csic_ingress
     end
   end
 
-  // Sample the stall causes directly, so that ready falls with the stall
+  // Sample the stall causes as the stall registers do, so ready is low in every stalled cycle
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= ~(slot_hold | almost_full);
@@ -142,10 +143,11 @@ module csic_ingress
   assign beat_last = head[64];
   assign beat_type = head[63:60];
 
-  // Packet parser
+  // Parse packets
   assign at_end = (unit == last_unit) && (word == last_word);
   assign eigen_done = pop && beat_last && state == EIGEN && at_end && !overrun;
-  assign eigen_error = pop && beat_last && ((state == EIGEN && !(at_end && !overrun)) || (state == HEADER && beat_type == 4'd3 && cfg_valid));
+  assign eigen_error = pop && beat_last && ((state == EIGEN && !(at_end && !overrun))
+                                            || (state == HEADER && beat_type == 4'd3 && cfg_valid));
   assign reject = !stall && check[2] && !legal_q;
 
   always_comb begin
@@ -202,7 +204,7 @@ module csic_ingress
     end
   end
 
-  // Eigenvector writes, word 16 * unit + word
+  // Write eigenvector words
   always_ff @(posedge clk) begin
     if (rst) begin
       unit <= 7'd0;
@@ -237,7 +239,7 @@ module csic_ingress
     end
   end
 
-  // Twiddle writes, beats after the 64th dropped
+  // Write the first 64 twiddles
   always_ff @(posedge clk) begin
     if (rst)
       twiddle <= 7'd0;
@@ -261,7 +263,7 @@ module csic_ingress
     end
   end
 
-  // Configuration check, three stages after the header
+  // Check the configuration in three stages
   always_ff @(posedge clk) begin
     if (rst)
       check <= 3'd0;

@@ -63,12 +63,13 @@ module csic_egress
     .q   ({core_req_sync, core_ack_sync, confirm_ack_sync})
   );
 
-  // Delay the write pointer once more, so that a core reset level is always seen before the cleared pointer
+  // Delay the write pointer once more. A core reset level then always arrives
+  // no later than the cleared pointer.
   always_ff @(posedge clk) begin
     wr_copy <= wr_sync;
   end
 
-  // Egress port
+  // Drive the port
   assign rpt_valid = out_valid & ~rst;
   assign rpt_data = out_word.data;
   assign rpt_last = out_word.last;
@@ -149,7 +150,7 @@ module csic_egress
       hold_word <= fifo_rdata;
   end
 
-  // Flush handshake
+  // Answer the flush handshake
   always_ff @(posedge clk) begin
     if (rst) begin
       fab_req <= 1'b1;

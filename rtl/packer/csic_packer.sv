@@ -137,7 +137,7 @@ module csic_packer
     end
   end
 
-  // Report memory
+  // Read or write the report memory
   assign mem_read = (state == FETCH) || (state == HIGH && !word_last);
   assign mem_req = mem_write | mem_read;
   assign mem_addr = mem_write ? mem_write_addr : {3'd0, word[4:1] + {3'd0, state == HIGH}};
@@ -252,7 +252,7 @@ module csic_packer
     end
   end
 
-  // Write pointer, cleared during every flush
+  // Clear the write pointer during every flush
   assign wr_bin_next = wr_bin + 6'd1;
 
   always_ff @(posedge clk) begin
@@ -289,7 +289,7 @@ module csic_packer
 
   assign occupancy = wr_bin - rd_bin;
 
-  // Almost full at 28 words, held low during a flush
+  // Raise almost-full at 28 words, never during a flush
   always_ff @(posedge clk) begin
     if (rst)
       almost_full <= 1'b0;
@@ -297,7 +297,7 @@ module csic_packer
       almost_full <= open && occupancy >= 6'd28;
   end
 
-  // Flush handshake, never stalled
+  // Run the flush handshake regardless of the stall
   assign quiet = !core_req && !core_ack && !fab_req_sync && !fab_ack_sync;
 
   always_ff @(posedge clk) begin
@@ -313,7 +313,7 @@ module csic_packer
     end
   end
 
-  // Confirmation of the report's last word at the port
+  // Take the confirmation of the last word
   always_ff @(posedge clk) begin
     if (rst) begin
       confirm_ack <= 1'b0;
