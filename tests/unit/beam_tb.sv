@@ -187,8 +187,8 @@ module beam_tb;
       mismatch("search_done pulses", 64'(done_seen), 64'd1);
   endtask
 
-  // Run pass 2 of one layer
-  task automatic run_layer(input int layer);
+  // Run pass 2 of one layer, optionally cut short by a reset
+  task automatic run_layer(input int layer, input int abort_after);
     int start_time;
     int first;
     first = proj_seen;
@@ -199,6 +199,12 @@ module beam_tb;
     start_time = unit_time;
     forever begin
       next_cycle();
+      if (abort_after > 0 && unit_time - start_time == abort_after) begin
+        $display("  reset in pass 2 of layer %0d after %0d cycles", layer, abort_after);
+        reset_dut();
+        proj_seen = first;
+        return;
+      end
       if (done_seen > 0)
         break;
     end
@@ -261,8 +267,14 @@ module beam_tb;
     if (header[40])
       run_search(3000 + $urandom_range(2000));
     run_search(0);
+
+    // After a reset in pass 2 the search runs again on the same banks
+    if (header[41]) begin
+      run_layer(0, 20 + $urandom_range(60));
+      run_search(0);
+    end
     for (int layer = 0; layer < rank; layer++)
-      run_layer(layer);
+      run_layer(layer, 0);
     $display("  %0d wall cycles, %0d errors so far", wall_time - start_wall, errors);
   endtask
 

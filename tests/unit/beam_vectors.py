@@ -9,19 +9,19 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model import csic_model as model  # noqa: E402
 
-# name, geometry, rank, N3, pc, eigenvector kind, stall percent, reset in pass 1
+# name, geometry, rank, N3, pc, eigenvector kind, stall percent, reset in pass 1 or 2
 CASES = [
-    ("full", 4, 4, 19, 6, "beams", 0, False),
-    ("full_stall", 4, 4, 19, 6, "random", 25, True),
-    ("four_port", 0, 2, 7, 2, "random", 0, False),
-    ("four_port_ties", 0, 1, 3, 1, "zeros", 10, False),
-    ("l6", 4, 2, 5, 7, "beams", 20, False),
-    ("l6_n3_2", 4, 1, 2, 8, "extreme", 40, False),
-    ("geometry_1", 1, 3, 4, 3, "extreme", 15, False),
-    ("geometry_2", 2, 1, 9, 4, "random", 0, False),
-    ("geometry_3", 3, 4, 2, 5, "beams", 30, False),
-    ("ties", 3, 1, 2, 3, "zeros", 0, False),
-    ("largest", 4, 4, 19, 6, "largest", 0, False),
+    ("full", 4, 4, 19, 6, "beams", 0, 0),
+    ("full_stall", 4, 4, 19, 6, "random", 25, 1),
+    ("four_port", 0, 2, 7, 2, "random", 0, 0),
+    ("four_port_ties", 0, 1, 3, 1, "zeros", 10, 0),
+    ("l6", 4, 2, 5, 7, "beams", 20, 2),
+    ("l6_n3_2", 4, 1, 2, 8, "extreme", 40, 0),
+    ("geometry_1", 1, 3, 4, 3, "extreme", 15, 0),
+    ("geometry_2", 2, 1, 9, 4, "random", 0, 0),
+    ("geometry_3", 3, 4, 2, 5, "beams", 30, 0),
+    ("ties", 3, 1, 2, 3, "zeros", 0, 0),
+    ("largest", 4, 4, 19, 6, "largest", 0, 0),
 ]
 
 
@@ -70,7 +70,8 @@ def main(argv):
         print(f"{name}: {cfg.ports} ports, rank {rank}, N3 {n3}, L {cfg.L}, {kind}, stall {stall}%")
 
         # header and derived sizes
-        words.append((1 << 63) | (int(reset) << 40) | (stall << 32) | (cfg.L << 24)
+        reset_flag = 1 << (39 + reset) if reset else 0
+        words.append((1 << 63) | reset_flag | (stall << 32) | (cfg.L << 24)
                      | (pc << 16) | (n3 << 8) | (rank << 4) | geometry)
         words.append((cfg.units << 48) | (cfg.groups << 40) | (cfg.beams << 28) | (cfg.ports << 20)
                      | (cfg.n1n2 << 12) | (cfg.o2 << 8) | (cfg.n2 << 4) | cfg.n1)
