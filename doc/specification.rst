@@ -242,7 +242,9 @@ Memories
    twiddles                    fakeram7_64x28     1      address k; bits 13:0 wi, 27:14 wq
    report                      fakeram7_128x64    1      Part 2 bits, 64 a word, bit 0 of the stream
                                                          in bit 63 of word 0
-   egress FIFO                 fakeregfile_32x46  1      write port on clk_core, read port on clk_fab
+   egress FIFO                 fakeregfile_32x46  1      write port on clk_core, read port on clk_fab;
+                                                         bits 45:40 rpt_tag, 39:34 rpt_bits, 33 rpt_part,
+                                                         32 rpt_last, 31:0 rpt_data
    ==========================  =================  =====  ==============================================
 
 Every macro stands behind a wrapper in ``rtl/common``. A read issued in a
@@ -377,8 +379,11 @@ holds, except the FIFO write pointer's synchronizers, the flush logic and the
 stall cause registers themselves. The FIFO read side and the egress registers
 are on ``clk_fab`` and never stall. A stall also drops ev_ready.
 
-The almost-full flag rises at 28 words of occupancy, as seen by the write side,
-which leaves room for the words written while the stall reaches the packer.
+The almost-full flag rises at 24 words of occupancy, as seen by the write side.
+A report is at most 28 words and only one report is in the FIFO at a time, so a
+flag at 28 words could never rise. At 24 it stalls the core when the encoder
+holds rpt_ready low during a long report, and the 8 free entries leave room for
+the words written while the stall reaches the packer.
 
 Test
 ----

@@ -289,12 +289,13 @@ module csic_packer
 
   assign occupancy = wr_bin - rd_bin;
 
-  // Raise almost-full at 28 words, never during a flush
+  // Raise almost-full at 24 words, never during a flush
+  // A report is at most 28 words, so a higher threshold could never be reached.
   always_ff @(posedge clk) begin
     if (rst)
       almost_full <= 1'b0;
     else
-      almost_full <= open && occupancy >= 6'd28;
+      almost_full <= open && occupancy >= 6'd24;
   end
 
   // Run the flush handshake regardless of the stall
