@@ -3,7 +3,7 @@
 module csic
   import csic_pkg::*;
 #(
-  parameter int LANES = 32
+  parameter int LANES = 29
 ) (
   input  logic        clk_core,
   input  logic        clk_fab,
