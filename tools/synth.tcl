@@ -1,0 +1,34 @@
+# csic synthesis
+
+set top $::env(TOP)
+set out $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# Read the slow corner, macros last
+# Flops without a scan twin, scan flops and clock gates stay out of the mapping, so that
+# every inferred flop can be swapped for its scan flop after the floorplan.
+read_liberty {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)
+set_dont_use $::env(DONT_USE_CELLS)
+read_lef $::env(TECH_LEF)
+read_lef {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
+
+# Keep registers as written
+# The stall cause register is copied once per floorplan region on purpose, so equal
+# registers must not be merged. Registers store the source value for the equivalence check.
+set_flatten_separator .
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the design
+read_rtl -top $top -parameter LANES=$::env(LANES) -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+
+# Map for the real clock
+synthesize -effort $::env(SYNTH_EFFORT)
+report_results
+report_results > $out/synth.results.rpt
+report_cell_usage -flat > $out/synth.cells.rpt
+report_checks -path_count 20 > $out/synth.timing.rpt
+
+write_netlist $out/synth.v
