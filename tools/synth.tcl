@@ -20,8 +20,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the design
-read_rtl -top $top -parameter LANES=$::env(LANES) -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+# Read the design, at the RTL's own size unless LANES is given
+set options [list -top $top -include $::env(RTL_INCLUDE)]
+if {$::env(LANES) ne ""} {
+  lappend options -parameter LANES=$::env(LANES)
+}
+read_rtl {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Map for the real clock
