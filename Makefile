@@ -1,0 +1,112 @@
+# csic block build
+
+TOP := csic
+LANES ?=
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/$(TOP)
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place check-floorplan early test ci clean FORCE
+
+all: place
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(strip $(call corner_libs,SS))
+FAST_LIBS := $(strip $(call corner_libs,FF))
+MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x28 fakeregfile_32x46
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of synthesis and repair
+# The weak xp cells are barred as in the kit's own flow, and flops without a scan twin
+# (DFFHQx4, DFFLQx4, latches) so that every flop can take its scan flop later.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+
+# Design sources
+RTL_DIR ?= rtl
+RTL_INCLUDE ?= $(RTL_DIR)
+RTL_PACKAGES := $(RTL_DIR)/csic_pkg.sv $(filter-out $(RTL_DIR)/csic_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv $(RTL_DIR)/*/*_pkg.sv)))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*/*.sv)))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_EFFORT ?= medium
+
+export TOP LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS \
+  TECH_LEF CELL_LEFS DONT_USE_CELLS RTL_INCLUDE RTL_FILES FUNC_SDC SHIFT_SDC SYNTH_EFFORT
+
+# Tool commands
+include tools/tools.mk
+
+# Stamp of a stage's inputs, rewritten only when their content or settings change
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach v,$(2),echo '$(v)=$($(v))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(filter-out FORCE,$^),LANES SYNTH_EFFORT DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SYNTH)
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	$(SYNTH) 2>&1 | tee $(BUILD_DIR)/synth.log
+synth: $(BUILD_DIR)/synth.v
+
+# Layout stages, each from the DEF of the one before
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/floorplan.stamp
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
+floorplan: $(BUILD_DIR)/floorplan.def
+
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/floorplan.def flow/scan.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/scan.def: $(BUILD_DIR)/scan.stamp
+	$(PNR) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/scan.log
+scan: $(BUILD_DIR)/scan.def
+
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/scan.def flow/pdn.tcl $(LAYOUT_COMMON) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/pdn.def: $(BUILD_DIR)/pdn.stamp
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
+pdn: $(BUILD_DIR)/pdn.def
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.def flow/place.tcl $(LAYOUT_COMMON) $(REPORT_HOOK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/place.def: $(BUILD_DIR)/place.stamp
+	$(PNR) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
+place: $(BUILD_DIR)/place.def
+
+# Floorplan and scan targets on the placed design
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+check-floorplan: $(BUILD_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --start-def $(BUILD_DIR)/scan.def \
+	  --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+# Constraints and taps before routing, in every mode
+early: $(BUILD_DIR)/place.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+
+test: check-floorplan early
+
+ci: test
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

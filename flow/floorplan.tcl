@@ -1,0 +1,212 @@
+# csic floorplan
+
+source flow/settings.tcl
+source flow/load.tcl
+
+# Read the netlist
+read_verilog $build/synth.v
+link_design $::env(TOP)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Bit names of a bus, most significant first
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Measure the cells and macros
+# Flops count at the area of their scan flop, which they become before placement.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[regsub {^DFF([HL])QN(x[0-9])_} [$master getName] {SDF\1\2_} twin_name]} {
+    set master [[ord::get_db] findMaster $twin_name]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Size the L and its bounding box
+# The L is three quarters of a 3:2 box, and the northeast quarter is left to the encoder.
+set l_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+set box_area [expr {$l_area * 4.0 / 3.0}]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite $PLACE_SITE]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+# Quarter sides step by eight sites and eight rows. Eight rows (2.16 um) are also a
+# multiple of the M4 track pitch, which keeps the macros' M4 pins on their tracks.
+set x_step [expr {8 * $site_width}]
+set y_step [expr {8 * $row_height}]
+set core_height [expr {sqrt($box_area / $CORE_ASPECT_RATIO)}]
+set quarter_height [expr {ceil($core_height / 2.0 / $y_step) * $y_step}]
+set quarter_width [expr {ceil($CORE_ASPECT_RATIO * $core_height / 2.0 / $x_step) * $x_step}]
+set core_width [expr {2 * $quarter_width}]
+set core_height [expr {2 * $quarter_height}]
+set l_area [expr {3 * $quarter_width * $quarter_height}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, L %.1f um2 (%.1f%% used), box %.3f x %.3f um" \
+  $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $core_width $core_height]
+
+# Make the die and the rows
+set margin $CORE_MARGIN
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cut the rows of the northeast quarter
+set notch_x [expr {round(($margin + $quarter_width) * $dbu)}]
+set notch_y [expr {round(($margin + $quarter_height) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $notch_y} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {($notch_x - $row_x) / [$row_site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites [$row_site getWidth]
+}
+
+# Keep the northeast quarter clear
+# A hard placement blockage and a routing blockage on every layer leave the quarter to the
+# encoder, which routes over it as its own area.
+set die_x [expr {round($die_width * $dbu)}]
+set die_y [expr {round($die_height * $dbu)}]
+odb::dbBlockage_create $block $notch_x $notch_y $die_x $die_y
+
+# The routing blockage stands a little off the notch edges, so that the rails and pins
+# on those edges stay whole.
+set clearance [expr {round(0.1 * $dbu)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [expr {$notch_x + $clearance}] [expr {$notch_y + $clearance}] $die_x $die_y
+  }
+}
+
+# Macro places, by quarter
+# Coordinates count from the core's lower left corner, and width and height are the
+# macro's own.
+# E0 to E4 stand in two columns by the west edge with a pin channel between, pins east.
+# P0 and P1 stand on the west arm's notch edge, P2 and P3 back to back under the south
+# arm's notch edge, and the FIFO beside the egress pins. T0 and T1 stand back to back on
+# the north edge, T2 and T3 on the east edge.
+set W $core_width
+set H $core_height
+set Wq $quarter_width
+set Hq $quarter_height
+set channel $MACRO_PIN_CHANNEL
+set bank_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
+set proj_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
+set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
+set south_arm_middle [expr {($Wq + $W - $bank_width) / 2}]
+
+# The twiddle memory is lower than the M8 strap pitch, so it is centred on one M8 pair,
+# whose via stacks are its only way to the supply.
+set top_pair_middle [expr {$PDN_TOP_OFFSET + ($PDN_TOP_WIDTH + $PDN_TOP_SPACING) / 2}]
+set twiddle_height [expr {[[[ord::get_db] findMaster fakeram7_64x28] getHeight] / double($dbu)}]
+set twiddle_y [expr {floor(($Hq - 20 - $twiddle_height) / $PDN_TOP_PITCH) * $PDN_TOP_PITCH + $top_pair_middle - $twiddle_height / 2}]
+set twiddle_y [expr {floor($twiddle_y / $MACRO_PIN_GRID) * $MACRO_PIN_GRID}]
+set macro_plan [list \
+  E0 {*u_ev_bank0.*} fakeram_256x64 {0} {$H - 3 * $height} MY \
+  E1 {*u_ev_bank1.*} fakeram_256x64 {0} {$H - 2 * $height} MY \
+  E2 {*u_ev_bank2.*} fakeram_256x64 {0} {$H - $height} MY \
+  E3 {*u_ev_bank3.*} fakeram_256x64 {$width + $channel} {$H - 3 * $height} MY \
+  E4 {*u_ev_bank4.*} fakeram_256x64 {$width + $channel} {$H - 2 * $height} MY \
+  T0 {*u_coef_bank0.*} fakeram_256x64 {$t_pair_middle - $width} {$H - $height} R0 \
+  T1 {*u_coef_bank1.*} fakeram_256x64 {$t_pair_middle} {$H - $height} MY \
+  T2 {*u_coef_bank2.*} fakeram_256x64 {$W - $width} {0} R0 \
+  T3 {*u_coef_bank3.*} fakeram_256x64 {$W - $width} {$Hq - $height} R0 \
+  P0 {*u_proj_bank0.*} fakeram7_128x64 {$Wq - $width} {$Hq} R0 \
+  P1 {*u_proj_bank1.*} fakeram7_128x64 {$Wq - $width} {$Hq + $height} R0 \
+  P2 {*u_proj_bank2.*} fakeram7_128x64 {$Wq} {$Hq - $height} R0 \
+  P3 {*u_proj_bank3.*} fakeram7_128x64 {$Wq + $width} {$Hq - $height} MY \
+  FIFO {*fifo*} fakeregfile_32x46 {$Wq + 2 * $proj_width + $channel} {$Hq - $height} MY \
+  REPORT {u_packer.*} fakeram7_128x64 {$south_arm_middle - $width / 2} {0} R0 \
+  POWER {*u_power_mem.*} fakeram7_256x32 {$Wq / 2} {0} R0 \
+  TWIDDLE {*u_twiddle_mem.*} fakeram7_64x28 {$Wq - $width - 20} {$twiddle_y} R0 \
+]
+
+# Place the macros, each found by name and master
+set macro_boxes {}
+foreach {label pattern master_name x_expr y_expr orient} $macro_plan {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "Floorplan: $label ($pattern, $master_name) matches [llength $found] instances"
+  }
+  set inst [lindex $found 0]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [expr {$margin + [expr $x_expr]}]
+  set y [expr {$margin + [expr $y_expr]}]
+  if {abs($y / $MACRO_PIN_GRID - round($y / $MACRO_PIN_GRID)) > 1e-6} {
+    error "Floorplan: $label at y = $y would put its pins off the M4 tracks"
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  dict set macro_boxes $label [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  puts [format "Floorplan: %-8s %-40s %s at (%.3f, %.3f)" $label [$inst getName] $orient $x $y]
+}
+
+# Cut rows around the macros, then add end caps and taps
+# Row pieces narrower than a tap pitch would get no tap, so they are dropped.
+tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
+  -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
+
+# Place the report stream pins on the south arm's notch edge
+# They start beside the FIFO, east of P2 and P3, with the fabric clock first, and reach
+# down from the notch edge so that the blockage above stays clear.
+set fifo_right [lindex [dict get $macro_boxes FIFO] 2]
+set notch_pins [concat clk_fab rpt_valid rpt_ready rpt_last rpt_part \
+  [bus_bits rpt_bits 6] [bus_bits rpt_tag 6] [bus_bits rpt_data 32]]
+set v_pitch 0.048
+set v_offset 0.012
+set pin_length 0.4
+set pin_x [expr {ceil(($fifo_right + 2.0 - $v_offset) / $v_pitch) * $v_pitch + $v_offset}]
+set pin_y [expr {$notch_y / double($dbu) - $pin_length / 2}]
+foreach pin $notch_pins {
+  place_pin -pin_name $pin -layer $IO_PLACER_V -location [list $pin_x $pin_y] -pin_size [list 0.024 $pin_length]
+  set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
+}
+
+# Place the eigenvector pins on the west edge below the first bank column
+set e0_bottom [lindex [dict get $macro_boxes E0] 1]
+set ev_pins [concat ev_valid ev_last ev_ready [bus_bits ev_data 64]]
+set_io_pin_constraint -pin_names $ev_pins -region [format "left:%.3f-%.3f" [expr {$margin + 2.0}] [expr {$e0_bottom - 2.0}]]
+
+# Place clocks, resets, slot timing and scan pins on the south edge
+set south_pins [concat clk_core rst_core_n rst_fab_n slot_hold scan_en test_mode \
+  [bus_bits scan_in 17] [bus_bits scan_out 17]]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $margin [expr {$margin + $W}]]
+set south_macros {}
+foreach label {POWER REPORT T2} {
+  lassign [dict get $macro_boxes $label] x0 y0 x1 y1
+  lappend south_macros -exclude [format "bottom:%.3f-%.3f" [expr {$x0 - 1.0}] [expr {$x1 + 1.0}]]
+}
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $IO_PIN_PITCH \
+  -exclude [format "top:%.3f-%.3f" [expr {$notch_x / double($dbu)}] $die_width] \
+  -exclude [format "right:%.3f-%.3f" [expr {$notch_y / double($dbu)}] $die_height] \
+  {*}$south_macros
+
+# Report and save
+report_design_area
+write_def $build/floorplan.def
+write_db $build/floorplan.odb

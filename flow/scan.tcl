@@ -1,0 +1,152 @@
+# csic scan insertion
+
+source flow/settings.tcl
+source flow/load.tcl
+
+# Read the floorplan
+read_def $build/floorplan.def
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Swap every flop for its scan flop
+# ASAP7's SDFH has only QN, like the DFFHQN that it replaces, so the functional wiring is
+# kept as it is and the chains invert from flop to flop. Flops with an asynchronous reset
+# have no scan twin and stay out of the chains.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regsub {^DFF([HL])QN(x[0-9])_} $master_name {SDF\1\2_} twin_name]} {
+    continue
+  }
+  set twin [$db findMaster $twin_name]
+  set name [$inst getName]
+  set pins {}
+  foreach term {CLK D QN} {
+    dict set pins $term [[$inst findITerm $term] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {term net} $pins {
+    if {$net ne "NULL"} {
+      [$inst findITerm $term] connect $net
+    }
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Scan: swapped $swapped flops"
+
+# Drive every clock gate's test enable from scan_en
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+    }
+  }
+}
+
+# Place once to order the chains
+global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
+
+# Split the scan flops by clock
+set domains [dict create clk_core $SCAN_CHAINS_CORE clk_fab $SCAN_CHAINS_FAB]
+set first_chain 0
+set band [expr {10.0 * [$block getDbUnitsPerMicron]}]
+dict for {clock chains} $domains {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  # Keep each synchronizer's first stage just ahead of its second stage
+  # A chain then never ends on a first stage, whose output feeds only its second stage.
+  set followers {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[regsub {first_stage} $name {second_stage} partner] && [$block findInst $partner] ne "NULL"} {
+      dict set followers $name [$block findInst $partner]
+    }
+  }
+  set heads {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[string match *second_stage* $name]} {
+      regsub {second_stage} $name {first_stage} leader
+      if {[dict exists $followers $leader]} {
+        continue
+      }
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend heads [list $row $key $inst]
+  }
+
+  # Order the flops along a serpentine through bands of the placement
+  set order {}
+  foreach head [lsort -integer -index 0 [lsort -real -index 1 $heads]] {
+    set inst [lindex $head 2]
+    lappend order $inst
+    if {[dict exists $followers [$inst getName]]} {
+      lappend order [dict get $followers [$inst getName]]
+    }
+  }
+
+  # Cut the order into chains of nearly equal length and stitch them
+  set per_chain [expr {int(ceil([llength $order] / double($chains)))}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [expr {$first_chain + $chain}]
+    set members [lrange $order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    if {[dict exists $followers [[lindex $members end] getName]]} {
+      error "Scan: chain $index ends on a synchronizer's first stage"
+    }
+
+    # Link scan_in to the first flop
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {[$scan_in getNet] eq "NULL"} {
+      $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
+    }
+    set previous [$scan_in getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName].scan_out"]
+      }
+      set previous [$output getNet]
+    }
+
+    # Link the last flop to scan_out in place of the constant from the netlist
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      set next_net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next_net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $next_net
+    }
+    puts "Scan: chain $index on $clock holds [llength $members] flops"
+  }
+  set first_chain [expr {$first_chain + $chains}]
+}
+
+# Save with the trial placement, which the placement stage starts from
+write_def $build/scan.def
+write_db $build/scan.odb
