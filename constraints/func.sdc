@@ -61,13 +61,12 @@ set_input_delay {*}$fab_edge -min 0 -add_delay $test_inputs
 
 # Asynchronous resets
 # Each reset port clears its own reset synchronizer, whose release is resynchronized, so
-# only the wire to the clear pins is bounded and hold is not checked. The input delay
-# times nothing but the test-mode bypass, which test_mode = 0 turns off in this mode, so
-# it carries no budget.
+# the port is bounded instead of timed and hold is not checked. The bound also covers the
+# synchronizers' test-mode bypass, which test_mode = 0 turns off in this mode but which
+# synthesis merges into the logic behind it. It is loose enough for the bypass paths to
+# the report outputs, whose output delay takes 500 ps of it.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
-set_input_delay {*}$fab_edge 0 [get_ports rst_fab_n]
-set_max_delay 600 -ignore_clock_latency -from $reset_ports -to [all_registers -async_pins]
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock domain crossings

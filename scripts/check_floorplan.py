@@ -16,6 +16,7 @@ FAB_CHAINS = 1
 TARGET_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.5
 MAX_HALO = 4.0
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 
 
 def read_settings(path):
@@ -83,7 +84,7 @@ class Report:
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--start-def", required=True)
     parser.add_argument("--settings", required=True)
@@ -270,7 +271,7 @@ def main():
                 if pin == "SI":
                     return instance
             for instance, pin in loads.get(current, []):
-                if components[instance][0].startswith(("BUF", "INV")) and net_of[instance].get("Y") not in seen:
+                if components[instance][0].startswith(REPEATERS) and net_of[instance].get("Y") not in seen:
                     seen.add(net_of[instance].get("Y"))
                     queue.append(net_of[instance].get("Y"))
         return None
