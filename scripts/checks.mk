@@ -1,0 +1,71 @@
+# Own checks on the RTL and the layout
+
+.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check
+
+CHECK_DIR = $(BUILD_DIR)/checks
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+BENCH_MODELS = $(wildcard tb/models/*.sv)
+LEF_ARGS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+TYPICAL_LIBS = $(strip $(call corner_libs,TT))
+export TYPICAL_LIBS
+
+# Latest layout, its parasitics if extracted, and the layout at the start of placement
+LAYOUT_STAGES := place cts route final
+LAYOUT_DEF ?= $(or $(lastword $(wildcard $(LAYOUT_STAGES:%=$(BUILD_DIR)/%.def))),$(BUILD_DIR)/place.def)
+LAYOUT_SPEF ?= $(LAYOUT_DEF:.def=.spef)
+START_DEF ?= $(BUILD_DIR)/pdn.def
+SCAN_LOG ?= $(BUILD_DIR)/scan.log
+layout_env = LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=$(1)
+
+own-checks: reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check
+
+# Control outputs known after reset, on the RTL
+RESET_SOURCES = $(RTL_FILES) $(BENCH_MODELS) scripts/reset_check_tb.sv
+reset-check: $(RESET_SOURCES)
+	@mkdir -p $(CHECK_DIR)
+	$(call simulate,reset_check_tb,$(RESET_SOURCES)) 2>&1 | tee $(CHECK_DIR)/reset_check.log
+	@grep -q '^reset-check PASS' $(CHECK_DIR)/reset_check.log
+
+# Shift through every chain of the layout's netlist
+SCAN_SOURCES = $(CHECK_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv scripts/scan_shift_tb.sv
+scan-check: $(LAYOUT_DEF) $(BUILD_DIR)/scan.def scripts/scan_chains.py scripts/scan_shift_tb.sv scripts/scan_flop_model.sv
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(CHECK_DIR)/layout.v $(LAYOUT_TOOL) scripts/write_netlist.tcl
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_DIR)/layout.v $(LEF_ARGS) --scan-log $(SCAN_LOG) \
+	  --plusargs $(CHECK_DIR)/chains.args --sim-netlist $(CHECK_DIR)/layout_sim.v
+	start=$$SECONDS; \
+	$(call simulate,scan_shift_tb,$(SCAN_SOURCES) $(call sim_arguments,$(CHECK_DIR)/chains.args)) 2>&1 \
+	  | tee $(CHECK_DIR)/scan_check.log; \
+	echo "scan-check: simulation took $$((SECONDS - start)) s"
+	@grep -q '^scan-check PASS' $(CHECK_DIR)/scan_check.log
+
+# Slack of every stall-driven enable at the slow corner
+stall-slack: $(LAYOUT_DEF) scripts/stall_slack.tcl scripts/layout_timing.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(call layout_env,SS) $(LAYOUT_TOOL) scripts/stall_slack.tcl 2>&1 | tee $(CHECK_DIR)/stall_slack.log
+
+# Broadcast stages to every lane, and their slack at the slow corner
+broadcast-check: $(LAYOUT_DEF) scripts/broadcast_stages.py scripts/broadcast_slack.tcl scripts/layout_timing.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/broadcast_stages.py --def $(LAYOUT_DEF) $(LEF_ARGS)
+	$(call layout_env,SS) $(LAYOUT_TOOL) scripts/broadcast_slack.tcl 2>&1 | tee $(CHECK_DIR)/broadcast_slack.log
+
+# Threshold flavours of the latest layout
+slvt-check: $(LAYOUT_DEF) scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py --def $(LAYOUT_DEF) $(LEF_ARGS)
+
+# Utilization of the L at the start of placement and later
+util-check: $(START_DEF) $(LAYOUT_DEF) scripts/l_utilization.py
+	$(PYTHON) scripts/l_utilization.py --start-def $(START_DEF) \
+	  $(addprefix --def ,$(wildcard $(LAYOUT_STAGES:%=$(BUILD_DIR)/%.def))) $(LEF_ARGS)
+
+# Core clock skew at every corner, once the tree is built
+skew-check: $(LAYOUT_DEF) scripts/clock_skew.tcl scripts/layout_timing.tcl
+	@mkdir -p $(CHECK_DIR)
+	failed=""; \
+	for corner in SS TT FF; do \
+	  $(call layout_env,$$corner) $(LAYOUT_TOOL) scripts/clock_skew.tcl 2>&1 | tee $(CHECK_DIR)/skew_$$corner.log \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "skew-check FAIL at$$failed"; exit 1; fi; \
+	echo "skew-check PASS at SS, TT and FF"
