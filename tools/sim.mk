@@ -1,0 +1,14 @@
+# Simulator and layout tool commands for the own checks
+
+CHECK_THREADS ?= 4
+
+# Four-state simulation of $(2) under the top $(1)
+# The kit's cell models serve as a library, with their timing off.
+simulate = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps \
+  -nospecify $(addprefix -v ,$(CELL_MODELS)) --top $(1) $(2)
+
+# More simulator arguments from the file $(1)
+sim_arguments = -f $(1)
+
+# Layout reading and timing, one Tcl script a session
+LAYOUT_TOOL = laypnr -exit -no_splash -threads $(CHECK_THREADS)
