@@ -300,7 +300,10 @@ def main():
         spread = max(lengths[:CORE_CHAINS]) - min(lengths[:CORE_CHAINS])
         report.check("chain balance", spread <= 0.02 * max(lengths), f"core chains differ by {spread} flops")
 
-    print(f"{report.failures} checks failed" if report.failures else "All floorplan and scan checks passed")
+    if report.failures:
+        print(f"{report.failures} of the checks failed")
+    else:
+        print("All floorplan and scan checks passed")
     return 1 if report.failures else 0
 
 
