@@ -620,8 +620,10 @@ module csic_select (
       flags[bus_global] <= (bus_power != 32'd0);
     if (!stall && issue_state == ISSUE_MARK)
       flags[layer_base(mark_layer, wide) + {1'b0, star_index[mark_layer]}] <= 1'b1;
-    if (!stall && bus.valid && bus.kind == DRAIN)
-      flags[SLOTS * int'(drain_chunk) +: SLOTS] <= rank_kept;
+    for (int chunk = 0; chunk < FLAGS / SLOTS; chunk++) begin
+      if (!stall && bus.valid && bus.kind == DRAIN && drain_chunk == 2'(chunk))
+        flags[SLOTS * chunk +: SLOTS] <= rank_kept;
+    end
   end
 
   // Quantize against the strongest coefficient

@@ -194,16 +194,21 @@ module csic_transform_basis (
     end
   end
 
-  // Publish the layer's list, clearing the slots past Mv
+  // Publish the layer's list, clearing the slots past Mv.
+  // Each slot is written at a constant offset under a layer decode. Yosys turns
+  // a write at a variable offset into a select that starts below bit 0, which
+  // reads as zero in Verilator.
   always_ff @(posedge gclk) begin
     if (rst)
       basis <= '0;
     else if (!stall) begin
-      for (int k = 0; k < 10; k++) begin
-        if (state == RANK && count == 4'd0 && phase == 2'd0)
-          basis[5 * (10 * layer + k) +: 5] <= '0;
-        else if (state == SORT && count == 4'(k))
-          basis[5 * (10 * layer + k) +: 5] <= lowest_index;
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < 10; k++) begin
+          if (layer == 2'(l) && state == RANK && count == 4'd0 && phase == 2'd0)
+            basis[5 * (10 * l + k) +: 5] <= '0;
+          else if (layer == 2'(l) && state == SORT && count == 4'(k))
+            basis[5 * (10 * l + k) +: 5] <= lowest_index;
+        end
       end
     end
   end
