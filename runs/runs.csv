@@ -5,3 +5,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 4,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,"LANES 29, synthesis effort medium, 96,234 cells"
 5,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,"LANES 29, synthesis effort high: the same netlist"
 6,004-floorplan-check,f688cea,place,,,,,,,"floorplan check on run 4 and on a copy with a pin moved"
+7,,f688cea,place,0.0,0.0,-5.5,,,24081,"macro grid straps moved off the macros' pin edges: 487 missing M4 to M5 vias gone"
