@@ -86,7 +86,7 @@
       "+test=excluded",
       "+test=weak_layer",
       "+test=four_port",
-      "+test=geometries",
+      "+test=geometries +hold=dense",
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_fab +seed=1",

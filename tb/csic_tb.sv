@@ -70,6 +70,7 @@ module csic_tb;
 
   // Run settings
   string test_name;
+  string hold_name;
   int    seed;
   real   core_period;
   int    errors = 0;
@@ -122,6 +123,8 @@ module csic_tb;
   localparam int HOLD_OFF = 0;
   localparam int HOLD_ON = 1;
   localparam int HOLD_RANDOM = 2;
+  localparam int HOLD_DENSE = 3;
+  bit dense_holds = 1'b0;
 
   // Figures and counters
   int max_report_cycles = 0;
@@ -248,6 +251,8 @@ module csic_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.709;
+    if ($value$plusargs("hold=%s", hold_name))
+      dense_holds = (hold_name == "dense");
     void'($urandom(seed));
     core_low = $floor(core_period * 500.0) / 1000.0;
     core_high = core_period - core_low;
@@ -600,6 +605,17 @@ module csic_tb;
     case (hold_mode)
       HOLD_OFF: slot_hold <= 1'b0;
       HOLD_ON: slot_hold <= 1'b1;
+      HOLD_DENSE: begin
+        if (hold_left > 0)
+          hold_left--;
+        else if (slot_hold) begin
+          slot_hold <= 1'b0;
+          hold_left = pick(2, 30);
+        end else begin
+          slot_hold <= 1'b1;
+          hold_left = pick(0, 3);
+        end
+      end
       default: begin
         if (hold_left > 0)
           hold_left--;
@@ -728,10 +744,18 @@ module csic_tb;
 
   // Tests
 
+  // Play a case in order, under dense holds on request
   task automatic run_plain(string name);
     plan_case(name);
     release_resets();
+    if (dense_holds) begin
+      $display("tb: slot_hold pulses of 1 to 4 cycles, 3 to 31 cycles apart");
+      hold_mode = HOLD_DENSE;
+    end
     wait_all();
+    hold_mode = HOLD_OFF;
+    if (dense_holds)
+      $display("tb: %0d hold cycles", hold_cycles);
   endtask
 
   task automatic release_resets();
