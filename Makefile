@@ -8,7 +8,7 @@ BUILD_DIR ?= build/$(TOP)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place check-floorplan early test ci clean FORCE
+.PHONY: all synth floorplan scan pdn place check-floorplan early layout-signoff test ci clean FORCE
 
 all: place
 
@@ -50,6 +50,8 @@ export TOP LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LI
 
 # Tool commands
 include tools/tools.mk
+include tools/sim.mk
+-include tools/eqcheck.mk
 
 # Stamp of a stage's inputs, rewritten only when their content or settings change
 define stamp
@@ -100,13 +102,25 @@ check-floorplan: $(BUILD_DIR)/place.def
 
 # Constraints and taps before routing, in every mode
 early: $(BUILD_DIR)/place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out build/signoff/early
 
-test: check-floorplan early
+# Placement, macros, grid, routing and slack of the routed layout
+layout-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid,routing,slack -j $(NUM_THREADS) --out build/signoff/layout
 
-ci: test
+# Model and bench only
+test:
+	python3 -m pytest -q model
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/test
+
+# Everything that continuous integration runs
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Own checks
+include scripts/checks.mk
