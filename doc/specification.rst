@@ -394,3 +394,72 @@ drives every clock gate's test enable, and ``test_mode`` bypasses the reset
 synchronizers. In the ``shift`` mode both clocks run at 100 MHz with scan_en
 and test_mode at 1. In ``func`` both are 0. A chain never ends on the first
 stage of a synchronizer.
+
+Floorplan
+---------
+
+The block is an L inside a bounding box of 3:2. The northeast quarter of the
+box belongs to the uplink control encoder: it has no rows, a hard placement
+blockage, a routing blockage on every layer and no power grid. The L is sized
+at the start of placement as the cell area (with every flop counted at the area
+of its scan flop) plus the macro area, divided by the starting utilization of
+62%. The box is 4/3 of that, and each quarter side is rounded to eight sites or
+eight rows, which also keeps the macros' M4 pins on their tracks.
+
+.. table:: Outline at 29 lanes (first placement, run 4 in ``runs/``)
+
+   ===========================  ======================
+   item                         value
+   ===========================  ======================
+   cell area at start           14,762 µm²
+   macro area                   8,667 µm²
+   L area                       37,388 µm²
+   utilization of the L         62.7%
+   core bounding box            274.752 x 181.440 µm
+   die                          279.072 x 185.760 µm
+   ===========================  ======================
+
+.. table:: Regions
+
+   ==================  ====================================================  =====================================================
+   region              contents                                              macros
+   ==================  ====================================================  =====================================================
+   hub (southwest)     ingress beside the west pins, sequencer, broadcast    eigenvector banks E0 to E4 on the west edge in a
+                       root, group selector                                  column of three and a column of two with a pin
+                                                                             channel between, pins east; beam-power memory
+   notch corner        crossbar, both MACs, basis selection                  projection banks P0 and P1 on the west arm's notch
+                                                                             edge, P2 and P3 under the south arm's notch edge;
+                                                                             twiddle memory between the MACs
+   west arm (NW)       its half of the lanes and their squarers              coefficient banks T0 and T1 on the north edge
+   south arm (SE)      the other lanes and squarers, coefficient selection,  coefficient banks T2 and T3 on the east edge,
+                       report packer                                         report memory, egress FIFO under the notch edge
+   ==================  ====================================================  =====================================================
+
+Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
+stands flush with the core edge where it touches it. Halos are 4 µm or less.
+The eigenvector pins are on the west edge, the report stream and clk_fab on the
+south arm's notch edge, and clk_core, the resets, slot_hold and the scan ports
+on the south edge. Signals use M1 to M7, and M8 and M9 carry power only.
+
+Sizes and margins
+-----------------
+
+LANES is 29, the legal size nearest the planned 85,000 cells. The first
+synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
+112,708 at 37. At 29 lanes pass 1 takes 9 blocks, and the full configuration
+takes 31,675 core cycles in the workload run, under the 32,000 limit. At 32
+lanes the same run takes 29,254.
+
+A stage has about 465 ps of logic at the slow corner. The rest of the 709 ps
+goes to the scan flop's clock-to-Q (about 85 ps) and setup (about 30 ps), the
+21 ps setup uncertainty, up to 60 ps of skew between regions, and the 5% OCV
+derate on data and clock paths. A stage therefore holds at most one
+carry-propagate adder of 32 bits or two levels of a comparator tree, and
+multipliers take three stages or more. The SRAMs have typical timing only
+(218 ps clock-to-output, 50 ps setup and hold) and are derated by 10%, so their
+paths are estimates.
+
+The static IR drop limit is 2% of the supply on each rail, and it is shared
+between this block and its parent, because their drops add. The block draws its current
+from the M8 and M9 straps, which are its supply pins, and each macro is taken at
+3 mW at full access.
