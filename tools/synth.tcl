@@ -20,6 +20,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the reset synchronizers whole
+# Their test-mode bypass must stay one multiplexer in front of the synchronized
+# reset net. Merged into the logic behind it, the raw reset port reaches thousands
+# of registers past the synchronizer, and case analysis on test_mode cannot cut it.
+set_keep_hierarchy -in_place csic_reset_sync
+
 # Read the design, at the RTL's own size unless LANES is given
 set options [list -top $top -include $::env(RTL_INCLUDE)]
 if {$::env(LANES) ne ""} {
