@@ -3,9 +3,13 @@ include = "signoff/csic.limits.toml"
 design = "design.json"
 patience = 3
 
+# Layout stage that the layout checks read; final unless a run names another
+[vars]
+stage = "final"
+
 [files]
 synth = "build/csic/synth.v"
-def = "build/csic/final.def"
+def = "build/csic/$stage.def"
 gds = "build/csic/final.gds"
 
 # Modes
@@ -48,3 +52,28 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packer.wr_gray", "u_egress.rd_gray"]
+reason = "egress FIFO pointers in Gray code, so one bit changes a step; each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packer.core_req", "u_packer.core_ack", "u_packer.confirm_ack", "u_egress.fab_req", "u_egress.fab_ack", "u_egress.confirm"]
+reason = "flush handshake levels and the last-word confirm, each held until the other side acknowledges it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "asynchronous core reset into its own synchronizer, which test_mode bypasses only in the shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.stages"]
+modes = ["func"]
+reason = "asynchronous fabric reset into its own synchronizer, which test_mode bypasses only in the shift mode"
