@@ -8,9 +8,9 @@ BUILD_DIR ?= build/$(TOP)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place check-floorplan early layout-signoff test ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci clean FORCE
 
-all: place
+all: final gds
 
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -93,6 +93,56 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.def flow/place.tcl $(LAYOUT_COMMON) $
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.stamp
 	$(PNR) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log
 place: $(BUILD_DIR)/place.def
+
+# Clock trees, routing and the final layout, timed in both modes
+LAYOUT_TIMED := $(LAYOUT_COMMON) flow/modes.tcl flow/report.tcl $(SHIFT_SDC) $(REPORT_HOOK) $(OPTIMIZE_HOOK)
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.def flow/cts.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.stamp
+	$(PNR) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+cts: $(BUILD_DIR)/cts.def
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.def flow/route.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/route.def: $(BUILD_DIR)/route.stamp
+	$(PNR) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+route: $(BUILD_DIR)/route.def
+
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/route.def flow/eco.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/eco.stamp
+	$(PNR) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+eco: $(BUILD_DIR)/eco.def
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.def flow/finish.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR)
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
+	$(PNR) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+final: $(BUILD_DIR)/final.def
+
+# Hand-off views, one corner a session
+VIEW_CORNERS := slow fast
+VIEWS := $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(TOP)_%.lib)
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def flow/views.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR VIEW_CORNERS)
+$(BUILD_DIR)/views/$(TOP)_%.lib: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.$*.log
+views: $(VIEWS)
+
+# Stream with the cells' layouts
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
+gds: $(BUILD_DIR)/final.gds
+
+# Picture of the layout for the README
+doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/picture.log
+picture: doc/layout.png
 
 # Floorplan and scan targets on the placed design
 PYTHON ?= $(or $(PYTHON_EXE),python3)

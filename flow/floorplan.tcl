@@ -109,6 +109,10 @@ set H $core_height
 set Wq $quarter_width
 set Hq $quarter_height
 set channel $MACRO_PIN_CHANNEL
+
+# Stacked banks stand a little apart. The lowest pin of a bank lies 48 nm above its edge,
+# and a wire into it flush against the bank below breaks M4 spacing to that bank.
+set gap $MACRO_STACK_GAP
 set bank_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
 set proj_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
 set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
@@ -121,17 +125,17 @@ set twiddle_height [expr {[[[ord::get_db] findMaster fakeram7_64x28] getHeight] 
 set twiddle_y [expr {floor(($Hq - 20 - $twiddle_height) / $PDN_TOP_PITCH) * $PDN_TOP_PITCH + $top_pair_middle - $twiddle_height / 2}]
 set twiddle_y [expr {floor($twiddle_y / $MACRO_PIN_GRID) * $MACRO_PIN_GRID}]
 set macro_plan [list \
-  E0 {*u_ev_bank0.*} fakeram_256x64 {0} {$H - 3 * $height} MY \
-  E1 {*u_ev_bank1.*} fakeram_256x64 {0} {$H - 2 * $height} MY \
+  E0 {*u_ev_bank0.*} fakeram_256x64 {0} {$H - 3 * $height - 2 * $gap} MY \
+  E1 {*u_ev_bank1.*} fakeram_256x64 {0} {$H - 2 * $height - $gap} MY \
   E2 {*u_ev_bank2.*} fakeram_256x64 {0} {$H - $height} MY \
-  E3 {*u_ev_bank3.*} fakeram_256x64 {$width + $channel} {$H - 3 * $height} MY \
-  E4 {*u_ev_bank4.*} fakeram_256x64 {$width + $channel} {$H - 2 * $height} MY \
+  E3 {*u_ev_bank3.*} fakeram_256x64 {$width + $channel} {$H - 3 * $height - 2 * $gap} MY \
+  E4 {*u_ev_bank4.*} fakeram_256x64 {$width + $channel} {$H - 2 * $height - $gap} MY \
   T0 {*u_coef_bank0.*} fakeram_256x64 {$t_pair_middle - $width} {$H - $height} R0 \
   T1 {*u_coef_bank1.*} fakeram_256x64 {$t_pair_middle} {$H - $height} MY \
   T2 {*u_coef_bank2.*} fakeram_256x64 {$W - $width} {0} R0 \
   T3 {*u_coef_bank3.*} fakeram_256x64 {$W - $width} {$Hq - $height} R0 \
   P0 {*u_proj_bank0.*} fakeram7_128x64 {$Wq - $width} {$Hq} R0 \
-  P1 {*u_proj_bank1.*} fakeram7_128x64 {$Wq - $width} {$Hq + $height} R0 \
+  P1 {*u_proj_bank1.*} fakeram7_128x64 {$Wq - $width} {$Hq + $height + $gap} R0 \
   P2 {*u_proj_bank2.*} fakeram7_128x64 {$Wq} {$Hq - $height} R0 \
   P3 {*u_proj_bank3.*} fakeram7_128x64 {$Wq + $width} {$Hq - $height} MY \
   FIFO {*fifo*} fakeregfile_32x46 {$Wq + 2 * $proj_width + $channel} {$Hq - $height} MY \

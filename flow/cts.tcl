@@ -1,0 +1,179 @@
+# csic clock trees
+
+source flow/settings.tcl
+source flow/load.tcl
+source flow/modes.tcl
+source flow/report.tcl
+
+# Read the placed design
+read_def $build/place.def
+read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Set the repair pricing where the tools have one
+if {[info exists ::env(OPTIMIZE_HOOK)]} {
+  source $::env(OPTIMIZE_HOOK)
+}
+
+# Estimate clock wires as the layer they are routed on
+# The kit's clock wire value has 2.7 times the resistance of M5 and sizes the tree for
+# wires that it never gets.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers. They are hung on the register tree once it stands.
+set macro_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "direction==input"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lappend macro_clocks [list $iterm [get_name $clocks]]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
+
+# Build both trees
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+  -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
+
+# Clock the lane accumulators and holding registers one buffer late
+# Their operands come from the group's rotated element through a 32-bit carry chain, while
+# their own outputs have over 200 ps to spare. The extra buffer sits right after each
+# lane group's clock gate and is kept out of later repairs.
+foreach gate [get_cells $CTS_LATE_GATES] {
+  set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+  set late_buffer [insert_buffer -buffer_cell $CTS_LATE_BUFFER -net [get_full_name $gated_net] \
+    -buffer_name clkbuf_late -net_name clknet_late]
+  set_dont_touch $late_buffer
+  puts "Clock tree: [get_full_name $gate] drives its registers through [get_full_name $late_buffer]"
+}
+
+# Trace a clock net back to its port through buffers alone
+# A net behind a clock gate or an inverter must not clock an SRAM.
+proc ungated_clock_net {net} {
+  set seen 0
+  while {[llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set cell [[lindex $drivers 0] getInst]
+    set master [$cell getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL" || [incr seen] > 32} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Give each SRAM clock pin a buffer of its own, fed like the leaf of the nearest register
+# The buffer copies that leaf's cell and hangs on the same parent net, so the macro is
+# clocked with the registers around it. A pin hung on the leaf net itself would slow
+# every register on it, since it loads as much as 40 flops.
+set sram_buffers 0
+foreach clock {clk_core clk_fab} {
+  set candidates {}
+  set verdicts {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} {
+      continue
+    }
+    set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {![dict exists $verdicts $name]} {
+      dict set verdicts $name [ungated_clock_net $net]
+    }
+    if {[dict get $verdicts $name]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend candidates [list $x $y $net]
+    }
+  }
+  foreach entry $macro_clocks {
+    lassign $entry iterm macro_clock
+    if {$macro_clock ne $clock} {
+      continue
+    }
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+    set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+    set pin_x [expr {[$box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$macro getOrient] eq "MY"} {
+      set pin_x [expr {[$box xMax] - ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+
+    # Find the nearest register on the ungated tree
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate x y net
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    set leaf_net [lindex $best 1]
+    foreach leaf_iterm [$leaf_net getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+
+    # Place the buffer just outside the macro, level with its clock pin
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+    set gap [expr {round(($MACRO_PLACE_HALO + 0.5) * $dbu)}]
+    set x [expr {$side < 0 ? [$box xMin] - $gap - [[$leaf_buffer getMaster] getWidth] : [$box xMax] + $gap}]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$sram_buffers"]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    incr sram_buffers
+    puts [format "Clock tree: %s/%s on %s beside %s, nearest register %.1f um away" [$macro getName] \
+      [[$iterm getMTerm] getName] [$buffer getName] [$leaf_buffer getName] [expr {[lindex $best 0] / double($dbu)}]]
+  }
+}
+
+# Take the port budgets from the tree
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_stage tree
+
+# Repair setup, then hold, in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_stage cts
+write_def $build/cts.def
+write_db $build/cts.odb
