@@ -20,7 +20,7 @@ EQCHECK_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 # The layout netlist is final.v once the flow writes it, else one written from the DEF of
 # the latest stage. It is looked up when the recipe runs.
 EQCHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth.v
-EQCHECK_LAYOUT ?= $(or $(wildcard $(BUILD_DIR)/final.v),$(lastword $(wildcard $(addprefix $(BUILD_DIR)/,place.def cts.def route.def final.def))))
+EQCHECK_LAYOUT ?= $(or $(wildcard $(BUILD_DIR)/final.v),$(lastword $(wildcard $(addprefix $(BUILD_DIR)/,place.def cts.def route.def eco.def final.def))))
 EQCHECK_LAYOUT_NETLIST = $(if $(filter %.def,$(EQCHECK_LAYOUT)),$(EQCHECK_DIR)/layout_netlist.v,$(EQCHECK_LAYOUT))
 
 # Prove netlist $(2) in folder $(1)
