@@ -35,7 +35,9 @@ read_rtl {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Map for the real clock
-synthesize -effort $::env(SYNTH_EFFORT)
+# Write the inner stages for the equivalence check
+file delete -force $out/synth.stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/synth.stages
 report_results
 report_results > $out/synth.results.rpt
 report_cell_usage -flat > $out/synth.cells.rpt
