@@ -51,7 +51,7 @@ export TOP LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LI
 # Tool commands
 include tools/tools.mk
 include tools/sim.mk
--include tools/eqcheck.mk
+include tools/eqcheck.mk
 
 # Stamp of a stage's inputs, rewritten only when their content or settings change
 define stamp
