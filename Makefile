@@ -8,7 +8,7 @@ BUILD_DIR ?= build/$(TOP)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci signoff clean FORCE
 
 all: final gds
 
@@ -166,6 +166,11 @@ test:
 # Everything that continuous integration runs
 ci:
 	scripts/ci.sh
+
+# Whole sign-off from the sources to GDS, then the own checks
+signoff: all
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS)
+	$(MAKE) -k own-checks eqcheck
 
 clean:
 	rm -rf $(BUILD_DIR)
