@@ -12,11 +12,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Set the repair pricing where the tools have one
-if {[info exists ::env(OPTIMIZE_HOOK)]} {
-  source $::env(OPTIMIZE_HOOK)
-}
-
 # Estimate clock wires as the layer they are routed on
 # The kit's clock wire value has 2.7 times the resistance of M5 and sizes the tree for
 # wires that it never gets.

@@ -12,11 +12,6 @@ read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Set the repair pricing where the tools have one
-if {[info exists ::env(OPTIMIZE_HOOK)]} {
-  source $::env(OPTIMIZE_HOOK)
-}
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -49,18 +44,21 @@ proc cell_states {} {
   return $states
 }
 
-# Repair in rounds while a corner of either mode misses
-for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
-  set missing 0
+# Sum the negative slack of every scene
+proc total_miss {} {
+  set total 0.0
   foreach scene [get_scenes] {
-    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-      set missing 1
+    foreach side {max min} {
+      set total [expr {$total - [sta::total_negative_slack_scene_cmd $scene $side]}]
     }
   }
-  if {!$missing} {
-    break
-  }
-  puts "ECO: round $round"
+  return $total
+}
+
+# Repair in rounds while a corner of either mode misses and the last round gained
+set miss [total_miss]
+for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
+  puts [format "ECO: round %d starts %.1f ps short" $round [expr {1e12 * $miss}]]
   set before [cell_states]
 
   # Repair on the extracted wires
@@ -106,5 +104,11 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   write_db $build/eco.odb
   extract_and_time eco
   report_stage eco.round$round
+  set last_miss $miss
+  set miss [total_miss]
+  if {$miss > 0.95 * $last_miss} {
+    puts "ECO: round $round gained too little, stopping"
+    break
+  }
 }
 report_stage eco

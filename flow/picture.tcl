@@ -14,6 +14,6 @@ set view {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 900 $::env(PICTURE)
+  save_image -width 560 $::env(PICTURE)
 }
 gui::show $view false

@@ -14,11 +14,6 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Set the repair pricing where the tools have one
-if {[info exists ::env(OPTIMIZE_HOOK)]} {
-  source $::env(OPTIMIZE_HOOK)
-}
-
 # Route globally
 foreach {layer adjustment} $ROUTE_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -6,3 +6,8 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 5,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,"LANES 29, synthesis effort high: the same netlist"
 6,004-floorplan-check,f688cea,place,,,,,,,"floorplan check on run 4 and on a copy with a pin moved"
 7,,f688cea,place,0.0,0.0,-5.5,,,24081,"macro grid straps moved off the macros' pin edges: 487 missing M4 to M5 vias gone"
+8,005-clock-tree,3b04d1c,cts,-32.4,-4231.8,9.2,,,24336,"SRAM clock pins on leaf nets, balanced tree"
+9,005-clock-tree,3b04d1c,cts,-31.6,-4606.4,5.0,,,24336,"each SRAM clock pin on a buffer of its own"
+10,005-clock-tree,3b04d1c,cts,-5.9,-81.2,10.0,,,,"lane accumulator and holding gates one buffer late"
+11,006-first-route,3b04d1c,route,-10.7,-77.3,8.0,0,4,24464,"M6 and M7 adjustment 0.10, 4 M4 markers at stacked banks, ECO gained nothing"
+12,006-first-route,c908314,route,-26.6,-3852.2,7.8,0,0,24351,"stacked banks 0.48 um apart; synthesis keeps the reset synchronizers (lanes -27 ps)"
