@@ -40,16 +40,19 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 
-# Clock the lane accumulators and holding registers one buffer late
+# Clock the lane accumulators and holding registers late
 # Their operands come from the group's rotated element through a 32-bit carry chain, while
-# their own outputs have over 200 ps to spare. The extra buffer sits right after each
-# lane group's clock gate and is kept out of later repairs.
+# their own outputs have over 200 ps to spare. The extra buffers sit right after each
+# lane group's clock gate, about 45 ps at SS, and are kept out of later repairs. More
+# would take the core clock's skew past its limit.
 foreach gate [get_cells $CTS_LATE_GATES] {
-  set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
-  set late_buffer [insert_buffer -buffer_cell $CTS_LATE_BUFFER -net [get_full_name $gated_net] \
-    -buffer_name clkbuf_late -net_name clknet_late]
-  set_dont_touch $late_buffer
-  puts "Clock tree: [get_full_name $gate] drives its registers through [get_full_name $late_buffer]"
+  foreach cell [lreverse $CTS_LATE_BUFFERS] {
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+    set late_buffer [insert_buffer -buffer_cell $cell -net [get_full_name $gated_net] \
+      -buffer_name clkbuf_late -net_name clknet_late]
+    set_dont_touch $late_buffer
+  }
+  puts "Clock tree: [get_full_name $gate] drives its registers through $CTS_LATE_BUFFERS"
 }
 
 # Trace a clock net back to its port through buffers alone
