@@ -3,14 +3,15 @@ include = "signoff/csic.limits.toml"
 design = "design.json"
 patience = 3
 
-# Layout stage that the layout checks read; final unless a run names another
+# Build folder and the layout stage that the layout checks read
 [vars]
+build = "build/csic"
 stage = "final"
 
 [files]
-synth = "build/csic/synth.v"
-def = "build/csic/$stage.def"
-gds = "build/csic/final.gds"
+synth = "$build/synth.v"
+def = "$build/$stage.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
