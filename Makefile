@@ -95,7 +95,7 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.stamp
 place: $(BUILD_DIR)/place.def
 
 # Clock trees, routing and the final layout, timed in both modes
-LAYOUT_TIMED := $(LAYOUT_COMMON) flow/modes.tcl flow/report.tcl $(SHIFT_SDC) $(REPORT_HOOK)
+LAYOUT_TIMED := $(LAYOUT_COMMON) flow/modes.tcl flow/report.tcl flow/supplies.tcl $(SHIFT_SDC) $(REPORT_HOOK)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.def flow/cts.tcl $(LAYOUT_TIMED) FORCE
 	$(call stamp,$(filter-out FORCE,$^),PNR)

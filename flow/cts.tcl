@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/modes.tcl
 source flow/report.tcl
+source flow/supplies.tcl
 
 # Read the placed design
 read_def $build/place.def
@@ -166,9 +167,10 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
-# Legalize the new cells
+# Legalize the new cells and tie their supplies
 detailed_placement
 check_placement -verbose
+connect_supplies
 
 # Report and save
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/modes.tcl
 source flow/report.tcl
+source flow/supplies.tcl
 
 # Read the routed design
 read_def $build/route.def
@@ -97,7 +98,7 @@ for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
 
   # Fill again and route the changes
   filler_placement $FILL_CELLS
-  global_connect
+  connect_supplies
   detailed_route -output_drc $reports/eco.drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
   write_def $build/eco.def

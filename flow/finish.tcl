@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/modes.tcl
 source flow/report.tcl
+source flow/supplies.tcl
 
 # Read the routed design after its repairs
 read_def $build/eco.def
@@ -12,7 +13,7 @@ read_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Check the cells, wires and supplies
-global_connect
+connect_supplies
 check_placement -verbose
 check_antennas -report_file $reports/final.antenna.rpt
 detailed_route -check_only -output_drc $reports/final.drc.rpt

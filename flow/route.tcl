@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/modes.tcl
 source flow/report.tcl
+source flow/supplies.tcl
 
 # Read the design with its clock trees
 read_def $build/cts.def
@@ -35,7 +36,7 @@ report_stage grepair
 # Fill the rows before the wires go in
 # Decaps go in ahead of detailed routing, which then routes around their M1.
 filler_placement $FILL_CELLS
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Route in detail
