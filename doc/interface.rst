@@ -112,8 +112,11 @@ The Part 1 word has rpt_bits = 32. An error report is its Part 1 word alone,
 with rpt_last = 1.
 
 An aborted report ends with one word of rpt_last = 1, rpt_bits = 0,
-rpt_part = 1 and rpt_data = 0. It follows a core reset that came while part
-of the report had already been sent.
+rpt_part = 1 and rpt_data = 0, with the tag of the report that it closes. It
+follows a core reset that came while part of the report had already been sent.
+Because the core reset reaches the fabric side through a synchronizer, words
+of the report may still be presented for up to 4 clk_fab edges after
+rst_core_n falls. After that only the abort word follows.
 
 Where requests meet
 -------------------
@@ -132,7 +135,9 @@ Where requests meet
                                                     the stall, only later
    stall against egress                             the FIFO read side and the egress registers never stall, so words
                                                     in the FIFO still leave during slot_hold
-   slot_hold while idle                             ev_ready is low while the stall holds; nothing else changes
+   slot_hold while idle                             ev_ready is low from the cycle after slot_hold is first sampled
+                                                    high until the cycle after it is sampled low; nothing else
+                                                    changes
    rpt_ready low for longer than the FIFO holds     the core stalls on almost-full and resumes when words drain; no
                                                     word is lost
    core reset alone                                 see below
