@@ -54,6 +54,32 @@ foreach inst [$block getInsts] {
 # Place once to order the chains
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
+# Find the flops that the lane clock gates will clock late
+# Sign-off holds every register on a port path, chain ends included, near the mean
+# clock arrival, so no chain begins or ends on one of these.
+set late {}
+foreach gate [get_cells -quiet $CTS_LATE_GATES] {
+  set gated_net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set late [[$iterm getInst] getName] 1
+    }
+  }
+}
+puts "Scan: [dict size $late] flops behind the late lane clock gates"
+
+# Move the nearest flop that may end a chain to an index, searching one way
+# Late lane flops and synchronizer stages stay where they are.
+proc bring_free_flop {order index step limit fixed} {
+  for {set spot $index} {$spot != $limit} {incr spot $step} {
+    if {![dict exists $fixed [[lindex $order $spot] getName]]} {
+      set inst [lindex $order $spot]
+      return [linsert [lreplace $order $spot $spot] $index $inst]
+    }
+  }
+  error "Scan: no flop can end the chain at $index"
+}
+
 # Split the scan flops by clock
 set domains [dict create clk_core $SCAN_CHAINS_CORE clk_fab $SCAN_CHAINS_FAB]
 set first_chain 0
@@ -101,14 +127,39 @@ dict for {clock chains} $domains {
     }
   }
 
-  # Cut the order into chains of nearly equal length and stitch them
+  # Cut the order into chains of equal length with a free flop at each end
+  # A flop brought to an end leaves its place in the serpentine, which costs a little
+  # scan wire. A cut never parts a synchronizer's two stages.
+  set fixed $late
+  dict for {leader follower} $followers {
+    dict set fixed $leader 1
+    dict set fixed [$follower getName] 1
+  }
   set per_chain [expr {int(ceil([llength $order] / double($chains)))}]
+  set cuts {}
+  for {set chain 0} {$chain <= $chains} {incr chain} {
+    set cut [expr {min($chain * $per_chain, [llength $order])}]
+    if {$cut > 0 && $cut < [llength $order] && [dict exists $followers [[lindex $order [expr {$cut - 1}]] getName]]} {
+      incr cut
+    }
+    lappend cuts $cut
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [lindex $cuts $chain]
+    set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
+    if {[dict exists $fixed [[lindex $order $first] getName]]} {
+      set order [bring_free_flop $order $first 1 [expr {$last + 1}] $fixed]
+    }
+    set tail [[lindex $order $last] getName]
+    if {[dict exists $late $tail] || [dict exists $followers $tail]} {
+      set order [bring_free_flop $order $last -1 [expr {$first - 1}] $fixed]
+    }
+  }
+
+  # Stitch each chain
   for {set chain 0} {$chain < $chains} {incr chain} {
     set index [expr {$first_chain + $chain}]
-    set members [lrange $order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    if {[dict exists $followers [[lindex $members end] getName]]} {
-      error "Scan: chain $index ends on a synchronizer's first stage"
-    }
+    set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
 
     # Link scan_in to the first flop
     set scan_in [$block findBTerm "scan_in\[$index\]"]
