@@ -163,7 +163,7 @@ estimate_parasitics -placement
 report_stage tree
 
 # Repair setup, then hold, in both modes at both corners
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 

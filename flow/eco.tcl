@@ -65,7 +65,7 @@ for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
   # Repair on the extracted wires
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   detailed_placement

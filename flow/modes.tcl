@@ -20,3 +20,24 @@ proc read_modes {} {
   }
   set_mode func
 }
+
+# Repair slew, load and fanout, the scan_en tree included
+# Repair leaves nets under case analysis alone, and scan_en is held in both modes, so the
+# case is lifted meanwhile. Sign-off's extraction read its long nets 20% slower than the
+# flow's, so each limit keeps that much in hand.
+proc repair_limits {} {
+  set held {func {scan_en 0} shift {scan_en 1}}
+  dict for {mode case} $held {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict keys $case]]
+  }
+  set_mode func
+  repair_design -slew_margin 20 -cap_margin 20
+  dict for {mode case} $held {
+    set_mode $mode
+    dict for {port value} $case {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode func
+}

@@ -25,7 +25,7 @@ report_stage groute
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
