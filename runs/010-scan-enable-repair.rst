@@ -39,7 +39,7 @@ faster lane adders (record 006).
    hold WNS, func/FF           10.0 ps          met
    hold WNS, func/SS           23.3 ps          met
    core clock skew SS/TT/FF    63.9/46.4/39.2   .
-   port skew, func/SS          .                9.8 ps on run 15
+   port skew, worst            .                pass (clocks 16 of 16)
    router markers              0                0, no opens or shorts
    global route overflow       0                .
    design area                 24,418 um2       .
@@ -47,5 +47,5 @@ faster lane adders (record 006).
    SLVT share                  19.9%            .
    ==========================  ===============  ==================
 
-Sign-off's clock check on run 16 was still running when this was written. Run
-15 has the same chain ends and passed it.
+Of the seven sign-off checks run, six passed and slack failed on func/SS alone.
+Hold was met by 9.7 ps at the least.
