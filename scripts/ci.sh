@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Pin one thread count for every stage, since the layout stages record it
 JOBS="${JOBS:-8}"
+export NUM_THREADS="$JOBS"
 passed=0
 failed=0
 failures=()
@@ -39,7 +41,7 @@ done
 
 step model python3 -m pytest -q model
 step function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci-function
-step flow make "$flow_target" NUM_THREADS="$JOBS"
+step flow make "$flow_target"
 step floorplan make check-floorplan
 step early make early
 if [ "$flow_target" != place ]; then
