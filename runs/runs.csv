@@ -15,3 +15,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14,008-layout-signoff,de7f78e,final,-11.4,-537.1,10.1,0,0,24424,"sign-off: setup -5.8 ps (32 ends), hold 9.8 ps, grid and port skew fail"
 15,009-chain-ends,72381f2,final,-20.1,-1185.0,9.7,0,0,24445,"sign-off: setup -13.4 ps (85 ends), port skew 9.8 ps, 11 scan_en slews over"
 16,010-scan-enable-repair,0ef4152,final,-17.0,-1086.1,10.0,0,0,24418,"sign-off: setup -10.2 ps (79 ends), electrical pass; own skew check 63.9 ps at SS"
+17,011-first-whole-signoff,de7f78e,final,-20.7,,7.8,,515,24424,"whole sign-off: 23 pass; grid, ir, crossings, drc, slack and record fail"
