@@ -16,29 +16,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M8 and M9 straps are the block's supply pins and reach the die edge. Each M8 pair sits
-# in the gap between two M6 pairs, so the via stacks from M5 up to M8 land on no M6 strap
-# of the other supply. The M8 pitch lets every macro of 15 um or more see a whole pair.
+# in the gap between two M6 pairs. M7 straps run under the M9 straps, so every via
+# stack climbs one layer at a time: a stack from M5 straight to M8 would leave M6 and
+# M7 pads as tall as the M8 strap, over the deck's width limit on M6 and under its
+# enclosure rule for V7.
 define_pdn_grid -name core -voltage_domains CORE -pins $PDN_PIN_LAYERS
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch $PDN_TOP_PITCH -offset $PDN_TOP_OFFSET
 add_pdn_stripe -grid core -layer M8 -width $PDN_TOP_WIDTH -spacing $PDN_TOP_SPACING -pitch $PDN_TOP_PITCH \
   -offset $PDN_TOP_OFFSET -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $PDN_TOP_WIDTH -spacing $PDN_TOP_SPACING -pitch $PDN_TOP_PITCH \
   -offset $PDN_TOP_OFFSET -extend_to_boundary
 
 # Core grid vias
-# Stacked cuts above M5 are spread to the deck's spacing, which the default arrays miss.
+# Cuts above M5 are spread to the deck's spacing, which the default arrays miss.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids
 # The SRAMs have their supply pins on M4 across their whole width, so M5 straps cross
-# them and carry the supply up to the core grid's M8.
+# them and carry the supply up to the core grid's M6 straps over the macro.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,7 +53,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique 
   -halo {1.0 1.0 1.0 1.0} -orient {R0 MY}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
