@@ -42,10 +42,10 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 
 # Clock the lane accumulators and holding registers late
-# Their operands come from the group's rotated element through a 32-bit carry chain, while
+# Their operands come from the group's rotated element through a 21-bit carry chain, while
 # their own outputs have over 200 ps to spare. The extra buffers sit right after each
-# lane group's clock gate, about 45 ps at SS, and are kept out of later repairs. More
-# would take the core clock's skew past its limit.
+# lane group's clock gate and are kept out of later repairs. The core clock's skew limit
+# allows about 25 ps at SS, one buffer.
 foreach gate [get_cells $CTS_LATE_GATES] {
   foreach cell [lreverse $CTS_LATE_BUFFERS] {
     set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
