@@ -17,6 +17,6 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16,010-scan-enable-repair,0ef4152,final,-17.0,-1086.1,10.0,0,0,24418,"sign-off: setup -10.2 ps (79 ends), electrical pass; own skew check 63.9 ps at SS"
 17,011-first-whole-signoff,de7f78e,final,-20.7,,7.8,,515,24424,"whole sign-off: 23 pass; grid, ir, crossings, drc, slack and record fail"
 18,012-setup-attempts,0ef4152,eco,-17.0,-1086.1,10.0,0,0,24418,"ECO rounds of timing repair on the routed layout: no gain"
-19,012-setup-attempts,846e7da + lane term registers,final,-16.1,-1148.9,20.7,0,0,25014,"a register for each lane's signed term, no late buffers, M7 grid straps; 5,000 more cells"
-20,012-setup-attempts,846e7da + synthesis for speed,final,-43.7,-10570.2,6.9,0,0,24450,"synthesis aimed at speed, no late buffers, M7 grid straps"
+19,012-setup-attempts,5f841ee + lane term registers,final,-16.1,-1148.9,20.7,0,0,25014,"a register for each lane's signed term, no late buffers, M7 grid straps; 5,000 more cells"
+20,012-setup-attempts,5f841ee + synthesis for speed,final,-43.7,-10570.2,6.9,0,0,24450,"synthesis aimed at speed, no late buffers, M7 grid straps"
 21,012-setup-attempts,062f5f1,final,-34.1,-8540.3,5.1,0,0,24332,"one late lane buffer, M7 grid straps: core skew 45.9 ps at SS"
