@@ -446,7 +446,7 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. At 29 lanes pass 1 takes 9 blocks, and the full configuration
+112,708 at 37. The frozen RTL synthesizes to 93,912 cells at 29 lanes. At 29 lanes pass 1 takes 9 blocks, and the full configuration
 takes 31,675 core cycles in the workload run, under the 32,000 limit. At 32
 lanes the same run takes 29,254.
 
@@ -463,3 +463,12 @@ The static IR drop limit is 2% of the supply on each rail, and it is shared
 between this block and its parent, because their drops add. The block draws its current
 from the M8 and M9 straps, which are its supply pins, and each macro is taken at
 3 mW at full access.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``062f5f1``. Its bench passes every run, its
+coverage is 99.4% of lines and 95.3% of branches, and the bench catches 27 of
+30 drawn mutants and 17 of 20 in control logic. The outline above is fixed with
+it. A later change to the RTL needs a reason from a timing or sign-off report,
+a review finding or a failing test, and goes through the same review.
