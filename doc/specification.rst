@@ -190,7 +190,7 @@ Differential amplitude
   m = 7 − #{j = 0 to 6 : below(pw(c), 2(15 − k) + 4j + 2)}, from 0 to 7.
 
 Phase
-  ``psk(X)`` quantizes the angle of X to 16-PSK. With a = |xi| and b = |xq|,
+  ``psk(X)`` quantizes the angle of X to 16-PSK. With a = abs(xi) and b = abs(xq),
   the sector s within the quadrant is
 
   - 0 when b·65536 ≤ a·13036;
