@@ -18,7 +18,7 @@ First review
    DR-1   the stall is registered at edge c; the projection   serious   landing register and one-entry skid register in      ``stalls`` (random slot_hold and
           read issued at c lands at c+1 and overwrites the              every SRAM wrapper, drained in order after the       rpt_ready at every phase, bit-exact
           word that the held consumer has not taken                     stall                                                against the model)
-   DR-2   wr = 45, rd = 40; a core reset jumps the Gray        serious   each reset crosses as a synchronized level, a    `  `reset_core``, ``reset_fab``; both
+   DR-2   wr = 45, rd = 40; a core reset jumps the Gray        serious  each reset crosses as a synchronized level, a        ``reset_core``, ``reset_fab``; both
           write pointer to 0 and the fabric side sends 24               flush handshake empties the FIFO, abort word after   levels listed as crossings
           stale words; a fabric reset alone shows 45 words              a core reset, resend after a fabric reset
           in a 32-entry FIFO
