@@ -1,0 +1,81 @@
+Verification
+============
+
+The design is verified against the reference model by a self-checking
+testbench, by the sign-off command's checks, and by the project's own checks
+for what that command does not measure. Every own check was run once on a bad
+input and seen to fail, as listed below.
+
+Testbench
+---------
+
+``tb/csic_tb.sv`` drives the eigenvector stream from the vectors in
+``tests/cases`` and compares every report word bit for bit with the words that
+the model wrote. It runs in twelve runs, about 4 s together in the simulator.
+
+.. table:: Bench runs
+
+   ================================  ===============================================================
+   run                               what it covers
+   ================================  ===============================================================
+   ``+test=workload``                three back-to-back full-configuration reports; prints
+                                     ``FIGURE report_cycles`` and fails above 32,000
+   ``+test=stalls +seed=1`` and 2    random ev_valid gaps, rpt_ready backpressure and slot_hold at
+                                     every phase, a full report backed up to almost-full
+   ``+test=l6``                      L = 6 at rank 2, and pc 8
+   ``+test=excluded``                every excluded configuration, discarded eigenvector packets,
+                                     length errors and recovery
+   ``+test=weak_layer``              one weak layer that keeps its strongest coefficient
+   ``+test=four_port``               4 ports, where every group metric is equal
+   ``+test=geometries +hold=dense``  geometries 1 to 3 under short slot_hold pulses
+   ``+test=reset_core +seed=1`` , 2  a core reset in every phase, during slot_hold and in egress
+   ``+test=reset_fab +seed=1``       a fabric reset in egress, under backpressure and after a last word
+   ``+test=unknown``                 a packet of unknown type and a long twiddle packet
+   ================================  ===============================================================
+
+Assertions in every run check that no handshake completes in reset, that held
+report words stay stable, and that ev_ready stays low from a report's last
+eigenvector beat until its last word is accepted. The bench was seen to fail on
+a corrupted expected word in each of three runs, and on a port-level stand-in
+with five planted faults.
+
+Own checks
+----------
+
+.. table:: Own checks (``make own-checks``, ``make eqcheck``, ``make check-floorplan``)
+
+   ====================  =======================================================  ==========================================
+   check                 what it measures                                         seen to fail on
+   ====================  =======================================================  ==========================================
+   ``reset-check``       four-state simulation: ev_ready, rpt_valid and the       an RTL copy with one reset removed in the
+                         report fields are never unknown after both resets        ingress, and one in the egress
+   ``scan-check``        traces the 17 chains of the layout netlist and shifts    a DEF copy with one scan enable left open,
+                         64 bits through each                                     and one with a flop bypassed
+   ``stall-slack``       setup slack of every stall-driven clock-gate and SRAM    a clock cut to 400 ps
+                         enable
+   ``broadcast-check``   register stages from each eigenvector bank to every      a netlist copy with one group register fed
+                         lane group, and the slack of each hop                    from another group
+   ``slvt-check``        SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed SLVT
+   ``util-check``        cell and macro area over the L at the start of           a DEF copy with larger scan flops
+                         placement
+   ``skew-check``        core clock skew over every register and macro clock      the placed design without a clock tree,
+                         pin at SS, TT and FF                                     and a flop moved onto the clock root
+   ``check-floorplan``   utilization, keep-outs, pin sides, macro orientation,    a DEF copy with one pin moved
+                         routing layers and scan chain count of the layout
+   ``eqcheck``           the layout netlist proved equal to the RTL, scan held    a netlist copy with one AO21 changed to
+                         off                                                      OA21
+   ====================  =======================================================  ==========================================
+
+What is not checked
+-------------------
+
+The SRAMs have typical timing views only, so their paths are estimates with a
+10% derate, and their power is the 3 mW a macro that the specification gives.
+The scan simulation has no delays, so it proves the chains' connections, not
+shift timing (which the sign-off command times in the ``shift`` mode). The
+equivalence checks compare the functional mode only. Six drawn mutants survive
+the bench: three change only a memory's read-data register after a write that
+no legal traffic reads, one needs a fabric clock faster than the core clock, one
+changes a basis slot that no legal configuration uses, and one drops the reset
+of two phase-pipeline registers that are overwritten before any coefficient
+uses them.
