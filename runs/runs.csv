@@ -20,3 +20,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19,012-setup-attempts,5f841ee + lane term registers,final,-16.1,-1148.9,20.7,0,0,25014,"a register for each lane's signed term, no late buffers, M7 grid straps; 5,000 more cells"
 20,012-setup-attempts,5f841ee + synthesis for speed,final,-43.7,-10570.2,6.9,0,0,24450,"synthesis aimed at speed, no late buffers, M7 grid straps"
 21,012-setup-attempts,062f5f1,final,-34.1,-8540.3,5.1,0,0,24332,"one late lane buffer, M7 grid straps: core skew 45.9 ps at SS"
+22,013-second-whole-signoff,062f5f1,final,-33.0,,5.0,0,0,24332,"whole sign-off with --record: 25 pass, slack open, IR drop 4.03% at the egress FIFO"
