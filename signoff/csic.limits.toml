@@ -83,3 +83,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_report_cycles"
 max = 32000
+
+# Outline fixed at RTL freeze: the 3:2 bounding box of the L at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 51700
