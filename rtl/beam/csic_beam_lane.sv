@@ -20,6 +20,9 @@ module csic_beam_lane
   output logic [2*PROJ_BITS-1:0]       hold
 );
 
+  localparam int LOW_BITS = 11;
+  localparam int HIGH_BITS = PROJ_BITS - LOW_BITS;
+
   beam_t       beam_next;
   beam_t       beam_current;
   beam_t       beam_in_use;
@@ -35,12 +38,24 @@ module csic_beam_lane
   logic [16:0] term_q;
   logic [16:0] flip_i;
   logic [16:0] flip_q;
-  logic [PROJ_BITS-1:0] acc_i;
-  logic [PROJ_BITS-1:0] acc_q;
-  logic [PROJ_BITS-1:0] base_i;
-  logic [PROJ_BITS-1:0] base_q;
-  logic [PROJ_BITS-1:0] sum_i;
-  logic [PROJ_BITS-1:0] sum_q;
+  logic [PROJ_BITS-1:0] wide_i;
+  logic [PROJ_BITS-1:0] wide_q;
+  logic [LOW_BITS-1:0]  low_i;
+  logic [LOW_BITS-1:0]  low_q;
+  logic [HIGH_BITS-1:0] high_i;
+  logic [HIGH_BITS-1:0] high_q;
+  logic                 carry_i;
+  logic                 carry_q;
+  logic [LOW_BITS:0]    low_sum_i;
+  logic [LOW_BITS:0]    low_sum_q;
+  logic [HIGH_BITS-1:0] high_sum_i;
+  logic [HIGH_BITS-1:0] high_sum_q;
+  logic [LOW_BITS-1:0]  hold_low_i;
+  logic [LOW_BITS-1:0]  hold_low_q;
+  logic [HIGH_BITS-1:0] hold_high_i;
+  logic [HIGH_BITS-1:0] hold_high_q;
+  logic                 hold_carry_i;
+  logic                 hold_carry_q;
   logic        update;
 
   // Take the next block's beam with its first element
@@ -111,30 +126,58 @@ module csic_beam_lane
   // Negate as inverse plus one, the one entering as carry
   assign flip_i = term_i ^ {17{negate_i}};
   assign flip_q = term_q ^ {17{negate_q}};
-  assign base_i = first3 ? '0 : acc_i;
-  assign base_q = first3 ? '0 : acc_q;
-  assign sum_i = base_i + {{(PROJ_BITS - 17){flip_i[16]}}, flip_i} + PROJ_BITS'(negate_i);
-  assign sum_q = base_q + {{(PROJ_BITS - 17){flip_q[16]}}, flip_q} + PROJ_BITS'(negate_q);
+  assign wide_i = {{(PROJ_BITS - 17){flip_i[16]}}, flip_i};
+  assign wide_q = {{(PROJ_BITS - 17){flip_q[16]}}, flip_q};
   assign update = valid3 && active3;
+
+  // Add in two halves
+  // The carry out of the low half is registered and enters the high half one element
+  // later, so the accumulate loop holds an 11-bit add instead of the whole 21-bit one.
+  // The value is high * 2^11 + carry * 2^11 + low, resolved at the lane's output.
+  assign low_sum_i = (first3 ? (LOW_BITS + 1)'(0) : {1'b0, low_i}) + {1'b0, wide_i[LOW_BITS-1:0]} + (LOW_BITS + 1)'(negate_i);
+  assign low_sum_q = (first3 ? (LOW_BITS + 1)'(0) : {1'b0, low_q}) + {1'b0, wide_q[LOW_BITS-1:0]} + (LOW_BITS + 1)'(negate_q);
+  assign high_sum_i = (first3 ? HIGH_BITS'(0) : high_i + HIGH_BITS'(carry_i)) + wide_i[PROJ_BITS-1:LOW_BITS];
+  assign high_sum_q = (first3 ? HIGH_BITS'(0) : high_q + HIGH_BITS'(carry_q)) + wide_q[PROJ_BITS-1:LOW_BITS];
 
   // Accumulate
   always_ff @(posedge clk_acc) begin
     if (rst) begin
-      acc_i <= '0;
-      acc_q <= '0;
+      low_i <= '0;
+      low_q <= '0;
+      high_i <= '0;
+      high_q <= '0;
+      carry_i <= 1'b0;
+      carry_q <= 1'b0;
     end else if (!stall && update) begin
-      acc_i <= sum_i;
-      acc_q <= sum_q;
+      low_i <= low_sum_i[LOW_BITS-1:0];
+      low_q <= low_sum_q[LOW_BITS-1:0];
+      high_i <= high_sum_i;
+      high_q <= high_sum_q;
+      carry_i <= low_sum_i[LOW_BITS];
+      carry_q <= low_sum_q[LOW_BITS];
     end
   end
 
-  // Hand over the finished projection
+  // Hand over the finished projection, still in two halves
   always_ff @(posedge clk_hold) begin
     if (rst) begin
-      hold <= '0;
+      hold_low_i <= '0;
+      hold_low_q <= '0;
+      hold_high_i <= '0;
+      hold_high_q <= '0;
+      hold_carry_i <= 1'b0;
+      hold_carry_q <= 1'b0;
     end else if (!stall && update && last3) begin
-      hold <= {sum_q, sum_i};
+      hold_low_i <= low_sum_i[LOW_BITS-1:0];
+      hold_low_q <= low_sum_q[LOW_BITS-1:0];
+      hold_high_i <= high_sum_i;
+      hold_high_q <= high_sum_q;
+      hold_carry_i <= low_sum_i[LOW_BITS];
+      hold_carry_q <= low_sum_q[LOW_BITS];
     end
   end
+
+  // Resolve the last carry
+  assign hold = {hold_high_q + HIGH_BITS'(hold_carry_q), hold_low_q, hold_high_i + HIGH_BITS'(hold_carry_i), hold_low_i};
 
 endmodule
