@@ -23,20 +23,23 @@ module csic_select_phase (
   logic        negative_i;
   logic        negative_q;
 
-  logic [39:0] product_1;
-  logic [39:0] product_3;
+  logic [31:0] lower_1;
+  logic [31:0] lower_3;
+  logic [31:0] upper_1;
+  logic [31:0] upper_3;
 
   logic        test_first;
   logic        test_second;
-  logic [23:0] high_1;
-  logic [23:0] high_3;
-  logic        sticky_1;
-  logic        sticky_3;
+  logic [31:0] part_lower_1;
+  logic [31:0] part_lower_3;
+  logic [31:0] part_upper_1;
+  logic [31:0] part_upper_3;
   logic [23:0] level;
   logic [1:0]  quadrant;
 
-  logic [24:0] compare_1;
-  logic [24:0] compare_3;
+  logic        exact;
+  logic [40:0] compare_1;
+  logic [40:0] compare_3;
   logic        inside_1;
   logic        inside_3;
   logic        narrow;
@@ -87,8 +90,11 @@ module csic_select_phase (
     end
   end
 
-  assign product_1 = scaled * TAN_1;
-  assign product_3 = scaled * TAN_3;
+  // Multiply by each byte of the constant, leaving the sum of the two to the test
+  assign lower_1 = scaled * TAN_1[7:0];
+  assign upper_1 = scaled * TAN_1[15:8];
+  assign lower_3 = scaled * TAN_3[7:0];
+  assign upper_3 = scaled * TAN_3[15:8];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,10 +108,10 @@ module csic_select_phase (
 
   always_ff @(posedge clk) begin
     if (!stall && (first || second)) begin
-      high_1 <= product_1[39:16];
-      high_3 <= product_3[39:16];
-      sticky_1 <= (product_1[15:0] != 16'd0);
-      sticky_3 <= (product_3[15:0] != 16'd0);
+      part_lower_1 <= lower_1;
+      part_lower_3 <= lower_3;
+      part_upper_1 <= upper_1;
+      part_upper_3 <= upper_3;
       level <= against;
     end
   end
@@ -116,11 +122,14 @@ module csic_select_phase (
   end
 
   // In the first cycle b 65536 <= a K is floor(a K / 65536) >= b, and in the second
-  // b K <= a 65536 is ceil(b K / 65536) <= a, so the sticky bit sets the carry-in.
-  assign compare_1 = {1'b0, high_1} + {1'b0, ~level} + 25'(test_second ? sticky_1 : 1'b1);
-  assign compare_3 = {1'b0, high_3} + {1'b0, ~level} + 25'(test_second ? sticky_3 : 1'b1);
-  assign inside_1 = compare_1[24];
-  assign inside_3 = compare_3[24];
+  // b K <= a 65536 is ceil(b K / 65536) <= a. Both compare the whole product P with
+  // level * 65536: P >= level * 65536 in the first, P > level * 65536 in the second.
+  // The carry out of P - level * 65536 - 1 + exact decides, with exact set in the first.
+  assign exact = !test_second;
+  assign compare_1 = {1'b0, part_upper_1, 8'd0} + {9'd0, part_lower_1} + {1'b0, ~level, 16'hFFFF} + 41'(exact);
+  assign compare_3 = {1'b0, part_upper_3, 8'd0} + {9'd0, part_lower_3} + {1'b0, ~level, 16'hFFFF} + 41'(exact);
+  assign inside_1 = compare_1[40];
+  assign inside_3 = compare_3[40];
 
   always_ff @(posedge clk) begin
     if (!stall && test_first) begin
