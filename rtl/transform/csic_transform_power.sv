@@ -21,6 +21,9 @@ module csic_transform_power (
   logic               pick_valid;
   logic signed [23:0] pick_i;
   logic signed [23:0] pick_q;
+  logic               operand_valid;
+  logic signed [23:0] operand_i;
+  logic signed [23:0] operand_q;
   logic signed [11:0] upper_i;
   logic signed [11:0] upper_q;
   logic        [11:0] lower_i;
@@ -50,21 +53,38 @@ module csic_transform_power (
   assign pick_i = odd_valid ? odd_i : even_i;
   assign pick_q = odd_valid ? odd_q : even_q;
 
+  // Register the pick apart from the squares
+  // The MAC's valid bit also steers the coefficient write, so its load and the
+  // multiplexer would otherwise sit in front of the squares.
+  always_ff @(posedge gclk) begin
+    if (rst)
+      operand_valid <= 1'b0;
+    else if (!stall)
+      operand_valid <= pick_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!stall && pick_valid) begin
+      operand_i <= pick_i;
+      operand_q <= pick_q;
+    end
+  end
+
   // Square in 12-bit halves (x = 4096 upper + lower)
-  assign upper_i = pick_i[23:12];
-  assign upper_q = pick_q[23:12];
-  assign lower_i = pick_i[11:0];
-  assign lower_q = pick_q[11:0];
+  assign upper_i = operand_i[23:12];
+  assign upper_q = operand_q[23:12];
+  assign lower_i = operand_i[11:0];
+  assign lower_q = operand_q[11:0];
 
   always_ff @(posedge gclk) begin
     if (rst)
       part_valid <= 1'b0;
     else if (!stall)
-      part_valid <= pick_valid;
+      part_valid <= operand_valid;
   end
 
   always_ff @(posedge gclk) begin
-    if (!stall && pick_valid) begin
+    if (!stall && operand_valid) begin
       upper_square_i <= 23'(upper_i * upper_i);
       upper_square_q <= 23'(upper_q * upper_q);
       cross_i <= upper_i * $signed({1'b0, lower_i});
