@@ -24,8 +24,11 @@ module csic_transform_mac (
   logic               op_last;
   logic signed [20:0] proj_i;
   logic signed [20:0] proj_q;
+  logic        [27:0] twiddle_copy;
   logic signed [13:0] twiddle_i;
   logic signed [13:0] twiddle_q;
+  logic signed [13:0] copy_i;
+  logic signed [13:0] copy_q;
 
   logic               part_valid;
   logic               part_first;
@@ -87,16 +90,21 @@ module csic_transform_mac (
     end
   end
 
+  // Keep a second copy of the twiddle for the products of proj_q
+  // One register and its digit decoders feeding all eight half products are too slow.
   always_ff @(posedge gclk) begin
     if (!stall && in_valid) begin
       proj_i <= in_proj[20:0];
       proj_q <= in_proj[52:32];
       twiddle <= in_twiddle;
+      twiddle_copy <= in_twiddle;
     end
   end
 
   assign twiddle_i = twiddle[13:0];
   assign twiddle_q = twiddle[27:14];
+  assign copy_i = twiddle_copy[13:0];
+  assign copy_q = twiddle_copy[27:14];
 
   // Multiply by the upper and lower seven twiddle bits
   always_ff @(posedge gclk) begin
@@ -115,12 +123,12 @@ module csic_transform_mac (
     if (!stall && op_valid) begin
       pi_wi_high <= proj_i * $signed(twiddle_i[13:7]);
       pi_wi_low <= proj_i * $signed({1'b0, twiddle_i[6:0]});
-      pq_wq_high <= proj_q * $signed(twiddle_q[13:7]);
-      pq_wq_low <= proj_q * $signed({1'b0, twiddle_q[6:0]});
+      pq_wq_high <= proj_q * $signed(copy_q[13:7]);
+      pq_wq_low <= proj_q * $signed({1'b0, copy_q[6:0]});
       pi_wq_high <= proj_i * $signed(twiddle_q[13:7]);
       pi_wq_low <= proj_i * $signed({1'b0, twiddle_q[6:0]});
-      pq_wi_high <= proj_q * $signed(twiddle_i[13:7]);
-      pq_wi_low <= proj_q * $signed({1'b0, twiddle_i[6:0]});
+      pq_wi_high <= proj_q * $signed(copy_i[13:7]);
+      pq_wi_low <= proj_q * $signed({1'b0, copy_i[6:0]});
     end
   end
 
