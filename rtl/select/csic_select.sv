@@ -182,7 +182,8 @@ module csic_select (
   logic        fixed_valid;
   logic [4:0]  fixed_width;
   logic [15:0] fixed_value;
-  logic [7:0]  bitmap_base;
+  logic [7:0]  bitmap_start;
+  logic [4:0]  bitmap_byte;
   logic [6:0]  bitmap_left;
   logic [4:0]  bitmap_width;
   logic [FLAGS+15:0] padded_flags;
@@ -675,11 +676,13 @@ module csic_select (
   assign layer_finished = scan_done && emit_pending == 4'd0;
 
   // Form the fixed fields in report order
-  assign bitmap_base = layer_base(field_layer, wide) + {field_item, 4'd0};
+  // The bitmap window is read at a byte pointer that steps with the field index, so
+  // the read starts at a register instead of behind the layer's base sum.
+  assign bitmap_start = layer_base(field_layer, wide);
   assign bitmap_left = count - {field_item[2:0], 4'd0};
   assign bitmap_width = (bitmap_left > 7'd16) ? 5'd16 : bitmap_left[4:0];
   assign padded_flags = {16'd0, flags};
-  assign bitmap_window = padded_flags[{bitmap_base[7:3], 3'd0} +: 16];
+  assign bitmap_window = padded_flags[{bitmap_byte, 3'd0} +: 16];
   assign bitmap_order = {<<{bitmap_window}};
 
   always_comb begin
@@ -762,12 +765,14 @@ module csic_select (
         end
         FIELD_STAR: begin
           field_item <= 4'd0;
+          bitmap_byte <= bitmap_start[7:3];
           if (stars_ready)
             field_state <= FIELD_BITMAP;
         end
         FIELD_BITMAP: begin
           if (selected) begin
             field_item <= field_item + 4'd1;
+            bitmap_byte <= bitmap_byte + 5'd2;
             if (bitmap_left <= 7'd16)
               field_state <= FIELD_KREF;
           end
