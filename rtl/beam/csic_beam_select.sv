@@ -25,12 +25,14 @@ module csic_beam_select
     logic [31:0] power;
   } node_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ,
     WAIT,
-    TREE_LOW,
-    TREE_HIGH,
+    ROUND1,
+    ROUND2,
+    ROUND3,
+    ROUND4,
     TAKE,
     JUDGE
   } state_t;
@@ -54,9 +56,11 @@ module csic_beam_select
   node_t         leaf_node [16];
   node_t         level1 [8];
   node_t         level2 [4];
-  node_t         low [4];
   node_t         level3 [2];
   node_t         level4;
+  node_t         round1 [8];
+  node_t         round2 [4];
+  node_t         round3 [2];
   node_t         win;
   logic          last_pass;
   logic          better;
@@ -67,7 +71,8 @@ module csic_beam_select
     return (lower.ok && (!upper.ok || lower.power >= upper.power)) ? lower : upper;
   endfunction
 
-  // Tournament tree, two levels a cycle
+  // Tournament tree, one level a cycle
+  // Two levels of 32-bit compares and their selects do not fit one cycle.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       leaf_node[i].ok = open_leaf[i];
@@ -78,12 +83,12 @@ module csic_beam_select
       level1[i] = stronger(leaf_node[2*i], leaf_node[2*i+1]);
     end
     for (int i = 0; i < 4; i++) begin
-      level2[i] = stronger(level1[2*i], level1[2*i+1]);
+      level2[i] = stronger(round1[2*i], round1[2*i+1]);
     end
     for (int i = 0; i < 2; i++) begin
-      level3[i] = stronger(low[2*i], low[2*i+1]);
+      level3[i] = stronger(round2[2*i], round2[2*i+1]);
     end
-    level4 = stronger(level3[0], level3[1]);
+    level4 = stronger(round3[0], round3[1]);
   end
 
   assign last_pass = pass == cfg.beams_l - 3'd1;
@@ -107,7 +112,9 @@ module csic_beam_select
       best_metric <= '0;
       best_group <= '0;
       best_rank <= '0;
-      low <= '{default: '0};
+      round1 <= '{default: '0};
+      round2 <= '{default: '0};
+      round3 <= '{default: '0};
       win <= '0;
       done <= 1'b0;
       group <= '0;
@@ -146,14 +153,22 @@ module csic_beam_select
             end
             pass <= '0;
             rank <= '0;
-            state <= TREE_LOW;
+            state <= ROUND1;
           end
         end
-        TREE_LOW: begin
-          low <= level2;
-          state <= TREE_HIGH;
+        ROUND1: begin
+          round1 <= level1;
+          state <= ROUND2;
         end
-        TREE_HIGH: begin
+        ROUND2: begin
+          round2 <= level2;
+          state <= ROUND3;
+        end
+        ROUND3: begin
+          round3 <= level3;
+          state <= ROUND4;
+        end
+        ROUND4: begin
           win <= level4;
           state <= TAKE;
         end
@@ -166,7 +181,7 @@ module csic_beam_select
           end else if (5'(cfg.beams_l) != cfg.n1n2) begin
             metric <= metric + 34'(win.power);
           end
-          state <= last_pass ? JUDGE : TREE_LOW;
+          state <= last_pass ? JUDGE : ROUND1;
         end
         default: begin
           if (better) begin
