@@ -41,21 +41,6 @@ puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_skew $CTS_MAX_SKEW -max_slew $CTS_MAX_SLEW
 
-# Clock the lane accumulators and holding registers late
-# Their operands come from the group's rotated element through a 21-bit carry chain, while
-# their own outputs have over 200 ps to spare. The extra buffers sit right after each
-# lane group's clock gate and are kept out of later repairs. The core clock's skew limit
-# allows about 25 ps at SS, one buffer.
-foreach gate [get_cells $CTS_LATE_GATES] {
-  foreach cell [lreverse $CTS_LATE_BUFFERS] {
-    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
-    set late_buffer [insert_buffer -buffer_cell $cell -net [get_full_name $gated_net] \
-      -buffer_name clkbuf_late -net_name clknet_late]
-    set_dont_touch $late_buffer
-  }
-  puts "Clock tree: [get_full_name $gate] drives its registers through $CTS_LATE_BUFFERS"
-}
-
 # Trace a clock net back to its port through buffers alone
 # A net behind a clock gate or an inverter must not clock an SRAM.
 proc ungated_clock_net {net} {

@@ -54,22 +54,8 @@ foreach inst [$block getInsts] {
 # Place once to order the chains
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
-# Find the flops that the lane clock gates will clock late
-# Sign-off holds every register on a port path, chain ends included, near the mean
-# clock arrival, so no chain begins or ends on one of these.
-set late {}
-foreach gate [get_cells -quiet $CTS_LATE_GATES] {
-  set gated_net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set late [[$iterm getInst] getName] 1
-    }
-  }
-}
-puts "Scan: [dict size $late] flops behind the late lane clock gates"
-
 # Move the nearest flop that may end a chain to an index, searching one way
-# Late lane flops and synchronizer stages stay where they are.
+# Synchronizer stages stay where they are.
 proc bring_free_flop {order index step limit fixed} {
   for {set spot $index} {$spot != $limit} {incr spot $step} {
     if {![dict exists $fixed [[lindex $order $spot] getName]]} {
@@ -130,7 +116,7 @@ dict for {clock chains} $domains {
   # Cut the order into chains of equal length with a free flop at each end
   # A flop brought to an end leaves its place in the serpentine, which costs a little
   # scan wire. A cut never parts a synchronizer's two stages.
-  set fixed $late
+  set fixed {}
   dict for {leader follower} $followers {
     dict set fixed $leader 1
     dict set fixed [$follower getName] 1
@@ -151,7 +137,7 @@ dict for {clock chains} $domains {
       set order [bring_free_flop $order $first 1 [expr {$last + 1}] $fixed]
     }
     set tail [[lindex $order $last] getName]
-    if {[dict exists $late $tail] || [dict exists $followers $tail]} {
+    if {[dict exists $followers $tail]} {
       set order [bring_free_flop $order $last -1 [expr {$first - 1}] $fixed]
     }
   }

@@ -44,9 +44,6 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 35
 set CTS_MAX_SLEW 55
-set CTS_LATE_GATES {*.u_group.u_gate_acc.u_cell *.u_group.u_gate_hold.u_cell}
-# One late buffer only: two took the core skew to 63.9 ps at SS, over its 60 ps limit.
-set CTS_LATE_BUFFERS {BUFx2_ASAP7_75t_R}
 
 # Repair after the tree
 set SETUP_MARGIN 10
