@@ -26,6 +26,13 @@ set_keep_registers
 # of registers past the synchronizer, and case analysis on test_mode cannot cut it.
 set_keep_hierarchy -in_place csic_reset_sync
 
+# Aim at the clock with a margin for layout
+# As the least period of a free-period build, the clock is aimed at even where a
+# stage is out of the estimate's reach, where a given period would make the whole
+# clock slower. The 30 ps margin covers the scan multiplexer and the skew between
+# regions that the estimate does not see.
+set_free_period -margin 30 -least 709
+
 # Read the design, at the RTL's own size unless LANES is given
 set options [list -top $top -include $::env(RTL_INCLUDE)]
 if {$::env(LANES) ne ""} {
@@ -34,13 +41,21 @@ if {$::env(LANES) ne ""} {
 read_rtl {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
-# Map for the real clock
+# Count port budgets from the registers' clock
+# Layout times each port from the mean clock arrival at the registers, while synthesis
+# would count it from the clock source and take the whole estimated tree off every
+# output. A zero latency puts the registers' edge at the source; the tree behind
+# clock gates still counts.
+set_clock_latency 0 [get_clocks {clk_core clk_fab}]
+
+# Map, weighing 1% of period as 3% of area
 # Write the inner stages for the equivalence check
 file delete -force $out/synth.stages
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/synth.stages
+synthesize -effort $::env(SYNTH_EFFORT) -tradeoff 3 -stages $out/synth.stages
 report_results
 report_results > $out/synth.results.rpt
 report_cell_usage -flat > $out/synth.cells.rpt
 report_checks -path_count 20 > $out/synth.timing.rpt
+report_estimate > $out/synth.estimate.rpt
 
 write_netlist $out/synth.v
