@@ -37,22 +37,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the L and its bounding box
+# Take the outline fixed at the RTL freeze
 # The L is three quarters of a 3:2 box, and the northeast quarter is left to the encoder.
-set l_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set box_area [expr {$l_area * 4.0 / 3.0}]
+# Quarter sides are multiples of eight sites and eight rows. Eight rows (2.16 um) are
+# also a multiple of the M4 track pitch, which keeps the macros' M4 pins on their tracks.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $PLACE_SITE]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-# Quarter sides step by eight sites and eight rows. Eight rows (2.16 um) are also a
-# multiple of the M4 track pitch, which keeps the macros' M4 pins on their tracks.
-set x_step [expr {8 * $site_width}]
-set y_step [expr {8 * $row_height}]
-set core_height [expr {sqrt($box_area / $CORE_ASPECT_RATIO)}]
-set quarter_height [expr {round($core_height / 2.0 / $y_step) * $y_step}]
-set quarter_width [expr {round($CORE_ASPECT_RATIO * $core_height / 2.0 / $x_step) * $x_step}]
-set core_width [expr {2 * $quarter_width}]
-set core_height [expr {2 * $quarter_height}]
+set core_width $CORE_WIDTH
+set core_height $CORE_HEIGHT
+set quarter_width [expr {$core_width / 2.0}]
+set quarter_height [expr {$core_height / 2.0}]
 set l_area [expr {3 * $quarter_width * $quarter_height}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, L %.1f um2 (%.1f%% used), box %.3f x %.3f um" \
   $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $core_width $core_height]

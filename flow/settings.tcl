@@ -1,8 +1,10 @@
 # Flow settings by stage
 
 # Floorplan
-set CORE_UTILIZATION 62
-set CORE_ASPECT_RATIO 1.5
+# The outline was sized at the RTL freeze for 62% starting utilization and stays fixed:
+# die 278.208 x 185.760 um, 51,680 um2.
+set CORE_WIDTH 273.888
+set CORE_HEIGHT 181.440
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 set MACRO_PLACE_HALO 2.0
