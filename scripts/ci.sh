@@ -3,31 +3,74 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Pin one thread count for every stage, since the layout stages record it
+# Pin one thread count for the layout stages, since a layout repeats only at a fixed count
 JOBS="${JOBS:-8}"
+SIDE_JOBS="${SIDE_JOBS:-4}"
 export NUM_THREADS="$JOBS"
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
 passed=0
 failed=0
 failures=()
+running=()
 
-# Run one step and count its outcome
+# Count one finished step
 # A step whose name stands as a key in signoff/pending is a listed miss, not a failure.
+count() {
+  local name="$1" status="$2" seconds="$3"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== ci: $name passed in $seconds s"
+  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    passed=$((passed + 1))
+    echo "=== ci: $name failed as listed in signoff/pending, in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci: $name FAILED in $seconds s"
+  fi
+}
+
+# Run one step in the foreground
 step() {
   local name="$1"
   shift
   echo "=== ci: $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ci: $name passed in $((SECONDS - start)) s"
-  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
-    passed=$((passed + 1))
-    echo "=== ci: $name failed as listed in signoff/pending, in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== ci: $name FAILED in $((SECONDS - start)) s"
-  fi
+  "$@"
+  count "$name" $? $((SECONDS - start))
+}
+
+# Start one step in the background, its output in its own log
+start() {
+  local name="$1"
+  shift
+  echo "=== ci: $name started in the background (log $LOG_DIR/$name.log)"
+  (
+    begin=$SECONDS
+    "$@" >"$LOG_DIR/$name.log" 2>&1
+    echo "$? $((SECONDS - begin))" >"$LOG_DIR/$name.status"
+  ) &
+  running+=("$name:$!")
+}
+
+# Wait for every background step and show its log
+collect() {
+  local entry name
+  for entry in "${running[@]}"; do
+    name="${entry%%:*}"
+    wait "${entry##*:}"
+    echo "=== ci: $name"
+    cat "$LOG_DIR/$name.log"
+    if [ -s "$LOG_DIR/$name.status" ]; then
+      read -r status seconds <"$LOG_DIR/$name.status"
+    else
+      status=1
+      seconds=0
+    fi
+    count "$name" "$status" "$seconds"
+  done
+  running=()
 }
 
 # Pick the last layout stage that the flow has
@@ -39,18 +82,25 @@ for target in final route cts; do
   fi
 done
 
-step model python3 -m pytest -q model
-step function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/signoff/ci-function
+# Model, bench, coverage and mutants beside the flow
+start model python3 -m pytest -q model
+start function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
+  --out build/signoff/ci-function
 step flow make "$flow_target"
+
+# Checks of the placed and routed design
+# Only steps that build nothing run beside others, since two make calls on one build
+# folder would rewrite the same stage stamps.
+if [ "$flow_target" != place ]; then
+  start layout make layout-signoff NUM_THREADS="$SIDE_JOBS"
+fi
 step floorplan make check-floorplan
 step early make early
-if [ "$flow_target" != place ]; then
-  step layout make layout-signoff
-fi
 step equivalence make eqcheck
 for check in reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check; do
   step "$check" make "$check"
 done
+collect
 
 echo "ci: flow reached $flow_target"
 if [ "$failed" -gt 0 ]; then
