@@ -400,24 +400,30 @@ Floorplan
 
 The block is an L inside a bounding box of 3:2. The northeast quarter of the
 box belongs to the uplink control encoder: it has no rows, a hard placement
-blockage, a routing blockage on every layer and no power grid. The L is sized
-at the start of placement as the cell area (with every flop counted at the area
-of its scan flop) plus the macro area, divided by the starting utilization of
-62%. The box is 4/3 of that, and each quarter side is rounded to eight sites or
-eight rows, which also keeps the macros' M4 pins on their tracks.
+blockage, a routing blockage on every layer and no power grid. The L was sized
+at the RTL freeze as the cell area (with every flop counted at the area of its
+scan flop) plus the macro area, divided by the starting utilization of 62%. The
+box is 4/3 of that, and each quarter side was rounded to eight sites or eight
+rows, which also keeps the macros' M4 pins on their tracks. The outline has
+been fixed since then, and ``flow/settings.tcl`` gives its core box.
 
-.. table:: Outline at 29 lanes (first placement, run 4 in ``runs/``)
+The stage splits and the synthesis margin that followed the freeze (see Sizes
+and margins) added 7% of cell area, so the L now starts at 65.0%, over the 62%
+target. The outline was not widened, because it is fixed from the RTL freeze on.
 
-   ===========================  ======================
-   item                         value
-   ===========================  ======================
-   cell area at start           14,762 µm²
-   macro area                   8,667 µm²
-   L area                       37,388 µm²
-   utilization of the L         62.7%
-   core bounding box            274.752 x 181.440 µm
-   die                          279.072 x 185.760 µm
-   ===========================  ======================
+.. table:: Outline
+
+   ===========================  ======================  ======================
+   item                         at the RTL freeze       now
+   ===========================  ======================  ======================
+   cell area at start           14,516 µm²              15,549 µm²
+   macro area                   8,667 µm²               8,667 µm²
+   L area                       37,271 µm²              37,271 µm²
+   utilization of the L         62.2%                   65.0%
+   core bounding box            273.888 x 181.440 µm    273.888 x 181.440 µm
+   die                          278.208 x 185.760 µm    278.208 x 185.760 µm
+   die area                     51,680 µm²              51,680 µm²
+   ===========================  ======================  ======================
 
 .. table:: Regions
 
@@ -446,16 +452,49 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. The frozen RTL synthesizes to 93,912 cells at 29 lanes. At 29 lanes pass 1 takes 9 blocks, and the full configuration
-takes 31,675 core cycles in the workload run, under the 32,000 limit. At 32
-lanes the same run takes 29,254.
+112,708 at 37. The RTL synthesizes to 98,097 cells at 29 lanes (93,912 at the
+RTL freeze, before the stage splits below). At 29 lanes pass 1 takes 9 blocks,
+and the full configuration takes 31,808 core cycles in the workload run, under
+the 32,000 limit.
 
 A stage has about 465 ps of logic at the slow corner. The rest of the 709 ps
 goes to the scan flop's clock-to-Q (about 85 ps) and setup (about 30 ps), the
 21 ps setup uncertainty, up to 60 ps of skew between regions, and the 5% OCV
 derate on data and clock paths. A stage therefore holds at most one
-carry-propagate adder of 32 bits or two levels of a comparator tree, and
-multipliers take three stages or more. The SRAMs have typical timing only
+carry-propagate adder of 32 bits, one level of a tournament tree on 32-bit
+powers, or a product of up to 12 by 12 bits.
+
+The stages that synthesis could not build for the clock are split as follows.
+
+.. table:: Stages split for the clock
+
+   ==========================  ==========================================================  ==================
+   stage                       structure                                                   report latency
+   ==========================  ==========================================================  ==================
+   lane accumulator            adds in halves of 11 and 10 bits with the carry between      unchanged
+                               them registered; the holding register keeps both halves
+                               and the last carry, which a 10-bit increment at the lane's
+                               output resolves
+   phase test                  the magnitude is multiplied by each byte of tan(π/16) and    unchanged
+                               tan(3π/16); the compare stage adds the two byte products
+                               and compares the whole product with the other magnitude
+                               times 65536
+   transform power             the MAC result is registered before the squares              +1 cycle a layer
+   group selector tree         one level a cycle, five cycles a pass instead of three       +2 cycles a pass
+   bitmap field                the window is read at a byte pointer that steps with the     unchanged
+                               field index
+   MAC half products           the products of proj_q read a second copy of the twiddle     unchanged
+   ==========================  ==========================================================  ==================
+
+Synthesis is held to the clock by a margin of 30 ps on every path. Layout spends
+this margin on what the synthesis estimate does not see: the scan flop's
+multiplexer (about 18 ps) and the skew and clock variation between the
+launching and the capturing region (about 12 ps on the worst paths). Synthesis
+aims at 709 ps as the least period of a build that weighs 1% of period as 3% of
+area. Without this setting, a single stage out of the estimate's reach made
+synthesis aim at a slower clock for every stage, and layout then missed the clock
+on stages of every unit. Port budgets are counted from the registers' clock in
+synthesis as in layout. The SRAMs have typical timing only
 (218 ps clock-to-output, 50 ps setup and hold) and are derated by 10%, so their
 paths are estimates.
 
@@ -467,8 +506,11 @@ from the M8 and M9 straps, which are its supply pins, and each macro is taken at
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``062f5f1``. Its bench passes every run, its
-coverage is 99.4% of lines and 95.3% of branches, and the bench catches 27 of
-30 drawn mutants and 17 of 20 in control logic. The outline above is fixed with
-it. A later change to the RTL needs a reason from a timing or sign-off report,
-a review finding or a failing test, and goes through the same review.
+The RTL was frozen at commit ``062f5f1``, and the outline with it. The routed
+layout of that RTL missed setup at SS by 33 ps, so six stages were split
+afterwards (see Sizes and margins), each commit naming the timing report lines
+that asked for it. The outline stayed as it was. With these changes the bench
+passes every run, its coverage is 99.4% of lines and 95.2% of branches, and the
+bench catches 26 of 30 drawn mutants and 18 of 20 in control logic. A later
+change to the RTL needs a reason from a timing or sign-off report, a review
+finding or a failing test, and goes through the same review.

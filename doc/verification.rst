@@ -73,9 +73,25 @@ The SRAMs have typical timing views only, so their paths are estimates with a
 10% derate, and their power is the 3 mW a macro that the specification gives.
 The scan simulation has no delays, so it proves the chains' connections, not
 shift timing (which the sign-off command times in the ``shift`` mode). The
-equivalence checks compare the functional mode only. Six drawn mutants survive
-the bench: three change only a memory's read-data register after a write that
-no legal traffic reads, one needs a fabric clock faster than the core clock, one
-changes a basis slot that no legal configuration uses, and one drops the reset
-of two phase-pipeline registers that are overwritten before any coefficient
-uses them.
+equivalence checks compare the functional mode only.
+
+Six drawn mutants survive the bench:
+
+.. table:: Surviving mutants
+
+   ==========================================================  ==================================================
+   mutant                                                      why the bench does not see it
+   ==========================================================  ==================================================
+   two memory wrappers: ``~we`` stuck at 1 in the read enable  changes only the read-data register after a write
+                                                               that no legal traffic reads
+   ``u_egress.u_level_sync`` first stage stuck at 1            needs a fabric clock faster than the core clock
+   basis sort slot: ``count == k`` inverted                    changes a basis slot that no legal configuration
+                                                               uses
+   phase unit: reset of ``test_first`` dropped                 the register is overwritten before any
+                                                               coefficient uses it
+   one lane's holding register: write condition inverted       not covered: the lane keeps a stale lower half of
+   (``hold_low_i``, south arm, group 0, lane 5)                its I projection, which moves that lane's pass 1
+                                                               powers but changed no beam choice in the bench's
+                                                               cases. A case whose beam choice hangs on that
+                                                               lane's power is still to be written.
+   ==========================================================  ==================================================

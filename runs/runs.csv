@@ -1,23 +1,28 @@
-run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-1,001-first-synthesis,f59406e + work in progress,synth,,,,,,22260,"LANES 32: 98,637 cells, estimate misses the clock by 143 ps"
-2,002-reset-bound,9e186c2 + work in progress,place,-114.6,-66621.7,-5.1,,,24199,"resets bounded at 600 ps on every path, no setup repair"
-3,002-reset-bound,9e186c2 + work in progress,place,-48.5,-9125.1,-4.6,,,24419,"resets bounded at their clear pins, setup repair after legalizing"
-4,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,"LANES 29, synthesis effort medium, 96,234 cells"
-5,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,"LANES 29, synthesis effort high: the same netlist"
-6,004-floorplan-check,f688cea,place,,,,,,,"floorplan check on run 4 and on a copy with a pin moved"
-7,,f688cea,place,0.0,0.0,-5.5,,,24081,"macro grid straps moved off the macros' pin edges: 487 missing M4 to M5 vias gone"
-8,005-clock-tree,3b04d1c,cts,-32.4,-4231.8,9.2,,,24336,"SRAM clock pins on leaf nets, balanced tree"
-9,005-clock-tree,3b04d1c,cts,-31.6,-4606.4,5.0,,,24336,"each SRAM clock pin on a buffer of its own"
-10,005-clock-tree,3b04d1c,cts,-5.9,-81.2,10.0,,,,"lane accumulator and holding gates one buffer late"
-11,006-first-route,3b04d1c,route,-10.7,-77.3,8.0,0,4,24464,"M6 and M7 adjustment 0.10, 4 M4 markers at stacked banks, ECO gained nothing"
-12,006-first-route,c908314,route,-26.6,-3852.2,7.8,0,0,24351,"stacked banks 0.48 um apart; synthesis keeps the reset synchronizers (lanes -27 ps)"
-13,007-late-lanes,de7f78e,route,-11.6,-533.9,9.3,0,0,24404,"lane gates through BUFx2 and BUFx4, skew 54.3 ps at SS"
-14,008-layout-signoff,de7f78e,final,-11.4,-537.1,10.1,0,0,24424,"sign-off: setup -5.8 ps (32 ends), hold 9.8 ps, grid and port skew fail"
-15,009-chain-ends,72381f2,final,-20.1,-1185.0,9.7,0,0,24445,"sign-off: setup -13.4 ps (85 ends), port skew 9.8 ps, 11 scan_en slews over"
-16,010-scan-enable-repair,0ef4152,final,-17.0,-1086.1,10.0,0,0,24418,"sign-off: setup -10.2 ps (79 ends), electrical pass; own skew check 63.9 ps at SS"
-17,011-first-whole-signoff,de7f78e,final,-20.7,,7.8,,515,24424,"whole sign-off: 23 pass; grid, ir, crossings, drc, slack and record fail"
-18,012-setup-attempts,0ef4152,eco,-17.0,-1086.1,10.0,0,0,24418,"ECO rounds of timing repair on the routed layout: no gain"
-19,012-setup-attempts,5f841ee + lane term registers,final,-16.1,-1148.9,20.7,0,0,25014,"a register for each lane's signed term, no late buffers, M7 grid straps; 5,000 more cells"
-20,012-setup-attempts,5f841ee + synthesis for speed,final,-43.7,-10570.2,6.9,0,0,24450,"synthesis aimed at speed, no late buffers, M7 grid straps"
-21,012-setup-attempts,062f5f1,final,-34.1,-8540.3,5.1,0,0,24332,"one late lane buffer, M7 grid straps: core skew 45.9 ps at SS"
-22,013-second-whole-signoff,062f5f1,final,-33.0,,5.0,0,0,24332,"whole sign-off with --record: 25 pass, slack open, IR drop 4.03% at the egress FIFO"
+run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cycles,note
+1,001-first-synthesis,f59406e + work in progress,synth,,,,,,22260,,,"LANES 32: 98,637 cells, estimate misses the clock by 143 ps"
+2,002-reset-bound,9e186c2 + work in progress,place,-114.6,-66621.7,-5.1,,,24199,,,"resets bounded at 600 ps on every path, no setup repair"
+3,002-reset-bound,9e186c2 + work in progress,place,-48.5,-9125.1,-4.6,,,24419,,,"resets bounded at their clear pins, setup repair after legalizing"
+4,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,,,"LANES 29, synthesis effort medium, 96,234 cells"
+5,003-synthesis-effort,f688cea,place,-0.1,-0.1,-5.2,,,24081,,,"LANES 29, synthesis effort high: the same netlist"
+6,004-floorplan-check,f688cea,place,,,,,,,,,floorplan check on run 4 and on a copy with a pin moved
+7,,f688cea,place,0.0,0.0,-5.5,,,24081,,,macro grid straps moved off the macros' pin edges: 487 missing M4 to M5 vias gone
+8,005-clock-tree,3b04d1c,cts,-32.4,-4231.8,9.2,,,24336,,,"SRAM clock pins on leaf nets, balanced tree"
+9,005-clock-tree,3b04d1c,cts,-31.6,-4606.4,5.0,,,24336,,,each SRAM clock pin on a buffer of its own
+10,005-clock-tree,3b04d1c,cts,-5.9,-81.2,10.0,,,,,,lane accumulator and holding gates one buffer late
+11,006-first-route,3b04d1c,route,-10.7,-77.3,8.0,0,4,24464,,,"M6 and M7 adjustment 0.10, 4 M4 markers at stacked banks, ECO gained nothing"
+12,006-first-route,c908314,route,-26.6,-3852.2,7.8,0,0,24351,,,stacked banks 0.48 um apart; synthesis keeps the reset synchronizers (lanes -27 ps)
+13,007-late-lanes,de7f78e,route,-11.6,-533.9,9.3,0,0,24404,,,"lane gates through BUFx2 and BUFx4, skew 54.3 ps at SS"
+14,008-layout-signoff,de7f78e,final,-11.4,-537.1,10.1,0,0,24424,,,"sign-off: setup -5.8 ps (32 ends), hold 9.8 ps, grid and port skew fail"
+15,009-chain-ends,72381f2,final,-20.1,-1185.0,9.7,0,0,24445,,,"sign-off: setup -13.4 ps (85 ends), port skew 9.8 ps, 11 scan_en slews over"
+16,010-scan-enable-repair,0ef4152,final,-17.0,-1086.1,10.0,0,0,24418,,,"sign-off: setup -10.2 ps (79 ends), electrical pass; own skew check 63.9 ps at SS"
+17,011-first-whole-signoff,de7f78e,final,-20.7,,7.8,,515,24424,,,"whole sign-off: 23 pass; grid, ir, crossings, drc, slack and record fail"
+18,012-setup-attempts,0ef4152,eco,-17.0,-1086.1,10.0,0,0,24418,,,ECO rounds of timing repair on the routed layout: no gain
+19,012-setup-attempts,5f841ee + lane term registers,final,-16.1,-1148.9,20.7,0,0,25014,,,"a register for each lane's signed term, no late buffers, M7 grid straps; 5,000 more cells"
+20,012-setup-attempts,5f841ee + synthesis for speed,final,-43.7,-10570.2,6.9,0,0,24450,,,"synthesis aimed at speed, no late buffers, M7 grid straps"
+21,012-setup-attempts,062f5f1,final,-34.1,-8540.3,5.1,0,0,24332,93912,31675,"one late lane buffer, M7 grid straps: core skew 45.9 ps at SS"
+22,013-second-whole-signoff,062f5f1,final,-33.0,,5.0,0,0,24332,93912,31675,"whole sign-off with --record: 25 pass, slack open, IR drop 4.03% at the egress FIFO"
+23,014-stage-splits,823648e,final,-10.9,-396.4,9.5,0,0,24344,94616,31675,"lane accumulator in two halves, no late lane buffers, synthesis at a given period (estimate -116 ps)"
+24,014-stage-splits,2ccafe6 + byte-split group products,place,-33.3,-1832.6,-4.8,,,24703,97480,31808,"every split, synthesis at a given period: aim relaxed by 170 ps for the whole clock"
+25,014-stage-splits,2ccafe6,synth,,,,,,,94446,31808,"free period, least 709 ps, 1% of period worth 1.5% of area: estimate 733 ps"
+26,014-stage-splits,2ccafe6,synth,,,,,,,96732,31808,"free period, least 709 ps, 1% of period worth 3% of area: estimate 709 ps"
+27,014-stage-splits,0fcbaa7,final,20.8,0.0,6.2,0,0,24960,98097,31808,"as run 26 with a 30 ps margin, outline fixed at 51,680 um2: 65.0% of the L at the start"
