@@ -93,7 +93,27 @@ Routed (run 27)
    ======================  =====================  =====================
 
 The figures are the flow's own timing with extracted parasitics. The
-sign-off's slack item on the same layout is in the sign-off record.
+sign-off command's ``slack``, ``electrical`` and ``clocks`` items on the same
+layout (``--only``, commit ``0fcbaa7``) agree, and slack passes in every mode
+and corner:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        45 of 46 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+         csic:slack:setup/func/SS: remove the row
+
+   mode   corner  setup WNS   hold WNS
+   func   SS      +25.5 ps    +22.1 ps
+   func   FF      +207.2 ps   +3.5 ps
+   shift  SS      +426.9 ps   +22.1 ps
+   shift  FF      +518.5 ps   +3.5 ps
+
+The only failure was the pending row of the old miss, which is now removed.
+The own checks on the layout: core skew 42.4 ps at SS, 30.4 ps at TT and
+25.5 ps at FF, SLVT 15.4% of 105,142 cells, 61 stall-driven enables with
++91.4 ps at worst, and the broadcast at t+4 on all 29 lanes.
 
 What this costs
 ---------------
