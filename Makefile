@@ -168,8 +168,11 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from the sources to GDS, then the own checks
+# The run records its figures in runs/signoff.csv, which you commit with its verdict.
+# Six jobs keep the sign-off under the machine's memory at this size.
+SIGNOFF_JOBS ?= 6
 signoff: all
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks eqcheck
 
 clean:
