@@ -92,7 +92,7 @@ step flow make "$flow_target"
 # Only steps that build nothing run beside others, since two make calls on one build
 # folder would rewrite the same stage stamps.
 if [ "$flow_target" != place ]; then
-  start layout make layout-signoff NUM_THREADS="$SIDE_JOBS"
+  start layout make layout-signoff
 fi
 step floorplan make check-floorplan
 step early make early
