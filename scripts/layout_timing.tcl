@@ -19,19 +19,27 @@ puts "Timing: reading $::env(LAYOUT_DEF) at $corner"
 read_def $::env(LAYOUT_DEF)
 set root_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]]]]
 set ::clock_tree_built [expr {$root_loads <= 64}]
-read_sdc $::env(FUNC_SDC)
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Take extracted parasitics where there are any
+# They are read ahead of the constraints, so that the port budgets count from a register
+# near the mean clock arrival of the extracted layout, and once more after them, because a
+# load set after the parasitics is timed wrongly until they are read again.
+set extracted [expr {[info exists ::env(LAYOUT_SPEF)] && [file exists $::env(LAYOUT_SPEF)]}]
+if {$extracted} {
+  read_spef $::env(LAYOUT_SPEF)
+}
+read_sdc $::env([string toupper $mode]_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# Take extracted parasitics where there are any
-if {[info exists ::env(LAYOUT_SPEF)] && [file exists $::env(LAYOUT_SPEF)]} {
+if {$extracted} {
   read_spef $::env(LAYOUT_SPEF)
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts [format "Timing: clock tree %s, clk_core drives %d pins, parasitics %s" \
-  [expr {$::clock_tree_built ? "built" : "not built, clocks ideal"}] $root_loads $parasitics]
+puts [format "Timing: %s mode, clock tree %s, clk_core drives %d pins, parasitics %s" \
+  $mode [expr {$::clock_tree_built ? "built" : "not built, clocks ideal"}] $root_loads $parasitics]
