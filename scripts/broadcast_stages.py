@@ -2,6 +2,7 @@
 """Broadcast register stages"""
 
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -22,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--table", help="JSON file of the stage counts of every lane from every bank")
     args = parser.parse_args()
 
     # Read the layout's netlist
@@ -105,10 +107,17 @@ def main():
             break
 
     # Collect the counts at each lane group's operand register
+    # Lanes are numbered across the groups in the order of the arms, west first, as in the RTL.
     failures = 0
     lane_count = 0
+    table = []
+    arm_order = {"west": 0, "south": 1}
+    place = {OPERAND.match(n).group(1): (arm_order.get(OPERAND.match(n).group(2), 2), int(OPERAND.match(n).group(3)))
+             for n in operands}
+    groups.sort(key=place.get)
     for group in groups:
         direct, stalled, missing = set(), set(), 0
+        by_bank = {bank: {"direct": set(), "stalled": set(), "missing": 0} for bank in banks}
         for bit in range(64):
             register = next((n for n in operands if n.startswith(f"{group}.word[{bit}]")), None)
             paths = stages.get(register, set()) if register else set()
@@ -116,14 +125,30 @@ def main():
                 missing += 1
             direct |= {count for count, skid, _ in paths if not skid}
             stalled |= {count for count, skid, _ in paths if skid}
+            for bank, counts in by_bank.items():
+                reached = {count for count, skid, source in paths if source == bank and not skid}
+                counts["direct"] |= reached
+                counts["stalled"] |= {count for count, skid, source in paths if source == bank and skid}
+                counts["missing"] += not reached
         good = direct == {EXPECTED} and missing == 0
         failures += not good
-        lane_count += len(lanes[group])
+        for lane in sorted(lanes[group]):
+            table.append({
+                "lane": lane_count, "group": group, "group_lane": lane,
+                "banks": {f"E{bank}": {"direct": sorted(counts["direct"]), "stalled": sorted(counts["stalled"]),
+                                       "missing_bits": counts["missing"]}
+                          for bank, counts in sorted(by_bank.items())}})
+            lane_count += 1
         for lane in sorted(lanes[group]):
             print(f"broadcast-check: {group}.g_lane[{lane}]: elements 0 and 1 at t+"
                   f"{'/'.join(str(c) for c in sorted(direct)) or 'never'}"
                   f"{f', {missing} word bits not reached from every bank' if missing else ''}"
                   f"{f' (t+{max(stalled)} through a skid register while stalled)' if stalled else ''}")
+
+    if args.table:
+        with open(args.table, "w") as output:
+            json.dump({"expected": EXPECTED, "limit": LIMIT, "lanes": table}, output, indent=1)
+        print(f"broadcast-check: wrote {args.table}")
 
     if failures:
         print(f"broadcast-check FAIL: {failures} of {len(groups)} lane groups not at t+{EXPECTED} "

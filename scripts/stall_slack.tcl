@@ -28,7 +28,8 @@ foreach region $regions {
       continue
     }
     set slack [get_property $pin slack_max]
-    dict lappend found $region [list [get_full_name $pin] $kind $slack]
+    set hold [get_property $pin slack_min]
+    dict lappend found $region [list [get_full_name $pin] $kind $slack $hold]
   }
 }
 
@@ -36,6 +37,7 @@ foreach region $regions {
 set total 0
 set negative 0
 set worst_all 1e9
+set worst_hold 1e9
 foreach region $regions {
   if {![dict exists $found $region]} {
     puts "stall-slack: $region reaches no clock-gate or SRAM enable"
@@ -44,11 +46,12 @@ foreach region $regions {
   }
   set enables [lsort -real -index 2 [dict get $found $region]]
   foreach enable $enables {
-    lassign $enable pin kind slack
-    puts [format "stall-slack: %-7s %-10s %8.1f ps  %s" $region $kind $slack $pin]
-    if {$slack < 0} {
+    lassign $enable pin kind slack hold
+    puts [format "stall-slack: %-7s %-10s setup %8.1f ps  hold %8.1f ps  %s" $region $kind $slack $hold $pin]
+    if {$slack < 0 || $hold < 0} {
       incr negative
     }
+    set worst_hold [expr {min($worst_hold, $hold)}]
   }
   set gates [llength [lsearch -all -index 1 $enables "clock gate"]]
   set worst [lindex $enables 0 2]
@@ -68,12 +71,27 @@ set all_gates [llength [get_cells -quiet -filter "ref_name=~ICG*" *]]
 set all_memories [llength [get_cells -quiet -filter "is_memory==1" *]]
 puts "stall-slack: the design has $all_gates clock gates and $all_memories SRAM macros"
 
+# Keep the table for the hand-off report
+if {[info exists ::env(STALL_TABLE)]} {
+  set table [open $::env(STALL_TABLE) w]
+  puts $table [join {region pin kind setup_ps hold_ps} \t]
+  foreach region $regions {
+    if {[dict exists $found $region]} {
+      foreach enable [dict get $found $region] {
+        puts $table [join [concat $region $enable] \t]
+      }
+    }
+  }
+  close $table
+  puts "stall-slack: wrote $::env(STALL_TABLE)"
+}
+
 # Judge
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 if {$failures || $negative} {
-  puts [format "stall-slack FAIL: %d of %d enables negative, worst %.1f ps at %s with %s, %d regions unchecked" \
-    $negative $total $worst_all $corner $clocks $failures]
+  puts [format "stall-slack FAIL: %d of %d enables negative, worst setup %.1f ps and hold %.1f ps at %s with %s, %d regions unchecked" \
+    $negative $total $worst_all $worst_hold $corner $clocks $failures]
   exit 1
 }
-puts [format "stall-slack PASS: %d stall-driven enables, worst %.1f ps at %s with %s" \
-  $total $worst_all $corner $clocks]
+puts [format "stall-slack PASS: %d stall-driven enables, worst setup %.1f ps and hold %.1f ps at %s with %s" \
+  $total $worst_all $worst_hold $corner $clocks]
