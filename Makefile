@@ -179,3 +179,6 @@ FORCE:
 
 # Own checks
 include scripts/checks.mk
+
+# Hand-off reports and trials of the views
+include scripts/handoff.mk

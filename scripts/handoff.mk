@@ -1,0 +1,43 @@
+# Hand-off reports and trials of the views
+
+.PHONY: stall-report broadcast-report
+
+# Routed layout and its extraction
+REPORT_DEF ?= $(BUILD_DIR)/final.def
+REPORT_SPEF ?= $(BUILD_DIR)/final.spef
+REPORT_DIR = $(BUILD_DIR)/reports/handoff
+TIMING_REPORTS = $(BUILD_DIR)/reports/timing
+report_env = LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) CHECK_CORNER=$(1)
+
+# Stop unless the files $(1) are there
+# The targets read whatever layout the build folder holds and never start the flow for it.
+need_files = @for file in $(1); do [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
+
+# Stall-driven enables, setup at SS and hold at FF
+stall-report:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(REPORT_DIR)
+	failed=""; \
+	for corner in SS FF; do \
+	  STALL_TABLE=$(REPORT_DIR)/stall.$$corner.tsv $(call report_env,$$corner) $(LAYOUT_TOOL) scripts/stall_slack.tcl \
+	    2>&1 | tee $(REPORT_DIR)/stall.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	$(PYTHON) scripts/report_tables.py stall --setup $(REPORT_DIR)/stall.SS.tsv --hold $(REPORT_DIR)/stall.FF.tsv \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/stall_report.rst; \
+	if [ -n "$$failed" ]; then echo "stall-report: the check failed at$$failed"; exit 1; fi
+
+# Broadcast stages to every lane from every bank, and the slack of each hop
+broadcast-report:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(REPORT_DIR)
+	failed=""; \
+	$(PYTHON) scripts/broadcast_stages.py --def $(REPORT_DEF) $(LEF_ARGS) --table $(REPORT_DIR)/broadcast.json \
+	  2>&1 | tee $(REPORT_DIR)/broadcast.stages.log || failed="stages"; \
+	for corner in SS FF; do \
+	  BROADCAST_TABLE=$(REPORT_DIR)/broadcast.$$corner.tsv $(call report_env,$$corner) $(LAYOUT_TOOL) \
+	    scripts/broadcast_slack.tcl 2>&1 | tee $(REPORT_DIR)/broadcast.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	$(PYTHON) scripts/report_tables.py broadcast --stages $(REPORT_DIR)/broadcast.json \
+	  --setup $(REPORT_DIR)/broadcast.SS.tsv --hold $(REPORT_DIR)/broadcast.FF.tsv \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/broadcast_report.rst; \
+	if [ -n "$$failed" ]; then echo "broadcast-report: the check failed at $$failed"; exit 1; fi
