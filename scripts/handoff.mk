@@ -1,6 +1,6 @@
 # Hand-off reports and trials of the views
 
-.PHONY: stall-report broadcast-report
+.PHONY: stall-report broadcast-report timing-reports
 
 # Routed layout and its extraction
 REPORT_DEF ?= $(BUILD_DIR)/final.def
@@ -41,3 +41,15 @@ broadcast-report:
 	  --setup $(REPORT_DIR)/broadcast.SS.tsv --hold $(REPORT_DIR)/broadcast.FF.tsv \
 	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/broadcast_report.rst; \
 	if [ -n "$$failed" ]; then echo "broadcast-report: the check failed at $$failed"; exit 1; fi
+
+# Summary, worst paths, ports and bounds of each mode at SS and FF, one corner a session
+timing-reports:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(TIMING_REPORTS)
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    TIMING_REPORTS=$(TIMING_REPORTS) CHECK_MODE=$$mode $(call report_env,$$corner) $(LAYOUT_TOOL) \
+	      scripts/timing_reports.tcl 2>&1 | tee $(TIMING_REPORTS)/$$mode.$$corner.log; \
+	  done; \
+	done
+	@for summary in $(TIMING_REPORTS)/*.summary.txt; do echo "== $$summary"; cat $$summary; done
