@@ -121,15 +121,29 @@ $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
 	$(PNR) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
 final: $(BUILD_DIR)/final.def
 
-# Hand-off views, one corner a session
-VIEW_CORNERS := slow fast
-VIEWS := $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(TOP)_%.lib)
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def flow/views.tcl $(LAYOUT_TIMED) FORCE
-	$(call stamp,$(filter-out FORCE,$^),PNR VIEW_CORNERS)
+# Hand-off views, one corner or mode a session
+# The slow session also writes the abstract and the netlist.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEWS := $(VIEW_CORNERS:%=$(BUILD_DIR)/views/$(TOP)_%.lib) $(VIEW_MODES:%=$(BUILD_DIR)/views/$(TOP).%.sdc)
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(VIEW_MODES:%=$(TOP).%.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.def flow/views.tcl flow/view_constraints.tcl $(LAYOUT_TIMED) FORCE
+	$(call stamp,$(filter-out FORCE,$^),PNR VIEW_CORNERS VIEW_MODES)
 $(BUILD_DIR)/views/$(TOP)_%.lib: $(BUILD_DIR)/views.stamp
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.$*.log
-views: $(VIEWS)
+$(BUILD_DIR)/views/$(TOP).%.sdc: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(@D)
+	VIEW_MODE=$* $(PNR) flow/view_constraints.tcl 2>&1 | tee $(BUILD_DIR)/views.$*.log
+$(BUILD_DIR)/views/$(TOP).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+views: $(VIEWS) $(BUILD_DIR)/views/$(TOP).gds
+	@missing=""; \
+	for file in $(VIEW_FILES); do [ -s $(BUILD_DIR)/views/$$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "views: missing$$missing"; exit 1; fi; \
+	echo "views: $(words $(VIEW_FILES)) files in $(BUILD_DIR)/views"
 
 # Stream with the cells' layouts
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
