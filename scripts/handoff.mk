@@ -1,6 +1,6 @@
 # Hand-off reports and trials of the views
 
-.PHONY: stall-report broadcast-report timing-reports
+.PHONY: stall-report broadcast-report timing-reports try-views
 
 # Routed layout and its extraction
 REPORT_DEF ?= $(BUILD_DIR)/final.def
@@ -53,3 +53,32 @@ timing-reports:
 	  done; \
 	done
 	@for summary in $(TIMING_REPORTS)/*.summary.txt; do echo "== $$summary"; cat $$summary; done
+
+# Views tried as an integrator would, against the flat timing and the routed DEF
+# Port times of the Liberty models may differ from flat timing by the interpolation of their
+# tables. The netlist, parasitics and constraints must give the flat figures within rounding.
+VIEW_DIR ?= $(BUILD_DIR)/views
+PORT_TOLERANCE ?= 3.0
+FLAT_TOLERANCE ?= 0.5
+try-views:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF) $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_REPORTS)/$(mode).$(corner).summary.txt)))
+	@mkdir -p $(REPORT_DIR)
+	TIMING_REPORTS=$(TIMING_REPORTS) CHECK_MODE=func $(call report_env,TT) $(LAYOUT_TOOL) scripts/timing_reports.tcl \
+	  2>&1 | tee $(TIMING_REPORTS)/func.TT.log
+	failed=""; \
+	$(PYTHON) scripts/compare_views.py --def $(REPORT_DEF) --gds $(VIEW_DIR)/$(TOP).gds --abstract $(VIEW_DIR)/$(TOP).lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_ARGS) 2>&1 | tee $(REPORT_DIR)/views.layout.log || failed="layout"; \
+	for corner in slow typical fast; do \
+	  flat=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_TOLERANCE=$(PORT_TOLERANCE) \
+	    FLAT_PORTS=$(TIMING_REPORTS)/func.$$flat.ports.tsv VIEW_TABLE=$(REPORT_DIR)/views.$$corner.tsv \
+	    $(OPENROAD) scripts/try_views.tcl 2>&1 | tee $(REPORT_DIR)/views.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	for mode in func shift; do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_TOLERANCE=$(FLAT_TOLERANCE) \
+	    FLAT_SUMMARY=$(TIMING_REPORTS)/$$mode.SS.summary.txt $(LAYOUT_TOOL) scripts/try_flat_views.tcl \
+	    2>&1 | tee $(REPORT_DIR)/views.flat.$$mode.log || failed="$$failed flat-$$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "try-views FAIL:$$failed"; exit 1; fi; \
+	echo "try-views PASS: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes"
