@@ -11,14 +11,18 @@ puts "timing-reports: $mode mode at $corner into $prefix.*"
 # Worst slack, failing endpoints and their sum for each path group
 proc group_figures {delay} {
   set figures {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    dict set figures [sta::PathEnd_path_group_name $path] [list [get_property $path slack] 0 0.0]
-  }
-  set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-  foreach path $failing {
-    set group [sta::PathEnd_path_group_name $path]
-    lassign [dict get $figures $group] worst count total
-    dict set figures $group [list $worst [expr {$count + 1}] [expr {$total + [get_property $path slack]}]]
+  foreach group [sta::path_group_names] {
+    set paths [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set total 0.0
+    set failing [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    dict set figures $group [list [get_property [lindex $paths 0] slack] [llength $failing] $total]
   }
   return $figures
 }
@@ -126,10 +130,17 @@ puts "timing-reports: [llength $rows] ports, $unconstrained of them untimed in t
 set bounded [open $prefix.bounds.rpt w]
 set sync_inputs [get_pins *first_stage*/D]
 puts $bounded "Synchronizer first stages: [llength $sync_inputs] inputs"
+foreach clock $clocks {
+  set paths [find_timing_paths -from [get_clocks $clock] -to $sync_inputs -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1]
+  puts $bounded "  bounded from $clock: [llength $paths] endpoints"
+}
 puts $bounded [format "%-60s %10s %10s %10s" endpoint arrival required slack]
 foreach path [find_timing_paths -to $sync_inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set slack [get_property $path slack]
   puts $bounded [format "%-60s %10.1f %10.1f %10.1f" [get_full_name [get_property $path endpoint]] \
-    [get_property $path arrival] [get_property $path required] [get_property $path slack]]
+    $arrival [expr {$arrival + $slack}] $slack]
 }
 if {$mode eq "func"} {
   foreach port {rst_core_n rst_fab_n} {
