@@ -1,67 +1,328 @@
 Integration notes
 =================
 
-``csic`` is delivered as a flat hard macro with its GDS, LEF, Liberty views at
-the slow, typical and fast corners, the routed netlist, SPEF and the SDC of
-each mode. This page lists what you need to place it in the modem and to time
-the paths that cross its edge.
+``csic`` is delivered as a flat ASAP7 hard macro in the shape of an L. It takes
+the eigenvector stream of the SVD engine on its west edge and sends the
+precoder report to the uplink control encoder, which sits in the notch of the
+L. This page gives what you need to place the macro, join its supplies, and
+time and test the paths that cross its edge. The ports and their protocols are
+defined in the interface description (``doc/interface.rst``).
 
-Outline and placement
----------------------
+The design is not signed off. Setup at SS misses by 33 ps inside the block,
+ev_valid misses its input budget by 10 ps at SS, and the static IR drop of the
+block alone exceeds the limit of both levels together. Each miss is given with
+its figure below, and the first and last stand in ``signoff/pending``.
 
-The macro is an L. Its bounding box has a width to height ratio of 3:2, and
-the northeast quarter of the box is left to the uplink control encoder. That
-quarter has no rows, no power grid and a routing blockage on every layer, so
-you can place the encoder there and route it as your own area. The exact
-outline and the pin positions are in the LEF.
+Outline
+-------
 
-.. table:: Pins by edge
+The macro's bounding box has a width to height ratio of 3:2. Its northeast
+quarter belongs to the encoder: it has no rows, no cells, no power grid and
+no wires of the block, so you can place the encoder there and route it as
+your own area. The L is the box without that quarter.
 
-   ================================  ================================================
-   edge                              pins
-   ================================  ================================================
-   west                              ev_valid, ev_data[63:0], ev_last, ev_ready
-   notch, south arm's edge           rpt_* and clk_fab
-   south                             clk_core, rst_core_n, rst_fab_n, slot_hold,
-                                     scan_en, test_mode, scan_in[16:0], scan_out[16:0]
-   ================================  ================================================
+.. table:: Outline (µm, origin at the lower left corner of the box)
 
-Place the SVD engine against the west edge and the encoder in the notch, so
-that the eigenvector stream and the report stream stay short. Every port flop
-stands beside its pin.
+   ==========================  =====================================
+   item                        value
+   ==========================  =====================================
+   bounding box                278.208 x 185.760
+   encoder's quarter           x from 139.104, y from 92.880
+   area of the L               38,760 µm²
+   core margin                 2.16 along the outer edges
+   ==========================  =====================================
+
+The LEF abstract has the bounding box as its SIZE and obstructs each layer
+from M1 to M9 over the L only, as two rectangles, so a router can use the
+quarter. The kit's technology LEF defines no OVERLAP layer, so the abstract
+cannot describe the L to a placer. If your placer takes SIZE as the
+footprint, you must allow the encoder into the quarter yourself, for example
+with a placement region for its cells.
+
+Pins
+----
+
+Every signal pin lies on an edge of the L, on a 0.48 µm pitch, and has its
+port buffer within about 20 µm. The exceptions are the clk_core pin, whose
+root buffer stands 67 µm inside, the reset pins (about 40 µm) and
+``scan_in[14]``, whose net runs 79 µm to its first buffer (see the views
+below).
+
+.. table:: Signal pins by edge
+
+   ============================  =====  ==================================  ===============================================
+   edge                          layer  span (µm)                           pins
+   ============================  =====  ==================================  ===============================================
+   west, x = 0                   M4     y 22.8 to 54.5                      ev_valid, ev_last, ev_ready, ev_data[63:0]
+   south arm's notch, y = 92.88  M5     x 190.7 to 213.7, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
+                                        below the edge                      rpt_part, rpt_bits[5:0], rpt_tag[5:0],
+                                                                            rpt_data[31:0]
+   south, y = 0                  M5     x 2.2 to 258.0                      clk_core, rst_core_n, rst_fab_n, slot_hold,
+                                                                            scan_en, test_mode, scan_in[16:0],
+                                                                            scan_out[16:0]
+   ============================  =====  ==================================  ===============================================
+
+The exact shapes are in the LEF.
 
 Supplies
 --------
 
-VDD and VSS are pins on M8 and M9 straps. Signals are routed on M1 to M7 only,
-and M8 and M9 carry power, so you can run your own M8 and M9 grid over the
-macro and join the straps. The static IR drop limit of 2% is shared between the
-levels, because drops add: the block's own share is measured from its straps,
-and the parent must keep the drop to the straps within the remainder.
+VDD and VSS are pins on the block's own M8 and M9 straps, 1.6 µm wide at a
+10.8 µm pitch in each direction. M9 straps run from the south edge over the
+whole height of the west arm and up to the notch in the south arm. M8 straps
+run over the whole width of the south half and over the west arm in the north
+half. Signals never leave M1 to M7, so you can drop vias from your own M9 or
+pad straps onto these pins anywhere along them.
+
+.. table:: Supply pins
+
+   =====  =========================================  ==================
+   net    M9 straps (x of the first, pitch)          M8 straps
+   =====  =========================================  ==================
+   VDD    25, from x = 6.86 µm, 10.8 µm              17, from y = 6.86
+   VSS    26, from x = 4.26 µm, 10.8 µm              17, from y = 4.26
+   =====  =========================================  ==================
+
+The static IR drop limit is 2% of the supply on each rail, and it is shared
+between the block and its parent, because their drops add. The block's drop
+is measured by the sign-off from its pins, with each of the 17 SRAM macros
+taken at 3 mW at full access and the cells at the workload's power (160 mW at
+TT). The last whole sign-off measured 4.03% on VDD and 2.28% on VSS at the
+egress FIFO macro, so the block alone exceeds the limit of both levels and
+leaves nothing for the parent. The drop peaks at the two smallest SRAMs and is
+an open item. Until it is closed, plan your grid to feed the block's M9
+straps over their whole length, with as many feed points as your bumps allow.
 
 Clocks and resets
 -----------------
 
+The two clocks are asynchronous. Only the egress FIFO's Gray pointers and the
+flush handshake's levels cross between them, each through a two-flop
+synchronizer, so you need not relate the clocks in your constraints.
+
 .. table:: Clocks
 
-   ===========  ========  ===========================================================
-   clock        period    notes
-   ===========  ========  ===========================================================
-   clk_core     709 ps    core clock, 10 ns in scan shift
-   clk_fab      1,428 ps  fabric clock of the encoder, asynchronous, 10 ns in shift
-   ===========  ========  ===========================================================
+   ========  ========  ========  =================  =========  ==========================================
+   clock     func      shift     uncertainty        hold       mean insertion delay at the registers
+                                 (setup)            margin     (SS, TT, FF)
+   ========  ========  ========  =================  =========  ==========================================
+   clk_core  709 ps    10 ns     21 ps              8 ps       232.9, 170.5, 135.7 ps
+   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.1, 45.8, 36.4 ps
+   ========  ========  ========  =================  =========  ==========================================
 
-rst_core_n and rst_fab_n are asynchronous and may be asserted independently.
-Each is synchronized inside the macro. test_mode bypasses the synchronizers
-in scan shift.
+The insertion delays are measured from the clock pin, driven by
+BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins. Balance your own
+tree against them, because the block's port budgets count from that mean
+arrival. The
+Liberty views give the same latency (``max_clock_tree_path`` and
+``min_clock_tree_path`` of each clock pin), so a parent timed with propagated
+clocks sees it without your help.
 
-What the parent must time
--------------------------
+rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
+either alone. Each reaches only its own three-stage synchronizer, which
+asserts the domain's reset at once and releases it on the third clock edge
+after the pin rises, so both clocks must run while a reset is released. The
+interface description gives what each reset alone does to the streams.
 
-The port budgets of the SDC are the block's half of each interface. Inputs
-may arrive up to 300 ps (ev_*, slot_hold) or 500 ps (rpt_ready) after the
-clock's mean arrival at the block's registers, and outputs are valid 300 ps
-(ev_ready) or 500 ps (rpt_*) before the next edge. Drive every input with
-BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF. The
-Liberty views give the clock latency of the ports, so you can balance your own
-tree against them. Scan ports are timed at 30% of the 10 ns shift period.
+test_mode must be 0 in functional operation. It bypasses both reset
+synchronizers, so that the reset pins drive the logic directly during scan.
+scan_en must be 0 in functional operation, and it opens every clock gate when
+it is 1.
+
+Port budgets
+------------
+
+The budgets are the block's half of each interface. An input may arrive up to
+the given delay after the clock's mean arrival at the block's registers, and an
+output is valid no later than the given delay before the next edge. Both
+count from the mean arrival, not from the clock pin. Drive every input with
+BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
+
+.. table:: Budgets (maximum delay, every minimum is 0 ps)
+
+   =================================  ==========  ==================  ==========================
+   ports                              clock       func                shift
+   =================================  ==========  ==================  ==========================
+   ev_valid, ev_data, ev_last (in)    clk_core    300 ps              3,000 ps (30% of 10 ns)
+   slot_hold (in)                     clk_core    300 ps              3,000 ps
+   ev_ready (out)                     clk_core    300 ps              3,000 ps
+   rpt_ready (in)                     clk_fab     500 ps              3,000 ps
+   every other rpt_* port (out)       clk_fab     500 ps              3,000 ps
+   scan_in[15:0], scan_out[15:0]      clk_core    212.7 ps (30%)      3,000 ps
+   scan_in[16], scan_out[16]          clk_fab     428.4 ps (30%)      3,000 ps
+   scan_en, test_mode                 both        held at 0           held at 1
+   rst_core_n, rst_fab_n              none        bounded at          3,000 ps on the clock
+                                                  1,000 ps, no hold   of their domain
+   =================================  ==========  ==================  ==========================
+
+The routed layout meets every budget but one. ``ev_valid`` misses its 300 ps
+at SS by 10.1 ps in the flow's timing, so until the block is repaired the SVD
+engine must present it 10.1 ps earlier. It is one of the endpoints of the open
+setup item.
+
+.. table:: Worst port slack by interface, functional mode (``make timing-reports``)
+
+   ===========================  ==============  =============  =============
+   ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
+   ===========================  ==============  =============  =============
+   ev_valid, ev_data, ev_last   -10.1           59.0           25.1
+   slot_hold                    103.7           87.7           32.1
+   ev_ready                     87.4            192.4          104.6
+   rpt_ready                    466.7           66.9           25.1
+   rpt_* outputs                197.6           126.4          56.4
+   scan_in[15:0]                186.3           55.2           20.5
+   scan_out[15:0]               135.6           157.6          72.4
+   scan_in[16]                  863.3           25.3           9.8
+   scan_out[16]                 691.9           203.8          93.9
+   rst_core_n, rst_fab_n        197.6 (bound)   not timed      not timed
+   ===========================  ==============  =============  =============
+
+In the shift mode every port has over 3.4 ns of setup slack at SS, and the
+least hold slack is 9.8 ps at FF (``scan_in[16]``).
+
+Scan
+----
+
+The block has 16 chains on clk_core and one on clk_fab. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The six flops of the reset synchronizers
+have an asynchronous clear and stay out of the chains.
+
+.. table:: Chains
+
+   ========  ========  ==========================
+   chains    clock     flops
+   ========  ========  ==========================
+   0 to 14   clk_core  1,081 each
+   15        clk_core  1,071
+   16        clk_fab   135
+   ========  ========  ==========================
+
+To shift, hold test_mode and scan_en at 1 and run both clocks at 100 MHz or
+slower. A load takes 1,081 shifts. The scan flops have only an inverted
+output, so a chain inverts its data from flop to flop, and a bit reaches
+``scan_out`` inverted or not according to the number of inverting stages on
+its chain. The own check ``make scan-check`` works this out for every chain
+and shifts through all of them. The capture cycle (scan_en at 0, test_mode
+at 1) has no constraints of its own. It is timed only where the functional
+mode covers it.
+
+Timing exceptions
+-----------------
+
+Every exception is in ``constraints/func.sdc`` or ``constraints/shift.sdc``
+with its reason beside it. The endpoints of the bounds are counted in the
+bounds report of ``make timing-reports``, and those of the held inputs by a
+fan-out query on the same layout with the held values lifted.
+
+.. table:: Timing exceptions
+
+   ============================  ======  ===================================  ================================  ============================================
+   exception                     mode    SDC                                  endpoints                         reason
+   ============================  ======  ===================================  ================================  ============================================
+   scan_en held at 0             func    ``set_case_analysis 0``              17,465 scan-enable pins (17,421   scan shift is timed in the shift mode
+                                                                              scan flops, 44 clock gates)
+   test_mode held at 0           func    ``set_case_analysis 0``              10,744 pins behind the reset      the bypass serves only in test
+                                                                              synchronizers' bypass
+   reset bound                   func    ``set_max_delay 1000                 10,635 from rst_core_n, 117       the resets are asynchronous, and the bound
+                                         -ignore_clock_latency -from``        from rst_fab_n                    also covers the bypass, which synthesis
+                                         the reset ports                                                        merged into the logic behind it, and the
+                                                                                                                report outputs, whose output delay takes
+                                                                                                                500 ps of it
+   reset hold                    func    ``set_false_path -hold -from`` the   the same 10,752                   hold has no meaning for an asynchronous input
+                                         reset ports
+   synchronizer bound            both    ``set_max_delay 600                  9 from clk_core (fabric side),    the clocks are asynchronous, and the bound
+                                         -ignore_clock_latency -from``        9 from clk_fab (core side)        keeps the bits of a Gray pointer less than
+                                         each clock ``-to`` the first stages                                    one core period apart
+   synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
+                                         each clock ``-to`` the first stages
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              17,465 and 10,744                 shift, with the reset synchronizers bypassed
+   ============================  ======  ===================================  ================================  ============================================
+
+The reset bound covers so many endpoints because of the test-mode bypass. In
+the layout each bypass is one OA222 gate (``u_core_reset/_14_`` and
+``u_fab_reset/_13_``), which joins test_mode, the synchronizer's last stage
+and the inverted reset pin, and which also forms the multiplexer's consensus
+term of the reset pin and the last stage. With test_mode at 0 that term is
+redundant, but a timer cannot see it, so it follows the reset pin through the
+gate and the whole synchronized reset net to the synchronous reset of every
+register of the domain, and the bound applies to all of those paths. Their
+slack is at least 226.9 ps at SS (197.6 ps to ``rpt_valid``).
+
+The sign-off of run 22 counted 21,576 excepted endpoints of 72,258. The timed
+endpoints are those of both modes (36,129 each), and the excepted figure is
+the sum over the exceptions that name paths, each in every mode in which it
+stands: 10,752 for the reset bound and 10,752 for its hold false path in the
+functional mode, and 18 for each of the two synchronizer exceptions in both
+modes (2 x 10,752 + 4 x 18 = 21,576). The reset exceptions thus account for
+21,504 of them.
+
+Stall and broadcast
+-------------------
+
+The slack of every stall-driven enable is in the generated page
+``doc/stall_report.rst``, and the cycle in which the broadcast reaches each
+lane from each eigenvector bank is in ``doc/broadcast_report.rst``. Make them
+again from the routed layout with ``make stall-report`` and
+``make broadcast-report``.
+
+Views
+-----
+
+``make views`` writes the views into ``build/csic/views``, and
+``make try-views`` reads them as you would (after ``make timing-reports``,
+whose flat figures it compares them with). The parasitics of every view and
+report are the flow's own extraction of the routed layout
+(``build/csic/final.spef``).
+
+.. table:: Views
+
+   =======  =====================  ==============================  ==============================  ==============================
+   view     files                  made by                         checked                         not checked
+   =======  =====================  ==============================  ==============================  ==============================
+   GDS      ``csic.gds``           KLayout streams the routed DEF  cells by master (205,573 of     DRC and LVS of this copy (the
+                                   with the cells' layouts         255 masters), die box, all 158  last whole sign-off passed both
+                                   (``scripts/merge_gds.py``)      pins with their 369 shapes and  on the same layout), and the
+                                                                   labels, against the DEF         SRAMs, which are empty cells
+   LEF      ``csic.lef``           ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
+                                   the whole-layer obstructions    direction against the DEF,      are written, and the use of the
+                                   cut to the L                    supplies on M8 and M9 only,     quarter by a placer
+                                                                   pins on their edges, the
+                                                                   quarter free, M1 to M9
+                                                                   obstructed over the L
+   Liberty  ``csic_slow.lib``,     ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
+            ``csic_typical.lib``,  corner a session, from the      OpenROAD against the flat       model, and the synchronizer
+            ``csic_fast.lib``      functional constraints without  timing of the same corner:      bounds, which the model leaves
+                                   drivers                         149 of 150 ports within 3 ps    out
+   netlist  ``csic.v``             ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
+                                   routed layout                   flat worst setup and hold       own check proves the flow's
+                                                                   slack of both modes at SS       netlist)
+                                                                   within 0.1 ps
+   SPEF     ``csic_slow.spef``,    the flow's extraction of the    as for the netlist              the difference to the
+            ``csic_typical.spef``, routed layout, the same for the                                 sign-off's own extraction
+            ``csic_fast.spef``     three, because the kit has one                                  (see below)
+                                   set of rules
+   SDC      ``csic.func.sdc``,     each mode's SDC, resolved in a  as for the netlist, and they    another timer than OpenROAD's
+            ``csic.shift.sdc``     session of its own on the       need no file outside the views
+                                   extracted layout, drivers
+                                   included
+   =======  =====================  ==============================  ==============================  ==============================
+
+Read the Liberty views with propagated clocks. Their arcs hold the block's
+clock tree, and with ideal clocks the timer takes the tree's delay off every
+arc, which makes the ports look about 200 ps earlier than they are at SS.
+The arcs carry no on-chip variation, so apply the specification's 5% derates
+(early 0.95, late 1.05) to the macro as to your own cells. Without them the
+late output times came out 5% shorter than in flat timing and the early ones
+5% longer.
+
+``scan_in[14]`` is modelled 15.0 ps tighter for setup at SS than flat timing
+gives (9.7 ps at TT, 6.4 ps at FF), and its earliest allowed arrival 11.8 ps
+earlier (5.3 ps at FF). The model lumps the pin's 79 µm net into 9.7 fF of pin
+capacitance. The hold error is on the optimistic side, but the port has
+76.9 ps of hold slack at SS and 34.0 ps at FF in flat timing, so no budget is
+at risk. ``make try-views`` reports this port as a failure until the pin gets
+a buffer beside it.
+
+The parasitics of the views and of the reports are the flow's own
+extraction. The sign-off extracts again, with its own settings, and
+reads the worst setup slack at SS 1.1 ps better (-33.0 ps against -34.1 ps).

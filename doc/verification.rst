@@ -42,7 +42,7 @@ with five planted faults.
 Own checks
 ----------
 
-.. table:: Own checks (``make own-checks``, ``make eqcheck``, ``make check-floorplan``)
+.. table:: Own checks (``make own-checks``, ``make eqcheck``, ``make check-floorplan``, ``make try-views``)
 
    ====================  =======================================================  ==========================================
    check                 what it measures                                         seen to fail on
@@ -51,10 +51,10 @@ Own checks
                          report fields are never unknown after both resets        ingress, and one in the egress
    ``scan-check``        traces the 17 chains of the layout netlist and shifts    a DEF copy with one scan enable left open,
                          64 bits through each                                     and one with a flop bypassed
-   ``stall-slack``       setup slack of every stall-driven clock-gate and SRAM    a clock cut to 400 ps
-                         enable
+   ``stall-slack``       setup and hold slack of every stall-driven clock-gate    a clock cut to 400 ps
+                         and SRAM enable
    ``broadcast-check``   register stages from each eigenvector bank to every      a netlist copy with one group register fed
-                         lane group, and the slack of each hop                    from another group
+                         lane group, and the setup and hold slack of each hop     from another group
    ``slvt-check``        SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed SLVT
    ``util-check``        cell and macro area over the L at the start of           a DEF copy with larger scan flops
                          placement
@@ -64,6 +64,11 @@ Own checks
                          routing layers and scan chain count of the layout
    ``eqcheck``           the layout netlist proved equal to the RTL, scan held    a netlist copy with one AO21 changed to
                          off                                                      OA21
+   ``try-views``         the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
+                         and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
+                         a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
+                         netlist, SPEF and SDC against the flat worst slacks      the fast model in place of the slow one,
+                                                                                  and the functional SDC at 720 ps
    ====================  =======================================================  ==========================================
 
 What is not checked
