@@ -71,8 +71,9 @@ where the flow's gives 0.90 fF.
 Exceptions
 ----------
 
-The whole sign-off of run 22 counted 21,576 excepted endpoints of 72,258. A
-timer query on this layout finds 10,752 endpoints behind the reset ports'
+The whole sign-off of run 22 counted 21,576 excepted endpoints of 72,258, and
+``signoff run --only exceptions,constrained`` on this layout gave the same
+figures (both checks pass). A timer query on this layout finds 10,752 endpoints behind the reset ports'
 bound in the functional mode (10,635 from ``rst_core_n``, 117 from
 ``rst_fab_n``) and 18 synchronizer inputs under the crossing bounds in each
 mode. Counted once for each path exception in each mode in which it stands,
