@@ -59,14 +59,20 @@ where the flow's gives 0.90 fF.
 
 .. table:: Flow's extraction against the sign-off's, same layout, func mode
 
-   ======================  ================  ================
-   figure                  flow              sign-off
-   ======================  ================  ================
-   setup WNS at SS         -34.1 ps          -33.0 ps
-   failing setup ends      781               557 (run 22)
-   hold WNS at FF          5.1 ps            5.0 ps
-   setup WNS at FF         159.2 ps          158.3 ps
-   ======================  ================  ================
+   ======================  ================  =====================  ================
+   figure                  flow's reports    flow's reports on the  sign-off
+                                             sign-off's SPEF
+   ======================  ================  =====================  ================
+   setup WNS at SS         -34.1 ps          -33.1 ps               -33.0 ps
+   failing setup ends      781               624                    557 (run 22)
+   ev_valid setup at SS    -10.1 ps          -11.0 ps               not read
+   hold WNS at FF          5.1 ps            5.0 ps                 5.0 ps
+   setup WNS at FF         159.2 ps          157.7 ps               158.3 ps
+   ======================  ================  =====================  ================
+
+Most of the difference in the worst slacks comes from the extraction. The
+reports read the flow's extraction, because it is what the views carry, and
+``make timing-reports REPORT_SPEF=...`` reads another one.
 
 Exceptions
 ----------
