@@ -1,0 +1,84 @@
+# Hand-off reports and trials of the views
+
+.PHONY: stall-report broadcast-report timing-reports try-views
+
+# Routed layout and its extraction
+REPORT_DEF ?= $(BUILD_DIR)/final.def
+REPORT_SPEF ?= $(BUILD_DIR)/final.spef
+REPORT_DIR = $(BUILD_DIR)/reports/handoff
+TIMING_REPORTS = $(BUILD_DIR)/reports/timing
+report_env = LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) CHECK_CORNER=$(1)
+
+# Stop unless the files $(1) are there
+# The targets read whatever layout the build folder holds and never start the flow for it.
+need_files = @for file in $(1); do [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
+
+# Stall-driven enables, setup at SS and hold at FF
+stall-report:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(REPORT_DIR)
+	failed=""; \
+	for corner in SS FF; do \
+	  STALL_TABLE=$(REPORT_DIR)/stall.$$corner.tsv $(call report_env,$$corner) $(LAYOUT_TOOL) scripts/stall_slack.tcl \
+	    2>&1 | tee $(REPORT_DIR)/stall.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	$(PYTHON) scripts/report_tables.py stall --setup $(REPORT_DIR)/stall.SS.tsv --hold $(REPORT_DIR)/stall.FF.tsv \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/stall_report.rst; \
+	if [ -n "$$failed" ]; then echo "stall-report: the check failed at$$failed"; exit 1; fi
+
+# Broadcast stages to every lane from every bank, and the slack of each hop
+broadcast-report:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(REPORT_DIR)
+	failed=""; \
+	$(PYTHON) scripts/broadcast_stages.py --def $(REPORT_DEF) $(LEF_ARGS) --table $(REPORT_DIR)/broadcast.json \
+	  2>&1 | tee $(REPORT_DIR)/broadcast.stages.log || failed="stages"; \
+	for corner in SS FF; do \
+	  BROADCAST_TABLE=$(REPORT_DIR)/broadcast.$$corner.tsv $(call report_env,$$corner) $(LAYOUT_TOOL) \
+	    scripts/broadcast_slack.tcl 2>&1 | tee $(REPORT_DIR)/broadcast.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	$(PYTHON) scripts/report_tables.py broadcast --stages $(REPORT_DIR)/broadcast.json \
+	  --setup $(REPORT_DIR)/broadcast.SS.tsv --hold $(REPORT_DIR)/broadcast.FF.tsv \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/broadcast_report.rst; \
+	if [ -n "$$failed" ]; then echo "broadcast-report: the check failed at $$failed"; exit 1; fi
+
+# Summary, worst paths, ports and bounds of each mode at SS and FF, one corner a session
+timing-reports:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))
+	@mkdir -p $(TIMING_REPORTS)
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    TIMING_REPORTS=$(TIMING_REPORTS) CHECK_MODE=$$mode $(call report_env,$$corner) $(LAYOUT_TOOL) \
+	      scripts/timing_reports.tcl 2>&1 | tee $(TIMING_REPORTS)/$$mode.$$corner.log; \
+	  done; \
+	done
+	@for summary in $(TIMING_REPORTS)/*.summary.txt; do echo "== $$summary"; cat $$summary; done
+
+# Views tried as an integrator would, against the flat timing and the routed DEF
+# Port times of the Liberty models may differ from flat timing by the interpolation of their
+# tables. The netlist, parasitics and constraints must give the flat figures within rounding.
+VIEW_DIR ?= $(BUILD_DIR)/views
+PORT_TOLERANCE ?= 3.0
+FLAT_TOLERANCE ?= 0.5
+try-views:
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF) $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_REPORTS)/$(mode).$(corner).summary.txt)))
+	@mkdir -p $(REPORT_DIR)
+	TIMING_REPORTS=$(TIMING_REPORTS) CHECK_MODE=func $(call report_env,TT) $(LAYOUT_TOOL) scripts/timing_reports.tcl \
+	  2>&1 | tee $(TIMING_REPORTS)/func.TT.log
+	failed=""; \
+	$(PYTHON) scripts/compare_views.py --def $(REPORT_DEF) --gds $(VIEW_DIR)/$(TOP).gds --abstract $(VIEW_DIR)/$(TOP).lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_ARGS) 2>&1 | tee $(REPORT_DIR)/views.layout.log || failed="layout"; \
+	for corner in slow typical fast; do \
+	  flat=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_TOLERANCE=$(PORT_TOLERANCE) \
+	    FLAT_PORTS=$(TIMING_REPORTS)/func.$$flat.ports.tsv VIEW_TABLE=$(REPORT_DIR)/views.$$corner.tsv \
+	    $(OPENROAD) scripts/try_views.tcl 2>&1 | tee $(REPORT_DIR)/views.$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	for mode in func shift; do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_TOLERANCE=$(FLAT_TOLERANCE) \
+	    FLAT_SUMMARY=$(TIMING_REPORTS)/$$mode.SS.summary.txt $(LAYOUT_TOOL) scripts/try_flat_views.tcl \
+	    2>&1 | tee $(REPORT_DIR)/views.flat.$$mode.log || failed="$$failed flat-$$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "try-views FAIL:$$failed"; exit 1; fi; \
+	echo "try-views PASS: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes"
