@@ -2,6 +2,7 @@
 # Testbench vector generator
 
 import cmath
+import itertools
 import math
 import random
 import sys
@@ -11,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.csic_model import (Config, Stream, beam_phase, config_beats,  # noqa: E402
-                              eigen_beats, report, twiddle_beats, twiddle_packet,
+                              eigen_beats, report, rotate, twiddle_beats, twiddle_packet,
                               twiddle_values)
 
 CASES = ROOT / "tests" / "cases"
@@ -88,6 +89,63 @@ def full_scale(cfg, rng):
             unit.append(elements)
         ev.append(unit)
     return ev, j // cfg.n1n2
+
+
+# Group 1 holds beam 20, which lane 20 takes in the first block of pass 1 at 29
+# lanes. The beam_tie case ties it (in-group beam 4) with in-group beams 1, 3 and 12.
+TIE_GROUP = 1
+TIE_BEAMS = [1, 3, 4, 12]
+
+
+def rotated_to(phi, value):
+    # Find an element that the lanes rotate by phi to exactly (0, value)
+    z = 1j * value * cmath.exp(2j * math.pi * phi / 16)
+    steps = sorted(itertools.product(range(-6, 7), repeat=2), key=lambda d: abs(d[0]) + abs(d[1]))
+    for di, dq in steps:
+        element = (round(z.real) + di, round(z.imag) + dq)
+        if rotate(*element, phi) == (0, value):
+            return element
+    return None
+
+
+def tied(cfg, rng):
+    # After the rotation of in-group beam 0, each polarization of each unit holds
+    # j(A(c(n1) + c(n2)) + B(s(n1) + s(n2))), with c and s the cosine and sine over
+    # four elements. Every other in-group beam adds whole quarter turns, so its
+    # projection is an exact integer 4x4 DFT of that pattern. Because the pattern is
+    # imaginary and symmetric in n1 and n2, in-group beams (i1, i2) = (0, 1), (0, 3),
+    # (1, 0) and (3, 0) get exactly equal powers.
+    cosine = [1, 0, -1, 0]
+    sine = [0, 1, 0, -1]
+    base = TIE_GROUP * cfg.n1n2
+    ev = []
+    for t in range(cfg.n3):
+        unit = []
+        for layer in range(cfg.rank):
+            elements = []
+            for _ in range(2):
+                a = rng.randrange(2000, 6000)
+                b = rng.choice([-1, 1]) * rng.randrange(2000, 6000)
+                grid = {}
+
+                # give each element and its transpose the same rotated value
+                for n1, n2 in itertools.product(range(cfg.n1), range(cfg.n2)):
+                    if (n1, n2) in grid:
+                        continue
+                    pair = sorted({(n1, n2), (n2, n1)})
+                    target = a * (cosine[n1] + cosine[n2]) + b * (sine[n1] + sine[n2])
+                    for offset in (0, 1, -1, 2, -2, 3, -3):
+                        found = [rotated_to(beam_phase(cfg, base, m1 * cfg.n2 + m2), target + offset)
+                                 for m1, m2 in pair]
+                        if None not in found:
+                            grid.update(zip(pair, found))
+                            break
+                    else:
+                        raise RuntimeError(f"no element rotates to {target} at ({n1}, {n2})")
+                elements += [grid[divmod(n, cfg.n2)] for n in range(cfg.n1n2)]
+            unit.append(elements)
+        ev.append(unit)
+    return ev, TIE_GROUP
 
 
 def random_beats(rng, count):
@@ -264,8 +322,21 @@ def unknown():
     return case
 
 
+def beam_tie():
+    case = Case("beam_tie", 111)
+    for geometry, rank, n3, pc, tag in ((4, 1, 4, 3, 22), (4, 2, 5, 6, 23)):
+        result = case.report(geometry, rank, n3, pc, tag, source=tied)
+
+        # stop if the four beams do not tie at the top of the planted group
+        cfg = Config.from_fields(geometry, rank, n3, pc, tag)
+        powers = [result["beam_powers"][TIE_GROUP * cfg.n1n2 + i] for i in TIE_BEAMS]
+        if len(set(powers)) != 1 or result["beams"] != TIE_BEAMS:
+            raise RuntimeError(f"beam_tie: powers {powers}, beams {result['beams']}")
+    return case
+
+
 BUILDERS = [workload, mixed, l6, excluded, weak_layer, four_port, geometries,
-            reset_core, reset_fab, unknown]
+            reset_core, reset_fab, unknown, beam_tie]
 
 
 def build():

@@ -5,7 +5,7 @@ from pathlib import Path
 
 import pytest
 
-from model.csic_model import Stream, encode_word, read_beats, read_words
+from model.csic_model import Config, Stream, encode_word, group_select, read_beats, read_words
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -59,7 +59,8 @@ def test_case_contents():
     assert statuses["excluded"].count(0) == 2
     assert statuses["unknown"] == [0]
     assert all(set(statuses[name]) == {0} for name in
-               ("mixed", "l6", "weak_layer", "four_port", "geometries", "reset_core", "reset_fab"))
+               ("mixed", "l6", "weak_layer", "four_port", "geometries", "reset_core", "reset_fab",
+                "beam_tie"))
 
 
 def test_command_line(capsys):
@@ -107,3 +108,21 @@ def test_l6_case_covers_six_beams():
     reports = recorded("l6")
     assert [(entry["config"]["L"], entry["config"]["pc"]) for entry in reports] == [(6, 7), (6, 8)]
     assert all(len(entry["beams"]) == 6 for entry in reports)
+
+
+def test_beam_tie_case_hangs_on_lane_20():
+    reports = recorded("beam_tie")
+    assert len(reports) == 2
+    for entry in reports:
+        config = entry["config"]
+        cfg = Config(config["geometry"], config["rank"], config["n3"], config["pc"])
+        base = gen_cases.TIE_GROUP * cfg.n1n2
+        powers = [entry["beam_powers"][base + i] for i in gen_cases.TIE_BEAMS]
+        assert len(set(powers)) == 1
+        assert entry["beams"] == gen_cases.TIE_BEAMS
+
+        # in-group beam 4 is beam 20, on lane 20 of the first block at 29 lanes
+        for step in (-1, 1):
+            changed = list(entry["beam_powers"])
+            changed[base + 4] += step
+            assert group_select(cfg, changed)[2] != entry["beams"]
