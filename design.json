@@ -85,7 +85,7 @@
       "+test=l6",
       "+test=excluded",
       "+test=weak_layer",
-      "+test=four_port",
+      "+test=ties",
       "+test=geometries +hold=dense",
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",

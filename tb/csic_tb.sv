@@ -758,6 +758,14 @@ module csic_tb;
       $display("tb: %0d hold cycles", hold_cycles);
   endtask
 
+  // Equal group metrics at 4 ports, then four beams tied at 32 ports
+  task automatic run_ties();
+    plan_case("four_port");
+    plan_case("beam_tie");
+    release_resets();
+    wait_all();
+  endtask
+
   task automatic release_resets();
     ready_mode = READY_HIGH;
     repeat (6) @(posedge clk_fab);
@@ -1048,7 +1056,8 @@ module csic_tb;
       "stalls": run_stalls();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
-      "l6", "excluded", "weak_layer", "four_port", "geometries", "unknown": run_plain(test_name);
+      "ties": run_ties();
+      "l6", "excluded", "weak_layer", "geometries", "unknown": run_plain(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
