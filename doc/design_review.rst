@@ -45,7 +45,7 @@ First review
           cycles                                                                                                             ``workload`` report_cycles
    DR-13  a stall that also held the FIFO read side would     minor     the FIFO read side, egress registers and pointer     ``stalls`` (rpt_ready low for more
           never clear almost-full                                       synchronizers never stall                            than 32 words)
-   DR-14  at 4 ports with L = 2 every group metric is equal   minor     groups are then ranked by their strongest beam       ``four_port``
+   DR-14  at 4 ports with L = 2 every group metric is equal   minor     groups are then ranked by their strongest beam       ``ties``
    DR-15  a 700 ps bound on the Gray pointers left no room    minor     600 ps with -ignore_clock_latency                    sign-off crossings, constrained and
           for launch skew                                                                                                    slack checks
    =====  ==================================================  ========  ===================================================  =======================================

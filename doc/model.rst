@@ -134,12 +134,23 @@ and know which words are still owed.
    ``unknown``      packets of types 5 and 0, a twiddle packet of 70 data beats whose last 6 must be
                     dropped, a configuration packet with two extra beats, then a report that uses
                     those twiddles
+   ``beam_tie``     32 ports rank 1 N3 = 4 pc 3, then 32 ports rank 2 N3 = 5 pc 6, each with four
+                    beams of group 1 at exactly equal power (see below)
    ===============  ================================================================================
 
 The eigenvectors are random channels: each layer has a dominant beam and two
 weaker ones in one planted group, a stray beam elsewhere, a delay tone per
 beam and noise, scaled to a peak of 27,000 in Q1.15. Power ties are then
 unlikely, and the unit tests plant the ties that they check.
+
+The ``beam_tie`` case plants an exact tie at the top level instead. After the
+rotation of in-group beam 0, its elements are an imaginary pattern that is
+symmetric in n1 and n2, and every other beam of the group adds whole quarter
+turns, which the lanes apply without rounding. In-group beams 1, 3, 4 and 12
+of group 1 (beams 17, 19, 20 and 28) therefore have exactly equal powers and
+are reported in that order. At 29 lanes beam 20 is taken by lane 20 in the
+first block, so an error of one unit either way in that lane's pass-1 power
+reorders the reported beams. The generator stops if the tie is not there.
 
 Running the tests
 -----------------

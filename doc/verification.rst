@@ -26,7 +26,9 @@ the model wrote. It runs in twelve runs, about 4 s together in the simulator.
    ``+test=excluded``                every excluded configuration, discarded eigenvector packets,
                                      length errors and recovery
    ``+test=weak_layer``              one weak layer that keeps its strongest coefficient
-   ``+test=four_port``               4 ports, where every group metric is equal
+   ``+test=ties``                    4 ports, where every group metric is equal, then 32 ports with
+                                     four beams of one group at exactly equal power, one of them on
+                                     lane 20 (``beam_tie``)
    ``+test=geometries +hold=dense``  geometries 1 to 3 under short slot_hold pulses
    ``+test=reset_core +seed=1`` , 2  a core reset in every phase, during slot_hold and in egress
    ``+test=reset_fab +seed=1``       a fabric reset in egress, under backpressure and after a last word
@@ -75,7 +77,7 @@ The scan simulation has no delays, so it proves the chains' connections, not
 shift timing (which the sign-off command times in the ``shift`` mode). The
 equivalence checks compare the functional mode only.
 
-Six drawn mutants survive the bench:
+Five drawn mutants survive the bench:
 
 .. table:: Surviving mutants
 
@@ -89,9 +91,12 @@ Six drawn mutants survive the bench:
                                                                uses
    phase unit: reset of ``test_first`` dropped                 the register is overwritten before any
                                                                coefficient uses it
-   one lane's holding register: write condition inverted       not covered: the lane keeps a stale lower half of
-   (``hold_low_i``, south arm, group 0, lane 5)                its I projection, which moves that lane's pass 1
-                                                               powers but changed no beam choice in the bench's
-                                                               cases. A case whose beam choice hangs on that
-                                                               lane's power is still to be written.
    ==========================================================  ==================================================
+
+The ``ties`` run catches the mutant that inverts the write condition of one
+lane's holding register (``hold_low_i`` of lane 20, south arm, group 0, lane 5).
+That lane then keeps a stale lower half of its I projection, and its pass-1
+power for beam 20 moves, which reorders the four tied beams of ``beam_tie``.
+On an RTL copy with that condition inverted in lane 20 alone, the ``ties`` run
+failed on both ``beam_tie`` reports: beam 20 was reported last in the first and
+first in the second, and the other eleven runs passed.
