@@ -1,5 +1,5 @@
-Run 14b: hand-off reports and views
-====================================
+Run 28: hand-off reports and views
+==================================
 
 The routed layout of commit ``80ee446`` (the layout of runs 21 and 22, rebuilt
 from the sources with the same figures) was copied to its own build folder,

@@ -1,4 +1,4 @@
-Run 28: a tie case for the lane holding register
+Run 29: a tie case for the lane holding register
 ================================================
 
 The sign-off's mutant check left one mutant in the beam lanes alive. It ran

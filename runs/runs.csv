@@ -26,3 +26,5 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 25,014-stage-splits,2ccafe6,synth,,,,,,,94446,31808,"free period, least 709 ps, 1% of period worth 1.5% of area: estimate 733 ps"
 26,014-stage-splits,2ccafe6,synth,,,,,,,96732,31808,"free period, least 709 ps, 1% of period worth 3% of area: estimate 709 ps"
 27,014-stage-splits,0fcbaa7,final,20.8,0.0,6.2,0,0,24960,98097,31808,"as run 26 with a 30 ps margin, outline fixed at 51,680 um2: 65.0% of the L at the start"
+28,014b-handoff-reports,80ee446,final,-34.1,-8544.5,5.1,0,0,24332,93912,31675,"hand-off reports and views on the layout of run 21: 61 stall enables +92.8 ps, broadcast in cycle 4, try-views fails only on scan_in[14] (15.0 ps), LEF quarter freed"
+29,015-lane-tie,acdeb0f,mutants,,,,,,,,31808,beam_tie case in the ties run: the lane 20 hold_low_i mutant is caught; mutants 27 of 30 and 18 of 20
