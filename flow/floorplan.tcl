@@ -118,8 +118,8 @@ set proj_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / do
 set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
 set south_arm_middle [expr {($Wq + $W - $bank_width) / 2}]
 
-# The twiddle memory is lower than the M8 strap pitch, so it is centred on one M8 pair,
-# whose via stacks are its only way to the supply.
+# The twiddle memory is lower than the M7 strap pitch. It is centred on one M8 pair,
+# so that a strap of each supply crosses it.
 set top_pair_middle [expr {$PDN_TOP_OFFSET + ($PDN_TOP_WIDTH + $PDN_TOP_SPACING) / 2}]
 set twiddle_height [expr {[[[ord::get_db] findMaster fakeram7_64x28] getHeight] / double($dbu)}]
 set twiddle_y [expr {floor(($Hq - 20 - $twiddle_height) / $PDN_TOP_PITCH) * $PDN_TOP_PITCH + $top_pair_middle - $twiddle_height / 2}]
