@@ -68,19 +68,19 @@ Supplies
 --------
 
 VDD and VSS are pins on the block's own M8 and M9 straps, 1.6 µm wide at a
-10.8 µm pitch in each direction. M9 straps run from the south edge over the
-whole height of the west arm and up to the notch in the south arm. M8 straps
-run over the whole width of the south half and over the west arm in the north
-half. Signals never leave M1 to M7, so you can drop vias from your own M9 or
-pad straps onto these pins anywhere along them.
+5.4 µm pitch for each net in each direction, with VDD and VSS in turn. M9
+straps run from the south edge over the whole height of the west arm and up to
+the notch in the south arm. M8 straps run over the whole width of the south half and over the
+west arm in the north half. Signals never leave M1 to M7, so you can drop vias
+from your own M9 or pad straps onto these pins anywhere along them.
 
 .. table:: Supply pins
 
    =====  =========================================  ==================
    net    M9 straps (x of the first, pitch)          M8 straps
    =====  =========================================  ==================
-   VDD    25, from x = 6.86 µm, 10.8 µm              17, from y = 6.86
-   VSS    26, from x = 4.26 µm, 10.8 µm              17, from y = 4.26
+   VDD    50, from x = 6.86 µm, 5.4 µm               33, from y = 6.86
+   VSS    51, from x = 4.26 µm, 5.4 µm               34, from y = 4.26
    =====  =========================================  ==================
 
 The static IR drop limit is 2% of the supply on each rail, and it is shared
@@ -106,8 +106,8 @@ synchronizer, so you need not relate the clocks in your constraints.
    clock     func      shift     uncertainty        hold       mean insertion delay at the registers
                                  (setup)            margin     (SS, TT, FF)
    ========  ========  ========  =================  =========  ==========================================
-   clk_core  709 ps    10 ns     21 ps              8 ps       232.9, 170.5, 135.7 ps
-   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.1, 45.8, 36.4 ps
+   clk_core  709 ps    10 ns     21 ps              8 ps       236.6, 173.9, 138.8 ps
+   clk_fab   1,428 ps  10 ns     40 ps              8 ps       61.8, 45.5, 36.2 ps
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
