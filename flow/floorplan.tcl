@@ -177,7 +177,9 @@ tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_maste
 
 # Place the report stream pins on the south arm's notch edge
 # They start beside the FIFO, east of P2 and P3, with the fabric clock first, and reach
-# down from the notch edge so that the blockage above stays clear.
+# down from the notch edge so that the blockage above stays clear. A slot over a pair of
+# core M5 straps is skipped, because the pair would stop short of the pin and leave the
+# top two rails under it without vias.
 set fifo_right [lindex [dict get $macro_boxes FIFO] 2]
 set notch_pins [concat clk_fab rpt_valid rpt_ready rpt_last rpt_part \
   [bus_bits rpt_bits 6] [bus_bits rpt_tag 6] [bus_bits rpt_data 32]]
@@ -186,7 +188,13 @@ set v_offset 0.012
 set pin_length 0.4
 set pin_x [expr {ceil(($fifo_right + 2.0 - $v_offset) / $v_pitch) * $v_pitch + $v_offset}]
 set pin_y [expr {$notch_y / double($dbu) - $pin_length / 2}]
+set strap_clearance 0.12
+set strap_low [expr {$PDN_M5_OFFSET - $PDN_M5_WIDTH / 2 - $strap_clearance}]
+set strap_high [expr {$PDN_M5_OFFSET + 1.5 * $PDN_M5_WIDTH + $PDN_M5_SPACING + $strap_clearance}]
 foreach pin $notch_pins {
+  while {fmod($pin_x - $margin, $PDN_M5_PITCH) > $strap_low && fmod($pin_x - $margin, $PDN_M5_PITCH) < $strap_high} {
+    set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
+  }
   place_pin -pin_name $pin -layer $IO_PLACER_V -location [list $pin_x $pin_y] -pin_size [list 0.024 $pin_length]
   set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
 }

@@ -23,7 +23,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $PDN_PIN_LAYERS
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACING -pitch $PDN_M5_PITCH \
+  -offset $PDN_M5_OFFSET
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch $PDN_TOP_PITCH -offset $PDN_TOP_OFFSET
 add_pdn_stripe -grid core -layer M8 -width $PDN_TOP_WIDTH -spacing $PDN_TOP_SPACING -pitch $PDN_PIN_PITCH \
