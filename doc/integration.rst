@@ -33,11 +33,13 @@ stands beside its pin.
 Supplies
 --------
 
-VDD and VSS are pins on M8 and M9 straps. Signals are routed on M1 to M7 only,
-and M8 and M9 carry power, so you can run your own M8 and M9 grid over the
-macro and join the straps. The static IR drop limit of 2% is shared between the
-levels, because drops add: the block's own share is measured from its straps,
-and the parent must keep the drop to the straps within the remainder.
+VDD and VSS are pins on M8 and M9 straps of 1.6 µm, with a VDD and a VSS strap
+every 5.4 µm in each direction. Signals are routed on M1 to M7 only, and M8 and
+M9 carry power, so you can run your own M8 and M9 grid over the macro and join
+the straps. The static IR drop limit of 2% (14 mV) is shared between the levels,
+because drops add. The block's own drop, measured from its M9 straps at the
+workload's power with every macro at 3 mW more than its Liberty power, is at most
+6.6 mV on each rail, so you must keep the drop to the straps within 7.4 mV.
 
 Clocks and resets
 -----------------

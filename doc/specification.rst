@@ -459,10 +459,149 @@ multipliers take three stages or more. The SRAMs have typical timing only
 (218 ps clock-to-output, 50 ps setup and hold) and are derated by 10%, so their
 paths are estimates.
 
-The static IR drop limit is 2% of the supply on each rail, and it is shared
-between this block and its parent, because their drops add. The block draws its current
-from the M8 and M9 straps, which are its supply pins, and each macro is taken at
-3 mW at full access.
+Power grid
+----------
+
+The block's supply pins are its M8 and M9 straps, and the grid below them is
+the block's own. The static drop limit is 2% of the 0.7 V supply, 14 mV on each
+rail, and it is shared between this block and its parent, because their drops
+add. The sign-off measures the block's part from the M9 straps, taken as
+ideal. The grid is designed for 10.5 mV at its worst point, so that at least
+3.5 mV (0.5%) remain for the parent's grid.
+
+Currents
+~~~~~~~~
+
+Each macro is taken at 3 mW at full access. The sign-off adds these 3 mW to
+the power that the macro's Liberty view gives in the workload run, so the grid
+is sized for the sum. The cells draw the rest of the workload's 160.2 mW at TT.
+
+.. table:: Current on each rail
+
+   ============================  ==================================  ===============
+   load                          power                               current
+   ============================  ==================================  ===============
+   SRAM macro, each of 16        3.9 mW (Liberty) + 3 mW             9.9 mA
+   egress FIFO macro             5.8 mW (Liberty) + 3 mW             12.6 mA
+   standard cells                40.5 mW over 25,850 µm² of rows     2.2 µA per µm²
+   whole block                   160.2 mW                            229 mA
+   ============================  ==================================  ===============
+
+The drop analysis draws a macro's current at the middle of each of its M4
+supply pins, so the straps and vias over the middle of a small macro carry
+10 to 13 mA. Between two M5 straps a cell rail carries a few µA.
+
+Resistances
+~~~~~~~~~~~
+
+The resistances are the ASAP7 platform's layer and via values, which the
+sign-off's drop analysis uses. M8 and M9, which the platform leaves without a
+value, are taken at M7's sheet resistance. A via counts by its cuts, and a bar
+cut counts as one.
+
+.. table:: Wire resistance
+
+   =======  ==========  ====================  ==========
+   layer    Ω a square  wire                  Ω per µm
+   =======  ==========  ====================  ==========
+   M1       1.268       rail, 18 nm           70
+   M2       0.832       rail, 18 nm           46
+   M4       0.487       macro pin, 96 nm      5.1
+   M5       0.463       strap, 120 nm         3.9
+   M6       0.380       strap, 288 nm         1.32
+   M7       0.401       strap, 544 nm         0.74
+   M8, M9   0.401       strap, 1.6 µm         0.25
+   =======  ==========  ====================  ==========
+
+.. table:: Via resistance
+
+   ==========  =======  ========================================  ============
+   via         Ω a cut  array where straps cross                  Ω an array
+   ==========  =======  ========================================  ============
+   V1          17.2     along the whole M1 and M2 rail            under 0.1
+   V2 to V4    17.2,    three, two and two cuts from an M2 rail   20
+               11.8     up to an M5 strap
+   V4          11.8     two cuts, M4 pin to a 120 nm M5 strap     5.9
+   V5          11.8     two bar cuts, M5 to a 288 nm M6 strap     5.9
+   V6          8.2      4 x 7 cuts, M6 to a 544 nm M7 strap       0.29
+   V7          8.2      21 x 7 cuts, M7 to a 1.6 µm M8 strap      0.06
+   V8          6.3      14 x 14 cuts, M8 to M9                    0.03
+   ==========  =======  ========================================  ============
+
+V4 and V5 are the weak links. The technology's via rule for a 288 nm M6 strap
+makes bar cuts as long as the strap is wide, and a 120 nm M5 strap holds two of
+them, so only the number of crossings lowers the resistance of V5.
+
+Budget
+~~~~~~
+
+The 10.5 mV are shared out over the path from a cell rail or a macro pin up to
+the M9 straps, and each segment is sized for its share at the worst macro.
+
+.. table:: Drop budget on each rail
+
+   ==========================  =======  ======================================================
+   segment                     budget   sized by
+   ==========================  =======  ======================================================
+   M1 and M2 rails, V1 to V4   0.5 mV   M5 straps every 5.4 µm (0.1 mV for cells)
+   M4 pin and V4               2.5 mV   M5 straps near the middle of each macro pin
+   M5 straps and V5            3 mV     crossings of M5 and M6 straps over each macro
+   M6 straps and V6            3 mV     distance along M6 to an M7 strap
+   M7 straps and V7            1.5 mV   distance along M7 to an M8 strap
+   M8 straps and V8            0.5 mV   distance along M8 to an M9 strap
+   total                       10.5 mV
+   ==========================  =======  ======================================================
+
+The core grid has M5 and M6 straps every 5.4 µm, joined where they cross, M7
+straps every 10.8 µm under every other M9 strap, and M8 and M9 straps of 1.6 µm
+every 5.4 µm. Each pitch is for one net, and the other net's strap stands beside
+it. M8 and M9 carry no signals, so their pitch costs no tracks, and at 5.4 µm no
+point lies more than 2.7 µm along M7 from an M8 strap or along M8 from an M9
+strap. Cells away from the macros draw so little that they drop under 2 mV.
+
+Each macro has a grid of its own, whose M5 straps of 120 nm cross the M4 pins.
+One pair of them straddles the macro's middle. A strap 0.24 µm from the
+middle of a FIFO pin costs 1.2 Ω of M4 and 5.9 Ω of V4, and the farther straps
+of the same net take their part of the pin's current in parallel. The V5
+crossings that a macro needs are its current times 5.9 Ω over the 3 mV of its
+segment. The macro's area decides the rest:
+
+- A macro of 117 µm² or more (two cells of the core M6 and M7 straps) gets M5
+  straps every 2.16 µm, joined to the core M6 straps. Its M6 straps run up to
+  5.4 µm to a core M7 strap, about 3 mV for a 128x64 bank.
+- A smaller macro covers, on average, fewer than two crossings of the core M6
+  and M7 straps of each net, through which its whole current would climb. The
+  egress FIFO (6.08 x 16.8 µm) and the twiddle memory (14.63 x 6.0 µm) get M5
+  straps every 0.96 µm, kept 0.4 µm off the sides where their signal pins are,
+  and M6 straps of 288 nm and M7 straps of 544 nm every 2.16 µm, joined up to
+  the core M8 straps. The core M5 to M7 straps stop at the edge of their grid.
+
+.. table:: Macro grids by design
+
+   ==================  =======  ===========  ========  =========  ==========  =======
+   macro               current  pin current  M5 pairs  V5         M4 and V4   V5
+                                                       crossings
+   ==================  =======  ===========  ========  =========  ==========  =======
+   egress FIFO         12.6 mA  1.15 mA      5         35         2.5 mV      2.1 mV
+   twiddle memory      9.9 mA   1.24 mA      13        39         1.6 mV      1.5 mV
+   fakeram7_128x64     9.9 mA   0.35 mA      8         28         0.9 mV      2.1 mV
+   fakeram7_256x32     9.9 mA   0.18 mA      4         24         0.7 mV      2.4 mV
+   fakeram_256x64      9.9 mA   0.18 mA      8         56         0.5 mV      1.0 mV
+   ==================  =======  ===========  ========  =========  ==========  =======
+
+Crossings are counted for the net with fewer of them.
+
+Notch edges
+~~~~~~~~~~~
+
+The M8 and M9 straps stop 1 µm short of the notch's routing blockage, which is
+their spacing rule. The report pins on the south arm's notch edge are on M5,
+and a core M5 strap that meets one stops short of the top two rails. The pins
+therefore skip the slots over the core M5 straps, and every strap reaches the
+notch edge. At a pitch of 10.8 µm, the VDD M8 strap nearest that edge fell
+across it and was dropped, which left the top 9.6 µm of the south arm, where the
+FIFO and the egress logic stand, without a VDD M8 strap. At 5.4 µm a strap of
+each net lies within 5 µm of both notch edges.
 
 RTL freeze
 ----------
