@@ -566,8 +566,8 @@ of the same net take their part of the pin's current in parallel. The V5
 crossings that a macro needs are its current times 5.9 Ω over the 3 mV of its
 segment. The macro's area decides the rest:
 
-- A macro of 117 µm² or more (two cells of the core M6 and M7 straps) gets M5
-  straps every 2.16 µm, joined to the core M6 straps. Its M6 straps run up to
+- A macro of 117 µm² or more (twice the 5.4 x 10.8 µm mesh of the core M6 and
+  M7 straps) gets M5 straps every 2.16 µm, joined to the core M6 straps. Its M6 straps run up to
   5.4 µm to a core M7 strap, about 3 mV for a 128x64 bank.
 - A smaller macro covers, on average, fewer than two crossings of the core M6
   and M7 straps of each net, through which its whole current would climb. The
