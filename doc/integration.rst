@@ -83,15 +83,11 @@ from your own M9 or pad straps onto these pins anywhere along them.
    VSS    51, from x = 4.26 µm, 5.4 µm               34, from y = 4.26
    =====  =========================================  ==================
 
-The static IR drop limit is 2% of the supply on each rail, and it is shared
-between the block and its parent, because their drops add. The block's drop
-is measured by the sign-off from its pins, with each of the 17 SRAM macros
-taken at 3 mW at full access and the cells at the workload's power (160 mW at
-TT). The last whole sign-off measured 4.03% on VDD and 2.28% on VSS at the
-egress FIFO macro, so the block alone exceeds the limit of both levels and
-leaves nothing for the parent. The drop peaks at the two smallest SRAMs and is
-an open item. Until it is closed, plan your grid to feed the block's M9
-straps over their whole length, with as many feed points as your bumps allow.
+The static IR drop limit of 2% (14 mV) is shared between the levels, because
+drops add. The block's own drop, measured by the sign-off from its M9 straps at
+the workload's power with every macro at 3 mW more than its Liberty power, is
+at most 6.6 mV on each rail (at projection bank P1), so you must keep the drop
+from your supply to the straps within 7.4 mV.
 
 Clocks and resets
 -----------------
