@@ -1,5 +1,5 @@
-Power grid sized from its current
-=================================
+Runs 30 to 32: power grid sized from its current
+================================================
 
 Three layouts were routed from the frozen RTL and judged with ``signoff run
 --only ir,grid,drc``, each into its own folder under ``build/signoff``. The

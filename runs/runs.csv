@@ -28,3 +28,6 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 27,014-stage-splits,0fcbaa7,final,20.8,0.0,6.2,0,0,24960,98097,31808,"as run 26 with a 30 ps margin, outline fixed at 51,680 um2: 65.0% of the L at the start"
 28,014b-handoff-reports,80ee446,final,-34.1,-8544.5,5.1,0,0,24332,93912,31675,"hand-off reports and views on the layout of run 21: 61 stall enables +92.8 ps, broadcast in cycle 4, try-views fails only on scan_in[14] (15.0 ps), LEF quarter freed"
 29,015-lane-tie,acdeb0f,mutants,,,,,,,,31808,beam_tie case in the ties run: the lane 20 hold_low_i mutant is caught; mutants 27 of 30 and 18 of 20
+30,014a-power-grid,80ee446,final,-34.1,-8540.3,5.1,0,0,24332,93912,31675,"base layout for the grid work: IR 4.03% VDD, 2.28% VSS at the egress FIFO"
+31,014a-power-grid,3ea401d,final,-24.1,-1890.9,9.1,0,0,24451,93912,31675,"own M5 to M7 straps on the small macros, M8 and M9 every 5.4 um: FIFO 4.7 mV, cells under the report pins 18.5 and 20.1 mV"
+32,014a-power-grid,bd61e3d,final,-33.6,-6032.5,4.8,0,0,24351,93912,31675,"report pins off the core M5 straps: IR 0.94% VDD, 0.95% VSS at P1; ir, grid, routing, drc pass"
