@@ -27,6 +27,7 @@ your own area. The L is the box without that quarter.
    item                        value
    ==========================  =====================================
    bounding box                278.208 x 185.760
+   area of the bounding box    51,680 µm²
    encoder's quarter           x from 139.104, y from 92.880
    area of the L               38,760 µm²
    core margin                 2.16 along the outer edges
@@ -42,11 +43,13 @@ with a placement region for its cells.
 Pins
 ----
 
-Every signal pin lies on an edge of the L, on a 0.48 µm pitch, and has its
-port buffer within about 20 µm. The exceptions are the clk_core pin, whose
-root buffer stands 67 µm inside, the reset pins (about 40 µm) and
-``scan_in[14]``, whose net runs 79 µm to its first buffer (see the views
-below).
+Every signal pin lies on an edge of the L, on a 0.48 µm grid, and has its
+port buffer within about 17 µm. The exceptions are the clk_core pin, whose
+root buffer stands 72 µm inside, the reset pins (31 µm for rst_core_n and
+39 µm for rst_fab_n), and ``ev_last`` and ``scan_in[14]``, whose nets run 70
+and 75 µm to their first buffer (see the views below). On the notch edge, five
+slots of the grid are left empty where a pair of the block's M5 power straps
+reaches the edge.
 
 .. table:: Signal pins by edge
 
@@ -54,7 +57,7 @@ below).
    edge                          layer  span (µm)                           pins
    ============================  =====  ==================================  ===============================================
    west, x = 0                   M4     y 22.8 to 54.5                      ev_valid, ev_last, ev_ready, ev_data[63:0]
-   south arm's notch, y = 92.88  M5     x 190.7 to 213.7, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
+   south arm's notch, y = 92.88  M5     x 190.7 to 216.1, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
                                         below the edge                      rpt_part, rpt_bits[5:0], rpt_tag[5:0],
                                                                             rpt_data[31:0]
    south, y = 0                  M5     x 2.2 to 258.0                      clk_core, rst_core_n, rst_fab_n, slot_hold,
@@ -70,9 +73,10 @@ Supplies
 VDD and VSS are pins on the block's own M8 and M9 straps, 1.6 µm wide at a
 5.4 µm pitch for each net in each direction, with VDD and VSS in turn. M9
 straps run from the south edge over the whole height of the west arm and up to
-the notch in the south arm. M8 straps run over the whole width of the south half and over the
-west arm in the north half. Signals never leave M1 to M7, so you can drop vias
-from your own M9 or pad straps onto these pins anywhere along them.
+the notch in the south arm. M8 straps run over the whole width of the south
+half and over the west arm in the north half. Signals never leave M1 to M7,
+so you can drop vias from your own M9 or pad straps onto these pins anywhere
+along them.
 
 .. table:: Supply pins
 
