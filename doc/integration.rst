@@ -159,30 +159,31 @@ BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
                                                   1,000 ps, no hold   of their domain
    =================================  ==========  ==================  ==========================
 
-The routed layout meets every budget but one. ``ev_valid`` misses its 300 ps
-at SS by 10.1 ps in the flow's timing, so until the block is repaired the SVD
-engine must present it 10.1 ps earlier. It is one of the endpoints of the open
-setup item.
+The released layout meets every budget in both modes, ``ev_valid`` with
+66.0 ps of setup slack at SS. The worst slack of each interface is given
+below, from ``make timing-reports`` on the layout of commit ``6a1bc74``.
 
 .. table:: Worst port slack by interface, functional mode (``make timing-reports``)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   -10.1           59.0           25.1
-   slot_hold                    103.7           87.7           32.1
-   ev_ready                     87.4            192.4          104.6
-   rpt_ready                    466.7           66.9           25.1
-   rpt_* outputs                197.6           126.4          56.4
-   scan_in[15:0]                186.3           55.2           20.5
-   scan_out[15:0]               135.6           157.6          72.4
-   scan_in[16]                  863.3           25.3           9.8
-   scan_out[16]                 691.9           203.8          93.9
-   rst_core_n, rst_fab_n        197.6 (bound)   not timed      not timed
+   ev_valid, ev_data, ev_last   42.9            30.2           11.9
+   slot_hold                    101.8           66.3           24.1
+   ev_ready                     123.9           146.0          78.5
+   rpt_ready                    517.6           69.6           17.8
+   rpt_* outputs                184.8           122.4          54.0
+   scan_in[15:0]                193.8           62.6           26.5
+   scan_out[15:0]               142.3           145.2          64.4
+   scan_in[16]                  861.7           25.4           10.4
+   scan_out[16]                 697.2           202.2          92.9
+   rst_core_n, rst_fab_n        184.8 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
-In the shift mode every port has over 3.4 ns of setup slack at SS, and the
-least hold slack is 9.8 ps at FF (``scan_in[16]``).
+The setup figure of the rpt_* outputs is the reset bound's path from
+rst_fab_n to ``rpt_valid``. In the shift mode every port has over 3.5 ns of
+setup slack at SS, and the least hold slack is 10.4 ps at FF
+(``scan_in[16]``).
 
 Scan
 ----
