@@ -197,13 +197,13 @@ have an asynchronous clear and stay out of the chains.
    ========  ========  ==========================
    chains    clock     flops
    ========  ========  ==========================
-   0 to 14   clk_core  1,081 each
-   15        clk_core  1,071
+   0 to 14   clk_core  1,123 each
+   15        clk_core  1,116
    16        clk_fab   135
    ========  ========  ==========================
 
 To shift, hold test_mode and scan_en at 1 and run both clocks at 100 MHz or
-slower. A load takes 1,081 shifts. The scan flops have only an inverted
+slower. A load takes 1,123 shifts. The scan flops have only an inverted
 output, so a chain inverts its data from flop to flop, and a bit reaches
 ``scan_out`` inverted or not according to the number of inverting stages on
 its chain. The own check ``make scan-check`` works this out for every chain
