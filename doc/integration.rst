@@ -284,9 +284,9 @@ report are the flow's own extraction of the routed layout
    =======  =====================  ==============================  ==============================  ==============================
    view     files                  made by                         checked                         not checked
    =======  =====================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``           KLayout streams the routed DEF  cells by master (205,573 of     DRC and LVS of this copy (the
-                                   with the cells' layouts         255 masters), die box, all 158  last whole sign-off passed both
-                                   (``scripts/merge_gds.py``)      pins with their 369 shapes and  on the same layout), and the
+   GDS      ``csic.gds``           KLayout streams the routed DEF  cells by master (206,250 of     DRC and LVS of this copy (the
+                                   with the cells' layouts         256 masters), die box, all 158  last whole sign-off passed both
+                                   (``scripts/merge_gds.py``)      pins with their 575 shapes and  on the same layout), and the
                                                                    labels, against the DEF         SRAMs, which are empty cells
    LEF      ``csic.lef``           ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
                                    the whole-layer obstructions    direction against the DEF,      are written, and the use of the
@@ -297,7 +297,8 @@ report are the flow's own extraction of the routed layout
    Liberty  ``csic_slow.lib``,     ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
             ``csic_typical.lib``,  corner a session, from the      OpenROAD against the flat       model, and the synchronizer
             ``csic_fast.lib``      functional constraints without  timing of the same corner:      bounds, which the model leaves
-                                   drivers                         149 of 150 ports within 3 ps    out
+                                   drivers                         147 of 150 ports within 3 ps    out
+                                                                   at SS, 148 at TT and FF
    netlist  ``csic.v``             ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
                                    routed layout                   flat worst setup and hold       own check proves the flow's
                                                                    slack of both modes at SS       netlist)
@@ -320,13 +321,29 @@ The arcs carry no on-chip variation, so apply the specification's 5% derates
 late output times came out 5% shorter than in flat timing and the early ones
 5% longer.
 
-``scan_in[14]`` is modelled 15.0 ps tighter for setup at SS than flat timing
-gives (9.7 ps at TT, 6.4 ps at FF), and its earliest allowed arrival 11.8 ps
-earlier (5.3 ps at FF). The model lumps the pin's 79 µm net into 9.7 fF of pin
-capacitance. The hold error is on the optimistic side, but the port has
-76.9 ps of hold slack at SS and 34.0 ps at FF in flat timing, so no budget is
-at risk. ``make try-views`` reports this port as a failure until the pin gets
-a buffer beside it.
+Three input ports differ from flat timing by more than the 3.0 ps that
+``make try-views`` allows, so it fails on them. The model gives each a
+latest allowed arrival that is tighter than flat timing, and an earliest
+allowed arrival that is earlier.
+
+.. table:: Ports whose model differs from flat timing (ps)
+
+   ===============  ========================  ========================  ===================
+   port             latest arrival tighter    earliest arrival earlier  flat hold slack
+                    (SS, TT, FF)              (SS, TT, FF)              (SS, FF)
+   ===============  ========================  ========================  ===================
+   ``ev_last``      12.9, 8.6, 5.9            10.9, 7.1, 4.6            45.1, 17.5
+   ``scan_in[14]``  12.3, 8.2, 5.7            10.3, 6.7, 4.3            79.6, 36.0
+   ``ev_data[24]``  3.1, 1.6, 0.6             1.6, 0.6, none            67.5, 22.8
+   ===============  ========================  ========================  ===================
+
+The nets of ``ev_last`` and ``scan_in[14]`` run 70 and 75 µm from the pin to
+their first buffer, and the model lumps that wire into 10.3 and 9.0 fF of pin
+capacitance. ``ev_data[24]`` has a short net and misses the tolerance at SS
+only, by 0.1 ps. The setup error is on the safe side. The hold error is on
+the optimistic side, but it is smaller than each port's hold slack at every
+corner, so no budget is at risk. ``make try-views`` reports these ports as
+failures until the two long nets get a buffer beside their pins.
 
 The parasitics of the views and of the reports are the flow's own
 extraction. The sign-off extracts again, with its own settings, and
