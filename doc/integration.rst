@@ -224,34 +224,35 @@ fan-out query on the same layout with the held values lifted.
    ============================  ======  ===================================  ================================  ============================================
    exception                     mode    SDC                                  endpoints                         reason
    ============================  ======  ===================================  ================================  ============================================
-   scan_en held at 0             func    ``set_case_analysis 0``              17,465 scan-enable pins (17,421   scan shift is timed in the shift mode
+   scan_en held at 0             func    ``set_case_analysis 0``              18,140 scan-enable pins (18,096   scan shift is timed in the shift mode
                                                                               scan flops, 44 clock gates)
-   test_mode held at 0           func    ``set_case_analysis 0``              10,744 pins behind the reset      the bypass serves only in test
+   test_mode held at 0           func    ``set_case_analysis 0``              11,237 pins behind the reset      the bypass serves only in test
                                                                               synchronizers' bypass
-   reset bound                   func    ``set_max_delay 1000                 10,635 from rst_core_n, 117       the resets are asynchronous, and the bound
+   reset bound                   func    ``set_max_delay 1000                 11,128 from rst_core_n, 117       the resets are asynchronous, and the bound
                                          -ignore_clock_latency -from``        from rst_fab_n                    also covers the bypass, which synthesis
                                          the reset ports                                                        merged into the logic behind it, and the
                                                                                                                 report outputs, whose output delay takes
                                                                                                                 500 ps of it
-   reset hold                    func    ``set_false_path -hold -from`` the   the same 10,752                   hold has no meaning for an asynchronous input
+   reset hold                    func    ``set_false_path -hold -from`` the   the same 11,245                   hold has no meaning for an asynchronous input
                                          reset ports
    synchronizer bound            both    ``set_max_delay 600                  9 from clk_core (fabric side),    the clocks are asynchronous, and the bound
                                          -ignore_clock_latency -from``        9 from clk_fab (core side)        keeps the bits of a Gray pointer less than
                                          each clock ``-to`` the first stages                                    one core period apart
    synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
                                          each clock ``-to`` the first stages
-   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              17,465 and 10,744                 shift, with the reset synchronizers bypassed
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,140 and 11,237                 shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
 The reset bound covers so many endpoints because of the test-mode bypass. In
 the layout each bypass is one OA222 gate (``u_core_reset/_14_`` and
-``u_fab_reset/_13_``), which joins test_mode, the synchronizer's last stage
+``u_fab_reset/_11_``), which joins test_mode, the synchronizer's last stage
 and the inverted reset pin, and which also forms the multiplexer's consensus
 term of the reset pin and the last stage. With test_mode at 0 that term is
 redundant, but a timer cannot see it, so it follows the reset pin through the
 gate and the whole synchronized reset net to the synchronous reset of every
 register of the domain, and the bound applies to all of those paths. Their
-slack is at least 226.9 ps at SS (197.6 ps to ``rpt_valid``).
+slack at SS is at least 184.8 ps, at ``rpt_valid``, and 240.4 ps at the worst
+register behind rst_core_n.
 
 The sign-off of run 22 counted 21,576 excepted endpoints of 72,258. The timed
 endpoints are those of both modes (36,129 each), and the excepted figure is
