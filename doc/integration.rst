@@ -8,10 +8,25 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-The design is not signed off. Setup at SS misses by 33 ps inside the block,
-ev_valid misses its input budget by 10 ps at SS, and the static IR drop of the
-block alone exceeds the limit of both levels together. Each miss is given with
-its figure below, and the first and last stand in ``signoff/pending``.
+Every figure on this page comes from the released layout, built at commit
+``6a1bc74``. Pins, ports, scan and views are taken from that layout and the
+flow's own reports of it, and slack, IR drop and the exception counts from the
+whole sign-off run on it (the release run).
+
+Setup at SS is met. The sign-off's slack item passes in every mode and
+corner, with 24.1 ps of setup slack at SS and 8.5 ps of hold slack at FF, and
+every port meets its budget, ``ev_valid`` included. The static IR drop of the
+block is 0.94% on VDD and 0.95% on VSS, within the limit of 2%. The L starts
+placement at 65.0% utilization against the specification's 62%, because the
+outline is fixed at the RTL freeze and the stage splits and synthesis margin
+that setup needed added 7% of cell area. This miss is listed in
+``signoff/pending``.
+
+The block is not signed off. The release run ended in SIGNOFF FAIL on the IR
+item alone, whose drop items pass but whose rows in ``signoff/pending`` still
+give the drop of the earlier power grid. Because the sign-off command failed,
+``make signoff`` stopped before the project's own checks and its equivalence
+proof of the flow's netlist, so neither ran on this layout.
 
 Outline
 -------
@@ -90,12 +105,29 @@ along them.
 The static IR drop limit is 2% of the supply on each rail, and it is shared
 between the block and its parent, because their drops add. The block's drop
 is measured by the sign-off from its pins, with each of the 17 SRAM macros
-taken at 3 mW at full access and the cells at the workload's power (160 mW at
-TT). The last whole sign-off measured 4.03% on VDD and 2.28% on VSS at the
-egress FIFO macro, so the block alone exceeds the limit of both levels and
-leaves nothing for the parent. The drop peaks at the two smallest SRAMs and is
-an open item. Until it is closed, plan your grid to feed the block's M9
-straps over their whole length, with as many feed points as your bumps allow.
+taken at 3 mW at full access and the cells at the power of the workload run
+(the sign-off's total is 161.9 mW at TT). The SRAMs have no power model of
+their own, so the drop is an estimate.
+
+.. table:: Static IR drop of the block (release run)
+
+   =====  ===============  =====  =================================================
+   rail   drop             limit  worst point
+   =====  ===============  =====  =================================================
+   VDD    0.94% (6.56 mV)  2%     projection bank P1 (``u_transform.u_proj_bank1``)
+   VSS    0.95% (6.62 mV)  2%     projection bank P1
+   =====  ===============  =====  =================================================
+
+The worst standard cell drops 5.2 mV on either rail. The block thus leaves
+at least 1.05% of each rail to its parent. The sign-off feeds the block at every
+M9 pin shape, so plan your grid to feed the M9 straps over their whole length,
+with as many feed points as your bumps allow.
+
+The grid is built by ``flow/pdn.tcl``. The two smallest macros, the egress
+FIFO and the twiddle memory, have M5, M6 and M7 straps of their own, joined to
+the core M8, and the M8 and M9 straps stand every 5.4 µm for each net. The
+report pins on the notch edge leave out the slots over the core M5 straps, so
+that those straps reach the top rows of cells under the pins.
 
 Clocks and resets
 -----------------
