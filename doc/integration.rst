@@ -286,13 +286,13 @@ register of the domain, and the bound applies to all of those paths. Their
 slack at SS is at least 184.8 ps, at ``rpt_valid``, and 240.4 ps at the worst
 register behind rst_core_n.
 
-The sign-off of run 22 counted 21,576 excepted endpoints of 72,258. The timed
-endpoints are those of both modes (36,129 each), and the excepted figure is
-the sum over the exceptions that name paths, each in every mode in which it
-stands: 10,752 for the reset bound and 10,752 for its hold false path in the
-functional mode, and 18 for each of the two synchronizer exceptions in both
-modes (2 x 10,752 + 4 x 18 = 21,576). The reset exceptions thus account for
-21,504 of them.
+The release run counted 22,562 excepted endpoints of 74,958 for its 14
+exceptions. The timed endpoints are those of both modes (37,479 each), and the
+excepted figure is the sum over the exceptions that name paths, each in every
+mode in which it stands. That is 11,245 for the reset bound and 11,245 for its
+hold false path in the functional mode, and 18 for each of the two
+synchronizer exceptions in both modes (2 x 11,245 + 4 x 18 = 22,562). The
+reset exceptions thus account for 22,490 of them.
 
 Stall and broadcast
 -------------------
@@ -379,5 +379,7 @@ corner, so no budget is at risk. ``make try-views`` reports these ports as
 failures until the two long nets get a buffer beside their pins.
 
 The parasitics of the views and of the reports are the flow's own
-extraction. The sign-off extracts again, with its own settings, and
-reads the worst setup slack at SS 1.1 ps better (-33.0 ps against -34.1 ps).
+extraction. The sign-off extracts again, with its own settings. In the
+release run it reads the worst setup slack at SS 5.5 ps better (24.1 ps
+against 18.6 ps) and the worst hold slack at FF 0.5 ps worse (8.5 ps against
+9.0 ps).
