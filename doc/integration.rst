@@ -314,37 +314,39 @@ report are the flow's own extraction of the routed layout
 
 .. table:: Views
 
-   =======  =====================  ==============================  ==============================  ==============================
-   view     files                  made by                         checked                         not checked
-   =======  =====================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``           KLayout streams the routed DEF  cells by master (206,250 of     DRC and LVS of this copy (the
-                                   with the cells' layouts         256 masters), die box, all 158  last whole sign-off passed both
-                                   (``scripts/merge_gds.py``)      pins with their 575 shapes and  on the same layout), and the
-                                                                   labels, against the DEF         SRAMs, which are empty cells
-   LEF      ``csic.lef``           ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
-                                   the whole-layer obstructions    direction against the DEF,      are written, and the use of the
-                                   cut to the L                    supplies on M8 and M9 only,     quarter by a placer
-                                                                   pins on their edges, the
-                                                                   quarter free, M1 to M9
-                                                                   obstructed over the L
-   Liberty  ``csic_slow.lib``,     ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
-            ``csic_typical.lib``,  corner a session, from the      OpenROAD against the flat       model, and the synchronizer
-            ``csic_fast.lib``      functional constraints without  timing of the same corner:      bounds, which the model leaves
-                                   drivers                         147 of 150 ports within 3 ps    out
-                                                                   at SS, 148 at TT and FF
-   netlist  ``csic.v``             ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
-                                   routed layout                   flat worst setup and hold       own check proves the flow's
-                                                                   slack of both modes at SS       netlist)
-                                                                   within 0.1 ps
-   SPEF     ``csic_slow.spef``,    the flow's extraction of the    as for the netlist              the difference to the
-            ``csic_typical.spef``, routed layout, the same for the                                 sign-off's own extraction
-            ``csic_fast.spef``     three, because the kit has one                                  (see below)
-                                   set of rules
-   SDC      ``csic.func.sdc``,     each mode's SDC, resolved in a  as for the netlist, and they    another timer than OpenROAD's
-            ``csic.shift.sdc``     session of its own on the       need no file outside the views
-                                   extracted layout, drivers
-                                   included
-   =======  =====================  ==============================  ==============================  ==============================
+   =======  ======================  ==============================  ==============================  ==============================
+   view     files                   made by                         checked                         not checked
+   =======  ======================  ==============================  ==============================  ==============================
+   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (206,250 of     DRC and LVS of this copy (the
+                                    with the cells' layouts         256 masters), die box, all 158  release run passed both on the
+                                    (``scripts/merge_gds.py``)      pins with their 575 shapes and  same layout, its DRC deck on
+                                                                    labels, against the DEF         107 of the die's 532 windows),
+                                                                                                    and the SRAMs, which are empty
+                                                                                                    cells
+   LEF      ``csic.lef``            ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
+                                    the whole-layer obstructions    direction against the DEF,      are written, and the use of
+                                    cut to the L                    supplies on M8 and M9 only,     the quarter by a placer
+                                                                    pins on their edges, the
+                                                                    quarter free, M1 to M9
+                                                                    obstructed over the L
+   Liberty  ``csic_slow.lib``,      ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
+            ``csic_typical.lib``,   corner a session, from the      OpenROAD against the flat       model, and the synchronizer
+            ``csic_fast.lib``       functional constraints without  timing of the same corner: 147  bounds, which the model leaves
+                                    drivers                         of 150 ports within 3 ps at     out
+                                                                    SS, 148 at TT and FF
+   netlist  ``csic.v``              ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
+                                    routed layout                   flat worst setup and hold       release run proved the routed
+                                                                    slack of both modes at SS       layout's netlist equal to the
+                                                                    within 0.1 ps                   synthesized one)
+   SPEF     ``csic_slow.spef``,     the flow's extraction of the    as for the netlist              the difference to the
+            ``csic_typical.spef``,  routed layout, the same for                                     sign-off's own extraction (see
+            ``csic_fast.spef``      the three, because the kit has                                  below)
+                                    one set of rules
+   SDC      ``csic.func.sdc``,      each mode's SDC, resolved in a  as for the netlist, and they    another timer than OpenROAD's
+            ``csic.shift.sdc``      session of its own on the       need no file outside the views
+                                    extracted layout, drivers
+                                    included
+   =======  ======================  ==============================  ==============================  ==============================
 
 Read the Liberty views with propagated clocks. Their arcs hold the block's
 clock tree, and with ideal clocks the timer takes the tree's delay off every
