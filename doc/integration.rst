@@ -147,12 +147,12 @@ synchronizer, so you need not relate the clocks in your constraints.
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
-BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins. Balance your own
-tree against them, because the block's port budgets count from that mean
-arrival. The
-Liberty views give the same latency (``max_clock_tree_path`` and
-``min_clock_tree_path`` of each clock pin), so a parent timed with propagated
-clocks sees it without your help.
+BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins, in the flow's
+timing reports. Balance your own tree against them, because the block's port
+budgets count from that mean arrival. The Liberty views give the same latency
+(``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin), so a
+parent timed with propagated clocks sees it without your help. The release run
+reads clk_core's mean arrival at SS 0.8 ps later (237.4 ps).
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
