@@ -181,8 +181,8 @@ The shift mode has no timing model, and the model leaves out the
 synchronizers' bounds, whose exceptions name ``-to`` pins.
 The merged GDS was compared with the DEF but not run through DRC and LVS
 again. The whole sign-off of run 22 passed both on the same layout. The
-hand-off netlist was not proved equal to the RTL, which ``make eqcheck`` does
-for the flow's netlist. OpenROAD, in which the views were read, times some nets a
+hand-off netlist was not proved equal to the RTL, which the project's own
+equivalence target does for the flow's netlist. OpenROAD, in which the views were read, times some nets a
 few picoseconds apart from the layout tool on the same parasitics (the
 ``rpt_ready`` path, 472.4 ps against 467.0 ps of slack), so the netlist trial
 runs in the layout tool, like the reports it is compared with.
