@@ -186,3 +186,84 @@ equivalence target does for the flow's netlist. OpenROAD, in which the views wer
 few picoseconds apart from the layout tool on the same parasitics (the
 ``rpt_ready`` path, 472.4 ps against 467.0 ps of slack), so the netlist trial
 runs in the layout tool, like the reports it is compared with.
+
+Released layout
+---------------
+
+The same targets ran again on a copy of the released layout's build folder
+(commit ``6a1bc74``), which carries the stage splits and the synthesis margin
+of runs 23 to 27 and the new power grid. Its DEF is the one that the release
+run checked. ``make views`` and the model trials of ``make try-views`` ran
+with 8 threads, the Makefile's default, and the other targets with 4.
+
+.. code-block:: text
+
+   stall-slack PASS: 61 stall-driven enables, worst setup 108.9 ps and hold 108.2 ps at SS with propagated clocks
+   stall-slack PASS: 61 stall-driven enables, worst setup 361.3 ps and hold 22.1 ps at FF with propagated clocks
+   broadcast-check PASS: every element of all 5 banks reaches all 29 lanes at t+4 on every unstalled path, limit t+5
+   broadcast-slack PASS: 26 hops, worst setup 362.9 ps and hold 15.2 ps at FF with propagated clocks
+   compare-views PASS: GDS and LEF agree with the DEF
+   try-views FAIL: slow: 3 of 150 ports differ by more than 3.0 ps from the flat timing, worst -12.9 ps: ev_data[24], ev_last, scan_in[14]
+   try-views PASS: func slow: 4 worst slacks within 0.5 ps of the flat timing
+   try-views PASS: shift slow: 4 worst slacks within 0.5 ps of the flat timing
+
+Setup at SS is met in the flow's timing and in the sign-off, and ``ev_valid``,
+which was among the failing endpoints, meets its budget by 66.0 ps. No port is
+outside its budget in either mode.
+
+The model trial still fails, now on three ports. The net of ``scan_in[14]``
+still runs 75 µm to its first buffer (``rebuffer1025``), and the timing repair
+left the first buffer of ``ev_last`` (``rebuffer1015``) 70 µm from its pin as
+well. The model lumps each wire into the pin capacitance (9.0 and 10.3 fF) and
+misses flat timing by up to 12.3 and 12.9 ps at SS. ``ev_data[24]`` has a
+15 µm net and misses by 3.1 ps at SS only, 0.1 ps over the tolerance. Each
+hold error is smaller than the port's hold slack, and the integration notes
+give the three ports with their figures.
+
+The exception counts rose with the cells behind the resets. The bounds report
+gives 11,128 endpoints behind ``rst_core_n`` and 117 behind ``rst_fab_n``, and
+the release run counted 22,562 excepted endpoints, which is
+2 x 11,245 + 4 x 18 as before. A fan-out query on the routed netlist, with the
+held values lifted, finds 18,140 scan-enable pins (18,096 scan flops and
+44 clock gates) and 11,237 pins behind the test-mode bypass. On the layout of
+run 21 the same query gives 17,465 and 10,744, the figures that the
+integration notes gave for that layout.
+
+.. table:: Run 21's layout against the released layout
+
+   ====================================  ============================  ============================
+   figure                                run 21 (``80ee446``)          released (``6a1bc74``)
+   ====================================  ============================  ============================
+   setup WNS func SS, flow               -34.1 ps, 781 endpoints fail  +18.6 ps, none fail
+   hold WNS func FF, flow                +5.1 ps                       +9.0 ps
+   setup WNS func SS, sign-off           -33.0 ps (run 22)             +24.1 ps (release run)
+   hold WNS func FF, sign-off            +5.0 ps                       +8.5 ps
+   setup WNS shift SS, flow              +381.0 ps                     +420.4 ps
+   timed endpoints a mode, flow          36,412                        37,731
+   timed endpoints a mode, sign-off      36,129                        37,479
+   ports outside their budget            ``ev_valid`` (-10.1 ps)       none
+   stall enables, setup SS / hold FF     +92.8 / +25.3 ps              +108.9 / +22.1 ps
+   broadcast hops, setup / hold at FF    +375.8 / +15.0 ps             +362.9 / +15.2 ps
+   broadcast cycle on all 29 lanes       t+4                           t+4
+   GDS cells and masters                 205,573 of 255                206,250 of 256
+   GDS pin shapes                        369                           575
+   ports off the model by over 3.0 ps    1 (``scan_in[14]``, 15.0 ps)  3 (worst ``ev_last``, 12.9 ps)
+   reset-bound endpoints                 10,752                        11,245
+   excepted endpoints, sign-off          21,576 of 72,258              22,562 of 74,958
+   IR drop VDD / VSS, sign-off           4.03% / 2.28%                 0.94% / 0.95%
+   ====================================  ============================  ============================
+
+The pin shapes rose because the M8 and M9 supply straps now stand every 5.4 µm
+for each net.
+
+What was not checked on the released layout
+-------------------------------------------
+
+The flow's reports were not timed again on the sign-off's extraction, so the
+comparison of the two extractions rests on the release run's own figures. The
+release run ended in FAIL on its IR item, whose drop items pass but whose rows
+in ``signoff/pending`` still give the drop of run 21's layout. ``make signoff``
+stopped there, so the project's own checks and its equivalence proof of the
+flow's netlist did not run on this layout. The release run's DRC deck covered
+107 of the die's 532 windows. The fan-out query for the held inputs is not a
+make target.
