@@ -8,10 +8,25 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-The design is not signed off. Setup at SS misses by 33 ps inside the block,
-ev_valid misses its input budget by 10 ps at SS, and the static IR drop of the
-block alone exceeds the limit of both levels together. Each miss is given with
-its figure below, and the first and last stand in ``signoff/pending``.
+Every figure on this page comes from the released layout, built at commit
+``6a1bc74``. Pins, ports, scan and views are taken from that layout and the
+flow's own reports of it, and slack, IR drop and the exception counts from the
+whole sign-off run on it (the release run).
+
+Setup at SS is met. The sign-off's slack item passes in every mode and
+corner, with 24.1 ps of setup slack at SS and 8.5 ps of hold slack at FF, and
+every port meets its budget, ``ev_valid`` included. The static IR drop of the
+block is 0.94% on VDD and 0.95% on VSS, within the limit of 2%. The L starts
+placement at 65.0% utilization against the specification's 62%, because the
+outline is fixed at the RTL freeze and the stage splits and synthesis margin
+that setup needed added 7% of cell area. This miss is listed in
+``signoff/pending``.
+
+The block is not signed off. The release run ended in SIGNOFF FAIL on the IR
+item alone, whose drop items pass but whose rows in ``signoff/pending`` still
+give the drop of the earlier power grid. Because the sign-off command failed,
+``make signoff`` stopped before the project's own checks and its equivalence
+proof of the flow's netlist, so neither ran on this layout.
 
 Outline
 -------
@@ -27,6 +42,7 @@ your own area. The L is the box without that quarter.
    item                        value
    ==========================  =====================================
    bounding box                278.208 x 185.760
+   area of the bounding box    51,680 µm²
    encoder's quarter           x from 139.104, y from 92.880
    area of the L               38,760 µm²
    core margin                 2.16 along the outer edges
@@ -42,11 +58,13 @@ with a placement region for its cells.
 Pins
 ----
 
-Every signal pin lies on an edge of the L, on a 0.48 µm pitch, and has its
-port buffer within about 20 µm. The exceptions are the clk_core pin, whose
-root buffer stands 67 µm inside, the reset pins (about 40 µm) and
-``scan_in[14]``, whose net runs 79 µm to its first buffer (see the views
-below).
+Every signal pin lies on an edge of the L, on a 0.48 µm grid, and has its
+port buffer within about 17 µm. The exceptions are the clk_core pin, whose
+root buffer stands 72 µm inside, the reset pins (31 µm for rst_core_n and
+39 µm for rst_fab_n), and ``ev_last`` and ``scan_in[14]``, whose nets run 70
+and 75 µm to their first buffer (see the views below). On the notch edge, five
+slots of the grid are left empty where a pair of the block's M5 power straps
+reaches the edge.
 
 .. table:: Signal pins by edge
 
@@ -54,7 +72,7 @@ below).
    edge                          layer  span (µm)                           pins
    ============================  =====  ==================================  ===============================================
    west, x = 0                   M4     y 22.8 to 54.5                      ev_valid, ev_last, ev_ready, ev_data[63:0]
-   south arm's notch, y = 92.88  M5     x 190.7 to 213.7, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
+   south arm's notch, y = 92.88  M5     x 190.7 to 216.1, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
                                         below the edge                      rpt_part, rpt_bits[5:0], rpt_tag[5:0],
                                                                             rpt_data[31:0]
    south, y = 0                  M5     x 2.2 to 258.0                      clk_core, rst_core_n, rst_fab_n, slot_hold,
@@ -70,9 +88,10 @@ Supplies
 VDD and VSS are pins on the block's own M8 and M9 straps, 1.6 µm wide at a
 5.4 µm pitch for each net in each direction, with VDD and VSS in turn. M9
 straps run from the south edge over the whole height of the west arm and up to
-the notch in the south arm. M8 straps run over the whole width of the south half and over the
-west arm in the north half. Signals never leave M1 to M7, so you can drop vias
-from your own M9 or pad straps onto these pins anywhere along them.
+the notch in the south arm. M8 straps run over the whole width of the south
+half and over the west arm in the north half. Signals never leave M1 to M7,
+so you can drop vias from your own M9 or pad straps onto these pins anywhere
+along them.
 
 .. table:: Supply pins
 
@@ -83,11 +102,32 @@ from your own M9 or pad straps onto these pins anywhere along them.
    VSS    51, from x = 4.26 µm, 5.4 µm               34, from y = 4.26
    =====  =========================================  ==================
 
-The static IR drop limit of 2% (14 mV) is shared between the levels, because
-drops add. The block's own drop, measured by the sign-off from its M9 straps at
-the workload's power with every macro at 3 mW more than its Liberty power, is
-at most 6.6 mV on each rail (at projection bank P1), so you must keep the drop
-from your supply to the straps within 7.4 mV.
+The static IR drop limit is 2% of the supply on each rail, and it is shared
+between the block and its parent, because their drops add. The block's drop
+is measured by the sign-off from its pins at the power of the workload run
+(161.9 mW at TT in all). Each of the 17 SRAM macros is charged its own Liberty
+power plus the 3 mW that the specification gives for full access, about 7 mW
+a macro. The SRAM views are typical only, so the drop is an estimate.
+
+.. table:: Static IR drop of the block (release run)
+
+   =====  ===============  =====  =================================================
+   rail   drop             limit  worst point
+   =====  ===============  =====  =================================================
+   VDD    0.94% (6.56 mV)  2%     projection bank P1 (``u_transform.u_proj_bank1``)
+   VSS    0.95% (6.62 mV)  2%     projection bank P1
+   =====  ===============  =====  =================================================
+
+The worst standard cell drops 5.2 mV on either rail. The block thus leaves
+at least 1.05% of each rail to its parent. The sign-off feeds the block at every
+M9 pin shape, so plan your grid to feed the M9 straps over their whole length,
+with as many feed points as your bumps allow.
+
+The grid is built by ``flow/pdn.tcl``. The two smallest macros, the egress
+FIFO and the twiddle memory, have M5, M6 and M7 straps of their own, joined to
+the core M8, and the M8 and M9 straps stand every 5.4 µm for each net. The
+report pins on the notch edge leave out the slots over the core M5 straps, so
+that those straps reach the top rows of cells under the pins.
 
 Clocks and resets
 -----------------
@@ -107,12 +147,12 @@ synchronizer, so you need not relate the clocks in your constraints.
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
-BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins. Balance your own
-tree against them, because the block's port budgets count from that mean
-arrival. The
-Liberty views give the same latency (``max_clock_tree_path`` and
-``min_clock_tree_path`` of each clock pin), so a parent timed with propagated
-clocks sees it without your help.
+BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins, in the flow's
+timing reports. Balance your own tree against them, because the block's port
+budgets count from that mean arrival. The Liberty views give the same latency
+(``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin), so a
+parent timed with propagated clocks sees it without your help. The release run
+reads clk_core's mean arrival at SS 0.8 ps later (237.4 ps).
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
@@ -151,30 +191,31 @@ BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
                                                   1,000 ps, no hold   of their domain
    =================================  ==========  ==================  ==========================
 
-The routed layout meets every budget but one. ``ev_valid`` misses its 300 ps
-at SS by 10.1 ps in the flow's timing, so until the block is repaired the SVD
-engine must present it 10.1 ps earlier. It is one of the endpoints of the open
-setup item.
+The released layout meets every budget in both modes, ``ev_valid`` with
+66.0 ps of setup slack at SS. The worst slack of each interface is given
+below, from ``make timing-reports`` on the layout of commit ``6a1bc74``.
 
 .. table:: Worst port slack by interface, functional mode (``make timing-reports``)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   -10.1           59.0           25.1
-   slot_hold                    103.7           87.7           32.1
-   ev_ready                     87.4            192.4          104.6
-   rpt_ready                    466.7           66.9           25.1
-   rpt_* outputs                197.6           126.4          56.4
-   scan_in[15:0]                186.3           55.2           20.5
-   scan_out[15:0]               135.6           157.6          72.4
-   scan_in[16]                  863.3           25.3           9.8
-   scan_out[16]                 691.9           203.8          93.9
-   rst_core_n, rst_fab_n        197.6 (bound)   not timed      not timed
+   ev_valid, ev_data, ev_last   42.9            30.2           11.9
+   slot_hold                    101.8           66.3           24.1
+   ev_ready                     123.9           146.0          78.5
+   rpt_ready                    517.6           69.6           17.8
+   rpt_* outputs                184.8           122.4          54.0
+   scan_in[15:0]                193.8           62.6           26.5
+   scan_out[15:0]               142.3           145.2          64.4
+   scan_in[16]                  861.7           25.4           10.4
+   scan_out[16]                 697.2           202.2          92.9
+   rst_core_n, rst_fab_n        184.8 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
-In the shift mode every port has over 3.4 ns of setup slack at SS, and the
-least hold slack is 9.8 ps at FF (``scan_in[16]``).
+The setup figure of the rpt_* outputs is the reset bound's path from
+rst_fab_n to ``rpt_valid``. In the shift mode every port has over 3.5 ns of
+setup slack at SS, and the least hold slack is 10.4 ps at FF
+(``scan_in[16]``).
 
 Scan
 ----
@@ -188,13 +229,13 @@ have an asynchronous clear and stay out of the chains.
    ========  ========  ==========================
    chains    clock     flops
    ========  ========  ==========================
-   0 to 14   clk_core  1,081 each
-   15        clk_core  1,071
+   0 to 14   clk_core  1,123 each
+   15        clk_core  1,116
    16        clk_fab   135
    ========  ========  ==========================
 
 To shift, hold test_mode and scan_en at 1 and run both clocks at 100 MHz or
-slower. A load takes 1,081 shifts. The scan flops have only an inverted
+slower. A load takes 1,123 shifts. The scan flops have only an inverted
 output, so a chain inverts its data from flop to flop, and a bit reaches
 ``scan_out`` inverted or not according to the number of inverting stages on
 its chain. The own check ``make scan-check`` works this out for every chain
@@ -215,42 +256,43 @@ fan-out query on the same layout with the held values lifted.
    ============================  ======  ===================================  ================================  ============================================
    exception                     mode    SDC                                  endpoints                         reason
    ============================  ======  ===================================  ================================  ============================================
-   scan_en held at 0             func    ``set_case_analysis 0``              17,465 scan-enable pins (17,421   scan shift is timed in the shift mode
+   scan_en held at 0             func    ``set_case_analysis 0``              18,140 scan-enable pins (18,096   scan shift is timed in the shift mode
                                                                               scan flops, 44 clock gates)
-   test_mode held at 0           func    ``set_case_analysis 0``              10,744 pins behind the reset      the bypass serves only in test
+   test_mode held at 0           func    ``set_case_analysis 0``              11,237 pins behind the reset      the bypass serves only in test
                                                                               synchronizers' bypass
-   reset bound                   func    ``set_max_delay 1000                 10,635 from rst_core_n, 117       the resets are asynchronous, and the bound
+   reset bound                   func    ``set_max_delay 1000                 11,128 from rst_core_n, 117       the resets are asynchronous, and the bound
                                          -ignore_clock_latency -from``        from rst_fab_n                    also covers the bypass, which synthesis
                                          the reset ports                                                        merged into the logic behind it, and the
                                                                                                                 report outputs, whose output delay takes
                                                                                                                 500 ps of it
-   reset hold                    func    ``set_false_path -hold -from`` the   the same 10,752                   hold has no meaning for an asynchronous input
+   reset hold                    func    ``set_false_path -hold -from`` the   the same 11,245                   hold has no meaning for an asynchronous input
                                          reset ports
    synchronizer bound            both    ``set_max_delay 600                  9 from clk_core (fabric side),    the clocks are asynchronous, and the bound
                                          -ignore_clock_latency -from``        9 from clk_fab (core side)        keeps the bits of a Gray pointer less than
                                          each clock ``-to`` the first stages                                    one core period apart
    synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
                                          each clock ``-to`` the first stages
-   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              17,465 and 10,744                 shift, with the reset synchronizers bypassed
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,140 and 11,237                 shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
 The reset bound covers so many endpoints because of the test-mode bypass. In
 the layout each bypass is one OA222 gate (``u_core_reset/_14_`` and
-``u_fab_reset/_13_``), which joins test_mode, the synchronizer's last stage
+``u_fab_reset/_11_``), which joins test_mode, the synchronizer's last stage
 and the inverted reset pin, and which also forms the multiplexer's consensus
 term of the reset pin and the last stage. With test_mode at 0 that term is
 redundant, but a timer cannot see it, so it follows the reset pin through the
 gate and the whole synchronized reset net to the synchronous reset of every
 register of the domain, and the bound applies to all of those paths. Their
-slack is at least 226.9 ps at SS (197.6 ps to ``rpt_valid``).
+slack at SS is at least 184.8 ps, at ``rpt_valid``, and 240.4 ps at the worst
+register behind rst_core_n.
 
-The sign-off of run 22 counted 21,576 excepted endpoints of 72,258. The timed
-endpoints are those of both modes (36,129 each), and the excepted figure is
-the sum over the exceptions that name paths, each in every mode in which it
-stands: 10,752 for the reset bound and 10,752 for its hold false path in the
-functional mode, and 18 for each of the two synchronizer exceptions in both
-modes (2 x 10,752 + 4 x 18 = 21,576). The reset exceptions thus account for
-21,504 of them.
+The release run counted 22,562 excepted endpoints of 74,958 for its 14
+exceptions. The timed endpoints are those of both modes (37,479 each), and the
+excepted figure is the sum over the exceptions that name paths, each in every
+mode in which it stands. That is 11,245 for the reset bound and 11,245 for its
+hold false path in the functional mode, and 18 for each of the two
+synchronizer exceptions in both modes (2 x 11,245 + 4 x 18 = 22,562). The
+reset exceptions thus account for 22,490 of them.
 
 Stall and broadcast
 -------------------
@@ -272,36 +314,39 @@ report are the flow's own extraction of the routed layout
 
 .. table:: Views
 
-   =======  =====================  ==============================  ==============================  ==============================
-   view     files                  made by                         checked                         not checked
-   =======  =====================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``           KLayout streams the routed DEF  cells by master (205,573 of     DRC and LVS of this copy (the
-                                   with the cells' layouts         255 masters), die box, all 158  last whole sign-off passed both
-                                   (``scripts/merge_gds.py``)      pins with their 369 shapes and  on the same layout), and the
-                                                                   labels, against the DEF         SRAMs, which are empty cells
-   LEF      ``csic.lef``           ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
-                                   the whole-layer obstructions    direction against the DEF,      are written, and the use of the
-                                   cut to the L                    supplies on M8 and M9 only,     quarter by a placer
-                                                                   pins on their edges, the
-                                                                   quarter free, M1 to M9
-                                                                   obstructed over the L
-   Liberty  ``csic_slow.lib``,     ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
-            ``csic_typical.lib``,  corner a session, from the      OpenROAD against the flat       model, and the synchronizer
-            ``csic_fast.lib``      functional constraints without  timing of the same corner:      bounds, which the model leaves
-                                   drivers                         149 of 150 ports within 3 ps    out
-   netlist  ``csic.v``             ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
-                                   routed layout                   flat worst setup and hold       own check proves the flow's
-                                                                   slack of both modes at SS       netlist)
-                                                                   within 0.1 ps
-   SPEF     ``csic_slow.spef``,    the flow's extraction of the    as for the netlist              the difference to the
-            ``csic_typical.spef``, routed layout, the same for the                                 sign-off's own extraction
-            ``csic_fast.spef``     three, because the kit has one                                  (see below)
-                                   set of rules
-   SDC      ``csic.func.sdc``,     each mode's SDC, resolved in a  as for the netlist, and they    another timer than OpenROAD's
-            ``csic.shift.sdc``     session of its own on the       need no file outside the views
-                                   extracted layout, drivers
-                                   included
-   =======  =====================  ==============================  ==============================  ==============================
+   =======  ======================  ==============================  ==============================  ==============================
+   view     files                   made by                         checked                         not checked
+   =======  ======================  ==============================  ==============================  ==============================
+   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (206,250 of     DRC and LVS of this copy (the
+                                    with the cells' layouts         256 masters), die box, all 158  release run passed both on the
+                                    (``scripts/merge_gds.py``)      pins with their 575 shapes and  same layout, its DRC deck on
+                                                                    labels, against the DEF         107 of the die's 532 windows),
+                                                                                                    and the SRAMs, which are empty
+                                                                                                    cells
+   LEF      ``csic.lef``            ``write_abstract_lef``, with    size, each pin's shapes and     antenna figures, of which none
+                                    the whole-layer obstructions    direction against the DEF,      are written, and the use of
+                                    cut to the L                    supplies on M8 and M9 only,     the quarter by a placer
+                                                                    pins on their edges, the
+                                                                    quarter free, M1 to M9
+                                                                    obstructed over the L
+   Liberty  ``csic_slow.lib``,      ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
+            ``csic_typical.lib``,   corner a session, from the      OpenROAD against the flat       model, and the synchronizer
+            ``csic_fast.lib``       functional constraints without  timing of the same corner: 147  bounds, which the model leaves
+                                    drivers                         of 150 ports within 3 ps at     out
+                                                                    SS, 148 at TT and FF
+   netlist  ``csic.v``              ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
+                                    routed layout                   flat worst setup and hold       release run proved the routed
+                                                                    slack of both modes at SS       layout's netlist equal to the
+                                                                    within 0.1 ps                   synthesized one)
+   SPEF     ``csic_slow.spef``,     the flow's extraction of the    as for the netlist              the difference to the
+            ``csic_typical.spef``,  routed layout, the same for                                     sign-off's own extraction (see
+            ``csic_fast.spef``      the three, because the kit has                                  below)
+                                    one set of rules
+   SDC      ``csic.func.sdc``,      each mode's SDC, resolved in a  as for the netlist, and they    another timer than OpenROAD's
+            ``csic.shift.sdc``      session of its own on the       need no file outside the views
+                                    extracted layout, drivers
+                                    included
+   =======  ======================  ==============================  ==============================  ==============================
 
 Read the Liberty views with propagated clocks. Their arcs hold the block's
 clock tree, and with ideal clocks the timer takes the tree's delay off every
@@ -311,14 +356,32 @@ The arcs carry no on-chip variation, so apply the specification's 5% derates
 late output times came out 5% shorter than in flat timing and the early ones
 5% longer.
 
-``scan_in[14]`` is modelled 15.0 ps tighter for setup at SS than flat timing
-gives (9.7 ps at TT, 6.4 ps at FF), and its earliest allowed arrival 11.8 ps
-earlier (5.3 ps at FF). The model lumps the pin's 79 µm net into 9.7 fF of pin
-capacitance. The hold error is on the optimistic side, but the port has
-76.9 ps of hold slack at SS and 34.0 ps at FF in flat timing, so no budget is
-at risk. ``make try-views`` reports this port as a failure until the pin gets
-a buffer beside it.
+Three input ports differ from flat timing by more than the 3.0 ps that
+``make try-views`` allows, so it fails on them. The model gives each a
+latest allowed arrival that is tighter than flat timing, and an earliest
+allowed arrival that is earlier.
+
+.. table:: Ports whose model differs from flat timing (ps)
+
+   ===============  ========================  ========================  ===================
+   port             latest arrival tighter    earliest arrival earlier  flat hold slack
+                    (SS, TT, FF)              (SS, TT, FF)              (SS, FF)
+   ===============  ========================  ========================  ===================
+   ``ev_last``      12.9, 8.6, 5.9            10.9, 7.1, 4.6            45.1, 17.5
+   ``scan_in[14]``  12.3, 8.2, 5.7            10.3, 6.7, 4.3            79.6, 36.0
+   ``ev_data[24]``  3.1, 1.6, 0.6             1.6, 0.6, none            67.5, 22.8
+   ===============  ========================  ========================  ===================
+
+The nets of ``ev_last`` and ``scan_in[14]`` run 70 and 75 µm from the pin to
+their first buffer, and the model lumps that wire into 10.3 and 9.0 fF of pin
+capacitance. ``ev_data[24]`` has a short net and misses the tolerance at SS
+only, by 0.1 ps. The setup error is on the safe side. The hold error is on
+the optimistic side, but it is smaller than each port's hold slack at every
+corner, so no budget is at risk. ``make try-views`` reports these ports as
+failures until the two long nets get a buffer beside their pins.
 
 The parasitics of the views and of the reports are the flow's own
-extraction. The sign-off extracts again, with its own settings, and
-reads the worst setup slack at SS 1.1 ps better (-33.0 ps against -34.1 ps).
+extraction. The sign-off extracts again, with its own settings. In the
+release run it reads the worst setup slack at SS 5.5 ps better (24.1 ps
+against 18.6 ps) and the worst hold slack at FF 0.5 ps worse (8.5 ps against
+9.0 ps).
