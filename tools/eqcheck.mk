@@ -1,6 +1,6 @@
 # Equivalence of the netlists with the RTL
 
-.PHONY: eqcheck-synth eqcheck
+.PHONY: equivalence-synth equivalence
 
 EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
 EQCHECK_STAGES ?= $(BUILD_DIR)/synth.stages
@@ -27,7 +27,7 @@ EQCHECK_LAYOUT_NETLIST = $(if $(filter %.def,$(EQCHECK_LAYOUT)),$(EQCHECK_DIR)/l
 # The checker refuses symbolic links and inputs in its own folder, so it runs in the real
 # path of $(1) and reads copies in inputs/ below it. It needs the synthesis stages as hints,
 # because without them the proof of the placed netlist ran out of time.
-define equivalence
+define prove_equal
 	@test -f $(EQCHECK_STAGES)/hints.lec || { echo "$@: no synthesis stages in $(EQCHECK_STAGES)"; exit 1; }
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
@@ -54,13 +54,13 @@ define equivalence
 endef
 
 # Synthesized netlist
-eqcheck-synth: $(EQCHECK_SYNTH_NETLIST)
-	$(call equivalence,$(EQCHECK_DIR)/synth,$<)
+equivalence-synth: $(EQCHECK_SYNTH_NETLIST)
+	$(call prove_equal,$(EQCHECK_DIR)/synth,$<)
 
 # Last netlist of the flow, as the flow left it
-eqcheck:
+equivalence:
 	@test -n "$(EQCHECK_LAYOUT)" || { echo "$@: no final.v or layout DEF in $(BUILD_DIR)"; exit 1; }
 	@mkdir -p $(EQCHECK_DIR)
 	$(if $(filter %.def,$(EQCHECK_LAYOUT)),LAYOUT_DEF=$(EQCHECK_LAYOUT) NETLIST=$(EQCHECK_LAYOUT_NETLIST) \
 	  $(PNR) scripts/write_netlist.tcl > $(EQCHECK_DIR)/layout_netlist.log)
-	$(call equivalence,$(EQCHECK_DIR)/layout,$(EQCHECK_LAYOUT_NETLIST))
+	$(call prove_equal,$(EQCHECK_DIR)/layout,$(EQCHECK_LAYOUT_NETLIST))

@@ -14,3 +14,7 @@ OPENROAD = openroad -exit -no_splash -threads $(NUM_THREADS)
 
 # Sign-off
 SIGNOFF = signoff
+
+# Simulation and equivalence targets
+include tools/sim.mk
+include tools/eqcheck.mk
