@@ -50,8 +50,6 @@ export TOP LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LI
 
 # Tool commands
 include tools/tools.mk
-include tools/sim.mk
-include tools/eqcheck.mk
 
 # Stamp of a stage's inputs, rewritten only when their content or settings change
 define stamp
@@ -187,7 +185,7 @@ ci:
 SIGNOFF_JOBS ?= 6
 signoff: all
 	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks eqcheck
+	$(MAKE) -k own-checks equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -44,7 +44,7 @@ with five planted faults.
 Own checks
 ----------
 
-.. table:: Own checks (``make own-checks``, ``make eqcheck``, ``make check-floorplan``, ``make try-views``)
+.. table:: Own checks (``make own-checks``, ``make equivalence``, ``make check-floorplan``, ``make try-views``)
 
    ====================  =======================================================  ==========================================
    check                 what it measures                                         seen to fail on
@@ -64,7 +64,7 @@ Own checks
                          pin at SS, TT and FF                                     and a flop moved onto the clock root
    ``check-floorplan``   utilization, keep-outs, pin sides, macro orientation,    a DEF copy with one pin moved
                          routing layers and scan chain count of the layout
-   ``eqcheck``           the layout netlist proved equal to the RTL, scan held    a netlist copy with one AO21 changed to
+   ``equivalence``       the layout netlist proved equal to the RTL, scan held    a netlist copy with one AO21 changed to
                          off                                                      OA21
    ``try-views``         the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                          and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's

@@ -96,7 +96,7 @@ if [ "$flow_target" != place ]; then
 fi
 step floorplan make check-floorplan
 step early make early
-step equivalence make eqcheck
+step equivalence make equivalence
 for check in reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check; do
   step "$check" make "$check"
 done
