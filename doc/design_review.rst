@@ -93,12 +93,12 @@ requirements once more.
           late lane buffers take the skew to 63.9 ps, and               split, synthesis aimed at 709 ps with a 30 ps        to 27 (runs/014-stage-splits.rst)
           synthesis aims at an 825 ps clock for every stage             margin, late lane buffers removed
           because one stage is out of its reach
-   R3-2   the standard cell beside the egress FIFO drops      serious   grid sized from its current, with straps over the    whole sign-off, ``ir``
-          15.7 mV, over the 14 mV limit, besides the FIFO               small macros and the cell rows at the notch corner
-          macro itself
-   R3-3   the README's figures come from runs on a working    serious   one ``make signoff`` from a fresh clone, its          runs/signoff.csv and the README
-          copy; ``make signoff`` has not run end to end from            verdict and figures named by commit
-          a clean checkout
+   R3-2   the standard cell beside the egress FIFO drops      serious   grid sized from its current, small macros with       whole sign-off, ``ir``; runs 30 to
+          15.7 mV, over the 14 mV limit, besides the FIFO               straps of their own, report pins kept off the core   32 (runs/014a-power-grid.rst)
+          macro itself                                                  M5 straps at the notch corner
+   R3-3   the README's figures come from runs on a working    serious   one ``make signoff`` from a fresh clone, its         runs 33 and 34
+          copy; ``make signoff`` has not run end to end from            verdict and figures named by commit                  (runs/016-release-signoff.rst),
+          a clean checkout                                                                                                   runs/signoff.csv
    R3-4   the runs table gives no cell count or               minor     columns for cells and report_cycles, filled for      runs/runs.csv
           report_cycles for an RTL change                               every RTL change
    =====  ==================================================  ========  ===================================================  =======================================
