@@ -22,11 +22,10 @@ outline is fixed at the RTL freeze and the stage splits and synthesis margin
 that setup needed added 7% of cell area. This miss is listed in
 ``signoff/pending``.
 
-The block is not signed off. The release run ended in SIGNOFF FAIL on the IR
-item alone, whose drop items pass but whose rows in ``signoff/pending`` still
-give the drop of the earlier power grid. Because the sign-off command failed,
-``make signoff`` stopped before the project's own checks and its equivalence
-proof of the flow's netlist, so neither ran on this layout.
+The block is not signed off. ``make signoff`` from a fresh clone of
+``812685c``, which rebuilt the same layout, gave SIGNOFF PASS (27 checks pass),
+and every own check and the equivalence proof passed but the utilization check
+above (runs 33 and 34, ``runs/016-release-signoff.rst``).
 
 Outline
 -------

@@ -31,3 +31,5 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 30,014a-power-grid,80ee446,final,-34.1,-8540.3,5.1,0,0,24332,93912,31675,"base layout for the grid work: IR 4.03% VDD, 2.28% VSS at the egress FIFO"
 31,014a-power-grid,3ea401d,final,-24.1,-1890.9,9.1,0,0,24451,93912,31675,"own M5 to M7 straps on the small macros, M8 and M9 every 5.4 um: FIFO 4.7 mV, cells under the report pins 18.5 and 20.1 mV"
 32,014a-power-grid,bd61e3d,final,-33.6,-6032.5,4.8,0,0,24351,93912,31675,"report pins off the core M5 straps: IR 0.94% VDD, 0.95% VSS at P1; ir, grid, routing, drc pass"
+33,016-release-signoff,6a1bc74,final,24.1,0.0,8.5,0,0,24978,98080,31808,"make signoff from a fresh clone: SIGNOFF FAIL, 26 pass, ir fails only on its stale pending rows (0.94% VDD, 0.95% VSS); own checks not reached"
+34,016-release-signoff,812685c,final,24.1,0.0,8.5,0,0,24978,98080,31808,"make signoff from a fresh clone: SIGNOFF PASS, 27 pass; own checks pass but util-check (65.0%, listed); equivalence proved"

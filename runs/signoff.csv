@@ -1,15 +1,15 @@
 name,figure,value
-csic,bench_report_cycles,31675
-csic,cell_area_um2,15548.1
+csic,bench_report_cycles,31808
+csic,cell_area_um2,16194.3
 csic,core_area_um2,49694.2
 csic,die_area_um2,51679.9
-csic,excepted_endpoints,21576
+csic,excepted_endpoints,22562
 csic,exceptions,14
-csic,hold_slack_ns,0.005004
+csic,hold_slack_ns,0.008489
 csic,max_delays_ns,1.6
 csic,period_ns,0.709
-csic,power_mw,160.184
-csic,setup_slack_ns,-0.03304
-csic,synth_cells,93912
-csic,timed_endpoints,72258
-csic,wire_length_um,578163
+csic,power_mw,161.866
+csic,setup_slack_ns,0.024134
+csic,synth_cells,98080
+csic,timed_endpoints,74958
+csic,wire_length_um,589765
