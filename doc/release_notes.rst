@@ -1,0 +1,64 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``csic`` to chip integration. It holds
+the RTL with its testbench and reference model, the constraints of both modes,
+the flow from synthesis to the routed GDS, the hand-off views that ``make
+views`` writes, the integration notes and the sign-off configuration.
+
+.. table:: What the release's figures come from
+
+   ===========================  ======================================================
+   item                         source
+   ===========================  ======================================================
+   commit of the design         ``812685c``; later commits change documents and the name of
+                                the equivalence target (``make equivalence``), not the
+                                design, constraints or flow
+   sign-off run                 ``make signoff`` in a fresh clone at that commit, with
+                                ``build`` linked to an empty folder (run 34)
+   verdict                      SIGNOFF PASS, 27 checks pass
+   figures                      ``runs/signoff.csv``, recorded by that run
+   ===========================  ======================================================
+
+The block is not signed off. The sign-off command passes, and every own check
+and the equivalence proof pass but the utilization check: the L starts
+placement at 65.0% against the specification's 62%, because the outline is
+fixed at the RTL freeze and the stage splits that closed setup added 7% of
+cell area.
+
+Changes since the RTL freeze
+----------------------------
+
+* The lane accumulator adds in two halves with a registered carry, and five
+  more stages are split for the clock (specification, Sizes and margins).
+  The full configuration takes 31,808 core cycles instead of 31,675.
+* Synthesis aims at 709 ps with a 30 ps margin, and the late lane clock
+  buffers are gone.
+* The power grid gives the small SRAMs straps of their own up to M8, halves
+  the pitch of the M8 and M9 supply pins, and keeps the report pins off the
+  core M5 straps at the notch edge.
+* The outline is fixed at 51,680 µm², so the L now starts at 65.0%
+  utilization.
+* ``make views`` writes every hand-off view, and ``make try-views``,
+  ``make timing-reports``, ``make stall-report`` and ``make broadcast-report``
+  give the integration reports.
+* The ``ties`` bench run adds a case with four tied beams.
+
+Open items
+----------
+
+* Starting utilization of the L at 65.0% against 62% (``util-check`` and the
+  utilization item of ``check-floorplan``, listed in ``signoff/pending``).
+* ``make try-views`` finds the Liberty port times of ``ev_last``,
+  ``scan_in[14]`` and ``ev_data[24]`` up to 12.9 ps off flat timing, because
+  their pins lie 70 to 75 µm from the first buffer.
+* Five drawn mutants survive the bench, each explained in
+  ``doc/verification.rst``.
+* The SRAMs have typical timing and power views only, so their paths and the
+  drop figures are estimates.
+* Continuous integration took 42 minutes on a loaded machine, over its
+  30 minute aim; the layout sign-off subset has since been given more jobs,
+  which is not yet timed.
