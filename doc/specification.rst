@@ -649,7 +649,7 @@ The RTL was frozen at commit ``062f5f1``, and the outline with it. The routed
 layout of that RTL missed setup at SS by 33 ps, so six stages were split
 afterwards (see Sizes and margins), each commit naming the timing report lines
 that asked for it. The outline stayed as it was. With these changes the bench
-passes every run, its coverage is 99.4% of lines and 95.2% of branches, and the
+passes every run, its coverage is 99.4% of lines and 95.6% of branches, and the
 bench catches 27 of 30 drawn mutants and 18 of 20 in control logic. A later
 change to the RTL needs a reason from a timing or sign-off report, a review
 finding or a failing test, and goes through the same review.
