@@ -59,6 +59,3 @@ Open items
   ``doc/verification.rst``.
 * The SRAMs have typical timing and power views only, so their paths and the
   drop figures are estimates.
-* Continuous integration took 42 minutes on a loaded machine, over its
-  30 minute aim; the layout sign-off subset has since been given more jobs,
-  which is not yet timed.
