@@ -5,10 +5,11 @@ set out $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Read the slow corner, macros last
-# Flops without a scan twin, scan flops and clock gates stay out of the mapping, so that
-# every inferred flop can be swapped for its scan flop after the floorplan.
+# Flops without a scan twin and scan flops stay out of the mapping, so that every
+# inferred flop can be swapped for its scan flop after the floorplan. Clock gates are
+# barred from layout repair only.
 read_liberty {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) ICG*]
 read_lef $::env(TECH_LEF)
 read_lef {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
 
@@ -32,6 +33,12 @@ set_keep_hierarchy -in_place csic_reset_sync
 # clock slower. The 30 ps margin covers the scan multiplexer and the skew between
 # regions that the estimate does not see.
 set_free_period -margin 30 -least 709
+
+# Gate the clock of registers that share an enable
+# A clock gate in place of the hold multiplexer of each bit saves about 6% of the cell
+# area, which the fixed outline needs. The layout connects each gate's test enable to
+# scan_en, as for the gates that the RTL instantiates.
+set_clock_gating -cells ICGx2_ASAP7_75t_R
 
 # Read the design, at the RTL's own size unless LANES is given
 set options [list -top $top -include $::env(RTL_INCLUDE)]
