@@ -86,7 +86,7 @@ $(BUILD_DIR)/pdn.def: $(BUILD_DIR)/pdn.stamp
 	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
 pdn: $(BUILD_DIR)/pdn.def
 
-$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.def flow/place.tcl $(LAYOUT_COMMON) $(REPORT_HOOK) FORCE
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.def flow/place.tcl flow/modes.tcl $(LAYOUT_COMMON) $(REPORT_HOOK) FORCE
 	$(call stamp,$(filter-out FORCE,$^),PNR)
 $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.stamp
 	$(PNR) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place.log

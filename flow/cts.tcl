@@ -9,6 +9,7 @@ source flow/supplies.tcl
 # Read the placed design
 read_def $build/place.def
 read_modes
+hold_port_nets
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)

@@ -10,6 +10,7 @@ source flow/supplies.tcl
 read_def $build/route.def
 set ::clock_tree_built 1
 read_modes
+hold_port_nets
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)

@@ -41,3 +41,42 @@ proc repair_limits {} {
   }
   set_mode func
 }
+
+# Keep each port's first buffer beside its pin
+# Timing repair would remove or rebuffer the buffers that the ports were given and leave
+# the first cell far inside the block. The block's timing model lumps that wire into the
+# pin capacitance, and a parent then times the port up to 13 ps away from flat timing.
+proc hold_port_nets {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    lappend held [$net getName]
+    foreach iterm [$net getITerms] {
+      lappend held [[$iterm getInst] getName]
+    }
+  }
+  set_dont_touch $held
+  puts "Ports: [llength $held] port nets and their buffers held"
+}
+
+# Take the buffers that the timing-driven placer put on port nets
+# The port buffering skips a port that already drives one buffer, wherever it stands.
+proc remove_port_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set iterms [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  puts "Ports: [llength $buffers] placement buffers taken off port nets"
+  if {[llength $buffers]} {
+    remove_buffers $buffers
+  }
+}

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/modes.tcl
 
 # Read the design with its grid
 read_def $build/pdn.def
@@ -19,8 +20,10 @@ global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY -ran
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
+remove_port_buffers
 buffer_ports
 repair_design
+hold_port_nets
 set_case_analysis 0 $test_ports
 
 # Legalize, then repair setup on the placed wires

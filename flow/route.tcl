@@ -10,6 +10,7 @@ source flow/supplies.tcl
 read_def $build/cts.def
 set ::clock_tree_built 1
 read_modes
+hold_port_nets
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
