@@ -343,8 +343,11 @@ Resets
 Each reset port is asynchronous and reaches only its own reset synchronizer,
 which asserts at once and releases on the third clock edge after the port is
 released. All logic behind a synchronizer uses synchronous reset. Every
-functional clock gate is open while its domain's reset is asserted, so every
-gated register sees at least one edge of the reset.
+clock gate that the RTL instantiates is open while its domain's reset is
+asserted, so every gated register sees at least one edge of the reset. The
+clock gates that synthesis adds for registers with a shared enable carry the
+reset in their enable wherever their registers have one, and the equivalence
+check proves the gated netlist against the RTL.
 
 ev_ready and rpt_valid are gated after their port registers by their domain's
 synchronized reset, which asserts at once, so no transfer completes while the
@@ -408,22 +411,24 @@ rows, which also keeps the macros' M4 pins on their tracks. The outline has
 been fixed since then, and ``flow/settings.tcl`` gives its core box.
 
 The stage splits and the synthesis margin that followed the freeze (see Sizes
-and margins) added 7% of cell area, so the L now starts at 65.0%, over the 62%
-target. The outline was not widened, because it is fixed from the RTL freeze on.
+and margins) added 7% of cell area, and the L then started at 65.0%. The
+outline is fixed from the RTL freeze on, so the area was taken back in
+synthesis instead: registers that share an enable get a clock gate in place of
+the hold multiplexer of each bit, which brings the L to 62.7%.
 
 .. table:: Outline
 
-   ===========================  ======================  ======================
-   item                         at the RTL freeze       now
-   ===========================  ======================  ======================
-   cell area at start           14,516 µm²              15,549 µm²
-   macro area                   8,667 µm²               8,667 µm²
-   L area                       37,271 µm²              37,271 µm²
-   utilization of the L         62.2%                   65.0%
-   core bounding box            273.888 x 181.440 µm    273.888 x 181.440 µm
-   die                          278.208 x 185.760 µm    278.208 x 185.760 µm
-   die area                     51,680 µm²              51,680 µm²
-   ===========================  ======================  ======================
+   ===========================  ======================  ======================  ======================
+   item                         at the RTL freeze       after the stage splits  now
+   ===========================  ======================  ======================  ======================
+   cell area at start           14,516 µm²              15,549 µm²              14,691 µm²
+   macro area                   8,667 µm²               8,667 µm²               8,667 µm²
+   L area                       37,271 µm²              37,271 µm²              37,271 µm²
+   utilization of the L         62.2%                   65.0%                   62.7%
+   core bounding box            273.888 x 181.440 µm    273.888 x 181.440 µm    273.888 x 181.440 µm
+   die                          278.208 x 185.760 µm    278.208 x 185.760 µm    278.208 x 185.760 µm
+   die area                     51,680 µm²              51,680 µm²              51,680 µm²
+   ===========================  ======================  ======================  ======================
 
 .. table:: Regions
 
@@ -452,8 +457,9 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. The RTL synthesizes to 98,097 cells at 29 lanes (93,912 at the
-RTL freeze, before the stage splits below). At 29 lanes pass 1 takes 9 blocks,
+112,708 at 37. The RTL synthesizes to 89,615 cells at 29 lanes (93,912 at the
+RTL freeze, 98,097 after the stage splits below and before synthesis gated
+the registers' clocks). At 29 lanes pass 1 takes 9 blocks,
 and the full configuration takes 31,808 core cycles in the workload run, under
 the 32,000 limit.
 
@@ -497,6 +503,15 @@ on stages of every unit. Port budgets are counted from the registers' clock in
 synthesis as in layout. The SRAMs have typical timing only
 (218 ps clock-to-output, 50 ps setup and hold) and are derated by 10%, so their
 paths are estimates.
+
+Synthesis gates the clock of registers that share an enable. Before, 15,357
+of the 18,102 flops held their value through a multiplexer in front of their D
+input. Synthesis now puts 633 clock gates (ICGx2) on 6,771 of those bits, beside
+the 44 gates that the RTL instantiates, and leaves the multiplexer where a set
+is too small to pay for a gate or its enable arrives late. This takes 856 µm²
+off the cells. The gates' enables are timed to the gates' clock pins, which sit
+one gate delay ahead of the registers, and the stall reaches 688 of them (see
+``doc/stall_report.rst``).
 
 Power grid
 ----------
