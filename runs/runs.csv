@@ -33,3 +33,7 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 32,014a-power-grid,bd61e3d,final,-33.6,-6032.5,4.8,0,0,24351,93912,31675,"report pins off the core M5 straps: IR 0.94% VDD, 0.95% VSS at P1; ir, grid, routing, drc pass"
 33,016-release-signoff,6a1bc74,final,24.1,0.0,8.5,0,0,24978,98080,31808,"make signoff from a fresh clone: SIGNOFF FAIL, 26 pass, ir fails only on its stale pending rows (0.94% VDD, 0.95% VSS); own checks not reached"
 34,016-release-signoff,812685c,final,24.1,0.0,8.5,0,0,24978,98080,31808,"make signoff from a fresh clone: SIGNOFF PASS, 27 pass; own checks pass but util-check (65.0%, listed); equivalence proved"
+35,017-clock-gating,f5e11eb + synthesis clock gating trial,cts,13.4,0.0,9.8,,,24306,89615,31808,"633 clock gates from synthesis on 6,771 bits: L 62.7% at start, equivalence of the synthesized netlist proved in 92 s"
+36,017-clock-gating,04ca5b0 + port nets held,place,20.8,0.0,-5.4,,,,89615,31808,"port nets held against repair: no change, seven ports keep the placer's buffers 60 to 124 um inside"
+37,017-clock-gating,8a25f69,final,18.8,0.0,6.1,0,0,24442,89615,31808,"placer's port buffers removed before port buffering: every port within 2.8 ps of its model; own checks pass, util-check 62.7%"
+38,018-signoff,8a25f69,final,25.1,0.0,6.0,0,0,24442,89598,31808,"make signoff from a fresh clone: SIGNOFF PASS, 27 pass; every own check passes and equivalence is proved: signed off"
