@@ -73,9 +73,9 @@ Second review
    R2-5   after a core reset the cleared write pointer        serious   one more clk_fab register after the write pointer's  ``reset_core``; crossing bounds in the
           crosses before the reset level, and the fabric                synchronizer, and FIFO reads blocked as soon as the  SDC
           side sends stale entry 5 as a good last word                  synchronized reset level is seen
-   R2-6   a core reset during slot_hold: gated registers      serious   every functional clock-gate enable includes the      ``reset_core`` (reset while
-          never see a clock edge and the aborted report                 synchronized reset                                   slot_hold is high)
-          continues when slot_hold falls
+   R2-6   a core reset during slot_hold: gated registers      serious   every clock-gate enable of the RTL includes the      ``reset_core`` (reset while
+          never see a clock edge and the aborted report                 synchronized reset, and each gate that synthesis     slot_hold is high), on the RTL and
+          continues when slot_hold falls                                adds carries it wherever its registers have one      on the netlists
    =====  ==================================================  ========  ===================================================  =======================================
 
 Review of the routed layout

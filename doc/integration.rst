@@ -9,23 +9,17 @@ time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
 Every figure on this page comes from the released layout, built at commit
-``6a1bc74``. Pins, ports, scan and views are taken from that layout and the
+``8a25f69``. Pins, ports, scan and views are taken from that layout and the
 flow's own reports of it, and slack, IR drop and the exception counts from the
-whole sign-off run on it (the release run).
+whole sign-off run on it (run 38, ``runs/018-signoff.rst``).
 
-Setup at SS is met. The sign-off's slack item passes in every mode and
-corner, with 24.1 ps of setup slack at SS and 8.5 ps of hold slack at FF, and
-every port meets its budget, ``ev_valid`` included. The static IR drop of the
-block is 0.94% on VDD and 0.95% on VSS, within the limit of 2%. The L starts
-placement at 65.0% utilization against the specification's 62%, because the
-outline is fixed at the RTL freeze and the stage splits and synthesis margin
-that setup needed added 7% of cell area. This miss is listed in
-``signoff/pending``.
-
-The block is not signed off. ``make signoff`` from a fresh clone of
-``812685c``, which rebuilt the same layout, gave SIGNOFF PASS (27 checks pass),
-and every own check and the equivalence proof passed but the utilization check
-above (runs 33 and 34, ``runs/016-release-signoff.rst``).
+The block is signed off. ``make signoff`` from a fresh clone of ``8a25f69``
+gave SIGNOFF PASS (27 checks pass), and every own check and the equivalence
+proof passed. The sign-off's slack item passes in every mode and corner, with
+25.1 ps of setup slack at SS and 6.0 ps of hold slack at FF, and every port
+meets its budget. The static IR drop of the block is 1.14% on VDD and 1.08% on
+VSS, within the limit of 2%, and the L starts placement at 62.7% utilization
+against the specification's 62%.
 
 Outline
 -------
@@ -58,10 +52,11 @@ Pins
 ----
 
 Every signal pin lies on an edge of the L, on a 0.48 µm grid, and has its
-port buffer within about 17 µm. The exceptions are the clk_core pin, whose
-root buffer stands 72 µm inside, the reset pins (31 µm for rst_core_n and
-39 µm for rst_fab_n), and ``ev_last`` and ``scan_in[14]``, whose nets run 70
-and 75 µm to their first buffer (see the views below). On the notch edge, five
+port buffer within about 16 µm. The exceptions are the clk_core pin, whose
+root buffer stands 79 µm inside, and rst_core_n, whose first buffer stands
+22 µm inside. The layout holds each port's buffer where the port buffering
+put it, so that timing repair cannot move the first cell away from the pin.
+On the notch edge, five
 slots of the grid are left empty where a pair of the block's M5 power straps
 reaches the edge.
 
@@ -104,7 +99,7 @@ along them.
 The static IR drop limit is 2% of the supply on each rail, and it is shared
 between the block and its parent, because their drops add. The block's drop
 is measured by the sign-off from its pins at the power of the workload run
-(161.9 mW at TT in all). Each of the 17 SRAM macros is charged its own Liberty
+(158.2 mW at TT in all). Each of the 17 SRAM macros is charged its own Liberty
 power plus the 3 mW that the specification gives for full access, about 7 mW
 a macro. The SRAM views are typical only, so the drop is an estimate.
 
@@ -113,12 +108,13 @@ a macro. The SRAM views are typical only, so the drop is an estimate.
    =====  ===============  =====  =================================================
    rail   drop             limit  worst point
    =====  ===============  =====  =================================================
-   VDD    0.94% (6.56 mV)  2%     projection bank P1 (``u_transform.u_proj_bank1``)
-   VSS    0.95% (6.62 mV)  2%     projection bank P1
+   VDD    1.14% (8.01 mV)  2%     ``clkbuf_sram_0`` (48.2, 98.6), a BUFx12f of the SRAM
+                                  clocks beside eigenvector bank E4
+   VSS    1.08% (7.55 mV)  2%     ``clkbuf_sram_0`` (48.2, 98.3)
    =====  ===============  =====  =================================================
 
-The worst standard cell drops 5.2 mV on either rail. The block thus leaves
-at least 1.05% of each rail to its parent. The sign-off feeds the block at every
+The worst point is a standard cell, the strongest clock buffer of the SRAM
+clocks. The block thus leaves at least 0.86% of each rail to its parent. The sign-off feeds the block at every
 M9 pin shape, so plan your grid to feed the M9 straps over their whole length,
 with as many feed points as your bumps allow.
 
@@ -141,8 +137,8 @@ synchronizer, so you need not relate the clocks in your constraints.
    clock     func      shift     uncertainty        hold       mean insertion delay at the registers
                                  (setup)            margin     (SS, TT, FF)
    ========  ========  ========  =================  =========  ==========================================
-   clk_core  709 ps    10 ns     21 ps              8 ps       236.6, 173.9, 138.8 ps
-   clk_fab   1,428 ps  10 ns     40 ps              8 ps       61.8, 45.5, 36.2 ps
+   clk_core  709 ps    10 ns     21 ps              8 ps       262.3, 193.3, 154.8 ps
+   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.9, 46.3, 36.8 ps
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
@@ -151,7 +147,7 @@ timing reports. Balance your own tree against them, because the block's port
 budgets count from that mean arrival. The Liberty views give the same latency
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin), so a
 parent timed with propagated clocks sees it without your help. The release run
-reads clk_core's mean arrival at SS 0.8 ps later (237.4 ps).
+reads clk_core's mean arrival at SS 0.3 ps later (262.6 ps).
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
@@ -191,30 +187,30 @@ BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
    =================================  ==========  ==================  ==========================
 
 The released layout meets every budget in both modes, ``ev_valid`` with
-66.0 ps of setup slack at SS. The worst slack of each interface is given
-below, from ``make timing-reports`` on the layout of commit ``6a1bc74``.
+25.1 ps of setup slack at SS. The worst slack of each interface is given
+below, from ``make timing-reports`` on the layout of commit ``8a25f69``.
 
 .. table:: Worst port slack by interface, functional mode (``make timing-reports``)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   42.9            30.2           11.9
-   slot_hold                    101.8           66.3           24.1
-   ev_ready                     123.9           146.0          78.5
-   rpt_ready                    517.6           69.6           17.8
-   rpt_* outputs                184.8           122.4          54.0
-   scan_in[15:0]                193.8           62.6           26.5
-   scan_out[15:0]               142.3           145.2          64.4
-   scan_in[16]                  861.7           25.4           10.4
-   scan_out[16]                 697.2           202.2          92.9
-   rst_core_n, rst_fab_n        184.8 (bound)   not timed      not timed
+   ev_valid, ev_data, ev_last   25.1            22.0           11.4
+   slot_hold                    102.9           62.9           24.3
+   ev_ready                     69.0            153.4          80.0
+   rpt_ready                    529.1           58.0           24.0
+   rpt_* outputs                166.6           106.7          48.8
+   scan_in[15:0]                194.7           42.1           19.1
+   scan_out[15:0]               83.2            105.6          57.8
+   scan_in[16]                  737.4           129.8          55.2
+   scan_out[16]                 657.2           246.7          113.9
+   rst_core_n, rst_fab_n        166.6 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
 The setup figure of the rpt_* outputs is the reset bound's path from
-rst_fab_n to ``rpt_valid``. In the shift mode every port has over 3.5 ns of
-setup slack at SS, and the least hold slack is 10.4 ps at FF
-(``scan_in[16]``).
+rst_fab_n to ``rpt_valid``. In the shift mode every port has over 3.4 ns of
+setup slack at SS, and the least hold slack is 11.4 ps at FF
+(``ev_data[17]``).
 
 Scan
 ----
@@ -255,8 +251,8 @@ fan-out query on the same layout with the held values lifted.
    ============================  ======  ===================================  ================================  ============================================
    exception                     mode    SDC                                  endpoints                         reason
    ============================  ======  ===================================  ================================  ============================================
-   scan_en held at 0             func    ``set_case_analysis 0``              18,140 scan-enable pins (18,096   scan shift is timed in the shift mode
-                                                                              scan flops, 44 clock gates)
+   scan_en held at 0             func    ``set_case_analysis 0``              18,773 scan-enable pins (18,096   scan shift is timed in the shift mode
+                                                                              scan flops, 677 clock gates)
    test_mode held at 0           func    ``set_case_analysis 0``              11,237 pins behind the reset      the bypass serves only in test
                                                                               synchronizers' bypass
    reset bound                   func    ``set_max_delay 1000                 11,128 from rst_core_n, 117       the resets are asynchronous, and the bound
@@ -271,7 +267,7 @@ fan-out query on the same layout with the held values lifted.
                                          each clock ``-to`` the first stages                                    one core period apart
    synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
                                          each clock ``-to`` the first stages
-   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,140 and 11,237                 shift, with the reset synchronizers bypassed
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,773 and 11,237                 shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
 The reset bound covers so many endpoints because of the test-mode bypass. In
@@ -282,11 +278,11 @@ term of the reset pin and the last stage. With test_mode at 0 that term is
 redundant, but a timer cannot see it, so it follows the reset pin through the
 gate and the whole synchronized reset net to the synchronous reset of every
 register of the domain, and the bound applies to all of those paths. Their
-slack at SS is at least 184.8 ps, at ``rpt_valid``, and 240.4 ps at the worst
-register behind rst_core_n.
+slack at SS is at least 166.6 ps, at ``rpt_valid``, and 205.5 ps behind
+rst_core_n, at ``ev_ready``.
 
-The release run counted 22,562 excepted endpoints of 74,958 for its 14
-exceptions. The timed endpoints are those of both modes (37,479 each), and the
+The release run counted 22,562 excepted endpoints of 76,130 for its 14
+exceptions. The timed endpoints are those of both modes (38,065 each), and the
 excepted figure is the sum over the exceptions that name paths, each in every
 mode in which it stands. That is 11,245 for the reset bound and 11,245 for its
 hold false path in the functional mode, and 18 for each of the two
@@ -316,8 +312,8 @@ report are the flow's own extraction of the routed layout
    =======  ======================  ==============================  ==============================  ==============================
    view     files                   made by                         checked                         not checked
    =======  ======================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (206,250 of     DRC and LVS of this copy (the
-                                    with the cells' layouts         256 masters), die box, all 158  release run passed both on the
+   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (193,651 of     DRC and LVS of this copy (the
+                                    with the cells' layouts         259 masters), die box, all 158  release run passed both on the
                                     (``scripts/merge_gds.py``)      pins with their 575 shapes and  same layout, its DRC deck on
                                                                     labels, against the DEF         107 of the die's 532 windows),
                                                                                                     and the SRAMs, which are empty
@@ -330,9 +326,9 @@ report are the flow's own extraction of the routed layout
                                                                     obstructed over the L
    Liberty  ``csic_slow.lib``,      ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
             ``csic_typical.lib``,   corner a session, from the      OpenROAD against the flat       model, and the synchronizer
-            ``csic_fast.lib``       functional constraints without  timing of the same corner: 147  bounds, which the model leaves
+            ``csic_fast.lib``       functional constraints without  timing of the same corner: 150  bounds, which the model leaves
                                     drivers                         of 150 ports within 3 ps at     out
-                                                                    SS, 148 at TT and FF
+                                                                    SS, TT and FF
    netlist  ``csic.v``              ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
                                     routed layout                   flat worst setup and hold       release run proved the routed
                                                                     slack of both modes at SS       layout's netlist equal to the
@@ -355,32 +351,12 @@ The arcs carry no on-chip variation, so apply the specification's 5% derates
 late output times came out 5% shorter than in flat timing and the early ones
 5% longer.
 
-Three input ports differ from flat timing by more than the 3.0 ps that
-``make try-views`` allows, so it fails on them. The model gives each a
-latest allowed arrival that is tighter than flat timing, and an earliest
-allowed arrival that is earlier.
-
-.. table:: Ports whose model differs from flat timing (ps)
-
-   ===============  ========================  ========================  ===================
-   port             latest arrival tighter    earliest arrival earlier  flat hold slack
-                    (SS, TT, FF)              (SS, TT, FF)              (SS, FF)
-   ===============  ========================  ========================  ===================
-   ``ev_last``      12.9, 8.6, 5.9            10.9, 7.1, 4.6            45.1, 17.5
-   ``scan_in[14]``  12.3, 8.2, 5.7            10.3, 6.7, 4.3            79.6, 36.0
-   ``ev_data[24]``  3.1, 1.6, 0.6             1.6, 0.6, none            67.5, 22.8
-   ===============  ========================  ========================  ===================
-
-The nets of ``ev_last`` and ``scan_in[14]`` run 70 and 75 µm from the pin to
-their first buffer, and the model lumps that wire into 10.3 and 9.0 fF of pin
-capacitance. ``ev_data[24]`` has a short net and misses the tolerance at SS
-only, by 0.1 ps. The setup error is on the safe side. The hold error is on
-the optimistic side, but it is smaller than each port's hold slack at every
-corner, so no budget is at risk. ``make try-views`` reports these ports as
-failures until the two long nets get a buffer beside their pins.
+Every port's time in the models lies within 2.8 ps of flat timing at SS, TT
+and FF. Each port's first buffer stands beside its pin, so the pin
+capacitance of the models is that of one buffer input and a short wire.
 
 The parasitics of the views and of the reports are the flow's own
 extraction. The sign-off extracts again, with its own settings. In the
-release run it reads the worst setup slack at SS 5.5 ps better (24.1 ps
-against 18.6 ps) and the worst hold slack at FF 0.5 ps worse (8.5 ps against
-9.0 ps).
+release run it reads the worst setup slack at SS 6.3 ps better (25.1 ps
+against 18.8 ps) and the worst hold slack at FF 0.1 ps worse (6.0 ps against
+6.1 ps).
