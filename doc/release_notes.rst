@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the first signed-off hand-off of ``csic``. It holds what
+release 1.0 held, built again from the same RTL and constraints with the
+changes below.
+
+.. table:: What the release's figures come from
+
+   ===========================  ======================================================
+   item                         source
+   ===========================  ======================================================
+   commit of the design         ``8a25f69``; later commits change documents, generated
+                                reports and ``signoff/pending``, not the design,
+                                constraints or flow
+   sign-off run                 ``make signoff`` in a fresh clone at that commit, with
+                                ``build`` linked to an empty folder (run 38)
+   verdict                      SIGNOFF PASS, 27 checks pass; every own check and the
+                                equivalence proof pass
+   figures                      ``runs/signoff.csv``, recorded by that run
+   ===========================  ======================================================
+
+The block is signed off, and ``signoff/pending`` lists nothing.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis gates the clock of registers that share an enable: 633 clock gates
+  replace the hold multiplexers of 6,771 register bits. The synthesized cells
+  fall from 98,080 to 89,598, and the L starts placement at 62.7% instead of
+  65.0%, within the specification's 62% (+/- 1.5%).
+* The stall now drives 688 enables, 633 of them the new clock gates, with
+  28.1 ps of setup slack at SS at worst.
+* Every port's first buffer stands beside its pin and is held there through
+  repair, so ``make try-views`` finds every port of the Liberty views within
+  2.8 ps of flat timing.
+* Setup at SS is +25.1 ps and hold at FF +6.0 ps in the sign-off. The IR drop
+  is 1.14% on VDD and 1.08% on VSS, at a clock buffer of the SRAM clocks.
+
+Open items
+~~~~~~~~~~
+
+* Five drawn mutants survive the bench, each explained in
+  ``doc/verification.rst``.
+* The SRAMs have typical timing and power views only, so their paths, the
+  power and the drop figures are estimates.
+* The sign-off's DRC deck runs on 107 of the die's 532 windows.
+
 Release 1.0
 -----------
 
@@ -30,7 +78,7 @@ fixed at the RTL freeze and the stage splits that closed setup added 7% of
 cell area.
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The lane accumulator adds in two halves with a registered carry, and five
   more stages are split for the clock (specification, Sizes and margins).
@@ -48,7 +96,7 @@ Changes since the RTL freeze
 * The ``ties`` bench run adds a case with four tied beams.
 
 Open items
-----------
+~~~~~~~~~~
 
 * Starting utilization of the L at 65.0% against 62% (``util-check`` and the
   utilization item of ``check-floorplan``, listed in ``signoff/pending``).
