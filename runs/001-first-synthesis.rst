@@ -22,10 +22,9 @@ Liberty area (8,413 um2). SLVT cells were 12% of the total at 32 lanes, well
 under the 35% limit.
 
 The estimate's latest path ran through the squaring in the selection unit's
-power stage::
-
-   Note: [FLOW-046] the latest path runs from u_select.sample_i[13]$_DFFE_PP_/QN
-   to u_select.u_power.upper_square_i[22]$_DFFE_PP_/D
+power stage, from ``u_select.sample_i[13]`` to
+``u_select.u_power.upper_square_i[22]`` (the log line is in
+``tools/log_excerpts.rst``).
 
 That path was shortened in the RTL before the next runs. The counts rest on an
 RTL that was still changing, and only the 32-lane build was taken further.

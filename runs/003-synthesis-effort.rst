@@ -3,11 +3,9 @@ Synthesis effort
 
 Synthesis at its high effort was tried against the default effort on the same
 RTL (f688cea, 29 lanes) and the same flow, both on 4 threads, to see whether the extra run time
-buys placed slack. It does not here: the high-effort build kept the
-medium-effort netlist, byte for byte::
-
-   Note: [FLOW-047] csic: the build of effort 2 goal balanced stands;
-   effort 3 goal balanced rates 31.4% worse
+buys placed slack. It does not here: synthesis rated its high-effort build
+31.4% worse and kept the medium-effort netlist, byte for byte (log lines in
+``tools/log_excerpts.rst``).
 
 .. table:: Placement at 29 lanes, slow corner with 5% variation
 

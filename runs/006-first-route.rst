@@ -3,10 +3,8 @@ First routes
 
 Run 11 routed the tree of run 10 (RTL at 3b04d1c). Global routing with the
 kit's 25% adjustment on every layer left 42 gcell edges over their adjusted
-capacity, 41 of them on M6 at y = 80 um over the projection banks P2 and P3,
-where M2 and M4 are blocked::
-
-   [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 42 tracks; all have free tracks.
+capacity, by 42 tracks in all, 41 of them on M6 at y = 80 um over the
+projection banks P2 and P3, where M2 and M4 are blocked.
 
 M6 and M7 now keep 10% of their tracks back instead, and the first global
 route ends without overflow. The first fill failed on the LVT rows
@@ -25,14 +23,13 @@ routed with no marker.
 
 Setup on the extracted wires missed by 10.7 ps in the south arm's first lane
 group. Two ECO rounds of repair on the extracted wires gained nothing, also
-with the area price raised to 20% a percent of period::
-
-   [INFO RSZ-9933] Room was not short (10020 um^2 free, 63.4 % of the cells):
-   further steps gained less than they cost (rows marked x).
+with the area price raised to 20% a percent of period. Room was not short
+(10,020 µm² free), but the further steps gained less than they cost (log lines
+in ``tools/log_excerpts.rst``).
 
 Run 12 also took the synthesis change that keeps the reset synchronizers
 whole. With it the synthesis estimate misses the clock by 124 ps instead of
-64 ps, synthesis stops aiming at the clock (``FLOW-042``), and the lane adders
+64 ps, synthesis stops aiming at the clock, and the lane adders
 come out as ripple chains of 13 FAx1 carries. Placement went from -13.0 to
 -39.7 ps and the routed layout from -10.7 to -26.6 ps, all on lane paths from
 the rotated element to the accumulators and holding registers. Synthesis at

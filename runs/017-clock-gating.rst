@@ -36,11 +36,11 @@ barred from layout repair. The scan stage already connects every clock gate's
 test enable to ``scan_en``, so the new gates open in shift without a change
 to the flow.
 
-.. code-block:: text
-
-   Note: [SEQ-011] module csic: 633 clock gates for 6771 bits, of which 65 keep a multiplexer;
-   no gate for 170 bits in small sets and 61 with a late or untimed enable; 4 register bits are kept
-   Note: [FLOW-040] 89615 cells, 18102 of them registers, area 21786.8; the period comes to 709 ps
+Synthesis put 633 clock gates on 6,771 bits. It kept the multiplexer of 65 of
+those bits, and gave no gate to 170 bits in small sets and 61 with a late or
+untimed enable. The netlist has 89,615 cells, 18,102 of them registers, and
+meets 709 ps with the 30 ps margin in its estimate (log lines in
+``tools/log_excerpts.rst``).
 
 Run 35 took that netlist through the clock tree first (trial settings outside
 the repository, commit ``f5e11eb`` otherwise). The equivalence check proved the

@@ -49,7 +49,7 @@ Own checks and equivalence
    slvt-check PASS: SLVT 15.0% of 99129 cells, limit 35%
    util-check PASS: 62.7% at the start of placement (target 62 +/- 1.5%)
    skew-check PASS: SS skew 34.6 ps, TT 27.5 ps, FF 28.8 ps (limit 60)
-   equivalence: eqcheck exit 0 after 81 s
+   equivalence: exit 0 after 81 s
 
 Every own check passes, so the block is signed off at ``8a25f69``. The
 ``util-check`` and ``floorplan`` rows of ``signoff/pending`` no longer cover a
