@@ -79,6 +79,43 @@ The sign-off's extraction reads the worst setup slack at SS 6.3 ps better than
 the flow's (25.1 ps against 18.8 ps) and the worst hold slack at FF 0.1 ps
 worse (6.0 ps against 6.1 ps).
 
+Timing reports of the released layout
+-------------------------------------
+
+``make timing-reports`` on the same layout (the flow's extraction, one corner
+a session) gives the summary, the worst paths, the ports and the bounds of
+each mode. The functional mode at SS and FF:
+
+.. code-block:: text
+
+   Mode func, corner SS, layout build/csic/final.def, parasitics extracted (build/csic/final.spef)
+   Endpoints 38276, failing setup 0, failing hold 0
+   Mean clock arrival of clk_core at the registers: 262.3 ps
+   path group          setup WNS  failing    setup TNS     hold WNS  failing     hold TNS
+   asynchronous            772.7        0          0.0            -        -            -
+   clk_core                 18.8        0          0.0         22.0        0          0.0
+   clk_fab                 529.1        0          0.0         54.3        0          0.0
+   path delay              166.6        0          0.0            -        -            -
+
+   Mode func, corner FF
+   clk_core                187.6        0          0.0          6.1        0          0.0
+   clk_fab                 698.9        0          0.0         17.4        0          0.0
+
+The worst clk_core setup path at SS runs in the west arm's second lane group,
+from ``element[2]`` to ``product_i[2][11]``, and the worst hold path at FF from
+``u_ingress.ev_wr_data[23]`` into eigenvector bank E2. The bounds:
+
+.. code-block:: text
+
+   Synchronizer first stages: 18 inputs, 9 bounded from clk_core, 9 from clk_fab
+   u_egress.u_level_sync.first_stage[0]$_DFF_P_/D    179.7    561.6    381.9   (SS)
+   Reset port rst_core_n: 11128 bounded endpoints, worst slack 205.5 ps at ev_ready
+   Reset port rst_fab_n: 117 bounded endpoints, worst slack 166.6 ps at rpt_valid
+
+In the shift mode the least setup slack at SS is 3,436.4 ps (clk_core) and
+the least hold slack at FF 6.1 ps, at the same input of bank E2 as in the
+functional mode.
+
 What was not checked
 --------------------
 
