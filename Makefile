@@ -8,7 +8,7 @@ BUILD_DIR ?= build/$(TOP)
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci signoff clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci signoff release clean FORCE
 
 all: final gds
 
@@ -185,6 +185,11 @@ ci:
 SIGNOFF_JOBS ?= 6
 signoff: all
 	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS)
+	$(MAKE) -k own-checks equivalence
+
+# The same with the release bars: an item still listed in signoff/pending fails
+release: all
+	$(SIGNOFF) run signoff/$(TOP).toml --release --record -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks equivalence
 
 clean:
