@@ -188,8 +188,9 @@ signoff: all
 	$(MAKE) -k own-checks equivalence
 
 # The same with the release bars: an item still listed in signoff/pending fails
+# A release compares its figures with runs/signoff.csv and records none.
 release: all
-	$(SIGNOFF) run signoff/$(TOP).toml --release --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks equivalence
 
 clean:
