@@ -355,6 +355,14 @@ Every port's time in the models lies within 2.8 ps of flat timing at SS, TT
 and FF. Each port's first buffer stands beside its pin, so the pin
 capacitance of the models is that of one buffer input and a short wire.
 
+If you time the parent flat, with the block's netlist and parasitics in place
+of the models, your own driver on the clock pins sets the slew into the
+block's tree, which can move hold slack inside the block by a few
+picoseconds. The block leaves 6.1 ps of hold slack at FF inside it (write
+data of the ingress buffer into eigenvector bank E2) and at least 9.5 ps
+between its registers, with BUFx4_ASAP7_75t_L on the clock pins
+(``make timing-reports``).
+
 The parasitics of the views and of the reports are the flow's own
 extraction. The sign-off extracts again, with its own settings. In the
 release run it reads the worst setup slack at SS 6.3 ps better (25.1 ps
