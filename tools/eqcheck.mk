@@ -50,6 +50,7 @@ define prove_equal
 	cd "$$(realpath -e $(1))"; start=$$SECONDS; status=0; \
 	eqcheck --config job.yaml 2>&1 | tee run.log || status=$$?; \
 	echo "$@: eqcheck exit $$status after $$((SECONDS - start)) s"; \
+	[ $$status -eq 0 ] || echo "$@ FAIL: exit $$status, the netlist is not proved equal to the RTL"; \
 	exit $$status
 endef
 
