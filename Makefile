@@ -158,8 +158,9 @@ picture: doc/layout.png
 
 # Floorplan and scan targets on the placed design
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-check-floorplan: $(BUILD_DIR)/place.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --start-def $(BUILD_DIR)/scan.def \
+check-floorplan:
+	$(call need_files,$(BUILD_DIR)/place.def $(BUILD_DIR)/scan.def)
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --start-def $(BUILD_DIR)/scan.def \
 	  --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Constraints and taps before routing, in every mode

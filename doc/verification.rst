@@ -3,8 +3,9 @@ Verification
 
 The design is verified against the reference model by a self-checking
 testbench, by the sign-off command's checks, and by the project's own checks
-for what that command does not measure. Every own check was run once on a bad
-input and seen to fail, as listed below.
+for what that command does not measure. Every own check fails on a bad input,
+as listed below, and all but ``try-views`` are given their bad input again at
+every whole sign-off run.
 
 Testbench
 ---------
@@ -47,31 +48,51 @@ Own checks
 .. table:: Own checks (``make own-checks``, ``make equivalence``, ``make check-floorplan``, ``make try-views``)
 
    ====================  =======================================================  ==========================================
-   check                 what it measures                                         seen to fail on
+   check                 what it measures                                         fails on (sign-off fault)
    ====================  =======================================================  ==========================================
-   ``reset-check``       four-state simulation: ev_ready, rpt_valid and the       an RTL copy with one reset removed in the
-                         report fields are never unknown after both resets        ingress, and one in the egress
-   ``scan-check``        traces the 17 chains of the layout netlist and shifts    a DEF copy with one scan enable left open,
-                         64 bits through each                                     and one with a flop bypassed
-   ``stall-slack``       setup and hold slack of every stall-driven clock-gate    a clock cut to 400 ps
-                         and SRAM enable
-   ``broadcast-check``   register stages from each eigenvector bank to every      a netlist copy with one group register fed
-                         lane group, and the setup and hold slack of each hop     from another group
-   ``slvt-check``        SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed SLVT
-   ``util-check``        cell and macro area over the L at the start of           a DEF copy with larger scan flops
-                         placement
-   ``skew-check``        core clock skew over every register and macro clock      the placed design without a clock tree,
-                         pin at SS, TT and FF                                     and a flop moved onto the clock root
-   ``check-floorplan``   utilization, keep-outs, pin sides, macro orientation,    a DEF copy with one pin moved
-                         routing layers and scan chain count of the layout
-   ``equivalence``       the layout netlist proved equal to the RTL, scan held    a netlist copy with one AO21 changed to
-                         off                                                      OA21
+   ``reset-check``       four-state simulation: ev_ready, rpt_valid and the       an RTL copy whose ingress busy flag has no
+                         report fields are never unknown after both resets        reset (``ingress_busy_reset``)
+   ``scan-check``        traces the 17 chains of the layout netlist and shifts    a DEF copy with the scan enable of one
+                         64 bits through each                                     flop left open (``scan_enable_open``)
+   ``stall-slack``       setup and hold slack of every stall-driven clock-gate    the functional SDC with clk_core at 400 ps
+                         and SRAM enable                                          (``clock_cut``)
+   ``broadcast-check``   register stages from each eigenvector bank to every      a DEF copy in which one operand register
+                         lane group, and the setup and hold slack of each hop     of a west group is fed from the same
+                                                                                  register of a south group
+                                                                                  (``operand_from_other_group``)
+   ``slvt-check``        SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed
+                                                                                  SLVT (``all_rvt_as_slvt``)
+   ``util-check``        cell and macro area over the L at the start of           a DEF copy with SDFHx4 in place of every
+                         placement                                                SDFHx1 (``larger_scan_flops``)
+   ``skew-check``        core clock skew over every register and macro clock      a DEF copy with one flop's clock pin on the
+                         pin at SS, TT and FF                                     clock root (``flop_on_clock_root``)
+   ``check-floorplan``   utilization, keep-outs, pin sides, macro orientation,    a DEF copy with eigenvector bank E0 turned
+                         routing layers and scan chain count of the layout        to S (``macro_turned``)
+   ``equivalence``       the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
+                         off                                                      the output buffer of rpt_data[0]
+                                                                                  (``inverted_report_bit``)
    ``try-views``         the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                          and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
                          a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
                          netlist, SPEF and SDC against the flat worst slacks      the fast model in place of the slow one,
-                                                                                  and the functional SDC at 720 ps
+                                                                                  and the functional SDC at 720 ps (tried
+                                                                                  once, not a sign-off fault)
    ====================  =======================================================  ==========================================
+
+The faults are ``[[fault]]`` entries of ``signoff/csic.toml``. The sign-off
+command plants each in a copy of the project and its build, runs the check
+there and on a clean copy, and passes its ``faults`` item only if the clean
+copy passes and the planted one prints the check's failure. The DEF and
+netlist edits are made by ``tests/faults/plant_def.py``, ``sed`` and
+``perl``, and the RTL fault is ``tests/faults/ingress_busy_reset.patch``. The
+checks read the build folder as it is and never start the flow, so that they
+judge the planted file itself.
+
+An earlier bad input for ``equivalence``, the first AO21x1 of the layout
+netlist changed to OA21x2, ended without a verdict after 554 s of the proof's
+600 s budget, having found no relation between the registers. The check reports that as a
+failure, as it must for an undecided proof, but the fault that runs at every
+sign-off is the inverted output, which gives a proved difference.
 
 What is not checked
 -------------------

@@ -17,6 +17,11 @@ START_DEF ?= $(BUILD_DIR)/pdn.def
 SCAN_LOG ?= $(BUILD_DIR)/scan.log
 layout_env = LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_SPEF=$(LAYOUT_SPEF) CHECK_CORNER=$(1)
 
+# Stop unless the files $(1) are there
+# The checks read whatever layout the build folder holds and never start the flow for it,
+# so that they can also be run on a planted copy of a built file.
+need_files = @for file in $(1); do [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
+
 own-checks: reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check
 
 # Control outputs known after reset, on the RTL
@@ -28,7 +33,8 @@ reset-check: $(RESET_SOURCES)
 
 # Shift through every chain of the layout's netlist
 SCAN_SOURCES = $(CHECK_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv scripts/scan_shift_tb.sv
-scan-check: $(LAYOUT_DEF) $(BUILD_DIR)/scan.def scripts/scan_chains.py scripts/scan_shift_tb.sv scripts/scan_flop_model.sv
+scan-check:
+	$(call need_files,$(LAYOUT_DEF) $(SCAN_LOG))
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(CHECK_DIR)/layout.v $(LAYOUT_TOOL) scripts/write_netlist.tcl
 	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_DIR)/layout.v $(LEF_ARGS) --scan-log $(SCAN_LOG) \
@@ -40,27 +46,32 @@ scan-check: $(LAYOUT_DEF) $(BUILD_DIR)/scan.def scripts/scan_chains.py scripts/s
 	@grep -q '^scan-check PASS' $(CHECK_DIR)/scan_check.log
 
 # Slack of every stall-driven enable at the slow corner
-stall-slack: $(LAYOUT_DEF) scripts/stall_slack.tcl scripts/layout_timing.tcl
+stall-slack:
+	$(call need_files,$(LAYOUT_DEF))
 	@mkdir -p $(CHECK_DIR)
 	$(call layout_env,SS) $(LAYOUT_TOOL) scripts/stall_slack.tcl 2>&1 | tee $(CHECK_DIR)/stall_slack.log
 
 # Broadcast stages to every lane, and their slack at the slow corner
-broadcast-check: $(LAYOUT_DEF) scripts/broadcast_stages.py scripts/broadcast_slack.tcl scripts/layout_timing.tcl
+broadcast-check:
+	$(call need_files,$(LAYOUT_DEF))
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/broadcast_stages.py --def $(LAYOUT_DEF) $(LEF_ARGS)
 	$(call layout_env,SS) $(LAYOUT_TOOL) scripts/broadcast_slack.tcl 2>&1 | tee $(CHECK_DIR)/broadcast_slack.log
 
 # Threshold flavours of the latest layout
-slvt-check: $(LAYOUT_DEF) scripts/slvt_share.py
+slvt-check:
+	$(call need_files,$(LAYOUT_DEF))
 	$(PYTHON) scripts/slvt_share.py --def $(LAYOUT_DEF) $(LEF_ARGS)
 
 # Utilization of the L at the start of placement and later
-util-check: $(START_DEF) $(LAYOUT_DEF) scripts/l_utilization.py
+util-check:
+	$(call need_files,$(START_DEF) $(LAYOUT_DEF))
 	$(PYTHON) scripts/l_utilization.py --start-def $(START_DEF) \
 	  $(addprefix --def ,$(wildcard $(LAYOUT_STAGES:%=$(BUILD_DIR)/%.def))) $(LEF_ARGS)
 
 # Core clock skew at every corner, once the tree is built
-skew-check: $(LAYOUT_DEF) scripts/clock_skew.tcl scripts/layout_timing.tcl
+skew-check:
+	$(call need_files,$(LAYOUT_DEF))
 	@mkdir -p $(CHECK_DIR)
 	failed=""; \
 	for corner in SS TT FF; do \

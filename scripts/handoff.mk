@@ -9,10 +9,6 @@ REPORT_DIR = $(BUILD_DIR)/reports/handoff
 TIMING_REPORTS = $(BUILD_DIR)/reports/timing
 report_env = LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) CHECK_CORNER=$(1)
 
-# Stop unless the files $(1) are there
-# The targets read whatever layout the build folder holds and never start the flow for it.
-need_files = @for file in $(1); do [ -s $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
-
 # Stall-driven enables, setup at SS and hold at FF
 stall-report:
 	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF))

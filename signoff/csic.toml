@@ -84,3 +84,66 @@ scheme = "other"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
 reason = "each synchronizer's clear asserts its reset net at once, by design, so that ev_ready and rpt_valid drop before the next edge; every register behind the net takes it as a synchronous reset, which is held for at least three edges and released synchronously on the third"
+
+# Own checks, each given a fault that it must catch
+[[fault]]
+name = "ingress_busy_reset"
+patch = "tests/faults/ingress_busy_reset.patch"
+command = "make reset-check"
+says = "reset-check FAIL"
+
+[[fault]]
+name = "scan_enable_open"
+build = "python3 tests/faults/plant_def.py $build/final.def --instance 'u_ingress\\.tail\\[1\\]' --pin SE --drop"
+needs = ["$build/final.def", "$build/scan.log"]
+command = "make scan-check"
+says = "scan-check FAIL"
+
+[[fault]]
+name = "clock_cut"
+build = "sed -i 's/-period 709 /-period 400 /' constraints/func.sdc"
+needs = ["$build/final.def", "$build/final.spef"]
+command = "make stall-slack"
+says = "stall-slack FAIL"
+
+[[fault]]
+name = "operand_from_other_group"
+build = "python3 tests/faults/plant_def.py $build/final.def --instance 'u_arm_west\\.g_group\\[0\\]\\.u_group\\.word\\[0\\]' --pin D --onto-pin 'u_arm_south\\.g_group\\[0\\]\\.u_group\\.word\\[0\\]' QN"
+needs = ["$build/final.def", "$build/final.spef"]
+command = "make broadcast-check"
+says = "broadcast-check FAIL"
+
+[[fault]]
+name = "all_rvt_as_slvt"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $build/final.def"
+needs = ["$build/final.def"]
+command = "make slvt-check"
+says = "slvt-check FAIL"
+
+[[fault]]
+name = "larger_scan_flops"
+build = "sed -i 's/SDFHx1_ASAP7_75t_\\([LRS]*\\) /SDFHx4_ASAP7_75t_\\1 /' $build/pdn.def"
+needs = ["$build/pdn.def", "$build/final.def"]
+command = "make util-check"
+says = "util-check FAIL"
+
+[[fault]]
+name = "flop_on_clock_root"
+build = "python3 tests/faults/plant_def.py $build/final.def --instance 'u_ingress\\.tail\\[0\\]' --pin CLK --onto-net clk_core"
+needs = ["$build/final.def", "$build/final.spef"]
+command = "make skew-check"
+says = "skew-check FAIL: SS skew"
+
+[[fault]]
+name = "macro_turned"
+build = "sed -i 's/\\(u_ev_bank0.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\\) FN ;/\\1 S ;/' $build/place.def"
+needs = ["$build/place.def", "$build/scan.def"]
+command = "make check-floorplan"
+says = "FAIL macro orientation"
+
+[[fault]]
+name = "inverted_report_bit"
+build = "perl -0pi -e 's/BUFx(\\d+)_ASAP7_75t_(\\w+)( \\w+ \\(\\.A\\(\\w+\\),\\s+\\.Y\\(rpt_data\\[0\\]\\)\\))/INVx\\1_ASAP7_75t_\\2\\3/' $build/final.v"
+needs = ["$build/final.v", "$build/synth.stages"]
+command = "make equivalence"
+says = "equivalence FAIL: exit 1,"
