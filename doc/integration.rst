@@ -15,7 +15,9 @@ whole sign-off run on it (run 38, ``runs/018-signoff.rst``).
 
 The block is signed off. ``make signoff`` from a fresh clone of ``8a25f69``
 gave SIGNOFF PASS (27 checks pass), and every own check and the equivalence
-proof passed. The sign-off's slack item passes in every mode and corner, with
+proof passed. ``make release`` from a fresh clone of ``936da42`` (run 42)
+passed again under the release bars, on the same layout and with the same
+figures. The sign-off's slack item passes in every mode and corner, with
 25.1 ps of setup slack at SS and 6.0 ps of hold slack at FF, and every port
 meets its budget. The static IR drop of the block is 1.14% on VDD and 1.08% on
 VSS, within the limit of 2%, and the L starts placement at 62.7% utilization

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 holds the layout of release 1.1, unchanged, signed off again
+under the sign-off's release bars and with a planted fault for every own
+check.
+
+.. table:: What the release's figures come from
+
+   ===========================  ======================================================
+   item                         source
+   ===========================  ======================================================
+   commit of the design         ``8a25f69``, as in release 1.1
+   commit of the sign-off       ``936da42``; later commits change documents only
+   sign-off run                 ``make release`` in a fresh clone at ``936da42``, with
+                                ``build`` linked to an empty folder (run 42)
+   verdict                      SIGNOFF PASS under the release bars, 29 checks pass,
+                                9 of 9 planted faults caught; every own check and the
+                                equivalence proof pass
+   figures                      equal to ``runs/signoff.csv`` as run 38 recorded it,
+                                16 of 16 recorded figures
+   ===========================  ======================================================
+
+The block is signed off, and ``signoff/pending`` lists nothing.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make release`` runs the whole sign-off under its release bars, under which
+  any item still listed in ``signoff/pending`` fails.
+* ``signoff/csic.toml`` lists a fault for each own check, from a dropped RTL
+  reset to an inverted output bit, and the sign-off plants each one in a copy
+  of the project at every whole run (``doc/verification.rst``).
+* The own checks read the build folder as it is and no longer start the flow.
+* Three more draws of the DRC deck's windows found no judged marker, so about
+  240 of the die's 532 windows have now been checked.
+* The integration notes give the hold slack that the block leaves inside it
+  for a parent timed flat.
+
+Open items
+~~~~~~~~~~
+
+* Five drawn mutants survive the bench, each explained in
+  ``doc/verification.rst``.
+* The SRAMs have typical timing and power views only, so their paths, the
+  power and the drop figures are estimates.
+* The sign-off's DRC deck runs on 107 of the die's 532 windows a run, and
+  about 292 windows have never been checked by it.
+
 Release 1.1
 -----------
 

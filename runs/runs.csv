@@ -37,3 +37,7 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 36,017-clock-gating,04ca5b0 + port nets held,place,20.8,0.0,-5.4,,,,89615,31808,"port nets held against repair: no change, seven ports keep the placer's buffers 60 to 124 um inside"
 37,017-clock-gating,8a25f69,final,18.8,0.0,6.1,0,0,24442,89615,31808,"placer's port buffers removed before port buffering: every port within 2.8 ps of its model; own checks pass, util-check 62.7%"
 38,018-signoff,8a25f69,final,25.1,0.0,6.0,0,0,24442,89598,31808,"make signoff from a fresh clone: SIGNOFF PASS, 27 pass; every own check passes and equivalence is proved: signed off"
+39,019-release-bars,06a28d6,final,25.1,0.0,6.0,0,0,24442,89598,31808,"make release in a fresh clone: SIGNOFF PASS under the release bars, 28 pass, 16 of 16 figures equal run 38's record; own checks and equivalence pass"
+40,019-release-bars,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 2, 3 and 4: 0 judged markers in each draw, about 240 of 532 windows over four draws"
+41,019-release-bars,936da42,final,,,,,,,,,"signoff --only faults: 7 of 9, two faults expected strings that make echoes; then 9 of 9 in 616 s"
+42,019-release-bars,936da42,final,25.1,0.0,6.0,0,0,24442,89598,31808,"make release from a fresh clone with nine planted faults: SIGNOFF PASS, 29 pass; every own check and equivalence pass"
