@@ -35,8 +35,8 @@ Changes since release 1.1
   reset to an inverted output bit, and the sign-off plants each one in a copy
   of the project at every whole run (``doc/verification.rst``).
 * The own checks read the build folder as it is and no longer start the flow.
-* Three more draws of the DRC deck's windows found no judged marker, so about
-  240 of the die's 532 windows have now been checked.
+* Five more draws of the DRC deck's windows found no judged marker, so about
+  274 of the die's 532 windows have now been checked.
 * The integration notes give the hold slack that the block leaves inside it
   for a parent timed flat.
 
@@ -48,7 +48,7 @@ Open items
 * The SRAMs have typical timing and power views only, so their paths, the
   power and the drop figures are estimates.
 * The sign-off's DRC deck runs on 107 of the die's 532 windows a run, and
-  about 292 windows have never been checked by it.
+  about 258 windows have never been checked by it.
 
 Release 1.1
 -----------

@@ -1,4 +1,4 @@
-Runs 39 to 42: the release bars, wider DRC draws and planted faults
+Runs 39 to 43: the release bars, wider DRC draws and planted faults
 ===================================================================
 
 Release 1.1 was marked on run 38, a whole sign-off without the release bars.
@@ -56,12 +56,15 @@ with their own ``--out`` checked the released layout again:
    2       2,267 s     0              105,342 in 13 rules
    3       2,459 s     0              110,636 in 15 rules
    4       2,450 s     0              108,311 in 15 rules
+   5       1,910 s     0              106,355 in 15 rules (run 43)
+   6       1,846 s     0              104,523 in 14 rules (run 43)
    ======  ==========  =============  ====================================
 
-Matched by the centres of their clipped layouts to 2 µm, the four draws
-together cover about 240 of the 532 windows, not 428, because the draws
+Matched by the centres of their clipped layouts to 2 µm, the first four
+draws together cover about 240 of the 532 windows, not 428, because the draws
 overlap more than uniform draws would (45 windows are common to the first
-two). The rest of the die is still unchecked by the deck.
+two). Run 43 drew seeds 5 and 6 after run 42, and the six draws cover about
+274 windows. The other 258 or so are still unchecked by the deck.
 
 Run 41: a fault for each own check
 ----------------------------------
@@ -151,7 +154,7 @@ this project, as in run 38.
 What was not checked
 --------------------
 
-The DRC deck has now judged about 240 of the die's 532 windows over four
+The DRC deck has now judged about 274 of the die's 532 windows over six
 draws, and the markers in the rules that stock blocks also break are not
 judged. ``try-views`` has no planted fault, since it needs the views and the
 timing reports built first. The SRAMs have typical timing and power views only,
