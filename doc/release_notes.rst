@@ -47,8 +47,11 @@ Open items
   ``doc/verification.rst``.
 * The SRAMs have typical timing and power views only, so their paths, the
   power and the drop figures are estimates.
-* The sign-off's DRC deck runs on 107 of the die's 532 windows a run, and
-  about 258 windows have never been checked by it.
+* The sign-off's DRC deck runs on 107 of the die's 532 windows a run. With
+  the eight draws made after this release was marked (runs 44 and 45), it
+  has judged about 294 of the L's 406 windows and reaches no more. The 112
+  windows that it never drew lie mostly over the SRAM macros
+  (``runs/020-drc-draws.rst``).
 
 Release 1.1
 -----------

@@ -42,3 +42,5 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 41,019-release-bars,936da42,final,,,,,,,,,"signoff --only faults: 7 of 9, two faults expected strings that make echoes; then 9 of 9 in 616 s"
 42,019-release-bars,936da42,final,25.1,0.0,6.0,0,0,24442,89598,31808,"make release from a fresh clone with nine planted faults: SIGNOFF PASS, 29 pass; every own check and equivalence pass"
 43,019-release-bars,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 5 and 6: 0 judged markers in each, about 274 of 532 windows over six draws"
+44,020-drc-draws,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 7 to 10: 0 judged markers in each, 23 new windows"
+45,020-drc-draws,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 11 to 14: 0 judged markers in each, 5 new windows; the draws reach about 294 of the L's 406 windows"
