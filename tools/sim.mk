@@ -12,3 +12,6 @@ sim_arguments = -f $(1)
 
 # Layout reading and timing, one Tcl script a session
 LAYOUT_TOOL = laypnr -exit -no_splash -threads $(CHECK_THREADS)
+
+# Text of the simulator's report of a failed assertion
+SIM_ASSERTION_FAILED = [ProcAssertFail]

@@ -40,6 +40,13 @@ set_free_period -margin 30 -least 709
 # scan_en, as for the gates that the RTL instantiates.
 set_clock_gating -cells ICGx2_ASAP7_75t_R
 
+# Keep the hold multiplexers of registers added by a functional ECO
+# An ECO puts its new flops on an existing ungated clock leaf, so a new gate would
+# have no place in the frozen clock tree.
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+  set_clock_gating -except $::env(SYNTH_UNGATED)
+}
+
 # Read the design, at the RTL's own size unless LANES is given
 set options [list -top $top -include $::env(RTL_INCLUDE)]
 if {$::env(LANES) ne ""} {
