@@ -260,6 +260,11 @@ module csic_select (
   assign walk_addr = 8'(walk_row * n3) + {3'd0, basis_of(basis, walk_layer, walk_col)};
   assign walk_global = layer_base(walk_layer, wide) + {1'b0, walk_index};
 
+  // Check the basis index of the walk while candidates are issued
+  // Mv is at most 10, so a column stays below 10 and the entry inside the 40 stored.
+  always @(posedge gclk)
+    walk_basis_index: assert (rst || stall || issue_state == ISSUE_IDLE || walk_col < 4'd10);
+
   always_comb begin
     walk_item = '0;
     walk_item.valid = 1'b1;
@@ -525,6 +530,12 @@ module csic_select (
   assign read_global = (issue_state == ISSUE_EMIT) ? walk_global : lookup_global;
   assign flag_read = flags[read_global];
 
+  // Check the flag index in every cycle that takes the flag
+  // The emit scan takes it in ISSUE_EMIT, and bus_flag whenever pipe[7] is valid.
+  // Reset cycles are left out because the state is unknown until the first reset edge.
+  always @(posedge gclk)
+    flag_index: assert (rst || stall || (issue_state != ISSUE_EMIT && !pipe[7].valid) || read_global < FLAGS);
+
   always_ff @(posedge gclk) begin
     if (rst)
       bus <= '0;
@@ -685,6 +696,11 @@ module csic_select (
   assign bitmap_window = padded_flags[{bitmap_byte, 3'd0} +: 16];
   assign bitmap_order = {<<{bitmap_window}};
 
+  // Check that the window ends inside the padded flags while a bitmap field is sent
+  always @(posedge gclk)
+    bitmap_window_index: assert (rst || stall || field_state != FIELD_BITMAP || !selected
+                                 || {bitmap_byte, 3'd0} + 16 <= FLAGS + 16);
+
   always_comb begin
     fixed_valid = 1'b0;
     fixed_width = 5'd0;
@@ -730,6 +746,14 @@ module csic_select (
       end
     endcase
   end
+
+  // Check the basis index while a basis field is sent
+  always @(posedge gclk)
+    field_basis_index: assert (rst || stall || field_state != FIELD_BASIS || field_item < 4'd10);
+
+  // Check the beam index while a beam field is sent
+  always @(posedge gclk)
+    beam_field_index: assert (rst || stall || field_state != FIELD_BEAM || 4 * field_item + 4 <= 24);
 
   // Step through the fields, each waiting for the step that makes it
   always_ff @(posedge gclk) begin
