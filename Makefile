@@ -152,8 +152,8 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
 gds: $(BUILD_DIR)/final.gds
 
 # Picture of the layout for the README
-doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
-	LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/picture.log
+doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
+	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@
 picture: doc/layout.png
 
 # Floorplan and scan targets on the placed design
