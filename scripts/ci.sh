@@ -82,11 +82,22 @@ for target in final route cts; do
   fi
 done
 
-# Model, bench, coverage and mutants beside the flow
+# Model, bench, coverage and mutants beside the flow, for release 1.2 and for the ECO's
+# patched copy of the sources
 start model python3 -m pytest -q model
 start function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
   --out build/signoff/ci-function
+step eco1-source make eco1-source
+start eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q model'
+start eco1-function signoff run signoff/csic_eco1.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
+  --out build/signoff/ci-eco1-function
 step flow make "$flow_target"
+
+# The ECO on the routed layout, through detailed routing and extraction
+if [ "$flow_target" = final ]; then
+  step eco1-flow make eco1-final
+  step eco1-equivalence make eco1-equivalence
+fi
 
 # Checks of the placed and routed design
 # Only steps that build nothing run beside others, since two make calls on one build

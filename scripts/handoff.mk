@@ -7,6 +7,8 @@ REPORT_DEF ?= $(BUILD_DIR)/final.def
 REPORT_SPEF ?= $(BUILD_DIR)/final.spef
 REPORT_DIR = $(BUILD_DIR)/reports/handoff
 TIMING_REPORTS = $(BUILD_DIR)/reports/timing
+STALL_REPORT ?= doc/stall_report.rst
+BROADCAST_REPORT ?= doc/broadcast_report.rst
 report_env = LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) CHECK_CORNER=$(1)
 
 # Stall-driven enables, setup at SS and hold at FF
@@ -19,7 +21,7 @@ stall-report:
 	    2>&1 | tee $(REPORT_DIR)/stall.$$corner.log || failed="$$failed $$corner"; \
 	done; \
 	$(PYTHON) scripts/report_tables.py stall --setup $(REPORT_DIR)/stall.SS.tsv --hold $(REPORT_DIR)/stall.FF.tsv \
-	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/stall_report.rst; \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out $(STALL_REPORT); \
 	if [ -n "$$failed" ]; then echo "stall-report: the check failed at$$failed"; exit 1; fi
 
 # Broadcast stages to every lane from every bank, and the slack of each hop
@@ -35,7 +37,7 @@ broadcast-report:
 	done; \
 	$(PYTHON) scripts/report_tables.py broadcast --stages $(REPORT_DIR)/broadcast.json \
 	  --setup $(REPORT_DIR)/broadcast.SS.tsv --hold $(REPORT_DIR)/broadcast.FF.tsv \
-	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out doc/broadcast_report.rst; \
+	  --layout $(REPORT_DEF) --spef $(REPORT_SPEF) --out $(BROADCAST_REPORT); \
 	if [ -n "$$failed" ]; then echo "broadcast-report: the check failed at $$failed"; exit 1; fi
 
 # Summary, worst paths, ports and bounds of each mode at SS and FF, one corner a session
