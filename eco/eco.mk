@@ -87,8 +87,8 @@ ECO_CHECK_VARIABLES = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCL
 eco1-checks:
 	$(MAKE) -k own-checks $(ECO_CHECK_VARIABLES)
 
-# The release's synthesis stages serve as hints, since the ECO layout keeps the release's
-# names everywhere but in the new cones.
+# The stages of the ECO's resynthesis serve as hints. With the release's stages the proof
+# ended without an answer.
 eco1-equivalence:
 	$(MAKE) equivalence $(ECO_CHECK_VARIABLES) EQCHECK_STAGES=$(ECO_DIR)/synth.stages
 

@@ -142,6 +142,12 @@ command = "make check-floorplan"
 says = "FAIL macro orientation"
 
 [[fault]]
+name = "beam_index_past_end"
+build = "sed -i '/field_item == {1.b0, beams} - 4.d1) begin/s/ - 4.d1)/)/' rtl/select/csic_select.sv"
+command = "make select-assertions"
+says = "select-assertions FAIL"
+
+[[fault]]
 name = "inverted_report_bit"
 build = "perl -0pi -e 's/BUFx(\\d+)_ASAP7_75t_(\\w+)( \\w+ \\(\\.A\\(\\w+\\),\\s+\\.Y\\(rpt_data\\[0\\]\\)\\))/INVx\\1_ASAP7_75t_\\2\\3/' $build/final.v"
 needs = ["$build/final.v", "$build/synth.stages"]
