@@ -109,3 +109,25 @@ eco1-lef-pins:
 eco1-reports:
 	$(MAKE) stall-report broadcast-report BUILD_DIR=$(ECO_DIR) \
 	  STALL_REPORT=doc/stall_report_eco1.rst BROADCAST_REPORT=doc/broadcast_report_eco1.rst
+
+# Worst paths into the changed registers and through the new cells, at SS and FF
+.PHONY: eco1-paths
+eco1-paths:
+	$(call need_files,$(ECO_DIR)/final.def $(ECO_DIR)/final.spef)
+	@mkdir -p $(ECO_DIR)/checks
+	for corner in SS FF; do \
+	  LAYOUT_DEF=$(ECO_DIR)/final.def LAYOUT_SPEF=$(ECO_DIR)/final.spef CHECK_CORNER=$$corner \
+	    $(LAYOUT_TOOL) eco/paths.tcl 2>&1 | tee $(ECO_DIR)/checks/paths_$$corner.log; \
+	done
+
+# Pictures of the ECO layout: the whole die with the ECO's cells in black, and the window
+ECO_CELLS := ^(eco1_|u_ingress\.n_tw)
+ECO_PICTURE_FRAME := 95 30 135 60
+.PHONY: eco1-picture
+eco1-picture: doc/layout_eco1.png runs/021-eco-window.png
+doc/layout_eco1.png: $(ECO_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
+	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@ \
+	  --highlight '$(ECO_CELLS)' --highlight-label "twiddle check ECO"
+runs/021-eco-window.png: $(ECO_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
+	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@ \
+	  --highlight '$(ECO_CELLS)' --highlight-label "twiddle check ECO" --frame $(ECO_PICTURE_FRAME) --width 600

@@ -117,6 +117,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--highlight", help="pattern of instance names drawn in black on top, such as an ECO's cells")
+    parser.add_argument("--highlight-label", default="new cells")
+    parser.add_argument("--frame", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
     args = parser.parse_args()
 
     print(f"picture: reading {args.def_file}")
@@ -143,6 +147,7 @@ def main():
     panel_shapes = layer("#ffffff")
     other_shapes = layer(OTHER[1])
     unit_shapes = [layer(color) for _text, _pattern, color in UNITS]
+    highlight_shapes = layer(INK)
     macro_shapes = layer(MACRO_FILL)
     outline = layer(INK, fill=False)
     ink = layer(INK)
@@ -160,6 +165,7 @@ def main():
 
     # Place the cells and macros
     regions = [db.Region() for _unit in UNITS + [OTHER]]
+    highlighted = 0
     for name, master_name in layout.components.items():
         if is_physical(master_name):
             continue
@@ -173,6 +179,9 @@ def main():
             text(macro_label(name), box.center().x, box.center().y, 4.0, centered=True)
         else:
             regions[units.get(name, -1)].insert(box.to_itype(picture.dbu))
+            if args.highlight and re.search(args.highlight, name):
+                highlight_shapes.insert(box)
+                highlighted += 1
 
     # Close the gaps of fillers narrower than a pixel, so that each unit reads as an area
     gap = round(0.4 / picture.dbu)
@@ -192,6 +201,9 @@ def main():
     pitch = 6.0
     entries = [(label, shapes) for (label, _pattern, _color), shapes in zip(UNITS, unit_shapes)]
     entries += [(OTHER[0], other_shapes), ("SRAM macro", macro_shapes)]
+    if args.highlight:
+        entries.append((args.highlight_label, highlight_shapes))
+        print(f"picture: {highlighted:6d} cells  {args.highlight_label}")
     notes = ["E eigenvector, P projection, T coefficient", "BP beam power, TW twiddle, RM report", "EF egress FIFO"]
     x = middle_x + 8
     y = top_edge - 6
@@ -225,6 +237,8 @@ def main():
         properties.width = 1 if fill else 2
         view.insert_layer(view.end_layers(), properties)
     frame = db.DBox(left, bottom, right, top_edge).enlarged(1.0, 1.0)
+    if args.frame:
+        frame = db.DBox(*args.frame)
     height = round(args.width * frame.height() / frame.width())
     view.save_image_with_options(args.png, args.width, height, 1, 2, 0, frame, False)
     print(f"picture: wrote {args.png}, {args.width} x {height} pixels")
