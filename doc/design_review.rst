@@ -6,6 +6,8 @@ and a second time by reading the plan alone for reset, flush and ownership
 hazards. Each finding below was shown with a concrete failing case. The fix is
 now part of the specification, and the last column names the bench run
 (``tb/csic_tb.sv``, by its ``+test=`` name) or the flow run that covers it.
+The routed layout, release 1.2 and the change of release 1.3 were reviewed
+later in the same form.
 
 First review
 ------------
@@ -103,3 +105,56 @@ requirements once more.
           report_cycles for an RTL change                               every RTL change
    =====  ==================================================  ========  ===================================================  =======================================
 
+Review of release 1.2
+---------------------
+
+Release 1.2, as signed off, was read against the requirements once more, with
+its layout, reports and documents.
+
+.. table:: Findings of the review of release 1.2
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   R4-1   each reset synchronizer's test bypass is one        minor     none in release 1.3, because the frozen design       open until the base layout is built
+          OA222, whose consensus term carries the reset pin             stays as it is; when the base layout is built        again; the bounds report of
+          into every synchronous reset of its domain, so                again, a bypass made so that no consensus term       ``make timing-reports`` counts the
+          the 1,000 ps reset bound covers 11,245 endpoints              forms leaves the bound on the synchronizers alone    endpoints
+          and not the synchronizers alone; the integration
+          notes state this correctly
+   R4-2   synthesis warns that three reads in coefficient     minor     immediate assertions in the RTL beside the three     ``make select-assertions``, which runs
+          selection can pass the end of a vector:                       reads and beside both uses of ``basis_of``, whose    them in every bench run; the bench
+          ``flags[read_global]``,                                       read synthesis warns of too; synthesis ignores       in sign-off runs them as well
+          ``padded_flags[{bitmap_byte, 3'd0} +: 16]`` and               them, so the layout is unchanged
+          ``gsel_beam[4 * field_item +: 4]``
+   R4-3   the README's picture showed the outline and the     minor     the placed standard cells are drawn as well,         ``make picture``
+          macros only                                                   colored by unit
+   =====  ==================================================  ========  ===================================================  =======================================
+
+Review of the twiddle table length check
+----------------------------------------
+
+The change of release 1.3, the twiddle table length check made as an ECO on
+release 1.2's layout, was reviewed in the same way as the plan.
+
+.. table:: Findings of the review of the change
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   CR1-1  a twiddle packet longer than N3 (70 beats at        serious   the check is stated as a change of the interface,    the patched ``unknown`` run, and new
+          N3 = 6 in ``unknown``) gave a correct report in               which asks for exactly N3 data beats; equality is    cases of 0, N3 − 1, N3, N3 + 1 and more
+          release 1.2 and is refused with status 3 by the               kept, because a longer table was made for a          than 64 twiddle beats
+          check                                                         larger N3; n_tw saturates at 20; the expected
+                                                                        output of ``unknown`` changes in the patch
+   CR1-2  the released layout has a filler or decap on        serious   fillers and decaps are taken out of a window         the ECO sign-off's frozen check and its
+          every free site, so the new cells had nowhere to              beside the ingress and put back after placement;     cells_added, cells_removed and
+          go, and every removed gate failed the frozen                  the except list names the removed gates with the     cells_moved goals
+          placement check                                               reason; the placement item does not count fill
+                                                                        cells, so the window's fillers are listed in the
+                                                                        ECO's build folder instead
+   CR1-3  the new flops are new sinks of the clock tree,      serious   the new flops are named in the except list, hang     the ECO sign-off's frozen and slack
+          which the frozen clock tree check refuses                     on an ungated leaf and take hold multiplexers        checks, and ``skew-check`` and
+                                                                        instead of a new clock gate; skew, stall-enable      ``stall-slack`` on the ECO layout
+                                                                        slack and FF hold are measured again
+   =====  ==================================================  ========  ===================================================  =======================================

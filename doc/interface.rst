@@ -4,7 +4,9 @@ Interface
 This page defines what you see at the ports of ``csic``: the ports, the
 packets of the eigenvector stream, the report words, and the outcome wherever
 two requests meet on one resource. The arithmetic behind the report is in the
-specification (``doc/specification.rst``).
+specification (``doc/specification.rst``). The page describes release 1.3,
+which adds a length check of the twiddle table to release 1.2. The last
+section lists where release 1.2 behaves otherwise.
 
 Ports
 -----
@@ -69,19 +71,34 @@ Configuration packet
   configuration.
 
 Twiddle packet
-  The header and then one beat for each twiddle k = 0, 1, ..., with wi in bits
-  13:0 and wq in bits 27:14 of beat k. Beats after the 64th are discarded. The
-  engine does not check the count against N3. Twiddles persist until
-  overwritten and are not cleared by a reset.
+  The header and then one data beat for each twiddle k = 0, 1, ..., with wi in
+  bits 13:0 and wq in bits 27:14 of beat k. The packet must carry exactly N3
+  data beats for the configuration that uses it. The engine counts the data
+  beats of the last twiddle packet that it accepted, up to 20, and refuses a
+  report when the count differs from N3 (see Eigenvector packet). A header
+  with ev_last high gives a count of 0. The first 64 beats are written to the
+  twiddle memory and later beats are discarded, which the ports cannot show,
+  because a packet that long is always refused. The memory keeps its entries
+  through both resets, but a core reset clears the count (see Core reset
+  alone).
 
 Eigenvector packet
   The header and then N3·v·P/2 data beats, in the order s = t·v + l, and within
   s the words w = 0 to P/2−1. Beat w of s carries element 2w in bits 31:0 (I in
-  15:0, Q in 31:16) and element 2w+1 in bits 63:32. The report starts when the
-  last data beat, with ev_last high, is accepted. If ev_last comes before that
-  beat or does not come with it, the engine sends an error report with status 2
-  at the packet's ev_last, and the configuration stays. Without a configuration
-  the packet is accepted and discarded, and no report is sent.
+  15:0, Q in 31:16) and element 2w+1 in bits 63:32. When the beat with ev_last
+  high is accepted and a configuration is in force, the engine decides in this
+  order:
+
+  #. If ev_last came before the last data beat or did not come with it, the
+     engine sends an error report with status 2.
+  #. Otherwise, if the twiddle count differs from the configuration's N3, the
+     engine sends an error report with status 3 in place of the report.
+  #. Otherwise the report starts.
+
+  The configuration and the twiddle count stay as they are in every case, and
+  ev_ready stays low until the last word of the report or error report is
+  confirmed at the port. Without a configuration the packet is accepted and
+  discarded, no report is sent, and the twiddle count is not looked at.
 
 Beats after the first of a configuration packet, and every beat of a packet of
 unknown type, are discarded up to ev_last.
@@ -103,7 +120,8 @@ word of a report carries the configuration's tag on rpt_tag.
    ======  ===========  ==================================================================
    31:30   rank − 1     v − 1 (for status 1, the packet's field)
    29:22   knz          kept coefficients over all layers, 0 in an error report
-   21:20   status       0 report, 1 configuration rejected, 2 eigenvector packet length
+   21:20   status       0 report, 1 configuration rejected, 2 eigenvector packet length,
+                        3 twiddle table length
    19:10   length       Part 2 length in bits, 0 in an error report
    9:0     zero
    ======  ===========  ==================================================================
@@ -131,6 +149,16 @@ Where requests meet
    next configuration or twiddle packet during      not accepted until the report ends, so it never changes the
    a report                                         report in progress; reports leave in the order of their packets
    two configuration packets in a row               the later one is used
+   configuration without a new twiddle packet       the twiddle count is kept, so the table serves the configuration
+                                                    if its N3 equals the count; under another N3 every eigenvector
+                                                    packet gets an error report with status 3 until a twiddle packet
+                                                    of N3 data beats is accepted
+   twiddle packet before or after the               the order is free; the count is compared with N3 only when an
+   configuration packet                             eigenvector packet ends
+   two twiddle packets before a report              the later one sets the count, and its beats overwrite the
+                                                    earlier entries from k = 0
+   wrong length and wrong twiddle count on one      one error report, with status 2
+   eigenvector packet
    stall against an SRAM read in flight             no word is lost or repeated; the report is the same as without
                                                     the stall, only later
    stall against egress                             the FIFO read side and the egress registers never stall, so words
@@ -149,15 +177,19 @@ Core reset alone
   low until three clk_core edges after it rises. The report in progress is
   abandoned. If the fabric side has sent part of it, the next word at the port
   is the abort word. Words of the report that were in the FIFO and not yet sent
-  are dropped. After the reset the engine has no configuration, and the first
-  beat offered in the first cycle in which ev_ready is high again is accepted.
+  are dropped. After the reset the engine has no configuration and the twiddle
+  count is 0. The twiddle memory keeps its entries, but no report can use them
+  until the next twiddle packet, and an eigenvector packet under a new
+  configuration gets an error report with status 3 until then. The first beat
+  offered in the first cycle in which ev_ready is high again is accepted.
 
 Fabric reset alone
   No handshake on rpt_* completes while the fabric side is in reset. The words
   in the FIFO are dropped, and the report whose last word was not yet
   confirmed is sent again from its Part 1 word once the flush ends. A report
   that was complete at the port is not sent again. The core keeps processing
-  meanwhile and may stall on the full report path, but never loses data.
+  meanwhile and may stall on the full report path, but never loses data. The
+  configuration and the twiddle count stay as they are.
 
 Throughput
 ----------
@@ -166,3 +198,28 @@ A full-configuration report (32 ports, rank 4, N3 = 19, pc 6) takes at most
 32,000 clk_core cycles from its first accepted beat to its last accepted
 report word, with ev_valid and rpt_ready held high. The engine takes one
 report at a time.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds the length check of the twiddle table. Ports, pins, clocks
+and latency are those of release 1.2, and so is every report whose twiddle
+packet had exactly N3 data beats. Where release 1.2 behaves otherwise, the
+table gives its behavior.
+
+.. table:: Release 1.2 where it differs
+
+   ==========================  ============================================================
+   item                        release 1.2
+   ==========================  ============================================================
+   twiddle packet              any number of data beats; the report used entries 0 to N3−1,
+                               whatever packet had written them, and a packet of more than
+                               64 beats still gave a report
+   eigenvector packet          with the right length and a configuration in force, the
+                               report always starts
+   Part 1 word                 status 0 to 2 only
+   core reset alone            the twiddle entries stay in use after the reset, with no new
+                               twiddle packet
+   configuration without a     a configuration with another N3 gives a report made with the
+   new twiddle packet          old table, and nothing at the ports shows it
+   ==========================  ============================================================

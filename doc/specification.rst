@@ -139,8 +139,9 @@ Projections for the transform
 Transform
   Twiddle k is tw[k] = (wi, wq), two signed 14-bit values loaded by the
   twiddle packet. The sender loads wi = round(4096·cos(2πk/N3)) and
-  wq = round(−4096·sin(2πk/N3)), but the engine uses whatever was loaded. For
-  each layer, row r and basis f = 0 to N3−1:
+  wq = round(−4096·sin(2πk/N3)), but the engine uses whatever was loaded. It
+  makes a report only when the last twiddle packet had exactly N3 twiddles
+  (see Ingress). For each layer, row r and basis f = 0 to N3−1:
 
   - acc = Σt p[r][t]·tw[(f·t) mod N3], as a complex product
     (pi·wi − pq·wq, pi·wq + pq·wi), summed exactly;
@@ -267,7 +268,8 @@ Units and data flow
    ==============================  =======================  ================================================
    ingress                         ``rtl/ingress``          skid buffer at the pins, packet parser,
                                                             configuration check and derived sizes,
-                                                            eigenvector and twiddle writes
+                                                            eigenvector and twiddle writes, twiddle
+                                                            count
    sequencer and stall             ``rtl/control``          passes, layer loop, report hand-off; one stall
                                                             cause register for each floorplan region
    beam search                     ``rtl/beam``             eigenvector banks, broadcast tree, lanes,
@@ -284,9 +286,10 @@ Units and data flow
 
 A report runs in this order:
 
-#. The ingress takes the configuration packet, an optional twiddle packet and
-   the eigenvector packet. Processing starts after the last eigenvector beat is
-   written, so the engine never reads an element ahead of its write.
+#. The ingress takes the configuration packet, a twiddle packet unless the
+   last one already had N3 twiddles, and the eigenvector packet. Processing
+   starts after the last eigenvector beat is written, so the engine never reads
+   an element ahead of its write.
 #. Pass 1 takes the beams in blocks of ``LANES``. The loop order is beam block,
    then s = t·v + l, then polarization, then element. The broadcast delivers one
    element a cycle to every lane, and each lane rotates it by its own phase and
@@ -318,6 +321,72 @@ ev_ready stays low from the last eigenvector beat of a report until that
 report's last word is confirmed, so the next report's packets can overwrite
 neither the eigenvectors, the twiddles, the configuration nor the projections
 of a report in progress.
+
+Ingress
+~~~~~~~
+
+The ingress holds up to two beats in a buffer at the pins and parses packets
+from the head of that buffer. A beat is taken from the buffer only in a cycle
+in which the stall is low, so every register below holds during a stall. After
+a configuration header the parser waits three unstalled cycles, in which the
+ingress decodes the geometry and the parameter combination, derives the sizes and
+checks the legal set. Twiddle beats are written to the twiddle memory at
+address k, and eigenvector beats to the eigenvector banks at word 16·s + w.
+
+.. table:: Ingress registers
+
+   ==========  ====  =====  ======================================================================
+   register    bits  reset  update
+   ==========  ====  =====  ======================================================================
+   cfg_valid   1     0      cleared when a configuration header is taken, and set three
+                            unstalled cycles later if the configuration is legal
+   n_tw        5     0      set to 0 when a twiddle header is taken, with or without ev_last;
+                            incremented for each twiddle data beat taken until it reaches 20,
+                            where it stays
+   twiddle     7     0      set to 0 when any header is taken; incremented for each twiddle data
+                            beat taken until it reaches 64, after which beats are not written
+   busy        1     0      set at the last beat of an eigenvector packet taken with a
+                            configuration in force, and when a configuration is rejected; cleared
+                            when the packer confirms the last word of the report or error report
+   ==========  ====  =====  ======================================================================
+
+The reset is the core reset. The fabric reset does not reach the ingress, so
+the configuration and n_tw stay through it. ev_ready is low while busy is set.
+n_tw stops at 20 because no legal N3 is larger than 19, so every longer table
+is refused alike. A table of more than 64 beats, whose later beats are not
+written, is therefore always refused.
+
+The ingress starts the sequencer with one of two registered pulses,
+report_start or error_start with a status, in the cycle after the event that
+decides between them.
+
+.. table:: Ingress outcomes
+
+   ================================================  ============  ======
+   event                                             output        status
+   ================================================  ============  ======
+   configuration rejected, three cycles after its    error_start   1
+   header
+   last beat of an eigenvector packet of the wrong   error_start   2
+   length, with a configuration in force
+   last beat of an eigenvector packet of the right   error_start   3
+   length, with a configuration in force, n_tw ≠ N3
+   last beat of an eigenvector packet of the right   report_start  0
+   length, with a configuration in force, n_tw = N3
+   eigenvector packet without a configuration        none          none
+   ================================================  ============  ======
+
+Status 3 is given only to a packet of the right length, so a packet of the
+wrong length gets status 2 whatever n_tw holds. On error_start the sequencer
+has the packer send the Part 1 word alone, as the interface description
+defines it. n_tw is kept after every outcome, and the configuration after
+every outcome but a rejection.
+
+Release 1.2 has no n_tw. In it an eigenvector packet of the right length with
+a configuration in force always starts a report, with whatever twiddles the
+memory holds, and status 3 does not exist. Release 1.3 adds n_tw and the
+status-3 outcome, and leaves every other register, the ports and the report
+latency as they were.
 
 Clocks
 ------
@@ -354,7 +423,9 @@ synchronized reset, which asserts at once, so no transfer completes while the
 logic behind a port is in reset.
 
 Core reset alone
-  The report in progress is abandoned and the core returns to idle. The fabric
+  The report in progress is abandoned and the core returns to idle. The
+  ingress clears its configuration and n_tw, and the twiddle memory keeps its
+  entries, but no report uses them until the next twiddle packet. The fabric
   side sees the synchronized core reset level, stops reading the FIFO at once,
   and if it had sent part of a report it closes that report with one word of
   rpt_last = 1 and rpt_bits = 0 (an aborted report). It then clears its read
@@ -445,6 +516,14 @@ the hold multiplexer of each bit, which brings the L to 62.7%.
    south arm (SE)      the other lanes and squarers, coefficient selection,  coefficient banks T2 and T3 on the east edge,
                        report packer                                         report memory, egress FIFO under the notch edge
    ==================  ====================================================  =====================================================
+
+The table gives the plan for the logic. The placer, which no fence holds to
+a region, put the lanes of ``u_arm_south`` in the west arm and those of
+``u_arm_west`` in the hub, the transform in the west half of the south arm
+rather than at the notch corner, and coefficient selection and the packer in
+the south arm, as the layout picture of the README shows. Timing, skew and the
+broadcast stages were closed on that placement. Fences that hold each unit in
+its region are left to the next job that rebuilds the base layout.
 
 Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
 stands flush with the core edge where it touches it. Halos are 4 µm or less.
@@ -668,3 +747,47 @@ passes every run, its coverage is 99.4% of lines and 95.6% of branches, and the
 bench catches 27 of 30 drawn mutants and 18 of 20 in control logic. A later
 change to the RTL needs a reason from a timing or sign-off report, a review
 finding or a failing test, and goes through the same review.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the twiddle length check (see Ingress) to the signed-off
+layout of release 1.2 as an ECO. Release 1.2's RTL, testbench, model and
+scripts stay as they are, and ``make`` still rebuilds its layout unchanged.
+The only later edit to that RTL adds immediate assertions to coefficient
+selection, which synthesis ignores.
+The change to the RTL, the model, the testbench and the case generator is one
+patch under ``eco/``. ``make`` applies it to a copy of the sources in the build
+folder, where the patched model writes the vectors that the patched testbench
+checks.
+
+The ECO is a scripted set of stages on release 1.2's routed database:
+
+#. Synthesize the patched copy with release 1.2's settings, except that the
+   new flops keep their hold multiplexers.
+#. Copy the fan-in cones of the registers whose logic changed into the
+   database, and remove the gates that no longer drive anything.
+#. Take the fillers and decaps out of a window beside the ingress.
+#. Place the new cells in the window, with every other cell locked.
+#. Fill the window again.
+#. Route again only the nets that the change touched.
+#. Stream the GDS.
+
+The new flops are scan flops on an existing chain. They hold their value
+through a multiplexer in front of the D input, because a new clock gate would
+change the clock tree, and they hang on an ungated leaf of the existing tree.
+The stall reaches them through the multiplexer's select.
+
+The ECO layout has a sign-off configuration of its own with the same limits as
+release 1.2. Its frozen table checks that the ports, pins, pin order, outline,
+placement and clock tree are those of release 1.2's routed database. The
+except list names the new flops and the removed gates, with the reason. It does
+not name the window's fillers and decaps, because the placement item does not
+count fill cells and a name that matches no change fails the check. The ECO
+writes them to ``build/eco1/window.fill``. The ECO sets its own goals on the
+cells added, removed and moved and on the nets routed again. Core skew, the
+slack of the stall-driven enables and hold at FF are measured again on the ECO
+layout.
+
+This ECO is not the flow's ``eco`` stage, which repairs timing on the routed
+layout of every build, release 1.2's included.
