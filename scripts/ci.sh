@@ -93,17 +93,18 @@ start eco1-function signoff run signoff/csic_eco1.toml --only lock,design,bench,
   --out build/signoff/ci-eco1-function
 step flow make "$flow_target"
 
+# Checks of the placed and routed design
+# Only steps that build nothing run beside others, since two make calls on one build
+# folder would rewrite the same stage stamps. The ECO builds in a folder of its own and
+# leaves the release's stages as they are, so it runs beside the layout sign-off.
+if [ "$flow_target" != place ]; then
+  start layout make layout-signoff
+fi
+
 # The ECO on the routed layout, through detailed routing and extraction
 if [ "$flow_target" = final ]; then
   step eco1-flow make eco1-final
-  step eco1-equivalence make eco1-equivalence
-fi
-
-# Checks of the placed and routed design
-# Only steps that build nothing run beside others, since two make calls on one build
-# folder would rewrite the same stage stamps.
-if [ "$flow_target" != place ]; then
-  start layout make layout-signoff
+  start eco1-equivalence make eco1-equivalence
 fi
 step floorplan make check-floorplan
 step early make early

@@ -51,9 +51,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and test_mode low"
 
+# The ECO's runs read the patched vectors, so their names carry the plusarg cases
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,cases="
 
 # Clock-domain crossings
 [[crossing]]
