@@ -163,3 +163,23 @@ The tests check the rotation against complex arithmetic, the derived sizes and
 the legal set, the tie rules, group, basis and coefficient selection, the
 phase and amplitude quantizers, field and word packing, the stream's error and
 discard rules, and that the committed vectors still match the generator.
+
+Release 1.3
+-----------
+
+The twiddle table length check of release 1.3 changes the model in the ECO's
+patch (``eco/twiddle_check.patch``), not on the main sources, which stay those
+of release 1.2. ``make eco1-source`` applies the patch to a copy under
+``build/eco1/src`` and runs the patched generator there. In the patched model,
+``Stream`` keeps ``n_tw``: a twiddle header sets it to 0, each twiddle data
+beat adds one up to 20, and ``Stream.reset_core()`` clears it with the
+configuration. An eigenvector packet of the right length whose configuration's
+N3 differs from ``n_tw`` gives the one error word with status 3. The generator
+marks each core reset in a case's ``.len.hex`` with a comment line, and
+``python3 -m model.csic_model check`` and ``dump`` replay those resets. The
+patched tests (``model/tests/test_table_length.py`` and the changed
+``test_stream.py`` and ``test_cases.py``) cover 0, N3 − 1, N3, N3 + 1, 19, 20,
+51, 64, 65 and 70 twiddle beats, a header with ev_last, a new N3 without a
+twiddle packet, a core reset before and inside a twiddle packet, a length
+error with a mismatch, and a packet without a configuration. Run them in the
+copy with ``cd build/eco1/src && python3 -m pytest -q model``.

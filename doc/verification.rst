@@ -71,6 +71,9 @@ Own checks
    ``equivalence``       the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
                          off                                                      the output buffer of rpt_data[0]
                                                                                   (``inverted_report_bit``)
+   ``select-assertions`` the twelve bench runs in the four-state simulator, with   an RTL copy whose beam field runs one item
+                         the assertions on five index bounds of coefficient       past L (``beam_index_past_end``)
+                         selection
    ``try-views``         the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                          and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
                          a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
@@ -93,6 +96,29 @@ netlist changed to OA21x2, ended without a verdict after 554 s of the proof's
 600 s budget, having found no relation between the registers. The check reports that as a
 failure, as it must for an undecided proof, but the fault that runs at every
 sign-off is the inverted output, which gives a proved difference.
+
+Index bounds of coefficient selection
+-------------------------------------
+
+Coefficient selection reads the survivor flags, a 16-bit bitmap window of the
+flags padded to 176 bits, the beam field of ``gsel_beam`` and the basis list at
+computed indices. Synthesis cannot bound these indices and warns that each read
+can pass the end of its vector, where simulation gives x and the netlist any
+value. Under every legal configuration a layer has at most 80 candidates at
+ranks 1 and 2 and 40 at ranks 3 and 4, so the flag index stays below 160, no
+bitmap window starts past bit 152, the beam field index stays below L (at most
+6) and a basis column below Mv (at most 10). Immediate assertions in
+``csic_select`` check each bound in every cycle outside reset and stall in
+which the value is taken. The workload, stall and l6 runs reach the largest
+legal flag index, window and beam field. The bench in sign-off runs the
+assertions, and ``make select-assertions`` runs every run of the bench in the
+four-state simulator and fails when a run does not pass or an assertion fires.
+It passed all twelve runs in 16 s. Planted RTL faults fired each assertion: a
+beam field one item past L (in ``l6``, the only run at L = 6), layer bases
+spaced 48 apart at ranks 3 and 4 (the flag and window assertions), a walk
+column running to 15 and a basis field running to item 12. Synthesis ignores
+the assertions, and the synthesized netlist is byte-identical to release
+1.2's.
 
 What is not checked
 -------------------
