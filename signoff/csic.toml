@@ -150,6 +150,6 @@ says = "select-assertions FAIL"
 [[fault]]
 name = "inverted_report_bit"
 build = "perl -0pi -e 's/BUFx(\\d+)_ASAP7_75t_(\\w+)( \\w+ \\(\\.A\\(\\w+\\),\\s+\\.Y\\(rpt_data\\[0\\]\\)\\))/INVx\\1_ASAP7_75t_\\2\\3/' $build/final.v"
-needs = ["$build/final.v", "$build/synth.stages"]
+needs = ["$build/final.v", "$build/synth.stages/*"]
 command = "make equivalence"
 says = "equivalence FAIL: exit 1,"
