@@ -23,6 +23,35 @@ meets its budget. The static IR drop of the block is 1.14% on VDD and 1.08% on
 VSS, within the limit of 2%, and the L starts placement at 62.7% utilization
 against the specification's 62%.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with the twiddle table length check added
+by an ECO (``runs/021-eco-twiddle-check.rst``). For integration it changes
+only the following. Everything else on this page holds for both releases.
+
+.. table:: What release 1.3 changes for integration
+
+   ==========================  =================================================================
+   item                        release 1.3
+   ==========================  =================================================================
+   ports, pins, outline        unchanged: the ECO's LEF has the same size and the same 158 pins
+                               with 575 shapes as release 1.2's (``make eco1-lef-pins``), and
+                               its Liberty views give every port within 2.8 ps of flat timing
+   report words                an error report with status 3 when the last twiddle packet did
+                               not have N3 data beats (``doc/interface.rst``, Part 1 word)
+   scan                        chain 6 holds 1,128 flops, so a load takes 1,128 shifts; 18,101
+                               scan flops and 18,778 scan-enable pins in all
+   reset bound                 11,133 endpoints from rst_core_n and 117 from rst_fab_n (11,250),
+                               the worst at ``u_ingress.n_tw[4]`` with 202.5 ps at SS
+   excepted endpoints          22,572 of 76,150 timed endpoints (38,075 a mode)
+   slack, skew, IR drop        setup +25.1 ps at SS and hold +6.1 ps at FF; core skew 34.6 ps
+                               at SS; IR drop 1.14% VDD and 1.08% VSS (run 49)
+   ==========================  =================================================================
+
+Make release 1.3's views with ``make eco1-views`` (in ``build/eco1/views``),
+and try them with ``make eco1-try-views``.
+
 Outline
 -------
 

@@ -42,45 +42,95 @@ eigenvector beat until its last word is accepted. The bench was seen to fail on
 a corrupted expected word in each of three runs, and on a port-level stand-in
 with five planted faults.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3's testbench, model and vectors are those of the ECO's patch
+(``eco/twiddle_check.patch``), which ``make eco1-source`` applies to a copy in
+``build/eco1/src``. The patched bench takes ``+cases=DIR`` for the folder of the
+vectors, and the ECO's runs name the copy's folder. The bench keeps its twelve
+runs, and the new cases of the twiddle table length check join four of them.
+The other eight runs and their expected output are unchanged.
+
+.. table:: Runs whose expected output changed in release 1.3
+
+   ================================  ====================================================================
+   run                               change
+   ================================  ====================================================================
+   ``+test=unknown``                 the report after the 70-beat twiddle packet at N3 = 6 becomes one
+                                     error word with status 3, since the count stops at 20; then tables of
+                                     0, 5 and 7 beats give status 3 and one of 6 beats a report, and
+                                     configurations that change N3 to 5 and then 7 with no twiddle packet
+                                     give status 3 each, before one with N3 = 6 and another geometry
+                                     reports with the old table
+   ``+test=excluded``                after the earlier cases, eigenvector packets of the wrong length
+                                     under tables of 7 and 9 beats at N3 = 8 give status 2 three times,
+                                     packets of the right length give status 3 twice, and a table of 8
+                                     beats then gives a report
+   ``+test=reset_core +seed=1`` , 2  after the earlier cases, a core reset while idle, then a
+                                     configuration and an eigenvector packet with no twiddle packet
+                                     (status 3), then a twiddle packet and a report; and a core reset
+                                     inside a 40-beat twiddle packet, cut after a random 2 to 37 beats,
+                                     then status 3 and a report
+   ``+test=reset_fab +seed=1``       after the earlier cases, a fabric reset while idle, then an
+                                     eigenvector packet alone on the earlier configuration and table,
+                                     which gives a normal report
+   ================================  ====================================================================
+
+The bench offers a beat in the first core cycle after each core reset and
+after the fabric reset, as before, and the new cases' first beats are offered
+at the release. On release 1.2's RTL the patched bench fails four runs
+(``excluded``, both ``reset_core`` runs and ``unknown``), each with a report
+where a status-3 word is expected, and passes the other eight, ``reset_fab``
+among them (run 46). On the patched RTL every run passes, with 99.4% of lines
+and 95.7% of branches covered and 27 of 30 and 18 of 20 mutants caught
+(run 47), the same five survivors as release 1.2. The draw put no mutant in
+the new count, so fourteen mutants of it were made by hand in copies of the
+RTL, and the bench caught each (run 46): a lost reset (caught by the two
+``reset_core`` runs), no saturation or saturation at 16 or at 4, ``>=`` in
+place of the compare, status 2 in place of 3, an unmasked ``report_start``,
+the clear dropped or taken on any header, the match stuck at 1 or 0, counting
+outside twiddle packets, counting the header, and the last beat not counted.
+
 Own checks
 ----------
 
 .. table:: Own checks (``make own-checks``, ``make equivalence``, ``make check-floorplan``, ``make try-views``)
 
-   ====================  =======================================================  ==========================================
-   check                 what it measures                                         fails on (sign-off fault)
-   ====================  =======================================================  ==========================================
-   ``reset-check``       four-state simulation: ev_ready, rpt_valid and the       an RTL copy whose ingress busy flag has no
-                         report fields are never unknown after both resets        reset (``ingress_busy_reset``)
-   ``scan-check``        traces the 17 chains of the layout netlist and shifts    a DEF copy with the scan enable of one
-                         64 bits through each                                     flop left open (``scan_enable_open``)
-   ``stall-slack``       setup and hold slack of every stall-driven clock-gate    the functional SDC with clk_core at 400 ps
-                         and SRAM enable                                          (``clock_cut``)
-   ``broadcast-check``   register stages from each eigenvector bank to every      a DEF copy in which one operand register
-                         lane group, and the setup and hold slack of each hop     of a west group is fed from the same
-                                                                                  register of a south group
-                                                                                  (``operand_from_other_group``)
-   ``slvt-check``        SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed
-                                                                                  SLVT (``all_rvt_as_slvt``)
-   ``util-check``        cell and macro area over the L at the start of           a DEF copy with SDFHx4 in place of every
-                         placement                                                SDFHx1 (``larger_scan_flops``)
-   ``skew-check``        core clock skew over every register and macro clock      a DEF copy with one flop's clock pin on the
-                         pin at SS, TT and FF                                     clock root (``flop_on_clock_root``)
-   ``check-floorplan``   utilization, keep-outs, pin sides, macro orientation,    a DEF copy with eigenvector bank E0 turned
-                         routing layers and scan chain count of the layout        to S (``macro_turned``)
-   ``equivalence``       the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
-                         off                                                      the output buffer of rpt_data[0]
-                                                                                  (``inverted_report_bit``)
-   ``select-assertions`` the twelve bench runs in the four-state simulator, with   an RTL copy whose beam field runs one item
-                         the assertions on five index bounds of coefficient       past L (``beam_index_past_end``)
-                         selection
-   ``try-views``         the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
-                         and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
-                         a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
-                         netlist, SPEF and SDC against the flat worst slacks      the fast model in place of the slow one,
-                                                                                  and the functional SDC at 720 ps (tried
-                                                                                  once, not a sign-off fault)
-   ====================  =======================================================  ==========================================
+   =====================  =======================================================  ==========================================
+   check                  what it measures                                         fails on (sign-off fault)
+   =====================  =======================================================  ==========================================
+   ``reset-check``        four-state simulation: ev_ready, rpt_valid and the       an RTL copy whose ingress busy flag has no
+                          report fields are never unknown after both resets        reset (``ingress_busy_reset``)
+   ``scan-check``         traces the 17 chains of the layout netlist and shifts    a DEF copy with the scan enable of one
+                          64 bits through each                                     flop left open (``scan_enable_open``)
+   ``stall-slack``        setup and hold slack of every stall-driven clock-gate    the functional SDC with clk_core at 400 ps
+                          and SRAM enable                                          (``clock_cut``)
+   ``broadcast-check``    register stages from each eigenvector bank to every      a DEF copy in which one operand register
+                          lane group, and the setup and hold slack of each hop     of a west group is fed from the same
+                                                                                   register of a south group
+                                                                                   (``operand_from_other_group``)
+   ``slvt-check``         SLVT cells as a share of all cells                       a DEF copy with every RVT cell renamed
+                                                                                   SLVT (``all_rvt_as_slvt``)
+   ``util-check``         cell and macro area over the L at the start of           a DEF copy with SDFHx4 in place of every
+                          placement                                                SDFHx1 (``larger_scan_flops``)
+   ``skew-check``         core clock skew over every register and macro clock      a DEF copy with one flop's clock pin on the
+                          pin at SS, TT and FF                                     clock root (``flop_on_clock_root``)
+   ``check-floorplan``    utilization, keep-outs, pin sides, macro orientation,    a DEF copy with eigenvector bank E0 turned
+                          routing layers and scan chain count of the layout        to S (``macro_turned``)
+   ``equivalence``        the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
+                          off                                                      the output buffer of rpt_data[0]
+                                                                                   (``inverted_report_bit``)
+   ``select-assertions``  every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
+                          assertions on five index bounds of coefficient           past L (``beam_index_past_end``)
+                          selection
+   ``try-views``          the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
+                          and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
+                          a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
+                          netlist, SPEF and SDC against the flat worst slacks      the fast model in place of the slow one,
+                                                                                   and the functional SDC at 720 ps (tried
+                                                                                   once, not a sign-off fault)
+   =====================  =======================================================  ==========================================
 
 The faults are ``[[fault]]`` entries of ``signoff/csic.toml``. The sign-off
 command plants each in a copy of the project and its build, runs the check

@@ -44,3 +44,7 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 43,019-release-bars,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 5 and 6: 0 judged markers in each, about 274 of 532 windows over six draws"
 44,020-drc-draws,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 7 to 10: 0 judged markers in each, 23 new windows"
 45,020-drc-draws,8a25f69,final,,,,,0,,,,"signoff --only drc with seeds 11 to 14: 0 judged markers in each, 5 new windows; the draws reach about 294 of the L's 406 windows"
+46,021-eco-twiddle-check,eco-source worktree,rtl,,,,,,,,31808,"patched RTL, model and bench: 12 of 12 runs pass, coverage 99.4/95.7%, mutants 27/30 and 18/20; 14 hand-made count mutants caught; release 1.2's RTL fails 4 of the patched runs"
+47,021-eco-twiddle-check,f2a3297,eco1 final,25.1,0.0,6.1,0,0,24451,88952,31808,"whole ECO sign-off in the working tree: 27 pass, failed power and ir (workload name) and record; then power and ir pass (158.2 mW, 1.14% VDD); ECO own checks pass"
+48,021-eco-twiddle-check,089187a,eco1 final,,,,,0,,,,"CI in a fresh clone with an empty HOME beside a whole sign-off: 19 steps pass in 1,647 s, the ECO through routing and its equivalence included"
+49,021-eco-twiddle-check,089187a,final and eco1 final,25.1,0.0,6.1,0,0,24451,88952,31808,"make signoff from a fresh clone: the ECO SIGNOFF PASS, 28 pass; release 1.2 27 pass and faults 9 of 10 (the copy lacked the synthesis stages); every own check and both equivalence proofs pass; 162 min"
