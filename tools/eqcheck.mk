@@ -3,7 +3,7 @@
 .PHONY: equivalence-synth equivalence
 
 EQCHECK_DIR ?= $(BUILD_DIR)/eqcheck
-EQCHECK_STAGES ?= $(BUILD_DIR)/synth.stages
+EQCHECK_STAGES ?= $(or $(SYNTH_STAGES),$(BUILD_DIR)/synth.stages)
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 600
 EQCHECK_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
