@@ -90,7 +90,7 @@ eco1-checks:
 # The stages of the ECO's resynthesis serve as hints. With the release's stages the proof
 # ended without an answer.
 eco1-equivalence:
-	$(MAKE) equivalence $(ECO_CHECK_VARIABLES) EQCHECK_STAGES=$(ECO_DIR)/synth.stages
+	$(MAKE) equivalence $(ECO_CHECK_VARIABLES) SYNTH_STAGES=$(ECO_DIR)/synth.stages
 
 # Hand-off views of the ECO layout, tried as for the release, and its abstract's pins
 # against the release's
