@@ -1,6 +1,82 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds one functional change to release 1.2, the twiddle table
+length check, as an ECO on release 1.2's signed-off layout. A twiddle packet
+must now carry exactly N3 data beats for the configuration that uses it, and
+an eigenvector packet whose configuration's N3 differs from the length of the
+last twiddle packet gets an error report with status 3 in place of the report.
+
+.. table:: What the release's figures come from
+
+   ===========================  ======================================================
+   item                         source
+   ===========================  ======================================================
+   commit of the ECO            ``089187a`` (``eco/``, ``signoff/csic_eco1.toml``)
+   sign-off run                 ``make signoff`` in a fresh clone at ``089187a``, with
+                                ``build`` linked to an empty folder (run 49)
+   verdict                      ECO: SIGNOFF PASS, 28 checks pass; every own check and
+                                the equivalence proof pass on both layouts
+   release 1.2's configuration  27 checks pass in run 49, faults failed on a copy
+                                without the synthesis stages; SIGNOFF PASS in a whole
+                                run at ``7db2dae`` (run 50)
+   layouts                      release 1.2: ``final.def`` SHA-256 ``3e31ef46…`` as in
+                                runs 38 and 42; ECO: ``a5498e82…``
+   ===========================  ======================================================
+
+Both layouts are signed off, and ``signoff/pending`` lists nothing.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ingress counts the data beats of the last accepted twiddle packet
+  (n_tw, up to 20, cleared by a core reset and kept by a fabric reset) and
+  refuses a report whose table has another length than N3, with status 3.
+  Status 2 for a wrong packet length still comes first. Ports, pins, clocks,
+  latency and every report whose twiddle packet had exactly N3 beats are
+  unchanged (``doc/interface.rst``, Changes from release 1.2).
+* The change is one patch, ``eco/twiddle_check.patch``, of the RTL, model,
+  bench and vector generator, which ``make`` applies to a copy in the build
+  folder. Release 1.2's sources stay on main, and ``make`` rebuilds its layout
+  with the same ``final.def``.
+* The ECO is a set of scripted stages on release 1.2's routed database
+  (``eco/``): resynthesis, the fan-in cones of the nine changed registers
+  copied in (84 cells added, 6 gates removed), placement in a window emptied of
+  fillers with every other cell locked, refill, and routing of the 160 touched
+  nets. The five count flops are scan flops just ahead of ``report_start`` on
+  chain 6, on its ungated clock leaf, with hold multiplexers.
+* ``signoff/csic_eco1.toml`` signs off the ECO layout with the locked limits,
+  a frozen table against release 1.2's database and goals on the ECO's size.
+  ``make signoff`` and ``make release`` judge both layouts, and CI runs the
+  ECO through routing with its bench, coverage, mutants and equivalence.
+* The unknown, excluded, reset_core and reset_fab runs gain the new cases,
+  and the unknown run's report after 70 twiddle beats at N3 = 6 is now a
+  status-3 error report (``doc/verification.rst``, Release 1.3).
+* For the review of release 1.2: immediate assertions bound five reads of
+  coefficient selection, checked by ``make select-assertions`` and a planted
+  fault at sign-off, with the synthesized netlist unchanged (R4-2), and the
+  layout picture draws the placed cells by unit (R4-3).
+
+Open items
+~~~~~~~~~~
+
+* Five drawn mutants survive the bench, the same as in release 1.2.
+* The SRAMs have typical timing and power views only, so their paths, the
+  power and the drop figures are estimates.
+* The sign-off's DRC deck runs on 107 of the die's 532 windows a run, and
+  the windows over the SRAM macros are never drawn (``runs/020-drc-draws.rst``).
+* The reset bound covers 11,250 endpoints through the consensus term of the
+  synchronizers' test bypass (R4-1), left for the next rebuild of the base
+  layout.
+* The placer put the lane arms and the transform elsewhere than the
+  specification's region table plans; fences are left for the next rebuild of
+  the base layout.
+* The frozen except list does not name the window's fillers, which the check
+  does not count (``build/eco1/window.fill`` lists them).
+
 Release 1.2
 -----------
 
