@@ -181,28 +181,22 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from the sources to GDS, then the own checks
-# Release 1.2's layout and the ECO on it are each judged by their own configuration, one
-# after the other, and a failure of one does not stop the other. The runs record their
-# figures in runs/signoff.csv, which you commit with their verdicts.
+# The run records its figures in runs/signoff.csv, which you commit with its verdict. A
+# failure of the sign-off does not stop the own checks.
 # Six jobs keep the sign-off under the machine's memory at this size.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_eco1.toml
-signoff: all eco1
+signoff: all
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config --record -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	$(MAKE) -k own-checks equivalence eco1-checks eco1-equivalence || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks equivalence || status=1; \
 	exit $$status
 
 # The same with the release bars: an item still listed in signoff/pending fails
 # A release compares its figures with runs/signoff.csv and records none.
-release: all eco1
+release: all
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config --release -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	$(MAKE) -k own-checks equivalence eco1-checks eco1-equivalence || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks equivalence || status=1; \
 	exit $$status
 
 clean:
@@ -215,6 +209,3 @@ include scripts/checks.mk
 
 # Hand-off reports and trials of the views
 include scripts/handoff.mk
-
-# Functional ECO on the released layout
-include eco/eco.mk

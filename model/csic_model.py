@@ -33,11 +33,13 @@ TWIDDLE = 2
 EIGEN = 3
 
 TWIDDLE_DEPTH = 64
+TWIDDLE_COUNT_MAX = 20
 
 # Report status
 STATUS_OK = 0
 STATUS_CONFIG = 1
 STATUS_LENGTH = 2
+STATUS_TABLE = 3
 
 
 def rnd(x, k):
@@ -565,6 +567,7 @@ class Stream:
     def __init__(self, record=False):
         self.config = None
         self.twiddles = [None] * TWIDDLE_DEPTH
+        self.n_tw = 0
         self.record = record
         self.reports = []
         self._state = "header"
@@ -572,8 +575,9 @@ class Stream:
         self._data = []
 
     def reset_core(self):
-        # Twiddles survive a reset, the configuration and a packet in progress do not
+        # Twiddles survive a reset but cannot be used until the next twiddle packet
         self.config = None
+        self.n_tw = 0
         self._state = "header"
         self._index = 0
         self._data = []
@@ -587,6 +591,7 @@ class Stream:
             if self._index < TWIDDLE_DEPTH:
                 self.twiddles[self._index] = (signed(data, 14), signed(data >> 14, 14))
             self._index += 1
+            self.n_tw = min(self._index, TWIDDLE_COUNT_MAX)
         elif self._state == "eigen":
             self._index += 1
             if self._index <= self.config.eigen_beats:
@@ -614,6 +619,7 @@ class Stream:
         elif kind == TWIDDLE:
             state = "twiddle"
             self._index = 0
+            self.n_tw = 0
         elif kind == EIGEN and self.config is not None:
             state = "eigen"
             self._index = 0
@@ -648,9 +654,13 @@ class Stream:
                         "beats": self._index, "expected": cfg.eigen_beats, "words": words})
             return words
 
-        missing = [k for k in range(cfg.n3) if self.twiddles[k] is None]
-        if missing:
-            raise ValueError(f"twiddles {missing} used before any twiddle packet loaded them")
+        # refuse a twiddle table of another length
+        if self.n_tw != cfg.n3:
+            words = error_words(cfg.rank - 1, STATUS_TABLE, cfg.tag)
+            self._note({"status": STATUS_TABLE, "config": cfg.as_dict(),
+                        "twiddles": self.n_tw, "expected": cfg.n3, "words": words})
+            return words
+
         ev = decode_eigen(cfg, self._data)
         result = report(cfg, ev, self.twiddles[:cfg.n3])
         self._note(dict(result, status=STATUS_OK, eigenvectors=ev))
@@ -663,6 +673,9 @@ class Stream:
 
 
 # Case files
+
+RESET_NOTE = "// core reset before segment "
+
 
 def read_beats(path):
     beats = []
@@ -685,6 +698,34 @@ def read_words(path):
     return words
 
 
+def read_segments(path):
+    # read (beats, words) for each segment, and the segments that follow a core reset
+    numbers = []
+    resets = []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith(RESET_NOTE):
+            resets.append(int(line[len(RESET_NOTE):]))
+            continue
+        line = line.split("//")[0].strip()
+        if line:
+            numbers.append(int(line, 16))
+    count = numbers[0]
+    segments = list(zip(numbers[1:2 * count + 1:2], numbers[2:2 * count + 2:2]))
+    return segments, resets
+
+
+def replay(beats, segments, resets, stream):
+    # run the segments in order, with a core reset where the case has one
+    words = []
+    position = 0
+    for index, (count, _) in enumerate(segments):
+        if index in resets:
+            stream.reset_core()
+        words += stream.run(beats[position:position + count])
+        position += count
+    return words
+
+
 def encode_word(word):
     data, last, part, bits, tag = word
     return (tag << 40) | (bits << 34) | (part << 33) | (last << 32) | data
@@ -704,8 +745,9 @@ def main(argv):
         return 2
     command, name = argv
     beats = read_beats(_case_path(name, ".in.hex"))
+    segments, resets = read_segments(_case_path(name, ".len.hex"))
     stream = Stream(record=(command == "dump"))
-    words = stream.run(beats)
+    words = replay(beats, segments, resets, stream)
 
     if command == "dump":
         json.dump(stream.reports, sys.stdout, indent=1)

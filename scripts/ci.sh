@@ -82,30 +82,19 @@ for target in final route cts; do
   fi
 done
 
-# Model, bench, coverage and mutants beside the flow, for release 1.2 and for the ECO's
-# patched copy of the sources
+# Model, bench, coverage and mutants beside the flow
 start model python3 -m pytest -q model
 start function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
   --out build/signoff/ci-function
-step eco1-source make eco1-source
-start eco1-model bash -c 'cd build/eco1/src && python3 -m pytest -q model'
-start eco1-function signoff run signoff/csic_eco1.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
-  --out build/signoff/ci-eco1-function
 step flow make "$flow_target"
 
 # Checks of the placed and routed design
 # Only steps that build nothing run beside others, since two make calls on one build
-# folder would rewrite the same stage stamps. The ECO builds in a folder of its own and
-# leaves the release's stages as they are, so it runs beside the layout sign-off.
+# folder would rewrite the same stage stamps.
 if [ "$flow_target" != place ]; then
   start layout make layout-signoff
 fi
 
-# The ECO on the routed layout, through detailed routing and extraction
-if [ "$flow_target" = final ]; then
-  step eco1-flow make eco1-final
-  start eco1-equivalence make eco1-equivalence
-fi
 step floorplan make check-floorplan
 step early make early
 step equivalence make equivalence

@@ -71,6 +71,7 @@ module csic_tb;
   // Run settings
   string test_name;
   string hold_name;
+  string case_dir;
   int    seed;
   real   core_period;
   int    errors = 0;
@@ -98,6 +99,7 @@ module csic_tb;
   bit entry_done [MAX_ENTRIES];
   bit entry_abandon [MAX_ENTRIES];
   bit entry_fed [MAX_ENTRIES];
+  bit entry_gated [MAX_ENTRIES];
   int entry_beats_taken [MAX_ENTRIES];
   int entry_words_seen [MAX_ENTRIES];
   int entry_plays [MAX_ENTRIES];
@@ -154,7 +156,7 @@ module csic_tb;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
-  // Load one case from tests/cases
+  // Load one case from the case folder
   function automatic int load_case(string name);
     string path;
     int    file;
@@ -165,7 +167,7 @@ module csic_tb;
     int    beats;
     int    words;
 
-    path = {"tests/cases/", name, ".len.hex"};
+    path = {case_dir, name, ".len.hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail({"cannot open ", path});
@@ -173,8 +175,8 @@ module csic_tb;
     end
     $fclose(file);
 
-    $readmemh({"tests/cases/", name, ".len.hex"}, file_lengths);
-    $readmemh({"tests/cases/", name, ".in.hex"}, file_beats);
+    $readmemh({case_dir, name, ".len.hex"}, file_lengths);
+    $readmemh({case_dir, name, ".in.hex"}, file_beats);
     count = int'(file_lengths[0]);
     beats = 0;
     words = 0;
@@ -183,7 +185,7 @@ module csic_tb;
       words += int'(file_lengths[2 + 2 * segment]);
     end
     if (words > 0)
-      $readmemh({"tests/cases/", name, ".out.hex"}, file_words);
+      $readmemh({case_dir, name, ".out.hex"}, file_words);
 
     // Append to the tables
     first_segment = segment_total;
@@ -253,11 +255,15 @@ module csic_tb;
       core_period = 0.709;
     if ($value$plusargs("hold=%s", hold_name))
       dense_holds = (hold_name == "dense");
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases/";
+    if (case_dir.substr(case_dir.len() - 1, case_dir.len() - 1) != "/")
+      case_dir = {case_dir, "/"};
     void'($urandom(seed));
     core_low = $floor(core_period * 500.0) / 1000.0;
     core_high = core_period - core_low;
-    $display("tb: test %s, seed %0d, clk_core %.3f ns, clk_fab %.3f ns",
-             test_name, seed, core_period, FABRIC_PERIOD_NS);
+    $display("tb: test %s, seed %0d, clk_core %.3f ns, clk_fab %.3f ns, cases from %s",
+             test_name, seed, core_period, FABRIC_PERIOD_NS, case_dir);
     // Both resets fall before the first clock edge
     #(0.05);
     rst_core_n = 1'b0;
@@ -290,11 +296,13 @@ module csic_tb;
   int blocked_cycles = 0;
   int hold_history = 0;
 
-  // Offer the next beat of the plan
+  // Offer the next beat of the plan. A gated entry waits for its gate to
+  // open before its first beat.
   task automatic offer_beat();
     int segment;
     logic [64:0] beat;
-    if (drive_entry >= entry_total || gap_left > 0) begin
+    if (drive_entry >= entry_total || gap_left > 0
+        || (drive_beat == 0 && entry_gated[drive_entry])) begin
       ev_valid <= 1'b0;
       return;
     end
@@ -656,7 +664,7 @@ module csic_tb;
     rst_core_n = 1'b1;
     $display("[%0t] tb: core reset released", $time);
     fork
-      first_beat_after_release();
+      first_beat_after_release("core");
     join_none
   endtask
 
@@ -676,15 +684,15 @@ module csic_tb;
   endtask
 
   // Measure cycles from a release to the first accepted beat
-  task automatic first_beat_after_release();
+  task automatic first_beat_after_release(string domain);
     int start;
     int taken;
     start = core_cycle;
     taken = beats_taken;
     while (beats_taken == taken)
       @(posedge clk_core);
-    $display("[%0t] tb: first beat after the core reset taken %0d cycles after release",
-             $time, core_cycle - start);
+    $display("[%0t] tb: first beat after the %s reset taken %0d cycles after release",
+             $time, domain, core_cycle - start);
   endtask
 
   task automatic first_word_after_release();
@@ -885,12 +893,18 @@ module csic_tb;
     int in_egress;
     int in_hold;
     int other;
+    int no_table;
+    int cut_table;
     int words;
     int delay;
 
     first = load_case("reset_core");
     if (first < 0)
       return;
+    if (segment_total - first != 7) begin
+      fail("reset_core case does not hold seven segments");
+      return;
+    end
     // A report cut by a reset in processing or in a hold is followed by the
     // other report, whose tag differs, so no word of the cut one can pass
     clean = add_entry(first);
@@ -902,6 +916,17 @@ module csic_tb;
     other = add_entry(first + 1);
     entry_abandon[in_processing] = 1'b1;
     entry_abandon[in_hold] = 1'b1;
+
+    // After an idle reset, a configuration and eigenvectors without a twiddle
+    // packet (status 3), then a twiddle packet and eigenvectors. Both again
+    // after a reset within a long twiddle packet.
+    no_table = add_entry(first + 2);
+    void'(add_entry(first + 3));
+    cut_table = add_entry(first + 4);
+    void'(add_entry(first + 5));
+    void'(add_entry(first + 6));
+    entry_gated[no_table] = 1'b1;
+    entry_abandon[cut_table] = 1'b1;
     words = segment_words[first];
     release_resets();
 
@@ -946,6 +971,19 @@ module csic_tb;
     hold_mode = HOLD_OFF;
     $display("[%0t] tb: slot_hold fell after the core reset", $time);
 
+    // Reset while idle, with the configuration first in the next cycle
+    wait_done(other);
+    wait_core(pick(10, 200));
+    core_reset(pick(4, 30));
+    entry_gated[no_table] = 1'b0;
+
+    // Reset within a twiddle packet
+    delay = pick(2, segment_beats[first + 4] - 4);
+    while (entry_beats_taken[cut_table] < delay)
+      @(posedge clk_core);
+    $display("[%0t] tb: %0d beats of the twiddle packet taken", $time, entry_beats_taken[cut_table]);
+    core_reset(pick(4, 30));
+
     wait_all();
   endtask
 
@@ -958,6 +996,8 @@ module csic_tb;
     int after_last;
     int other;
     int full;
+    int loaded;
+    int kept_table;
     int words;
     int workload;
 
@@ -965,6 +1005,10 @@ module csic_tb;
     workload = load_case("workload");
     if (first < 0 || workload < 0)
       return;
+    if (workload - first != 4) begin
+      fail("reset_fab case does not hold four segments");
+      return;
+    end
     clean = add_entry(first);
     in_egress = add_entry(first);
     in_processing = add_entry(first);
@@ -972,6 +1016,12 @@ module csic_tb;
     after_last = add_entry(first);
     other = add_entry(first + 1);
     full = add_entry(workload);
+
+    // Eigenvectors alone after a fabric reset, on the configuration and
+    // twiddle packet sent before it
+    loaded = add_entry(first + 2);
+    kept_table = add_entry(first + 3);
+    entry_gated[kept_table] = 1'b1;
     words = segment_words[first];
     release_resets();
 
@@ -1020,6 +1070,15 @@ module csic_tb;
     wait_core(pick(100, 300));
     ready_mode = READY_HIGH;
     wait_done(full);
+
+    // Reset while idle, with the eigenvector packet first in the next core cycle
+    wait_done(loaded);
+    wait_core(pick(10, 200));
+    fab_reset(pick(2, 20));
+    entry_gated[kept_table] = 1'b0;
+    fork
+      first_beat_after_release("fabric");
+    join_none
 
     wait_all();
   endtask

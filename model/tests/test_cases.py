@@ -5,7 +5,8 @@ from pathlib import Path
 
 import pytest
 
-from model.csic_model import Config, Stream, encode_word, group_select, read_beats, read_words
+from model.csic_model import (RESET_NOTE, Config, Stream, encode_word, group_select, read_beats,
+                              read_segments, read_words, replay)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -18,7 +19,7 @@ BUILT = {case.name: case for case in gen_cases.build()}
 def numbers(path):
     lines = path.read_text().splitlines()
     assert lines[0] == gen_cases.HEADER.strip()
-    return [int(line, 16) for line in lines[1:]]
+    return [int(line, 16) for line in lines[1:] if not line.startswith(RESET_NOTE)]
 
 
 @pytest.mark.parametrize("name", sorted(BUILT))
@@ -34,13 +35,15 @@ def test_files_match_the_generator(name):
     assert lengths[0] == len(case.segments)
     assert lengths[1::2] == [len(segment[0]) for segment in case.segments]
     assert lengths[2::2] == [len(segment[1]) for segment in case.segments]
+    assert read_segments(CASES / f"{name}.len.hex")[1] == case.resets
 
 
 @pytest.mark.parametrize("name", sorted(BUILT))
 def test_stream_reproduces_the_files(name):
     beats = read_beats(CASES / f"{name}.in.hex")
     expected = read_words(CASES / f"{name}.out.hex")
-    assert [encode_word(word) for word in Stream().run(beats)] == \
+    segments, resets = read_segments(CASES / f"{name}.len.hex")
+    assert [encode_word(word) for word in replay(beats, segments, resets, Stream())] == \
         [encode_word(word) for word in expected]
     for line in (CASES / f"{name}.in.hex").read_text().splitlines()[1:]:
         assert len(line) == 17
@@ -55,12 +58,15 @@ def test_case_contents():
         statuses[name] = [(word[0] >> 20) & 3 for word in words if word[2] == 0]
     assert statuses["workload"] == [0, 0, 0]
     assert statuses["excluded"].count(1) == len(gen_cases.EXCLUDED)
-    assert statuses["excluded"].count(2) == 3
-    assert statuses["excluded"].count(0) == 2
-    assert statuses["unknown"] == [0]
+    assert statuses["excluded"].count(2) == 6
+    assert statuses["excluded"].count(3) == 2
+    assert statuses["excluded"].count(0) == 3
+    assert statuses["excluded"][-6:] == [2, 2, 3, 2, 3, 0]
+    assert statuses["unknown"] == [3, 3, 3, 3, 0, 3, 3, 0]
+    assert statuses["reset_core"] == [0, 0, 3, 0, 3, 0]
+    assert BUILT["reset_core"].resets == [2, 5]
     assert all(set(statuses[name]) == {0} for name in
-               ("mixed", "l6", "weak_layer", "four_port", "geometries", "reset_core", "reset_fab",
-                "beam_tie"))
+               ("mixed", "l6", "weak_layer", "four_port", "geometries", "reset_fab", "beam_tie"))
 
 
 def test_command_line(capsys):

@@ -111,22 +111,35 @@ def test_later_configuration_wins():
     assert stream.run(eigen_beats(cfg, ev)) == report_words(cfg, ev, twiddle_values(4))
 
 
-def test_twiddles_persist_and_stop_at_64():
-    cfg = Config.from_fields(*SMALL, tag=9)
-    ev = small_eigen(cfg, 7)
+def test_twiddles_stop_at_64():
     rng = random.Random(9)
     values = twiddle_values(4) + [(rng.randrange(-8192, 8192), rng.randrange(-8192, 8192))
                                   for _ in range(66)]
     stream = Stream()
     stream.run(twiddle_packet(values))
     assert stream.twiddles == values[:64]
+    assert stream.n_tw == 20
 
-    # a core reset keeps them but drops the configuration
-    stream.run(config_beats(*SMALL, 9))
-    stream.reset_core()
-    assert stream.run(eigen_beats(cfg, ev)) == []
-    stream.run(config_beats(*SMALL, 9))
+
+def test_twiddles_persist_across_configurations():
+    cfg = Config.from_fields(2, 1, 4, 2, tag=9)
+    ev = small_eigen(cfg, 7)
+    stream = Stream()
+    stream.run(config_beats(*SMALL, 8) + twiddle_beats(4))
+
+    # a later configuration of the same N3 needs no new table
+    stream.run(config_beats(2, 1, 4, 2, 9))
     assert stream.run(eigen_beats(cfg, ev)) == report_words(cfg, ev, twiddle_values(4))
+
+
+def test_core_reset_keeps_twiddles_and_drops_configuration():
+    cfg = Config.from_fields(*SMALL, tag=9)
+    stream = Stream()
+    stream.run(config_beats(*SMALL, 9) + twiddle_beats(4))
+    stream.reset_core()
+    assert stream.config is None
+    assert stream.twiddles[:4] == twiddle_values(4)
+    assert stream.run(eigen_beats(cfg, small_eigen(cfg, 7))) == []
 
 
 def test_loaded_twiddles_are_used_as_given():

@@ -86,6 +86,9 @@ module csic_ingress
   logic        eigen_error;
   logic        reject;
   logic        cfg_valid;
+  logic [4:0]  n_tw;
+  logic        table_match;
+  logic        table_error;
 
   // Buffer two beats at the pins
   assign ev_ready = ready_q & ~rst;
@@ -150,6 +153,10 @@ module csic_ingress
                                             || (state == HEADER && beat_type == 4'd3 && cfg_valid));
   assign reject = !stall && check[2] && !legal_q;
 
+  // Refuse a report whose twiddle table has another length than N3
+  assign table_match = (n_tw == cfg.n3);
+  assign table_error = eigen_done & ~table_match;
+
   always_comb begin
     state_next = state;
     if (pop) begin
@@ -195,10 +202,12 @@ module csic_ingress
       error_start <= 1'b0;
       error_status <= 2'd0;
     end else if (!stall) begin
-      report_start <= eigen_done;
-      error_start <= eigen_error | reject;
+      report_start <= eigen_done & table_match;
+      error_start <= eigen_error | table_error | reject;
       if (eigen_error)
         error_status <= 2'd2;
+      else if (table_error)
+        error_status <= 2'd3;
       else if (reject)
         error_status <= 2'd1;
     end
@@ -261,6 +270,16 @@ module csic_ingress
       tw_wr_addr <= twiddle[5:0];
       tw_wr_data <= beat[27:0];
     end
+  end
+
+  // Count the beats of the last twiddle packet, up to 20
+  always_ff @(posedge clk) begin
+    if (rst)
+      n_tw <= 5'd0;
+    else if (pop && state == HEADER && beat_type == 4'd2)
+      n_tw <= 5'd0;
+    else if (pop && state == TWIDDLE && n_tw != 5'd20)
+      n_tw <= n_tw + 5'd1;
   end
 
   // Check the configuration in three stages
