@@ -102,6 +102,11 @@ module csic_beam_squarer
   assign take = busy || (read_mine && !ctl_arm.read_shadow);
   assign pick = busy ? count : read_index[3:0];
 
+  // Check the lane of every projection taken
+  // The serve count and a decoded read both stay below this squarer's lanes.
+  always @(posedge clk)
+    hold_index: assert (rst || stall || !take || pick < LANES);
+
   // Fetch the operand
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,6 +204,10 @@ module csic_beam_squarer
     end
   end
 
+  // Check the lane of every sum fetched with its term
+  always @(posedge clk)
+    power_index: assert (rst || stall || !pair_valid || pair_lane < LANES);
+
   // Accumulate the lane's sum, fetched with its term. The sum needs no
   // saturation because it stays below 2^31. A projection is under 741,600 in
   // magnitude, so a term is under 8.4 million, and a beam takes 152 terms.
@@ -236,6 +245,10 @@ module csic_beam_squarer
     assign power_word[k] = power;
     assign shadow_word[k] = shadow;
   end
+
+  // Check the lane of every shadow read, on the whole index before its low bits are taken
+  always @(posedge clk)
+    shadow_index: assert (rst || stall || !(read_mine && ctl_arm.read_shadow) || read_index < LANES);
 
   // Return a shadow to the hub
   always_ff @(posedge clk) begin
