@@ -1,6 +1,6 @@
 # Own checks on the RTL and the layout
 
-.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check select-assertions
+.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check index-assertions
 
 CHECK_DIR = $(BUILD_DIR)/checks
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -31,7 +31,7 @@ reset-check: $(RESET_SOURCES)
 	$(call simulate,reset_check_tb,$(RESET_SOURCES)) 2>&1 | tee $(CHECK_DIR)/reset_check.log
 	@grep -q '^reset-check PASS' $(CHECK_DIR)/reset_check.log
 
-# Index bounds of coefficient selection, on every run of the bench
+# Index bounds of the squarers and of coefficient selection, on every run of the bench
 # The bench's top, files, runs and clock period are read from design.json, so that the
 # RTL's assertions run in the four-state simulator on the same runs as at sign-off.
 # Each simulation reads its standard input from /dev/null, so that it cannot take lines of the run list.
@@ -39,18 +39,18 @@ design_entry = $(shell $(PYTHON) -c 'import json; design = json.load(open("desig
 BENCH_TOP = $(call design_entry,design["bench"]["top"])
 BENCH_SOURCES = $(call design_entry," ".join(design["files"] + design["bench"]["files"]))
 BENCH_PERIOD = $(call design_entry,design["clocks"][0]["period_ns"])
-SELECT_DIR = $(CHECK_DIR)/select_assertions
-select-assertions: design.json
-	@mkdir -p $(SELECT_DIR)
-	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(SELECT_DIR)/runs.txt
-	@total=$$(grep -c . $(SELECT_DIR)/runs.txt || true); \
-	if [ "$$total" -eq 0 ]; then echo "select-assertions FAIL: design.json lists no bench run"; exit 1; fi; \
-	echo "select-assertions: $$total runs of $(BENCH_TOP) at $(BENCH_PERIOD) ns, logs in $(SELECT_DIR)"; \
+INDEX_DIR = $(CHECK_DIR)/index_assertions
+index-assertions: design.json
+	@mkdir -p $(INDEX_DIR)
+	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(INDEX_DIR)/runs.txt
+	@total=$$(grep -c . $(INDEX_DIR)/runs.txt || true); \
+	if [ "$$total" -eq 0 ]; then echo "index-assertions FAIL: design.json lists no bench run"; exit 1; fi; \
+	echo "index-assertions: $$total runs of $(BENCH_TOP) at $(BENCH_PERIOD) ns, logs in $(INDEX_DIR)"; \
 	run=0; failed=""; begin=$$SECONDS; \
 	while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
-	  log=$(SELECT_DIR)/$$name.log; \
+	  log=$(INDEX_DIR)/$$name.log; \
 	  start=$$SECONDS; \
 	  status=0; \
 	  $(call simulate,$(BENCH_TOP),$(BENCH_SOURCES) $$plusargs +period_ns=$(BENCH_PERIOD)) < /dev/null > $$log 2>&1 \
@@ -63,10 +63,10 @@ select-assertions: design.json
 	    failed="$$failed $$name"; \
 	    grep -F '$(SIM_ASSERTION_FAILED)' $$log | sort | uniq -c | head -n 5 || true; \
 	  fi; \
-	  echo "select-assertions: run $$run of $$total, $$name: $$verdict, exit $$status, $$fired failed assertions, last line '$$last', $$((SECONDS - start)) s"; \
-	done < $(SELECT_DIR)/runs.txt; \
-	if [ -n "$$failed" ]; then echo "select-assertions FAIL:$$failed"; exit 1; fi; \
-	echo "select-assertions PASS: $$total runs with BENCH PASS and no failed assertion in $$((SECONDS - begin)) s"
+	  echo "index-assertions: run $$run of $$total, $$name: $$verdict, exit $$status, $$fired failed assertions, last line '$$last', $$((SECONDS - start)) s"; \
+	done < $(INDEX_DIR)/runs.txt; \
+	if [ -n "$$failed" ]; then echo "index-assertions FAIL:$$failed"; exit 1; fi; \
+	echo "index-assertions PASS: $$total runs with BENCH PASS and no failed assertion in $$((SECONDS - begin)) s"
 
 # Shift through every chain of the layout's netlist
 SCAN_SOURCES = $(CHECK_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv scripts/scan_shift_tb.sv

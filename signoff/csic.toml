@@ -144,8 +144,14 @@ says = "FAIL macro orientation"
 [[fault]]
 name = "beam_index_past_end"
 build = "sed -i '/field_item == {1.b0, beams} - 4.d1) begin/s/ - 4.d1)/)/' rtl/select/csic_select.sv"
-command = "make select-assertions"
-says = "select-assertions FAIL"
+command = "make index-assertions"
+says = "index-assertions FAIL"
+
+[[fault]]
+name = "squarer_lane_past_end"
+build = "sed -i '/count == 4.(LANES - 1)) begin/s/(LANES - 1)/(LANES)/' rtl/beam/csic_beam_squarer.sv"
+command = "make index-assertions"
+says = "index-assertions FAIL"
 
 [[fault]]
 name = "inverted_report_bit"
