@@ -6,8 +6,8 @@ and a second time by reading the plan alone for reset, flush and ownership
 hazards. Each finding below was shown with a concrete failing case. The fix is
 now part of the specification, and the last column names the bench run
 (``tb/csic_tb.sv``, by its ``+test=`` name) or the flow run that covers it.
-The routed layout, release 1.2 and the change of release 1.3 were reviewed
-later in the same form.
+The routed layout, release 1.2, the change of release 1.3 and release 1.3
+itself were reviewed later in the same form.
 
 First review
 ------------
@@ -122,13 +122,32 @@ its layout, reports and documents.
           the 1,000 ps reset bound covers 11,245 endpoints              forms leaves the bound on the synchronizers alone    endpoints
           and not the synchronizers alone; the integration
           notes state this correctly
-   R4-2   synthesis warns that three reads in coefficient     minor     immediate assertions in the RTL beside the three     ``make select-assertions``, which runs
+   R4-2   synthesis warns that three reads in coefficient     minor     immediate assertions in the RTL beside the three     ``make index-assertions``, which runs
           selection can pass the end of a vector:                       reads and beside both uses of ``basis_of``, whose    them in every bench run; the bench
           ``flags[read_global]``,                                       read synthesis warns of too; synthesis ignores       in sign-off runs them as well
           ``padded_flags[{bitmap_byte, 3'd0} +: 16]`` and               them, so the layout is unchanged
           ``gsel_beam[4 * field_item +: 4]``
    R4-3   the README's picture showed the outline and the     minor     the placed standard cells are drawn as well,         ``make picture``
           macros only                                                   colored by unit
+   =====  ==================================================  ========  ===================================================  =======================================
+
+Review of release 1.3
+---------------------
+
+Release 1.3, as signed off, was reviewed in the same way as release 1.2.
+
+.. table:: Findings of the review of release 1.3
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   R5-1   synthesis warns that seven reads can pass the end   minor     immediate assertions in each squarer beside its      ``make index-assertions``, which runs
+          of a vector: ``hold_word[pick]``,                             three reads check that the lane index stays below    them in every bench run, and its
+          ``power_word[pair_lane]`` and                                 the squarer's number of lanes in every cycle in      sign-off fault
+          ``shadow_word[read_index[3:0]]`` in the squarers              which the value is taken; the ``list`` read keeps    ``squarer_lane_past_end``; the bench in
+          of 15 and 14 lanes, whose 4-bit indices reach 15,             R4-2's two assertions on the basis column;           sign-off runs them as well
+          and the ``list`` read of ``basis_of`` in                      synthesis ignores them, so the netlist is
+          coefficient selection                                         byte-identical
    =====  ==================================================  ========  ===================================================  =======================================
 
 Review of the twiddle table length check

@@ -121,9 +121,10 @@ Own checks
    ``equivalence``        the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
                           off                                                      the output buffer of rpt_data[0]
                                                                                    (``inverted_report_bit``)
-   ``select-assertions``  every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
-                          assertions on five index bounds of coefficient           past L (``beam_index_past_end``)
-                          selection
+   ``index-assertions``   every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
+                          assertions on three lane indices of each squarer and     past L (``beam_index_past_end``), and one
+                          five index bounds of coefficient selection               whose squarer serve count runs one lane
+                                                                                   past the last (``squarer_lane_past_end``)
    ``try-views``          the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                           and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
                           a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
@@ -161,7 +162,7 @@ bitmap window starts past bit 152, the beam field index stays below L (at most
 ``csic_select`` check each bound in every cycle outside reset and stall in
 which the value is taken. The workload, stall and l6 runs reach the largest
 legal flag index, window and beam field. The bench in sign-off runs the
-assertions, and ``make select-assertions`` runs every run of the bench in the
+assertions, and ``make index-assertions`` runs every run of the bench in the
 four-state simulator and fails when a run does not pass or an assertion fires.
 It passed all twelve runs in 16 s. Planted RTL faults fired each assertion: a
 beam field one item past L (in ``l6``, the only run at L = 6), layer bases
@@ -169,6 +170,31 @@ spaced 48 apart at ranks 3 and 4 (the flag and window assertions), a walk
 column running to 15 and a basis field running to item 12. Synthesis ignores
 the assertions, and the synthesized netlist is byte-identical to release
 1.2's.
+
+Lane indices of the squarers
+----------------------------
+
+Each squarer serves up to two lane groups of its arm through 4-bit lane
+indices, so at 29 lanes the west arm's squarer has 15 lanes and the south
+arm's 14. Synthesis warns that three reads can pass the last lane:
+``hold_word[pick]`` when a projection is taken, ``power_word[pair_lane]`` when
+a running sum is fetched with its term, and ``shadow_word[read_index[3:0]]``
+when a finished sum is returned. A lane is taken from the serve count, which
+stops at the last lane, or from a read that the squarer's own decode accepts
+only up to its last lane. Immediate assertions in ``csic_beam_squarer`` check
+that the index is below the squarer's number of lanes in every cycle outside
+reset and stall in which the value is taken (``take``, ``pair_valid``, or a
+shadow read). The shadow assertion checks the whole 6-bit read index, so that
+an index of 16 or more, which the low four bits would wrap, also fires.
+
+``make index-assertions`` passed all twelve runs in 11 s with these
+assertions added. A serve count that runs one lane past the last (the fault
+``squarer_lane_past_end``) fired the projection and sum assertions in every
+run, while every run still printed BENCH PASS. A read decode that accepts the
+lane after the last fired the shadow assertion. The sign-off bench fails on
+the same serve count through the assertions. Synthesis ignores the
+assertions, and the synthesized netlist at 29 lanes is byte-identical to the
+one before them.
 
 What is not checked
 -------------------
