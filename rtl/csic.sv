@@ -248,6 +248,7 @@ module csic
     .clk         (clk_core),
     .rst         (rst_core),
     .stall       (stall_south),
+    .test_en     (scan_en),
     .cfg         (cfg),
     .fld_valid   (fld_valid),
     .fld_width   (fld_width),
@@ -274,14 +275,17 @@ module csic
 
   // Cross the report words in the egress FIFO
   csic_regfile_32x46 u_fifo (
-    .wclk  (clk_core),
-    .wen   (fifo_wen),
-    .waddr (fifo_waddr),
-    .wdata (fifo_wdata),
-    .rclk  (clk_fab),
-    .ren   (fifo_ren),
-    .raddr (fifo_raddr),
-    .rdata (fifo_rdata)
+    .wclk    (clk_core),
+    .wrst    (rst_core),
+    .wen     (fifo_wen),
+    .waddr   (fifo_waddr),
+    .wdata   (fifo_wdata),
+    .rclk    (clk_fab),
+    .rrst    (rst_fab),
+    .ren     (fifo_ren),
+    .raddr   (fifo_raddr),
+    .rdata   (fifo_rdata),
+    .test_en (scan_en)
   );
 
   csic_egress u_egress (

@@ -64,58 +64,63 @@ module csic_beam_search
   end
 
   csic_sram_256x64 u_ev_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (ev_req[0]),
-    .we    (ev_wr_en),
-    .addr  (ev_addr),
-    .wdata (ev_wr_data),
-    .rdata (ev_data[0])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (ev_req[0]),
+    .we      (ev_wr_en),
+    .addr    (ev_addr),
+    .wdata   (ev_wr_data),
+    .rdata   (ev_data[0])
   );
 
   csic_sram_256x64 u_ev_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (ev_req[1]),
-    .we    (ev_wr_en),
-    .addr  (ev_addr),
-    .wdata (ev_wr_data),
-    .rdata (ev_data[1])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (ev_req[1]),
+    .we      (ev_wr_en),
+    .addr    (ev_addr),
+    .wdata   (ev_wr_data),
+    .rdata   (ev_data[1])
   );
 
   csic_sram_256x64 u_ev_bank2 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (ev_req[2]),
-    .we    (ev_wr_en),
-    .addr  (ev_addr),
-    .wdata (ev_wr_data),
-    .rdata (ev_data[2])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (ev_req[2]),
+    .we      (ev_wr_en),
+    .addr    (ev_addr),
+    .wdata   (ev_wr_data),
+    .rdata   (ev_data[2])
   );
 
   csic_sram_256x64 u_ev_bank3 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (ev_req[3]),
-    .we    (ev_wr_en),
-    .addr  (ev_addr),
-    .wdata (ev_wr_data),
-    .rdata (ev_data[3])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (ev_req[3]),
+    .we      (ev_wr_en),
+    .addr    (ev_addr),
+    .wdata   (ev_wr_data),
+    .rdata   (ev_data[3])
   );
 
   csic_sram_256x64 u_ev_bank4 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (ev_req[4]),
-    .we    (ev_wr_en),
-    .addr  (ev_addr),
-    .wdata (ev_wr_data),
-    .rdata (ev_data[4])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (ev_req[4]),
+    .we      (ev_wr_en),
+    .addr    (ev_addr),
+    .wdata   (ev_wr_data),
+    .rdata   (ev_data[4])
   );
 
   csic_beam_control #(
@@ -191,14 +196,15 @@ module csic_beam_search
 
   // Beam-power memory, written during pass 1 and read by the selector
   csic_sram_256x32 u_power_mem (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall_hub),
-    .req   (power_wr | select_rd),
-    .we    (power_wr),
-    .addr  (power_wr ? power_addr : select_addr),
-    .wdata (power_data),
-    .rdata (select_data)
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall_hub),
+    .test_en (test_en),
+    .req     (power_wr | select_rd),
+    .we      (power_wr),
+    .addr    (power_wr ? power_addr : select_addr),
+    .wdata   (power_data),
+    .rdata   (select_data)
   );
 
   csic_beam_select u_select (

@@ -4,6 +4,7 @@ module csic_sram_64x28 (
   input  logic        clk,
   input  logic        rst,
   input  logic        stall,
+  input  logic        test_en,
   input  logic        req,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -12,6 +13,7 @@ module csic_sram_64x28 (
 );
 
   logic        enable;
+  logic        gclk;
   logic        read;
   logic [27:0] macro_data;
 
@@ -19,8 +21,16 @@ module csic_sram_64x28 (
   assign enable = req & ~stall & ~rst;
   assign read = enable & ~we;
 
-  fakeram7_64x28 u_macro (
+  // Clock the macro only in cycles that access it
+  csic_clock_gate u_gate (
     .clk     (clk),
+    .en      (rst | enable),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  fakeram7_64x28 u_macro (
+    .clk     (gclk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),

@@ -6,6 +6,7 @@ module csic_packer
   input  logic        clk,
   input  logic        rst,
   input  logic        stall,
+  input  logic        test_en,
   input  cfg_t        cfg,
   input  logic        fld_valid,
   input  logic [4:0]  fld_width,
@@ -143,14 +144,15 @@ module csic_packer
   assign mem_addr = mem_write ? mem_write_addr : {3'd0, word[4:1] + {3'd0, state == HIGH}};
 
   csic_sram_128x64 u_report (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (mem_req),
-    .we    (mem_write),
-    .addr  (mem_addr),
-    .wdata (mem_write_data),
-    .rdata (mem_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (mem_req),
+    .we      (mem_write),
+    .addr    (mem_addr),
+    .wdata   (mem_write_data),
+    .rdata   (mem_rdata)
   );
 
   // Latch the report header

@@ -138,58 +138,63 @@ module csic_transform (
   end
 
   csic_sram_128x64 u_proj_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (proj_req[0]),
-    .we    (proj_write[0]),
-    .addr  (proj_addr[0]),
-    .wdata (proj_wr_data),
-    .rdata (proj_data[0])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (proj_req[0]),
+    .we      (proj_write[0]),
+    .addr    (proj_addr[0]),
+    .wdata   (proj_wr_data),
+    .rdata   (proj_data[0])
   );
 
   csic_sram_128x64 u_proj_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (proj_req[1]),
-    .we    (proj_write[1]),
-    .addr  (proj_addr[1]),
-    .wdata (proj_wr_data),
-    .rdata (proj_data[1])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (proj_req[1]),
+    .we      (proj_write[1]),
+    .addr    (proj_addr[1]),
+    .wdata   (proj_wr_data),
+    .rdata   (proj_data[1])
   );
 
   csic_sram_128x64 u_proj_bank2 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (proj_req[2]),
-    .we    (proj_write[2]),
-    .addr  (proj_addr[2]),
-    .wdata (proj_wr_data),
-    .rdata (proj_data[2])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (proj_req[2]),
+    .we      (proj_write[2]),
+    .addr    (proj_addr[2]),
+    .wdata   (proj_wr_data),
+    .rdata   (proj_data[2])
   );
 
   csic_sram_128x64 u_proj_bank3 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (proj_req[3]),
-    .we    (proj_write[3]),
-    .addr  (proj_addr[3]),
-    .wdata (proj_wr_data),
-    .rdata (proj_data[3])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (proj_req[3]),
+    .we      (proj_write[3]),
+    .addr    (proj_addr[3]),
+    .wdata   (proj_wr_data),
+    .rdata   (proj_data[3])
   );
 
   csic_sram_64x28 u_twiddle_mem (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (tw_wr_en | issue),
-    .we    (tw_wr_en),
-    .addr  (tw_wr_en ? tw_wr_addr : twiddle_addr),
-    .wdata (tw_wr_data),
-    .rdata (twiddle_data)
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (tw_wr_en | issue),
+    .we      (tw_wr_en),
+    .addr    (tw_wr_en ? tw_wr_addr : twiddle_addr),
+    .wdata   (tw_wr_data),
+    .rdata   (twiddle_data)
   );
 
   // Select the bank pair of the layer for the MAC operand registers
@@ -272,47 +277,51 @@ module csic_transform (
   end
 
   csic_sram_256x64 u_coef_bank0 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (coef_req[0]),
-    .we    (coef_bank_write[0]),
-    .addr  (coef_addr[0]),
-    .wdata (coef_write_data),
-    .rdata (coef_data[0])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (coef_req[0]),
+    .we      (coef_bank_write[0]),
+    .addr    (coef_addr[0]),
+    .wdata   (coef_write_data),
+    .rdata   (coef_data[0])
   );
 
   csic_sram_256x64 u_coef_bank1 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (coef_req[1]),
-    .we    (coef_bank_write[1]),
-    .addr  (coef_addr[1]),
-    .wdata (coef_write_data),
-    .rdata (coef_data[1])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (coef_req[1]),
+    .we      (coef_bank_write[1]),
+    .addr    (coef_addr[1]),
+    .wdata   (coef_write_data),
+    .rdata   (coef_data[1])
   );
 
   csic_sram_256x64 u_coef_bank2 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (coef_req[2]),
-    .we    (coef_bank_write[2]),
-    .addr  (coef_addr[2]),
-    .wdata (coef_write_data),
-    .rdata (coef_data[2])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (coef_req[2]),
+    .we      (coef_bank_write[2]),
+    .addr    (coef_addr[2]),
+    .wdata   (coef_write_data),
+    .rdata   (coef_data[2])
   );
 
   csic_sram_256x64 u_coef_bank3 (
-    .clk   (clk),
-    .rst   (rst),
-    .stall (stall),
-    .req   (coef_req[3]),
-    .we    (coef_bank_write[3]),
-    .addr  (coef_addr[3]),
-    .wdata (coef_write_data),
-    .rdata (coef_data[3])
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .test_en (test_en),
+    .req     (coef_req[3]),
+    .we      (coef_bank_write[3]),
+    .addr    (coef_addr[3]),
+    .wdata   (coef_write_data),
+    .rdata   (coef_data[3])
   );
 
   // Return the read word of the requested layer two cycles later
