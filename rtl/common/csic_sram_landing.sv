@@ -12,6 +12,8 @@ module csic_sram_landing #(
 );
 
   logic             arriving;
+  logic             park;
+  logic             take;
   logic             skid_full;
   logic [WIDTH-1:0] skid;
   logic [WIDTH-1:0] landing;
@@ -24,18 +26,28 @@ module csic_sram_landing #(
       arriving <= read;
   end
 
+  // Take the macro output only in the cycle after its read
+  assign park = stall & arriving;
+  assign take = ~stall & ~skid_full & arriving;
+
+  // Check that no word is taken from a macro that was not read in the cycle before
+  // The gated macro holds its last word where the model would give X, so the testbench
+  // alone no longer shows a late capture.
+  always @(posedge clk)
+    read_data_taken: assert (rst || !(park || take) || $past(read));
+
   // Park a word that lands during a stall
   always_ff @(posedge clk) begin
     if (rst)
       skid_full <= 1'b0;
-    else if (stall && arriving)
+    else if (park)
       skid_full <= 1'b1;
     else if (!stall)
       skid_full <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (stall && arriving)
+    if (park)
       skid <= macro_data;
   end
 
@@ -43,7 +55,7 @@ module csic_sram_landing #(
   always_ff @(posedge clk) begin
     if (!stall && skid_full)
       landing <= skid;
-    else if (!stall && arriving)
+    else if (take)
       landing <= macro_data;
   end
 
