@@ -258,6 +258,16 @@ the landing register first, and the skid register is moved into it next. A
 wrapper never issues a read or write while the stall is high. Seen from a unit,
 every memory therefore has a latency of exactly two cycles of unstalled time.
 
+A macro is clocked only through its own clock gate in the wrapper. The gate of
+a single-port wrapper (``u_gate``) is open in the cycles in which the wrapper
+issues a read or write and while the core reset is asserted, so the macro sees
+no edge while the stall is high. The landing and skid registers stay on the
+free clock. The egress FIFO has one gate on each port: ``u_write_gate`` on
+clk_core is opened by the write enable, and ``u_read_gate`` on clk_fab by the
+read enable, each also while its own domain's reset is asserted. A gated macro
+holds its last output word, so an assertion in the landing checks that the
+macro output is taken only in the cycle after a read.
+
 Units and data flow
 -------------------
 
