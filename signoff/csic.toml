@@ -154,6 +154,12 @@ command = "make index-assertions"
 says = "index-assertions FAIL"
 
 [[fault]]
+name = "landing_without_read"
+build = "sed -i 's/assign take = ~stall & ~skid_full & arriving;/assign take = ~stall \\& ~skid_full;/' rtl/common/csic_sram_landing.sv"
+command = "make index-assertions"
+says = "index-assertions FAIL"
+
+[[fault]]
 name = "inverted_report_bit"
 build = "perl -0pi -e 's/BUFx(\\d+)_ASAP7_75t_(\\w+)( \\w+ \\(\\.A\\(\\w+\\),\\s+\\.Y\\(rpt_data\\[0\\]\\)\\))/INVx\\1_ASAP7_75t_\\2\\3/' $build/final.v"
 needs = ["$build/final.v", "$build/synth.stages/*"]

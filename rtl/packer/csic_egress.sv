@@ -104,6 +104,11 @@ module csic_egress
 
   assign arriving = in_flight;
 
+  // Check that no FIFO word is taken without a read in the cycle before
+  // The gated read clock holds the last word where the model would give X.
+  always @(posedge clk)
+    fifo_data_taken: assert (rst || !arriving || $past(fifo_ren));
+
   always_comb begin
     abort_word = '0;
     abort_word.tag = out_word.tag;
