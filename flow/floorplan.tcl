@@ -63,18 +63,21 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Cut the rows of the northeast quarter
 set notch_x [expr {round(($margin + $quarter_width) * $dbu)}]
 set notch_y [expr {round(($margin + $quarter_height) * $dbu)}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $notch_y} {
-    continue
+proc cut_notch_rows {block notch_x notch_y} {
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < $notch_y} {
+      continue
+    }
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set sites [expr {($notch_x - $row_x) / [$row_site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites [$row_site getWidth]
   }
-  set name [$row getName]
-  set row_site [$row getSite]
-  set orient [$row getOrient]
-  lassign [$row getOrigin] row_x row_y
-  set sites [expr {($notch_x - $row_x) / [$row_site getWidth]}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites [$row_site getWidth]
 }
+cut_notch_rows $block $notch_x $notch_y
 
 # Keep the northeast quarter clear
 # A hard placement blockage and a routing blockage on every layer leave the quarter to the
@@ -97,8 +100,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # macro's own.
 # E0 to E4 stand in two columns by the west edge with a pin channel between, pins east.
 # P0 and P1 stand on the west arm's notch edge, P2 and P3 back to back under the south
-# arm's notch edge, and the FIFO beside the egress pins. T0 and T1 stand back to back on
-# the north edge, T2 and T3 on the east edge.
+# arm's notch edge, and the FIFO beside the egress pins. T0 to T3 stand in a row on the
+# south edge of the south arm, between the transform and coefficient selection.
 set W $core_width
 set H $core_height
 set Wq $quarter_width
@@ -110,8 +113,15 @@ set channel $MACRO_PIN_CHANNEL
 set gap $MACRO_STACK_GAP
 set bank_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / double($dbu)}]
 set proj_width [expr {[[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu)}]
-set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
-set south_arm_middle [expr {($Wq + $W - $bank_width) / 2}]
+set fifo_width [expr {[[[ord::get_db] findMaster fakeregfile_32x46] getWidth] / double($dbu)}]
+set bank_height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
+set proj_height [expr {[[[ord::get_db] findMaster fakeram7_128x64] getHeight] / double($dbu)}]
+
+# Place the coefficient row clear of the south pins
+# The row is two back-to-back pairs with a pin channel between. It starts just east of
+# the test_mode pin, so that slot_hold and rst_fab_n fall in its channel and no south pin
+# stands under a bank.
+set coef_row_x [expr {$Wq + 15.9}]
 
 # The twiddle memory is lower than the M7 strap pitch. It is centred on one M8 pair,
 # so that a strap of each supply crosses it.
@@ -119,22 +129,25 @@ set top_pair_middle [expr {$PDN_TOP_OFFSET + ($PDN_TOP_WIDTH + $PDN_TOP_SPACING)
 set twiddle_height [expr {[[[ord::get_db] findMaster fakeram7_64x28] getHeight] / double($dbu)}]
 set twiddle_y [expr {floor(($Hq - 20 - $twiddle_height) / $PDN_TOP_PITCH) * $PDN_TOP_PITCH + $top_pair_middle - $twiddle_height / 2}]
 set twiddle_y [expr {floor($twiddle_y / $MACRO_PIN_GRID) * $MACRO_PIN_GRID}]
+
+# The report memory stands under the notch edge just east of the egress pins, which
+# take about 26 um beside the FIFO.
 set macro_plan [list \
   E0 {*u_ev_bank0.*} fakeram_256x64 {0} {$H - 3 * $height - 2 * $gap} MY \
   E1 {*u_ev_bank1.*} fakeram_256x64 {0} {$H - 2 * $height - $gap} MY \
   E2 {*u_ev_bank2.*} fakeram_256x64 {0} {$H - $height} MY \
   E3 {*u_ev_bank3.*} fakeram_256x64 {$width + $channel} {$H - 3 * $height - 2 * $gap} MY \
   E4 {*u_ev_bank4.*} fakeram_256x64 {$width + $channel} {$H - 2 * $height - $gap} MY \
-  T0 {*u_coef_bank0.*} fakeram_256x64 {$t_pair_middle - $width} {$H - $height} R0 \
-  T1 {*u_coef_bank1.*} fakeram_256x64 {$t_pair_middle} {$H - $height} MY \
-  T2 {*u_coef_bank2.*} fakeram_256x64 {$W - $width} {0} R0 \
-  T3 {*u_coef_bank3.*} fakeram_256x64 {$W - $width} {$Hq - $height} R0 \
+  T0 {*u_coef_bank0.*} fakeram_256x64 {$coef_row_x} {0} R0 \
+  T1 {*u_coef_bank1.*} fakeram_256x64 {$coef_row_x + $width} {0} MY \
+  T2 {*u_coef_bank2.*} fakeram_256x64 {$coef_row_x + 2 * $width + $channel} {0} R0 \
+  T3 {*u_coef_bank3.*} fakeram_256x64 {$coef_row_x + 3 * $width + $channel} {0} MY \
   P0 {*u_proj_bank0.*} fakeram7_128x64 {$Wq - $width} {$Hq} R0 \
   P1 {*u_proj_bank1.*} fakeram7_128x64 {$Wq - $width} {$Hq + $height + $gap} R0 \
   P2 {*u_proj_bank2.*} fakeram7_128x64 {$Wq} {$Hq - $height} R0 \
   P3 {*u_proj_bank3.*} fakeram7_128x64 {$Wq + $width} {$Hq - $height} MY \
   FIFO {*fifo*} fakeregfile_32x46 {$Wq + 2 * $proj_width + $channel} {$Hq - $height} MY \
-  REPORT {u_packer.*} fakeram7_128x64 {$south_arm_middle - $width / 2} {0} R0 \
+  REPORT {u_packer.*} fakeram7_128x64 {$Wq + 2 * $proj_width + $channel + $fifo_width + 32.0} {$Hq - $height} R0 \
   POWER {*u_power_mem.*} fakeram7_256x32 {$Wq / 2} {0} R0 \
   TWIDDLE {*u_twiddle_mem.*} fakeram7_64x28 {$Wq - $width - 20} {$twiddle_y} R0 \
 ]
@@ -162,7 +175,29 @@ foreach {label pattern master_name x_expr y_expr orient} $macro_plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   dict set macro_boxes $label [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  dict set macro_places $label [list [$inst getName] $x $y $orient]
   puts [format "Floorplan: %-8s %-40s %s at (%.3f, %.3f)" $label [$inst getName] $orient $x $y]
+}
+
+# Stand the moved macros at their places of the RTL freeze while the pins are placed
+# The pin placer weighs the macros and the edge slots beside them, so the pins come out
+# where the outline froze them only against the frozen macro plan.
+set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
+set south_arm_middle [expr {($Wq + $W - $bank_width) / 2}]
+set frozen_plan [dict create \
+  T0 {{$t_pair_middle - $bank_width} {$H - $bank_height} R0} \
+  T1 {{$t_pair_middle} {$H - $bank_height} MY} \
+  T2 {{$W - $bank_width} {0} R0} \
+  T3 {{$W - $bank_width} {$Hq - $bank_height} R0} \
+  REPORT {{$south_arm_middle - $proj_width / 2} {0} R0} \
+]
+dict for {label place} $frozen_plan {
+  lassign $place x_expr y_expr orient
+  set name [lindex [dict get $macro_places $label] 0]
+  [$block findInst $name] setPlacementStatus PLACED
+  place_macro -macro_name $name -location [list [expr {$margin + [expr $x_expr]}] [expr {$margin + [expr $y_expr]}]] \
+    -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # Cut rows around the macros, then add end caps and taps
@@ -203,15 +238,37 @@ set_io_pin_constraint -pin_names $ev_pins -region [format "left:%.3f-%.3f" [expr
 set south_pins [concat clk_core rst_core_n rst_fab_n slot_hold scan_en test_mode \
   [bus_bits scan_in 17] [bus_bits scan_out 17]]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $margin [expr {$margin + $W}]]
+
 set south_macros {}
 foreach label {POWER REPORT T2} {
-  lassign [dict get $macro_boxes $label] x0 y0 x1 y1
-  lappend south_macros -exclude [format "bottom:%.3f-%.3f" [expr {$x0 - 1.0}] [expr {$x1 + 1.0}]]
+  set box [[$block findInst [lindex [dict get $macro_places $label] 0]] getBBox]
+  lappend south_macros -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu) - 1.0}] \
+    [expr {[$box xMax] / double($dbu) + 1.0}]]
 }
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $IO_PIN_PITCH \
   -exclude [format "top:%.3f-%.3f" [expr {$notch_x / double($dbu)}] $die_width] \
   -exclude [format "right:%.3f-%.3f" [expr {$notch_y / double($dbu)}] $die_height] \
   {*}$south_macros
+
+# Make the rows again with the macros at their places
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $TAP_CELL_NAME} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+make_rows -site $PLACE_SITE -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+cut_notch_rows $block $notch_x $notch_y
+foreach label [lreverse [dict keys $frozen_plan]] {
+  lassign [dict get $macro_places $label] name x y orient
+  [$block findInst $name] setPlacementStatus PLACED
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
+  -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
 
 # Report and save
 report_design_area
