@@ -188,7 +188,7 @@ def main():
             continue
         x, y = float(words[place + 2]) / scale, float(words[place + 3]) / scale
         pins[words[1]] = (layer, rotate(shape, x, y, words[place + 5]))
-    p3_right = max((c[1][2] for c in macros.values() if c[0] == "fakeram7_128x64"
+    p3_right = max((c[1][2] for n, c in macros.items() if "u_proj_bank" in n
                     and abs(c[1][3] - notch_y) < 0.01), default=notch_x)
     wrong = []
     for name, (layer, box) in sorted(pins.items()):
