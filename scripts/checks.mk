@@ -1,6 +1,7 @@
 # Own checks on the RTL and the layout
 
-.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check select-assertions
+.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check select-assertions \
+  access-record
 
 CHECK_DIR = $(BUILD_DIR)/checks
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -67,6 +68,57 @@ select-assertions: design.json
 	done < $(SELECT_DIR)/runs.txt; \
 	if [ -n "$$failed" ]; then echo "select-assertions FAIL:$$failed"; exit 1; fi; \
 	echo "select-assertions PASS: $$total runs with BENCH PASS and no failed assertion in $$((SECONDS - begin)) s"
+
+# SRAM access and sequencer phase counts on the workload run
+# The probe binds into the bench, which stays as locked. Every count line must be present,
+# and the probe's report windows must equal the bench's own cycles of each report.
+ACCESS_DIR = $(CHECK_DIR)/access
+ACCESS_PROBE ?= scripts/access_probe.sv
+ACCESS_RUN = $(filter +test=workload,$(call design_entry," ".join(design["bench"]["plusargs"])))
+ACCESS_MACROS = u_beam.u_ev_bank0 u_beam.u_ev_bank1 u_beam.u_ev_bank2 u_beam.u_ev_bank3 u_beam.u_ev_bank4 \
+  u_beam.u_power_mem u_transform.u_proj_bank0 u_transform.u_proj_bank1 u_transform.u_proj_bank2 \
+  u_transform.u_proj_bank3 u_transform.u_twiddle_mem u_transform.u_coef_bank0 u_transform.u_coef_bank1 \
+  u_transform.u_coef_bank2 u_transform.u_coef_bank3 u_packer.u_report u_fifo.write u_fifo.read
+ACCESS_PHASES = ingress search first_pass2 layers select pack idle_after_start
+access-record: design.json $(ACCESS_PROBE)
+	@mkdir -p $(ACCESS_DIR)
+	@if [ -z "$(ACCESS_RUN)" ]; then echo "access-record FAIL: design.json lists no +test=workload run"; exit 1; fi
+	@echo "access-record: $(BENCH_TOP) $(ACCESS_RUN) at $(BENCH_PERIOD) ns with $(ACCESS_PROBE)"
+	start=$$SECONDS; status=0; \
+	$(call simulate,$(BENCH_TOP),$(BENCH_SOURCES) $(ACCESS_PROBE) $(ACCESS_RUN) +period_ns=$(BENCH_PERIOD)) \
+	  < /dev/null > $(ACCESS_DIR)/workload.log 2>&1 || status=$$?; \
+	echo "access-record: simulation exit $$status after $$((SECONDS - start)) s, log $(ACCESS_DIR)/workload.log"; \
+	grep -E '^(FIGURE|WINDOW|PHASE|ACCESS|access-probe)' $(ACCESS_DIR)/workload.log > $(ACCESS_DIR)/access.txt || true; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(ACCESS_DIR)/workload.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	  echo "access-record FAIL: exit $$status, bench verdict '$$last'"; exit 1; fi
+	@missing=""; \
+	reports=$$(grep -c '^WINDOW report=[0-9]' $(ACCESS_DIR)/access.txt || true); \
+	if [ "$$reports" -eq 0 ]; then missing="$$missing report-windows"; fi; \
+	for report in run $$(seq 1 $$reports); do \
+	  grep -q "^WINDOW report=$$report clk_core=[0-9]* clk_fab=[0-9]*" $(ACCESS_DIR)/access.txt \
+	    || missing="$$missing window/$$report"; \
+	  for macro in $(ACCESS_MACROS); do \
+	    grep -q "^ACCESS report=$$report macro=$$macro clock=clk_[a-z]* cycles=[0-9][0-9]*$$" $(ACCESS_DIR)/access.txt \
+	      || missing="$$missing $$macro/$$report"; \
+	  done; \
+	done; \
+	for report in $$(seq 1 $$reports); do \
+	  for phase in $(ACCESS_PHASES); do \
+	    grep -q "^PHASE report=$$report phase=$$phase cycles=[0-9][0-9]*$$" $(ACCESS_DIR)/access.txt \
+	      || missing="$$missing $$phase/$$report"; \
+	  done; \
+	done; \
+	if [ -n "$$missing" ]; then echo "access-record FAIL: missing counts:$$missing"; exit 1; fi; \
+	bench=$$(sed -n 's/.*tb: entry [0-9]* report tag .* \([0-9][0-9]*\) core cycles$$/\1/p' $(ACCESS_DIR)/workload.log | xargs); \
+	probe=$$(sed -n 's/^WINDOW report=[0-9]* clk_core=\([0-9]*\).*/\1/p' $(ACCESS_DIR)/access.txt | xargs); \
+	if [ -z "$$bench" ] || [ "$$bench" != "$$probe" ]; then \
+	  echo "access-record FAIL: bench report cycles '$$bench', probe windows '$$probe'"; exit 1; fi; \
+	figure=$$(sed -n 's/^FIGURE report_cycles //p' $(ACCESS_DIR)/access.txt); \
+	longest=$$(echo $$probe | tr ' ' '\n' | sort -n | tail -n 1); \
+	if [ -z "$$figure" ] || [ "$$figure" != "$$longest" ]; then \
+	  echo "access-record FAIL: bench report_cycles '$$figure', longest probe window '$$longest'"; exit 1; fi; \
+	echo "access-record PASS: $$reports report windows of $$probe core cycles as the bench counts them, report_cycles $$figure, counts in $(ACCESS_DIR)/access.txt"
 
 # Shift through every chain of the layout's netlist
 SCAN_SOURCES = $(CHECK_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv scripts/scan_shift_tb.sv
