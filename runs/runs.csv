@@ -49,3 +49,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 48,021-eco-twiddle-check,089187a,eco1 final,,,,,0,,,,"CI in a fresh clone with an empty HOME beside a whole sign-off: 19 steps pass in 1,647 s, the ECO through routing and its equivalence included"
 49,021-eco-twiddle-check,089187a,final and eco1 final,25.1,0.0,6.1,0,0,24451,88952,31808,"make signoff from a fresh clone: the ECO SIGNOFF PASS, 28 pass; release 1.2 27 pass and faults 9 of 10 (the copy lacked the synthesis stages); every own check and both equivalence proofs pass; 162 min"
 50,021-eco-twiddle-check,7db2dae,final,25.1,0.0,6.0,0,0,24442,89598,31808,"whole sign-off of release 1.2's configuration in the fresh clone of run 49, with the stage files named in the fault: SIGNOFF PASS, 10 of 10 faults caught"
+51,022-power-baseline,3a26258 layout; probe 9f2a7e5,eco1 final,,,,,,,,31808,"power check alone at TT: 158.19 mW in 682 s; macro_power_mw 119.65 holds the 51.00 mW of charges, so the cells' part is 38.54 mW; gating every macro clock estimated at 62.4 mW saved"
