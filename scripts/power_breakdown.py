@@ -229,6 +229,7 @@ def main():
     forward = {}
     backward = {}
     by_connection = defaultdict(int)
+    order = [unit for unit, _ in UNIT_RULES]
     for name in rows:
         if unit_of[name] is not None:
             continue
@@ -237,7 +238,6 @@ def main():
             shares = walk_shares(name, named, fanin, backward)
         if not shares:
             fail(f"no unit claims {name} ({rows[name][0]}): it reaches no named cell either way")
-        order = [unit for unit, _ in UNIT_RULES]
         unit_of[name] = max(shares, key=lambda unit: (shares[unit], -order.index(unit) if unit in order else 0))
         by_connection[unit_of[name]] += 1
     print(f"power-breakdown: {len(rows)} instances, {sum(by_connection.values())} of them placed by the cells they drive")
@@ -318,7 +318,6 @@ def main():
                   [[group] + [f"{values[key]:.2f}" for key in PARTS + ("total",)] for group, values in group_rows]
                   + [["full-access charges", "", "", "", f"{charge:.2f}"],
                      ["power_mw", "", "", "", f"{figures['power_mw']:.2f}"]]))
-    order = [unit for unit, _ in UNIT_RULES]
     ranked = sorted(units, key=lambda unit: (unit.startswith("SRAM"), -units[unit]["total"]))
     unit_rows = []
     for unit in ranked:
