@@ -22,9 +22,37 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers. They are hung on the register tree once it stands.
+# Find the gate that clocks a macro pin
+# Each macro is clocked only through its own gate in its wrapper: the pin's net has that
+# gate as its one driver and the macro pin as its one load.
+proc macro_gate {iterm} {
+  set macro [$iterm getInst]
+  set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "Clock tree: [$macro getName]/[[$iterm getMTerm] getName] has no net"
+  }
+  set gates {}
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    if {![$other isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]
+        || ![string match "$wrapper*" [$inst getName]]} {
+      error "Clock tree: [$macro getName]/[[$iterm getMTerm] getName] shares [$net getName] with [$inst getName]/[[$other getMTerm] getName]"
+    }
+    lappend gates $inst
+  }
+  if {[llength $gates] != 1 || [llength [$net getBTerms]] != 0} {
+    error "Clock tree: [$macro getName]/[[$iterm getMTerm] getName] is not driven by one gate of its wrapper"
+  }
+  return [lindex $gates 0]
+}
+
+# Take the SRAM clock gates off the clock nets
+# The tree builder would give the macros a tree of their own behind their gates, clocked
+# well ahead of the registers. The gates are hung on the register tree once it stands.
 set macro_clocks {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "direction==input"] {
   set clocks [get_property $pin clocks]
@@ -33,10 +61,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  lappend macro_clocks [list $iterm [get_name $clocks]]
-  $iterm disconnect
+  set gate [macro_gate $iterm]
+  lappend macro_clocks [list $iterm [get_name $clocks] $gate]
+  [$gate findITerm CLK] disconnect
 }
-puts "Clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
+puts "Clock tree: [llength $macro_clocks] macro clock gates taken off their nets"
 
 # Build both trees
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
@@ -69,11 +98,11 @@ proc ungated_clock_net {net} {
   return 1
 }
 
-# Give each SRAM clock pin a buffer of its own, fed like the leaf of the nearest register
-# The buffer copies that leaf's cell and hangs on the same parent net, so the macro is
-# clocked with the registers around it. A pin hung on the leaf net itself would slow
-# every register on it, since it loads as much as 40 flops.
-set sram_buffers 0
+# Hang each macro's gate beside its macro, fed like the leaf of the nearest register
+# The gate hangs on the parent net of that leaf's buffer, so the macro is clocked with the
+# registers around it. It is resized to drive the macro's 25 fF clock pin over a few
+# micrometres with the slew of a tree leaf.
+set gated_macros 0
 foreach clock {clk_core clk_fab} {
   set candidates {}
   set verdicts {}
@@ -94,7 +123,7 @@ foreach clock {clk_core clk_fab} {
     }
   }
   foreach entry $macro_clocks {
-    lassign $entry iterm macro_clock
+    lassign $entry iterm macro_clock gate
     if {$macro_clock ne $clock} {
       continue
     }
@@ -124,22 +153,21 @@ foreach clock {clk_core clk_fab} {
     }
     set parent_net [[$leaf_buffer findITerm A] getNet]
 
-    # Place the buffer just outside the macro, level with its clock pin
+    # Size the gate and place it just outside the macro, level with its clock pin
+    $gate swapMaster [[ord::get_db] findMaster $MACRO_GATE_CELL]
     set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
     set gap [expr {round(($MACRO_PLACE_HALO + 0.5) * $dbu)}]
-    set x [expr {$side < 0 ? [$box xMin] - $gap - [[$leaf_buffer getMaster] getWidth] : [$box xMax] + $gap}]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$sram_buffers"]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent_net
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    incr sram_buffers
-    puts [format "Clock tree: %s/%s on %s beside %s, nearest register %.1f um away" [$macro getName] \
-      [[$iterm getMTerm] getName] [$buffer getName] [$leaf_buffer getName] [expr {[lindex $best 0] / double($dbu)}]]
+    set x [expr {$side < 0 ? [$box xMin] - $gap - [[$gate getMaster] getWidth] : [$box xMax] + $gap}]
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $parent_net
+    incr gated_macros
+    puts [format "Clock tree: %s/%s through %s beside %s, nearest register %.1f um away" [$macro getName] \
+      [[$iterm getMTerm] getName] [$gate getName] [$leaf_buffer getName] [expr {[lindex $best 0] / double($dbu)}]]
   }
+}
+if {$gated_macros != [llength $macro_clocks]} {
+  error "Clock tree: $gated_macros of [llength $macro_clocks] macro gates found a register leaf"
 }
 
 # Take the port budgets from the tree
@@ -157,6 +185,15 @@ repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 connect_supplies
+
+# Check that each macro is clocked only through its own gate on the register tree
+foreach entry $macro_clocks {
+  lassign $entry iterm macro_clock gate
+  if {[macro_gate $iterm] ne $gate || ![ungated_clock_net [[$gate findITerm CLK] getNet]]} {
+    error "Clock tree: [[$iterm getInst] getName] is not clocked through its own gate on an ungated net"
+  }
+}
+puts "Clock tree: [llength $macro_clocks] macro clock pins, each behind its own gate on an ungated net"
 
 # Report and save
 estimate_parasitics -placement

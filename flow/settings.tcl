@@ -52,6 +52,11 @@ set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 35
 set CTS_MAX_SLEW 55
 
+# Macro clock gates
+# The wrapper's gate drives one 25 fF macro clock pin from beside the macro. Every size
+# has the same clock pin, so the larger drive costs no load on the tree.
+set MACRO_GATE_CELL ICGx4_ASAP7_75t_L
+
 # Repair after the tree
 set SETUP_MARGIN 10
 set HOLD_MARGIN 10
