@@ -9,6 +9,7 @@ module csic_beam_arm
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      stall,
+  input  logic                      busy,
   input  logic                      test_en,
   input  logic [63:0]               word_in,
   input  beam_ctl_t                 ctl_in,
@@ -41,9 +42,22 @@ module csic_beam_arm
   logic [SQUARERS-1:0]           out_valid;
   logic [2*PROJ_BITS-1:0]        out_data [SQUARERS];
   logic [2*PROJ_BITS-1:0]        out_merge;
+  logic                          tree_enable;
+  logic                          clk_arm;
+
+  // Stop the arm's tree outside the passes
+  // The stall stays out of this enable, since every register below already holds on it.
+  assign tree_enable = rst | busy;
+
+  csic_clock_gate u_tree_gate (
+    .clk     (clk),
+    .en      (tree_enable),
+    .test_en (test_en),
+    .gclk    (clk_arm)
+  );
 
   // Hold each word for its two elements
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_arm) begin
     if (rst) begin
       word <= '0;
       ctl <= '0;
@@ -60,7 +74,7 @@ module csic_beam_arm
       .LANES      (group_lanes(g)),
       .FIRST_LANE (FIRST_LANE + group_first(g))
     ) u_group (
-      .clk     (clk),
+      .clk     (clk_arm),
       .rst     (rst),
       .stall   (stall),
       .test_en (test_en),
@@ -69,6 +83,10 @@ module csic_beam_arm
       .ctl_out (group_ctl[g]),
       .hold    (hold[2*PROJ_BITS*group_first(g) +: 2*PROJ_BITS*group_lanes(g)])
     );
+
+    // Check that the closed tree gate hides no step of the group's pipeline
+    always @(posedge clk)
+      group_quiet: assert (tree_enable || (!rst && u_group.ctl0 == '0 && u_group.ctl1 == '0 && u_group.ctl2 == '0 && u_group.ctl3 == '0));
   end
 
   for (genvar s = 0; s < SQUARERS; s++) begin : g_squarer
@@ -76,7 +94,7 @@ module csic_beam_arm
       .LANES      (squarer_lanes(s)),
       .FIRST_LANE (FIRST_LANE + group_first(2 * s))
     ) u_squarer (
-      .clk       (clk),
+      .clk       (clk_arm),
       .rst       (rst),
       .stall     (stall),
       .test_en   (test_en),
@@ -86,7 +104,16 @@ module csic_beam_arm
       .result_valid (out_valid[s]),
       .result_data  (out_data[s])
     );
+
+    // Check that the closed tree gate hides no squarer step or flush
+    always @(posedge clk)
+      squarer_quiet: assert (tree_enable || (!rst && !(u_squarer.busy || u_squarer.operand_valid || u_squarer.operand_out
+        || u_squarer.square_valid || u_squarer.pair_valid || u_squarer.term_valid || u_squarer.shadow_valid)));
   end
+
+  // Check that the closed tree gate hides no broadcast word or return
+  always @(posedge clk)
+    arm_quiet: assert (tree_enable || (!rst && ctl_in == '0 && ctl == '0 && !result_valid && out_valid == '0));
 
   // Merge the squarers' returns, of which at most one is valid
   always_comb begin
@@ -96,7 +123,7 @@ module csic_beam_arm
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_arm) begin
     if (rst) begin
       result_valid <= 1'b0;
       result_data <= '0;

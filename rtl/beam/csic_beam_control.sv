@@ -14,6 +14,7 @@ module csic_beam_control
   input  logic                      pass2_start,
   input  logic [1:0]                pass2_layer,
   output logic                      pass2_done,
+  output logic                      arm_busy,
   output logic                      select_start,
   input  logic                      select_done,
   input  logic [3:0]                select_group,
@@ -47,6 +48,9 @@ module csic_beam_control
   // Cycles from the issue of a read to its word in the return register
   localparam int RETURN_LAG = 7;
 
+  // Cycles that the arms stay clocked after a pass
+  localparam int ARM_TAIL = 12;
+
   typedef enum logic [2:0] {
     IDLE,
     LOAD,
@@ -77,6 +81,8 @@ module csic_beam_control
   logic                last_unit;
   logic                last_block;
   logic [3:0]          word;
+  logic                passing;
+  logic [4:0]          arm_tail;
 
   logic                load_busy;
   logic [5:0]          load_lane;
@@ -285,6 +291,25 @@ module csic_beam_control
           end
         end
       endcase
+    end
+  end
+
+  // Open the arms' tree gates from a pass's load to ARM_TAIL cycles past its flush
+  // A squarer steps through all of its lanes after a block's last element, also
+  // those whose beams are past the last, so it can still write powers after the
+  // last shadow has returned.
+  assign passing = state == LOAD || state == STREAM || state == FLUSH;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arm_tail <= '0;
+      arm_busy <= 1'b0;
+    end else if (!stall) begin
+      if (passing)
+        arm_tail <= 5'(ARM_TAIL);
+      else if (arm_tail != '0)
+        arm_tail <= arm_tail - 5'd1;
+      arm_busy <= passing || arm_tail != '0;
     end
   end
 

@@ -55,6 +55,7 @@ module csic_beam_search
   logic [7:0]               select_addr;
   logic [31:0]              select_data;
   logic [3:0]               select_group;
+  logic                     arm_busy;
 
   // Eigenvector banks, written by ingress and read by the broadcast
   assign ev_addr = ev_wr_en ? ev_wr_addr[7:0] : ev_rd_addr[7:0];
@@ -129,6 +130,7 @@ module csic_beam_search
     .pass2_start  (pass2_start),
     .pass2_layer  (pass2_layer),
     .pass2_done   (pass2_done),
+    .arm_busy     (arm_busy),
     .select_start (select_start),
     .select_done  (search_done),
     .select_group (select_group),
@@ -168,6 +170,7 @@ module csic_beam_search
     .clk       (clk),
     .rst       (rst),
     .stall     (stall_west),
+    .busy      (arm_busy),
     .test_en   (test_en),
     .word_in   (root_word),
     .ctl_in    (root_ctl),
@@ -182,6 +185,7 @@ module csic_beam_search
     .clk       (clk),
     .rst       (rst),
     .stall     (stall_south),
+    .busy      (arm_busy),
     .test_en   (test_en),
     .word_in   (root_word),
     .ctl_in    (root_ctl),

@@ -65,6 +65,8 @@ module csic_beam_select
   logic          last_pass;
   logic          better;
   logic [3:0]    winner;
+  logic          tree_enable;
+  logic          clk_select;
 
   // Keep the lower index on equal power
   function automatic node_t stronger(input node_t lower, input node_t upper);
@@ -95,8 +97,23 @@ module csic_beam_select
   assign better = !have_best || metric > best_metric;
   assign winner = better ? current : best_group;
 
+  // Stop the selector's tree from its done to the next start
+  assign tree_enable = rst | start | done | (state != IDLE);
+
+  csic_clock_gate u_tree_gate (
+    .clk     (clk),
+    .en      (tree_enable),
+    .test_en (test_en),
+    .gclk    (clk_select)
+  );
+
+  // Check that the closed tree gate hides no step, read or leaf write
+  always @(posedge clk)
+    select_quiet: assert (tree_enable || (!rst && !start && state == IDLE && !done && !rd_req && fill_valid == '0
+      && fill_index[0] == index && fill_index[1] == fill_index[0]));
+
   // Read one group's powers, then take its L strongest in turn
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_select) begin
     if (rst) begin
       state <= IDLE;
       index <= '0;
@@ -210,7 +227,7 @@ module csic_beam_select
   end
 
   // Capture the powers two cycles after each read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_select) begin
     if (rst) begin
       fill_valid <= '0;
       fill_index <= '{default: '0};
@@ -223,7 +240,7 @@ module csic_beam_select
 
   // Gate the leaf registers
   csic_clock_gate u_gate_leaf (
-    .clk     (clk),
+    .clk     (clk_select),
     .en      (rst | (fill_valid[1] & !stall)),
     .test_en (test_en),
     .gclk    (clk_leaf)

@@ -26,6 +26,8 @@ module csic_transform (
   logic       busy;
   logic       active;
   logic [1:0] layer;
+  logic       tree_enable;
+  logic       clk_layer;
 
   logic       issue;
   logic       issue_first;
@@ -71,8 +73,20 @@ module csic_transform (
   logic [63:0] coef_data [4];
   logic [1:0]  coef_layer [2];
 
+  // Stop the tree of the MACs, the basis selection and their counters between layers
+  // The coefficient read return and the memories stay on the free clock, because
+  // pass 2, the twiddle packets and selection use them while no layer runs.
+  assign tree_enable = rst | active;
+
+  csic_clock_gate u_tree_gate (
+    .clk     (clk),
+    .en      (tree_enable),
+    .test_en (test_en),
+    .gclk    (clk_layer)
+  );
+
   // Hold the layer while it runs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_layer) begin
     if (rst) begin
       busy <= 1'b0;
       layer <= '0;
@@ -88,7 +102,7 @@ module csic_transform (
   assign active = busy | xform_start;
 
   csic_transform_seq u_seq (
-    .clk          (clk),
+    .clk          (clk_layer),
     .rst          (rst),
     .stall        (stall),
     .start        (xform_start),
@@ -101,8 +115,15 @@ module csic_transform (
     .twiddle_addr (twiddle_addr)
   );
 
+  // Check that the closed tree gate hides no issue, read or coefficient count
+  always @(posedge clk)
+    layer_quiet: assert (tree_enable || (!rst && !xform_start && !busy && !u_seq.running && !odd_read && odd_addr == issue_addr && read_valid == '0
+      && read_first == '0 && read_last == '0 && !even_valid && !odd_valid && !xform_done));
+
   // Read odd rows one cycle later and follow both reads to the MACs
-  always_ff @(posedge clk) begin
+  // The first and last marks go down the line only with a read, so that the line
+  // stands still between layers.
+  always_ff @(posedge clk_layer) begin
     if (rst) begin
       odd_read <= 1'b0;
       odd_addr <= '0;
@@ -113,8 +134,8 @@ module csic_transform (
       odd_read <= issue;
       odd_addr <= issue_addr;
       read_valid <= {read_valid[1:0], issue};
-      read_first <= {read_first[1:0], issue_first};
-      read_last <= {read_last[1:0], issue_last};
+      read_first <= {read_first[1:0], issue & issue_first};
+      read_last <= {read_last[1:0], issue & issue_last};
     end
   end
 
@@ -197,7 +218,7 @@ module csic_transform (
   assign odd_proj = layer[0] ? proj_data[3] : proj_data[1];
 
   csic_transform_mac u_mac0 (
-    .clk        (clk),
+    .clk        (clk_layer),
     .rst        (rst),
     .stall      (stall),
     .test_en    (test_en),
@@ -214,7 +235,7 @@ module csic_transform (
   );
 
   csic_transform_mac u_mac1 (
-    .clk        (clk),
+    .clk        (clk_layer),
     .rst        (rst),
     .stall      (stall),
     .test_en    (test_en),
@@ -231,7 +252,7 @@ module csic_transform (
   );
 
   // Count coefficient addresses r*N3 + f in MAC 0 order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_layer) begin
     if (rst) begin
       coef_pair <= '0;
       coef_column <= '0;
@@ -329,7 +350,7 @@ module csic_transform (
   assign coef_rd_data = coef_data[coef_layer[1]];
 
   csic_transform_power u_power (
-    .clk         (clk),
+    .clk         (clk_layer),
     .rst         (rst),
     .stall       (stall),
     .test_en     (test_en),
@@ -345,7 +366,7 @@ module csic_transform (
   );
 
   csic_transform_basis u_basis (
-    .clk         (clk),
+    .clk         (clk_layer),
     .rst         (rst),
     .stall       (stall),
     .test_en     (test_en),
