@@ -406,6 +406,85 @@ The clocks are asynchronous. Only the FIFO pointers and the reset levels and
 acknowledges of the flush handshake cross between them, each through a
 two-flop synchronizer.
 
+Tree gates
+~~~~~~~~~~
+
+Most registers sit behind clock gates enabled by their group's activity, but
+the tree above those gates runs in every cycle. Four tree gates stop it where
+a unit is idle for long stretches of a report. Each is a ``csic_clock_gate`` at
+the root of its unit's subtree, with scan_en as its test enable, and serves one
+floorplan region. Its enable is the core reset ORed with the unit's own busy
+span, from the start request to the done, drain included. It has no stall
+term, because every register behind it already holds on the stall, and a stall
+term would stop the logic that clears the stall.
+
+.. table:: Tree gates
+
+   ==================================  ======  ==============================================  ==========================================
+   gate                                region  registers behind it                             enable besides the core reset
+   ==================================  ======  ==============================================  ==========================================
+   ``u_beam.u_arm_west.u_tree_gate``   west    the arm's word and control registers and        ``arm_busy``: the beam control is in LOAD,
+                                               return, its lane groups (and their accumulator  STREAM or FLUSH of pass 1 or pass 2, or
+                                               and holding gates), its squarers (and their     left FLUSH at most twelve cycles before
+                                               power gates)
+   ``u_beam.u_arm_south.u_tree_gate``  south   the same for the south arm                      ``arm_busy``
+   ``u_beam.u_select.u_tree_gate``     hub     the group selector: its sequence, tournament    the selector's start, a state other than
+                                               registers, result and leaf gate                 IDLE, or its done
+   ``u_transform.u_tree_gate``         notch   layer and busy, the loop sequencer, the read    a layer running (busy), or xform_start
+                                       corner  line to the MACs, the coefficient address
+                                               counters, and the gates of both MACs, the
+                                               basis power and the basis selection
+   ==================================  ======  ==============================================  ==========================================
+
+``arm_busy`` is a register of the beam control. The twelve cycles after FLUSH
+cover a squarer that still steps through lanes past the block's last beam
+after the last shadow has returned. Both arms take the same span, since the
+broadcast control passes through the south arm in pass 2 too.
+
+The SRAM wrappers, the transform's coefficient read return (``coef_layer``),
+the ingress, the sequencer, the stall cause registers, the beam control, the
+broadcast root and the packer stay on the free tree. The packer holds the
+almost-full flag, the pointer synchronizers, the flush handshake and the last
+word confirm, which must run in every phase. Coefficient selection has no tree
+gate, because its whole unit is already behind one activity gate, and only two
+gate clock pins hang above it.
+
+Each tree gate reopens before the first register behind it needs an edge, so
+the report still takes 31,808 cycles. The control of a pass reaches the arms
+three cycles after ``arm_busy`` rises, and ``xform_start`` and the selector's
+start enable their gates in the cycle that they are high.
+
+Every tree gate has an assertion beside it, which synthesis ignores. In every
+cycle in which the gate is closed it requires the core reset to be low and
+every control and valid register behind the gate, and every input that loads
+one, to be idle. No register behind the gate can then change at that edge. The
+assertions are ``arm_quiet``, ``group_quiet`` and ``squarer_quiet`` in the
+arm, ``select_quiet`` in the group selector and ``layer_quiet`` in the
+transform. They run on every bench run, and ``make select-assertions`` counts
+them in the four-state simulator.
+
+.. table:: Tree gates on the workload run (estimate)
+
+   ===========  ==================  =====================  ===============  ===================
+   gate         register clock      gate clock pins        cycles closed    clock power saved
+                pins behind it      behind it
+   ===========  ==================  =====================  ===============  ===================
+   west arm     1,896               19                     23.4%            0.70 mW
+   south arm    1,857               18                     23.4%            0.68 mW
+   selector     759                 1                      98.0%            1.16 mW
+   transform    70                  4                      81.5%            0.10 mW
+   ===========  ==================  =====================  ===============  ===================
+
+The pins are those that hang directly on each gate in the synthesized netlist.
+Synthesis also moves 71 of the gates that it infers in the transform from the
+free tree to below the MACs' own gates, which is not counted here. The closed
+share is counted over the 96,029 core cycles of the workload run's three
+reports. Each sink is taken at about 1.1 fJ a cycle and each gate clock pin at
+about 1.5 fJ, from the TT Liberty of ASAP7 (clock pin energy of DFFHQNx1 and
+ICGx2 at 0.7 V, plus the pin capacitance charged once more for wire and tree
+buffers) at 1.41 GHz, so the savings are estimates until the power check of a
+placed layout measures them.
+
 Resets
 ------
 

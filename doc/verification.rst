@@ -123,7 +123,7 @@ Own checks
                                                                                    (``inverted_report_bit``)
    ``select-assertions``  every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
                           assertions on five index bounds of coefficient           past L (``beam_index_past_end``)
-                          selection
+                          selection and those of the four tree gates
    ``try-views``          the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                           and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
                           a test top against the flat port timing, and the         whole-box obstructions and a pin moved,
@@ -169,6 +169,37 @@ spaced 48 apart at ranks 3 and 4 (the flag and window assertions), a walk
 column running to 15 and a basis field running to item 12. Synthesis ignores
 the assertions, and the synthesized netlist is byte-identical to release
 1.2's.
+
+Tree gate assertions
+--------------------
+
+The assertions beside the four tree gates (see the specification, Tree gates)
+fail in any cycle in which a gate is closed while the core reset is asserted or
+a control register behind it, or an input that loads one, is not idle. The
+bench in sign-off and ``make select-assertions`` run them on all twelve runs.
+Each was seen to fire on a planted enable, in the four-state simulator:
+
+.. table:: Planted tree gate enables
+
+   ==========================================  ===============================  ==========================================
+   planted enable                              assertion that fired             runs that failed
+   ==========================================  ===============================  ==========================================
+   arms open only two cycles after FLUSH       ``squarer_quiet`` (west arm)     stalls (both seeds), excluded, geometries
+   arm gate without the core reset             ``arm_quiet``, ``group_quiet``,  all twelve, at the first reset
+                                               ``squarer_quiet``
+   group selector gate without its done        ``select_quiet``                 all twelve
+   transform gate without xform_start          ``layer_quiet``                  all twelve, at the first layer
+   ==========================================  ===============================  ==========================================
+
+The first of these also failed the bench in sign-off. A three-cycle tail was
+the first design of the arms' span, and the assertion showed a squarer still
+stepping through its idle lanes after the gate had closed.
+
+In the four-state simulator both reset_core runs reset the core in pass 1 with
+slot_hold high, which is the case that a tree gate without a reset term gets
+wrong, and neither resets it while a layer is transformed. The transform
+gate's reset term is therefore covered by the assertion at every reset and by
+the planted enable above, but not by a reset within a layer.
 
 What is not checked
 -------------------
