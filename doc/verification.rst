@@ -122,8 +122,9 @@ Own checks
                           off                                                      the output buffer of rpt_data[0]
                                                                                    (``inverted_report_bit``)
    ``select-assertions``  every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
-                          assertions on five index bounds of coefficient           past L (``beam_index_past_end``)
-                          selection and those of the four tree gates
+                          assertions on five index bounds of coefficient           past L (``beam_index_past_end``), and one
+                          selection and those of the four tree gates               whose arms stay open only two cycles past
+                                                                                   a pass (``arm_gate_short_tail``)
    ``try-views``          the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                           and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
                           a test top against the flat port timing, and the         whole-box obstructions and a pin moved,

@@ -148,6 +148,12 @@ command = "make select-assertions"
 says = "select-assertions FAIL"
 
 [[fault]]
+name = "arm_gate_short_tail"
+build = "sed -i 's/localparam int ARM_TAIL = 12;/localparam int ARM_TAIL = 2;/' rtl/beam/csic_beam_control.sv"
+command = "make select-assertions"
+says = "select-assertions FAIL"
+
+[[fault]]
 name = "inverted_report_bit"
 build = "perl -0pi -e 's/BUFx(\\d+)_ASAP7_75t_(\\w+)( \\w+ \\(\\.A\\(\\w+\\),\\s+\\.Y\\(rpt_data\\[0\\]\\)\\))/INVx\\1_ASAP7_75t_\\2\\3/' $build/final.v"
 needs = ["$build/final.v", "$build/synth.stages/*"]
