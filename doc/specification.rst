@@ -470,7 +470,7 @@ every control and valid register behind the gate, and every input that loads
 one, to be idle. No register behind the gate can then change at that edge. The
 assertions are ``arm_quiet``, ``group_quiet`` and ``squarer_quiet`` in the
 arm, ``select_quiet`` in the group selector and ``layer_quiet`` in the
-transform. They run on every bench run, and ``make select-assertions`` counts
+transform. They run on every bench run, and ``make index-assertions`` counts
 them in the four-state simulator.
 
 .. table:: Tree gates on the workload run (estimate)
