@@ -20,6 +20,8 @@ UNIT_RULES = (
     ("clock tree", r"^(clkbuf|clkload|clknet|cts)"),
     ("layout repair", r"^(rebuffer|hold|load_slew|remap|split|max_length|wire)\d"),
     ("port buffers", r"^(input|output)\d+$"),
+    ("SRAM clock gates", r"^(u_\w+[./])?u_(ev_bank\d|power_mem|proj_bank\d|coef_bank\d|twiddle_mem|report|fifo)[./]"
+                         r"u_(gate|write_gate|read_gate)[./]u_cell$"),
     ("reset synchronizers", r"^u_(core|fab)_reset[./]"),
     ("sequencer and stall", r"^u_(sequencer|stall)[./]"),
     ("ingress", r"^u_ingress[./]"),
