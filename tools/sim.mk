@@ -15,3 +15,7 @@ LAYOUT_TOOL = laypnr -exit -no_splash -threads $(CHECK_THREADS)
 
 # Text of the simulator's report of a failed assertion
 SIM_ASSERTION_FAILED = [ProcAssertFail]
+
+# Switching activity of the scope $(2) into the file $(1), counted from $(3) ns on
+# The simulator writes SAIF and counts time in ticks of 1 ps, and no delta-cycle glitch.
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(shell echo '$(3) * 1000 / 1' | bc)
