@@ -1,6 +1,7 @@
 # Own checks on the RTL and the layout
 
-.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check index-assertions
+.PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check index-assertions \
+  power-estimate
 
 CHECK_DIR = $(BUILD_DIR)/checks
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -117,3 +118,46 @@ skew-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "skew-check FAIL at$$failed"; exit 1; fi; \
 	echo "skew-check PASS at SS, TT and FF"
+
+# Power of the latest layout at the typical corner, on the bench's workload
+# The workload runs on the layout's netlist, so that gated clocks and stopped registers
+# count. Its activity is taken from the release of the resets to the end of the run.
+# Every cell is simulated on its RVT model, since the kit ships RVT models only, and the
+# scan flops on the delayed model, so that a zero-delay clock tree cannot race them.
+# The simulator writes no scope for a kit cell, so each net's activity is copied onto
+# the pins of the cells on it before the power analysis reads it.
+POWER_DIR = $(CHECK_DIR)/power
+POWER_STAGE = $(basename $(notdir $(LAYOUT_DEF)))
+POWER_FROM_NS = 20
+POWER_SOURCES = $(POWER_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv tb/csic_tb.sv
+power-estimate: design.json
+	$(call need_files,$(LAYOUT_DEF))
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.json $(POWER_DIR)/annotation.txt $(CHECK_DIR)/power_estimate.tsv
+	@echo "power-estimate: $(LAYOUT_DEF) at $(POWER_STAGE), files in $(POWER_DIR)"
+	@begin=$$SECONDS; \
+	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(POWER_DIR)/layout.v $(LAYOUT_TOOL) scripts/write_netlist.tcl \
+	  > $(POWER_DIR)/netlist.log 2>&1 || { tail -n 20 $(POWER_DIR)/netlist.log; echo "power-estimate FAIL: no netlist"; exit 1; }; \
+	sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(POWER_DIR)/layout.v > $(POWER_DIR)/layout_sim.v; \
+	echo "power-estimate: netlist written in $$((SECONDS - begin)) s, simulating the workload"; \
+	start=$$SECONDS; \
+	status=0; \
+	$(call simulate,$(BENCH_TOP),$(POWER_SOURCES) +test=workload +period_ns=$(BENCH_PERIOD) \
+	  $(call sim_activity,$(POWER_DIR)/workload.saif,$(BENCH_TOP).dut,$(POWER_FROM_NS))) \
+	  < /dev/null > $(POWER_DIR)/workload.log 2>&1 || status=$$?; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(POWER_DIR)/workload.log | tail -n 1); \
+	echo "power-estimate: workload exit $$status, '$$last', $$((SECONDS - start)) s"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	  tail -n 20 $(POWER_DIR)/workload.log; echo "power-estimate FAIL: the workload did not pass on the netlist"; exit 1; fi; \
+	[ -s $(POWER_DIR)/workload.saif ] || { echo "power-estimate FAIL: no activity written"; exit 1; }; \
+	$(PYTHON) scripts/pin_activity.py --saif $(POWER_DIR)/workload.saif --scope $(BENCH_TOP)/dut \
+	  --netlist $(POWER_DIR)/layout.v --output $(POWER_DIR)/pins.saif \
+	  || { echo "power-estimate FAIL: no activity on the cell pins"; exit 1; }; \
+	start=$$SECONDS; \
+	$(call layout_env,TT) ACTIVITY=$(POWER_DIR)/pins.saif ACTIVITY_SCOPE=$(BENCH_TOP)/dut \
+	  POWER_DIR=$(POWER_DIR) $(LAYOUT_TOOL) scripts/power_estimate.tcl \
+	  2>&1 | tee $(POWER_DIR)/power.log || { echo "power-estimate FAIL: the power analysis ended with an error"; exit 1; }; \
+	echo "power-estimate: power analysis took $$((SECONDS - start)) s"; \
+	$(PYTHON) scripts/power_table.py --def $(LAYOUT_DEF) $(LEF_ARGS) --power-dir $(POWER_DIR) \
+	  --stage $(POWER_STAGE) --table $(CHECK_DIR)/power_estimate.tsv; \
+	echo "power-estimate: done in $$((SECONDS - begin)) s"
