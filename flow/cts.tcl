@@ -174,6 +174,74 @@ if {$gated_macros != [llength $macro_clocks]} {
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# Raise each macro gate until its macro is clocked with the registers
+# A gate behind its 25 fF macro pin is slower than a leaf buffer behind its flops, so a
+# macro hung like a leaf arrives late, the more so where gated branches deepen the tree.
+# A gate whose macro arrives later than the mean register by more than the tolerance
+# moves one level up the tree, and goes back if that leaves it further from the mean.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc macro_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+set means [dict create clk_core [mean_register_arrival clk_core] clk_fab [mean_register_arrival clk_fab]]
+set settled {}
+for {set pass 1} {$pass <= $MACRO_GATE_PASSES} {incr pass} {
+  set moves {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm macro_clock gate
+    set late [expr {[macro_arrival $iterm] - [dict get $means $macro_clock]}]
+    if {$late <= $MACRO_GATE_TOLERANCE || [lsearch -exact $settled $gate] >= 0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    lappend moves [list $iterm $macro_clock $clock_pin $net $late $gate]
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach move $moves {
+    lassign $move iterm macro_clock clock_pin net late gate
+    set now [expr {[macro_arrival $iterm] - [dict get $means $macro_clock]}]
+    if {abs($now) > abs($late)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lappend settled $gate
+      set now $late
+    } else {
+      incr kept
+    }
+    puts [format "Clock tree: pass %d, %s %.1f ps from the mean register, was %.1f ps" $pass \
+      [[$iterm getInst] getName] $now $late]
+  }
+  estimate_parasitics -placement
+  puts "Clock tree: pass $pass raised $kept of [llength $moves] late macro gates"
+}
 report_stage tree
 
 # Repair setup, then hold, in both modes at both corners

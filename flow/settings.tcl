@@ -56,6 +56,8 @@ set CTS_MAX_SLEW 55
 # The wrapper's gate drives one 25 fF macro clock pin from beside the macro. Every size
 # has the same clock pin, so the larger drive costs no load on the tree.
 set MACRO_GATE_CELL ICGx4_ASAP7_75t_L
+set MACRO_GATE_TOLERANCE 10
+set MACRO_GATE_PASSES 4
 
 # Repair after the tree
 set SETUP_MARGIN 10
