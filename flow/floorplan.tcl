@@ -270,6 +270,74 @@ foreach label [lreverse [dict keys $frozen_plan]] {
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
 
+# Unit regions, in the data flow's order
+# Boxes count from the core's lower left corner. The arms share the west of the L beside
+# the eigenvector banks, the transform takes the notch corner beside the projection banks,
+# and selection and the packer the rest of the south arm. Each SRAM wrapper belongs to
+# the region beside its macro's pins, so the hub also takes the eigenvector banks' pin
+# channel and a strip east of them, and selection the pin channel of T1 and T2. Two
+# channels of 3 and 4 um, between the arms and south of the notch corner, are left to
+# cells of no region: the stall copies, and the port and clock buffers added later.
+set e_bottom [expr {$H - 3 * $bank_height - 2 * $gap}]
+set p1_top [expr {$Hq + 2 * $proj_height + $gap}]
+set arm_split [expr {$Hq + 19.3}]
+set coef_row_end [expr {$coef_row_x + 4 * $bank_width + $channel}]
+set fifo_x [expr {$Wq + 2 * $proj_width + $channel}]
+set packer_east [expr {$fifo_x + $fifo_width + 20.0}]
+set report_east [expr {$fifo_x + $fifo_width + 32.0 + $proj_width}]
+set wrapper_strip [expr {2 * $bank_width + $channel + 6.0}]
+set region_plan [list \
+  hub {
+    {0 0 {2 * $bank_width} $e_bottom}
+    {$bank_width $e_bottom {$bank_width + $channel} $H}
+    {{2 * $bank_width + $channel} $e_bottom $wrapper_strip {$H - $bank_height}}
+  } \
+  arm_west {
+    {{$bank_width + $channel} {$H - $bank_height} {$Wq - 31} $H}
+    {$wrapper_strip $arm_split {$Wq - 31} {$H - $bank_height}}
+    {{$Wq - 31} {$p1_top + 1.6} $Wq $H}
+  } \
+  arm_south {
+    {{2 * $bank_width} 0 {$Wq / 2 - 10.5} 30}
+    {{2 * $bank_width} 30 {$Wq - 33} $e_bottom}
+    {$wrapper_strip $e_bottom {$Wq - 33} {$arm_split - 3}}
+    {{$Wq - 33} $Hq {$Wq - 31} {$arm_split - 3}}
+  } \
+  beam_select {
+    {{$Wq / 2 - 10.5} 0 {$Wq - 17} 30}
+  } \
+  transform {
+    {{$Wq - 33} 30 $Wq $Hq}
+    {{$Wq - 31} $Hq {$Wq - $proj_width} {$p1_top + 1.6}}
+    {{$Wq - 13} 0 $coef_row_x 30}
+    {$Wq 30 $coef_row_x {$Hq - $proj_height}}
+    {$coef_row_x {$bank_height + 2} $fifo_x {$Hq - $proj_height}}
+    {{$Wq + 2 * $proj_width} {$Hq - $proj_height} $fifo_x $Hq}
+  } \
+  select {
+    {{$coef_row_x + 2 * $bank_width} 0 {$coef_row_x + 2 * $bank_width + $channel} {$bank_height + 2}}
+    {{$coef_row_end + 1} 0 $W {$bank_height + 2}}
+    {$packer_east {$bank_height + 2} $W {$Hq - $proj_height}}
+    {$report_east {$Hq - $proj_height} $W $Hq}
+  } \
+  packer {
+    {$fifo_x {$bank_height + 2} $packer_east $Hq}
+    {$packer_east {$Hq - $proj_height} $report_east $Hq}
+  } \
+]
+
+# Make the regions, which the scan stage fills with the units' cells
+foreach {name boxes} $region_plan {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round(($margin + [expr $value]) * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    puts [format "Floorplan: region %-12s (%.3f, %.3f) to (%.3f, %.3f)" $name \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
+}
+
 # Report and save
 report_design_area
 write_def $build/floorplan.def

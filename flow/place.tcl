@@ -11,6 +11,35 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Let each cell of no region join the region that it stands in
+# Port and repair buffers join no group, and legalizing would push them out of every
+# region, away from the loads that they were put beside.
+proc join_regions {block} {
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Placement: $joined cells joined the region that they stand in"
+}
+
 # Place for timing, from the trial placement of the scan stage
 global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
@@ -27,9 +56,11 @@ hold_port_nets
 set_case_analysis 0 $test_ports
 
 # Legalize, then repair setup on the placed wires
+join_regions [ord::get_db_block]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+join_regions [ord::get_db_block]
 detailed_placement
 improve_placement
 optimize_mirroring

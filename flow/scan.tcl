@@ -51,6 +51,84 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sort the cells into the units of the floorplan regions
+# Each SRAM wrapper joins the region beside its macro's pins. The stall copies join no
+# unit, so that each stands beside its own loads. A cell without a unit's name takes the
+# unit of the nearest register that it feeds.
+set unit_patterns {
+  free {u_stall.*}
+  hub {u_ingress.* u_sequencer.* u_core_reset.* u_beam.u_root.* u_beam.u_control.* u_beam.u_ev_bank*}
+  arm_west {u_beam.u_arm_west.*}
+  arm_south {u_beam.u_arm_south.*}
+  beam_select {u_beam.*}
+  select {u_select.* u_transform.u_coef_bank[123].*}
+  transform {u_transform.*}
+  packer {u_packer.* u_egress.* u_fab_reset.* u_fifo.*}
+}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set unit ""
+  foreach {candidate patterns} $unit_patterns {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set unit $candidate
+        break
+      }
+    }
+    if {$unit ne ""} {
+      break
+    }
+  }
+  if {$unit ne ""} {
+    set unit_of($inst) $unit
+    lappend queue $inst
+  }
+}
+
+# Take each unnamed gate into the unit of its loads, breadth first from the registers
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_of($net) [$iterm getInst]
+    }
+  }
+}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set inst [lindex $queue $index]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![info exists driver_of($net)]} {
+      continue
+    }
+    set driver $driver_of($net)
+    if {![info exists unit_of($driver)] && ![[$driver getMaster] isBlock]} {
+      set unit_of($driver) $unit_of($inst)
+      lappend queue $driver
+    }
+  }
+}
+
+# Fill each region's group
+foreach {unit patterns} $unit_patterns {
+  if {$unit ne "free"} {
+    set group($unit) [odb::dbGroup_create [$block findRegion $unit] $unit]
+  }
+}
+foreach inst [array names unit_of] {
+  if {$unit_of($inst) ne "free"} {
+    $group($unit_of($inst)) addInst $inst
+  }
+}
+foreach {unit patterns} $unit_patterns {
+  if {$unit ne "free"} {
+    puts "Scan: region $unit holds [llength [$group($unit) getInsts]] cells"
+  }
+}
+
 # Place once to order the chains
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 

@@ -17,6 +17,8 @@ TARGET_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.5
 MAX_HALO = 4.0
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
+UNIT_REGIONS = ("hub", "arm_west", "arm_south", "beam_select", "transform", "select", "packer")
+MIN_REGION_SHARE = 90.0
 
 
 def read_settings(path):
@@ -226,6 +228,34 @@ def main():
     outside = [n for n, c in macros.items() if overlaps(c[1], quarter, 0.01) or c[1][0] < core[0] - 0.01
                or c[1][1] < core[1] - 0.01 or c[1][2] > core[2] + 0.01 or c[1][3] > core[3] + 0.01]
     report.check("macros in the L", not outside, ", ".join(outside) or "all inside the L")
+
+    # Unit regions: share of each unit's cell area placed inside its region
+    region_boxes = {}
+    for words in statements(text, "REGIONS"):
+        corners = [(float(x) / scale, float(y) / scale) for x, y in points(words)]
+        region_boxes[words[1]] = [corners[i] + corners[i + 1] for i in range(0, len(corners) - 1, 2)]
+    members = {}
+    for words in statements(text, "GROUPS"):
+        end = words.index("+") if "+" in words else len(words)
+        region = words[words.index("REGION") + 1] if "REGION" in words else None
+        members[words[1]] = (region, words[2:end])
+    for unit in UNIT_REGIONS:
+        region, names = members.get(unit, (None, []))
+        boxes = region_boxes.get(region, [])
+        total = inside = 0.0
+        for name in names:
+            _master, box, _orient = components.get(name, (None, None, None))
+            if box is None:
+                continue
+            area = (box[2] - box[0]) * (box[3] - box[1])
+            middle = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            total += area
+            if any(b[0] <= middle[0] <= b[2] and b[1] <= middle[1] <= b[3] for b in boxes):
+                inside += area
+        share = 100.0 * inside / total if total else 0.0
+        report.check(f"region {unit}", bool(boxes) and total > 0 and share >= MIN_REGION_SHARE,
+                     f"{share:.1f}% of {total:.0f} um2 of cells inside {len(boxes)} boxes, "
+                     f"at least {MIN_REGION_SHARE:.0f}%")
 
     # Routing layers of the flow
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]

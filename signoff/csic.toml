@@ -142,6 +142,13 @@ command = "make check-floorplan"
 says = "FAIL macro orientation"
 
 [[fault]]
+name = "region_moved"
+build = "perl -0pi -e 's/\\n    - select \\([^;]*;/\\n    - select ( 2160 2160 ) ( 35600 56640 ) ;/' $build/place.def"
+needs = ["$build/place.def", "$build/scan.def"]
+command = "make check-floorplan"
+says = "FAIL region select"
+
+[[fault]]
 name = "beam_index_past_end"
 build = "sed -i '/field_item == {1.b0, beams} - 4.d1) begin/s/ - 4.d1)/)/' rtl/select/csic_select.sv"
 command = "make index-assertions"
