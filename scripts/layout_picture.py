@@ -15,7 +15,8 @@ from layout_reader import Layout, connectivity, is_physical, read_lefs
 UNITS = [
     ("ingress", r"u_ingress\.", "#d62728"),
     ("sequencer, stall, resets", r"u_(sequencer|stall|core_reset|fab_reset)[./]", "#17becf"),
-    ("beam root, control, selector", r"u_beam\.(?!u_arm_)", "#ff7f0e"),
+    ("beam root and control", r"u_beam\.(?!u_arm_|u_select\.|u_power_mem\.)", "#8c564b"),
+    ("beam selection", r"u_beam\.(u_select|u_power_mem)\.", "#ff7f0e"),
     ("u_arm_west lanes, squarers", r"u_beam\.u_arm_west\.", "#1f77b4"),
     ("u_arm_south lanes, squarers", r"u_beam\.u_arm_south\.", "#2ca02c"),
     ("frequency transform", r"u_transform\.", "#9467bd"),
@@ -26,6 +27,7 @@ OTHER = ("clock tree, I/O buffers", "#9a9a9a")
 MACRO_FILL = "#d9d9d9"
 ENCODER_FILL = "#c8c8c8"
 INK = "#000000"
+FENCE = "#e6002e"
 FONT_CAP_HEIGHT = 0.7
 
 MACRO_LABELS = [
@@ -103,6 +105,21 @@ def loads_after(name, outputs, loads, units):
     return [load for net in outputs.get(name, []) for load, _pin in loads.get(net, []) if load not in units]
 
 
+def read_regions(path):
+    """Boxes of every placement region of a DEF, in um."""
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    match = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    regions = {}
+    for item in (match.group(1).split(";") if match else []):
+        words = item.split()
+        if words[:1] != ["-"]:
+            continue
+        numbers = [float(v) / scale for v in re.findall(r"\( (-?\d+) (-?\d+) \)", item) for v in v]
+        regions[words[1]] = [numbers[i:i + 4] for i in range(0, len(numbers) - 3, 4)]
+    return regions
+
+
 def macro_label(name):
     for pattern, label in MACRO_LABELS:
         match = re.search(pattern + r"\.u_macro$", name)
@@ -150,6 +167,7 @@ def main():
     highlight_shapes = layer(INK)
     macro_shapes = layer(MACRO_FILL)
     outline = layer(INK, fill=False)
+    fence = layer(FENCE, fill=False)
     ink = layer(INK)
 
     generator = db.TextGenerator.default_generator()
@@ -188,6 +206,18 @@ def main():
     for region, shapes in zip(regions, unit_shapes + [other_shapes]):
         shapes.insert(region.sized(gap).sized(-gap))
 
+    # Outline each unit region and name it in its largest box
+    regions = read_regions(args.def_file)
+    for name, boxes in regions.items():
+        merged = db.Region()
+        for box in boxes:
+            merged.insert(db.DBox(*box).to_itype(picture.dbu))
+        merged.merge()
+        fence.insert(merged)
+        largest = db.DBox(*max(boxes, key=lambda b: (b[2] - b[0]) * (b[3] - b[1])))
+        text(name.replace("_", " "), largest.center().x, largest.center().y, 2.6, centered=True)
+    print(f"picture: {len(regions):6d} regions outlined")
+
     # Draw the L and hatch the encoder's quarter
     left, bottom, right, top_edge = layout.die
     middle_x, middle_y = (left + right) / 2, (bottom + top_edge) / 2
@@ -197,10 +227,12 @@ def main():
                                 db.DPoint(left, top_edge)]))
 
     # Write the legend in the encoder's quarter
-    size = 3.2
-    pitch = 6.0
+    size = 2.8
+    pitch = 5.0
     entries = [(label, shapes) for (label, _pattern, _color), shapes in zip(UNITS, unit_shapes)]
     entries += [(OTHER[0], other_shapes), ("SRAM macro", macro_shapes)]
+    if regions:
+        entries.append(("unit region", fence))
     if args.highlight:
         entries.append((args.highlight_label, highlight_shapes))
         print(f"picture: {highlighted:6d} cells  {args.highlight_label}")
