@@ -280,15 +280,15 @@ tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_maste
 # cells of no region: the stall copies, and the port and clock buffers added later.
 set e_bottom [expr {$H - 3 * $bank_height - 2 * $gap}]
 set p1_top [expr {$Hq + 2 * $proj_height + $gap}]
-set arm_split [expr {$Hq + 19.3}]
+set arm_split [expr {$Hq + 25.0}]
 set coef_row_end [expr {$coef_row_x + 4 * $bank_width + $channel}]
 set fifo_x [expr {$Wq + 2 * $proj_width + $channel}]
-set packer_east [expr {$fifo_x + $fifo_width + 20.0}]
+set packer_east [expr {$fifo_x + $fifo_width + 12.0}]
 set report_east [expr {$fifo_x + $fifo_width + 32.0 + $proj_width}]
 set wrapper_strip [expr {2 * $bank_width + $channel + 6.0}]
 set region_plan [list \
   hub {
-    {0 0 {2 * $bank_width} $e_bottom}
+    {0 0 {$bank_width + $channel} $e_bottom}
     {$bank_width $e_bottom {$bank_width + $channel} $H}
     {{2 * $bank_width + $channel} $e_bottom $wrapper_strip {$H - $bank_height}}
   } \
@@ -298,8 +298,8 @@ set region_plan [list \
     {{$Wq - 31} {$p1_top + 1.6} $Wq $H}
   } \
   arm_south {
-    {{2 * $bank_width} 0 {$Wq / 2 - 10.5} 30}
-    {{2 * $bank_width} 30 {$Wq - 33} $e_bottom}
+    {{$bank_width + $channel} 0 {$Wq / 2 - 10.5} 30}
+    {{$bank_width + $channel} 30 {$Wq - 33} $e_bottom}
     {$wrapper_strip $e_bottom {$Wq - 33} {$arm_split - 3}}
     {{$Wq - 33} $Hq {$Wq - 31} {$arm_split - 3}}
   } \
