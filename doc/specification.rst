@@ -590,29 +590,60 @@ the hold multiplexer of each bit, which brings the L to 62.7%.
    die area                     51,680 µm²              51,680 µm²              51,680 µm²
    ===========================  ======================  ======================  ======================
 
+The regions follow the data flow around the L. The eigenvector banks stand on
+the west edge between the ingress, which writes them, and the broadcast root
+and both lane arms, which read them. The projection banks stand at the notch
+corner between the beam control, which writes them in pass 2, and the
+transform's crossbar. The coefficient banks T0 to T3 stand in a row on the
+south edge of the south arm, between the transform that writes them and the
+coefficient selection that reads them: T0 faces the transform, T3 faces
+selection, and T1 and T2 face a pin channel that selection's region takes. The
+report memory stands under the notch edge between the packer and the egress
+FIFO.
+
 .. table:: Regions
 
-   ==================  ====================================================  =====================================================
-   region              contents                                              macros
-   ==================  ====================================================  =====================================================
-   hub (southwest)     ingress beside the west pins, sequencer, broadcast    eigenvector banks E0 to E4 on the west edge in a
-                       root, group selector                                  column of three and a column of two with a pin
-                                                                             channel between, pins east; beam-power memory
-   notch corner        crossbar, both MACs, basis selection                  projection banks P0 and P1 on the west arm's notch
-                                                                             edge, P2 and P3 under the south arm's notch edge;
-                                                                             twiddle memory between the MACs
-   west arm (NW)       its half of the lanes and their squarers              coefficient banks T0 and T1 on the north edge
-   south arm (SE)      the other lanes and squarers, coefficient selection,  coefficient banks T2 and T3 on the east edge,
-                       report packer                                         report memory, egress FIFO under the notch edge
-   ==================  ====================================================  =====================================================
+   ===========  ==========================================  ======================================  ==========  ==========  =====
+   region       units                                       place (from the core's lower left)      cells       rows        load
+   ===========  ==========================================  ======================================  ==========  ==========  =====
+   hub          ingress, sequencer, core reset, broadcast   below E0 beside the west pins, the      916 µm²     2,069 µm²   0.44
+                root, beam control, eigenvector wrappers    eigenvector pin channel, a 6 µm strip
+                                                            east of E3 and E4
+   arm_west     ``u_beam.u_arm_west``                       west arm above y = 115.7 µm             3,755 µm²   6,021 µm²   0.62
+   arm_south    ``u_beam.u_arm_south``                      hub from y = 30 µm up to the west arm,  3,592 µm²   5,790 µm²   0.62
+                                                            east of the eigenvector banks
+   beam_select  group selector, beam-power memory           south edge around the beam-power        912 µm²     1,481 µm²   0.62
+                                                            memory, x = 58 to 120 µm
+   transform    crossbar, MACs, basis power and selection,  notch corner: west of P0 and P1, the    2,789 µm²   4,370 µm²   0.64
+                twiddle memory, T0's wrapper                hub's northeast corner, the south arm
+                                                            west of and above the coefficient row
+   select       coefficient selection, T1 to T3 wrappers    south arm east of the coefficient row,  2,783 µm²   4,488 µm²   0.62
+                                                            the T1 and T2 pin channel
+   packer       packer, report memory, egress, FIFO         between the FIFO and the report         369 µm²     1,083 µm²   0.34
+                                                            memory under the notch edge
+   ===========  ==========================================  ======================================  ==========  ==========  =====
 
-The table gives the plan for the logic. The placer, which no fence holds to
-a region, put the lanes of ``u_arm_south`` in the west arm and those of
-``u_arm_west`` in the hub, the transform in the west half of the south arm
-rather than at the notch corner, and coefficient selection and the packer in
-the south arm, as the layout picture of the README shows. Timing, skew and the
-broadcast stages were closed on that placement. Fences that hold each unit in
-its region are left to the next job that rebuilds the base layout.
+Each region is sized from its units' placed cell area (flops, with the gates
+that feed them, by instance name) to a load of about 0.62 of its rows. The
+placement density is 0.70, and the cells grow by about 2.5% in repair before
+the clock tree adds its buffers, so a region loaded to 0.62 to 0.64 keeps that
+growth under the placer's target. The hub and the packer are lighter because
+they hold the pin-side logic and the wrappers' pin channels. The regions are
+inclusive, and gaps of 3 to 4 µm between the arms and south of the notch
+corner are left to cells of no region (the stall copies, port buffers and
+clock buffers). The scan stage fills each region's group before its trial
+placement, so the regions hold from the first placement on, and the later
+stages carry them in the DEF. The floorplan check (``make check-floorplan``)
+reports the share of each unit's cell area inside its region and fails below
+90%.
+
+The stall cause copies join no region, so that each stands beside its own
+loads. They follow the regions of the earlier plan: ``stall_south`` drives the
+south lane arm as well as selection and the packer, which now stand in
+different regions.
+
+With the regions, placement misses setup at SS by 248 ps, against +17 ps
+without them (see the run record on the floorplan regions).
 
 Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
 stands flush with the core edge where it touches it. Halos are 4 µm or less.

@@ -50,3 +50,8 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 49,021-eco-twiddle-check,089187a,final and eco1 final,25.1,0.0,6.1,0,0,24451,88952,31808,"make signoff from a fresh clone: the ECO SIGNOFF PASS, 28 pass; release 1.2 27 pass and faults 9 of 10 (the copy lacked the synthesis stages); every own check and both equivalence proofs pass; 162 min"
 50,021-eco-twiddle-check,7db2dae,final,25.1,0.0,6.0,0,0,24442,89598,31808,"whole sign-off of release 1.2's configuration in the fresh clone of run 49, with the stage files named in the fault: SIGNOFF PASS, 10 of 10 faults caught"
 51,022-power-baseline,3a26258 layout; probe 9f2a7e5,eco1 final,,,,,,,,31808,"power check alone at TT: 158.19 mW in 682 s; macro_power_mw 119.65 holds the 51.00 mW of charges, so the cells' part is 38.54 mW; gating every macro clock estimated at 62.4 mW saved"
+52,023-floorplan-regions,ef39062,place,17.8,0.0,,,,23819,,,"baseline for the regions at NUM_THREADS=4: HPWL 480,850 um, L 62.6% at start"
+53,023-floorplan-regions,b58f9ec,place,17.2,0.0,,,,23855,,,"T0 to T3 in a row on the south arm's south edge, report memory beside the FIFO, no regions: HPWL 475,353 um, pins as released"
+54,023-floorplan-regions,da8bf89,place,-210.6,-96435.1,,,,24061,,,"seven unit regions from the scan stage on: HPWL 644,827 um, repair stopped early"
+55,023-floorplan-regions,da8bf89 + work in progress,place,-205.0,-128674.0,,,,23781,,,"regions without the timing-driven global placement: HPWL 502,272 um"
+56,023-floorplan-regions,3c53f3b,place,-247.7,-95028.8,,,,24101,,,"regions with loads evened to 0.62 to 0.64: HPWL 650,443 um"
