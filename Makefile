@@ -158,9 +158,10 @@ picture: doc/layout.png
 
 # Floorplan and scan targets on the placed design
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOORPLAN_CHECK_DEF ?= $(BUILD_DIR)/place.def
 check-floorplan:
-	$(call need_files,$(BUILD_DIR)/place.def $(BUILD_DIR)/scan.def)
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --start-def $(BUILD_DIR)/scan.def \
+	$(call need_files,$(FLOORPLAN_CHECK_DEF) $(BUILD_DIR)/scan.def)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --start-def $(BUILD_DIR)/scan.def \
 	  --settings flow/settings.tcl $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Constraints and taps before routing, in every mode

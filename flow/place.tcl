@@ -11,37 +11,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Let each cell of no region join the region that it stands in
-# Port and repair buffers join no group, and legalizing would push them out of every
-# region, away from the loads that they were put beside.
-proc join_regions {block} {
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "Placement: $joined cells joined the region that they stand in"
-}
+# Place from the trial placement of the scan stage, each unit in its region
+# The timing-driven mode is left off. Its trial repair sizes only the cells of no region,
+# and its net weights took the wire length from 439 to 667 mm and left 23 ps less slack.
+global_placement -skip_initial_place -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
-# Place for timing, from the trial placement of the scan stage
-global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY -random_seed $PLACE_SEED
+# Free the units from their regions before repair and legalization
+# With the groups in place, legalizing pushes every cell of no group out of the regions
+# and the setup repair stops early, 230 ps short of what it reaches on the same placement
+# without them. From here on cells move only locally, so the units stay where the placer
+# put them. The scan stage's DEF keeps the region table for the floorplan check.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Buffer the ports and repair slew, load and fanout
 # Case analysis is lifted meanwhile, because the repair leaves constant nets alone and
@@ -56,11 +42,9 @@ hold_port_nets
 set_case_analysis 0 $test_ports
 
 # Legalize, then repair setup on the placed wires
-join_regions [ord::get_db_block]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-join_regions [ord::get_db_block]
 detailed_placement
 improve_placement
 optimize_mirroring

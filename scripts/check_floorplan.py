@@ -230,12 +230,14 @@ def main():
     report.check("macros in the L", not outside, ", ".join(outside) or "all inside the L")
 
     # Unit regions: share of each unit's cell area placed inside its region
+    # The placement stage frees the units before repair, so the regions and their members
+    # come from the start of placement and the places from the checked layout.
     region_boxes = {}
-    for words in statements(text, "REGIONS"):
+    for words in statements(start, "REGIONS"):
         corners = [(float(x) / scale, float(y) / scale) for x, y in points(words)]
         region_boxes[words[1]] = [corners[i] + corners[i + 1] for i in range(0, len(corners) - 1, 2)]
     members = {}
-    for words in statements(text, "GROUPS"):
+    for words in statements(start, "GROUPS"):
         end = words.index("+") if "+" in words else len(words)
         region = words[words.index("REGION") + 1] if "REGION" in words else None
         members[words[1]] = (region, words[2:end])

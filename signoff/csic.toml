@@ -143,7 +143,7 @@ says = "FAIL macro orientation"
 
 [[fault]]
 name = "region_moved"
-build = "perl -0pi -e 's/\\n    - select \\([^;]*;/\\n    - select ( 2160 2160 ) ( 35600 56640 ) ;/' $build/place.def"
+build = "perl -0pi -e 's/\\n    - select \\([^;]*;/\\n    - select ( 2160 2160 ) ( 35600 56640 ) ;/' $build/scan.def"
 needs = ["$build/place.def", "$build/scan.def"]
 command = "make check-floorplan"
 says = "FAIL region select"
