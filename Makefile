@@ -153,7 +153,8 @@ gds: $(BUILD_DIR)/final.gds
 
 # Picture of the layout for the README
 doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
-	$(PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@
+	$(PYTHON) scripts/layout_picture.py --def $< --regions-def $(BUILD_DIR)/scan.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@
 picture: doc/layout.png
 
 # Floorplan and scan targets on the placed design

@@ -273,7 +273,8 @@ def main():
     port_net = {}
     for words in statements(text, "NETS"):
         net = words[1]
-        for instance, pin in points(words):
+        connections = words[:words.index("+")] if "+" in words else words
+        for instance, pin in points(connections):
             if instance == "PIN":
                 port_net[pin] = net
             else:

@@ -132,6 +132,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--regions-def", help="DEF whose unit regions are outlined, by default --def")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--highlight", help="pattern of instance names drawn in black on top, such as an ECO's cells")
@@ -207,7 +208,7 @@ def main():
         shapes.insert(region.sized(gap).sized(-gap))
 
     # Outline each unit region and name it in its largest box
-    regions = read_regions(args.def_file)
+    regions = read_regions(args.regions_def or args.def_file)
     for name, boxes in regions.items():
         merged = db.Region()
         for box in boxes:
