@@ -632,18 +632,27 @@ they hold the pin-side logic and the wrappers' pin channels. The regions are
 inclusive, and gaps of 3 to 4 µm between the arms and south of the notch
 corner are left to cells of no region (the stall copies, port buffers and
 clock buffers). The scan stage fills each region's group before its trial
-placement, so the regions hold from the first placement on, and the later
-stages carry them in the DEF. The floorplan check (``make check-floorplan``)
-reports the share of each unit's cell area inside its region and fails below
-90%.
+placement, and the placement stage's global placement starts from that
+placement with the groups still in place. It runs without the timing-driven
+mode, whose trial repair sizes only the cells of no region and whose net
+weights lengthened the wires by half. The placement stage then removes the
+groups and regions before its repairs and legalization, because the legalizer
+keeps every cell of no group out of a region and the setup repair stops early
+while the groups stand. From there on cells move only locally, so each unit
+stays in its region without a fence. The scan stage's DEF keeps the region
+table. The floorplan check (``make check-floorplan``, or with
+``FLOORPLAN_CHECK_DEF`` set to a later layout) takes the regions and their
+members from it and reports the share of each unit's cell area inside its
+region, and fails below 90%.
 
 The stall cause copies join no region, so that each stands beside its own
 loads. They follow the regions of the earlier plan: ``stall_south`` drives the
 south lane arm as well as selection and the packer, which now stand in
 different regions.
 
-With the regions, placement misses setup at SS by 248 ps, against +17 ps
-without them (see the run record on the floorplan regions).
+With the regions the final layout meets setup at SS by 22.6 ps and every unit
+has 97% or more of its cell area in its region. The routed wires are about 5%
+longer than without the regions (see the run record on the floorplan regions).
 
 Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
 stands flush with the core edge where it touches it. Halos are 4 µm or less.

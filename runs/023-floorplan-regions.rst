@@ -1,4 +1,4 @@
-Runs 52 to 56: floorplan regions and the coefficient banks
+Runs 52 to 59: floorplan regions and the coefficient banks
 ==========================================================
 
 The coefficient banks T0 and T1 stood on the north edge and T2 and T3 on the
@@ -6,7 +6,9 @@ east edge, up to 250 µm from the transform that writes them and from the
 selection that reads them, and no unit was held to its region. These runs move
 the banks into a row between the two units and hold each unit to a region
 (the specification, Floorplan), and judge both at placement at NUM_THREADS=4
-(``make place NUM_THREADS=4``). Nothing was carried through the clock tree.
+(``make place NUM_THREADS=4``). Runs 52 to 56 held the units by fences to the
+end of placement and missed setup by up to 248 ps. Runs 57 to 59 found why and
+carried the mended flow to the final layout.
 
 Macro plan
 ----------
@@ -72,74 +74,159 @@ The wire length came back to 502 mm, but 3,326 ends started failing and the
 repair stopped early again. Run 56 took the south arm's region from a load of
 0.70 (the placement density) to 0.62, by moving the hub's east strip and 5.7 µm
 of the west arm to it, and gave 8 µm of the packer to selection. It changed
-nothing that matters. The timing-driven step stays in the flow.
+nothing that matters.
+
+Repairs with and without the groups
+-----------------------------------
+
+The slew counts above are what ``repair_design`` found before it acted, not
+what it left. Run 57 tested whether the groups stop the repairs. It took the
+fenced trial placement of run 54's scan stage and ran the placement stage's
+repairs on it twice, once with the groups and once after the groups and
+regions were removed, with the same commands (port buffers, ``repair_design``,
+``detailed_placement``, three passes of ``repair_timing -setup``). Slew and
+capacitance violators were counted with ``report_check_types``:
+
+.. table:: Run 57, one trial placement, SS
+
+   ========================  =====================  =====================
+   step                      violators, WNS         violators, WNS
+                             (groups in place)      (groups removed)
+   ========================  =====================  =====================
+   after ``repair_design``   0, -451.9 ps           0, -451.9 ps       
+   after legalizing          128, -486.8 ps         4, -445.9 ps
+   after setup repair        101, -205.9 ps         0, +25.4 ps
+   setup TNS at the end      -88,042 ps             0
+   ========================  =====================  =====================
+
+``repair_design`` mends every violation in both cases. The groups hurt at the
+legalizer and in setup repair. With the groups in place the legalizer keeps
+every cell of no group out of the regions, so the repair buffers and resized
+drivers that fall inside a region are pushed away from their loads (128
+violators against 4). The setup repair then reports
+``RSZ-9960 The target was taken to be out of reach`` and stops after a few
+steps, 231 ps short of the same repair without the groups. Removing only the
+groups is not enough: with the empty regions left in the database the legalizer
+fails (``DPL-0036 ... regions leave too few where these cells may stand``).
+
+Fix
+---
+
+The placement stage now places from the scan stage's trial placement with the
+groups in place, then removes every group and region before it buffers the
+ports and repairs. Legalization and the repairs move cells only locally, so
+each unit stays where the placer put it. The region table and the members
+stay in the scan stage's DEF, and the floorplan check reads them from there
+(``FLOORPLAN_CHECK_DEF`` names a later layout to measure).
+
+The timing-driven global placement was judged with the groups in place (run
+58). Its trial repair still sized only the cells of no region (143 µm², +365%),
+and its net weights took the wire length from 439 to 667 mm. Run 59 leaves the
+timing-driven mode off and was carried to the final layout:
+
+.. code-block:: text
+
+   run 58   [INFO GPL-1018] Final HPWL (um): 667064.92    worst slack max 1.3
+   run 59   [INFO GPL-1018] Final HPWL (um): 461513.79    worst slack max 24.8
 
 Results
 -------
 
 .. table:: At placement, SS, 709 ps
 
-   ===  =======================  =========  ===========  ===========  ==========  ========================
-   run  layout                   setup WNS  setup TNS    HPWL         cell area   units in their regions
-   ===  =======================  =========  ===========  ===========  ==========  ========================
-   52   baseline (ef39062)       +17.8 ps   0            480,850 µm   23,819 µm²  29 to 77%
-   53   banks moved, no regions  +17.2 ps   0            475,353 µm   23,855 µm²  29 to 95%
-   54   regions                  -210.6 ps  -96,435 ps   644,827 µm   24,061 µm²  100%
-   55   regions, no timing step  -205.0 ps  -128,674 ps  502,272 µm   23,781 µm²  100%
-   56   regions, loads evened    -247.7 ps  -95,029 ps   650,443 µm   24,101 µm²  100%
-   ===  =======================  =========  ===========  ===========  ==========  ========================
+   ====  =========================  =========  ===========  ===========  ==========  ========================
+   run   layout                     setup WNS  setup TNS    HPWL         cell area   units in their regions
+   ====  =========================  =========  ===========  ===========  ==========  ========================
+   52    baseline (ef39062)         +17.8 ps   0            480,850 µm   23,819 µm²  29 to 77%
+   53    banks moved, no regions    +17.2 ps   0            475,353 µm   23,855 µm²  29 to 95%
+   54    regions                    -210.6 ps  -96,435 ps   644,827 µm   24,061 µm²  100%
+   55    regions, no timing step    -205.0 ps  -128,674 ps  502,272 µm   23,781 µm²  100%
+   56    regions, loads evened      -247.7 ps  -95,029 ps   650,443 µm   24,101 µm²  100%
+   main  no regions (8b4e626)       +22.0 ps   0            467,616 µm   23,906 µm²
+   58    regions freed, timing      +1.3 ps    0            579,264 µm   24,053 µm²  95.6 to 99.8%
+   59    regions freed, no timing   +24.8 ps   0            496,679 µm   23,993 µm²  97.5 to 99.8%
+   ====  =========================  =========  ===========  ===========  ==========  ========================
 
 HPWL is the detailed placer's final figure, and the cell area is the design area
-that the placement stage reports (48% of the die in every run). The starting
-utilization of the L is 62.6% in every run. The share of each unit's cell area
-in its region (the regions of run 56, cells that both layouts share) was, in
-the baseline and in run 53:
+that the placement stage reports (48% of the die in every run). Runs 52 to 56
+were built on the RTL before the macro and tree clock gates. Runs 58 and 59 and
+the main line's build of commit 8b4e626 (the same RTL and flow without the
+regions) were built on the RTL with them. The placement stage
+reports setup at the slow corner only. The starting utilization of the L is
+62.6% in runs 52 to 56 and 62.8% in runs 58 and 59.
 
-.. table:: Share of each unit in its region without fences
+.. table:: Final layout, run 59 against main without regions
 
-   ===========  ========  ======
-   region       run 52    run 53
-   ===========  ========  ======
-   hub          29%       31%
-   arm_west     71%       95%
-   arm_south    67%       68%
-   beam_select  77%       59%
-   transform    61%       30%
-   select       62%       29%
-   packer       31%       94%
-   ===========  ========  ======
+   ==============================  ====================  ====================
+   figure                          main (8b4e626)        run 59
+   ==============================  ====================  ====================
+   func SS setup WNS, TNS          +17.6 ps, 0           +22.6 ps, 0
+   func SS hold WNS, TNS           +18.3 ps, 0           +25.9 ps, 0
+   func FF setup WNS, TNS          +182.7 ps, 0          +188.5 ps, 0
+   func FF hold WNS, TNS           +8.0 ps, 0            +5.5 ps, 0
+   shift SS setup, hold WNS        +430.1 ps, +19.6 ps   +423.4 ps, +25.9 ps
+   shift FF setup, hold WNS        +519.9 ps, +8.0 ps    +517.4 ps, +5.5 ps
+   global route wire length        731,210 µm            761,699 µm
+   routed wire length              546,258 µm            576,364 µm
+   router DRC violations           0                     0
+   design area, utilization        24,715 µm², 50%       24,659 µm², 50%
+   ==============================  ====================  ====================
+
+The timing figures are the final stage's (``final: ... WNS`` lines of
+``final.log``), the wire lengths the route log's (``GRT-0018`` and the detailed
+router's total). The regions cost 5.5% of routed wire and 2.5 ps of hold at FF,
+and gain 5 ps of setup at SS.
+
+.. table:: Share of each unit's cell area in its region
+
+   ===========  ========  ======  ==============
+   region       run 52    run 53  run 59, final
+   ===========  ========  ======  ==============
+   hub          29%       31%     97.1%
+   arm_west     71%       95%     99.8%
+   arm_south    67%       68%     99.6%
+   beam_select  77%       59%     99.7%
+   transform    61%       30%     99.7%
+   select       62%       29%     99.8%
+   packer       31%       94%     99.0%
+   ===========  ========  ======  ==============
+
+Runs 52 and 53 are measured against the regions of run 56 on the cells that
+both layouts share, and run 59 on its final layout with
+``make check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def``, which passes.
 
 .. image:: 023-floorplan-regions.png
    :width: 600
 
-The picture is run 56's placement, drawn by ``scripts/layout_picture.py`` with
-the region outlines. ``doc/layout.png`` still shows the released layout.
+The picture is run 59's final layout, drawn by ``make picture`` with the region
+outlines taken from the scan stage's DEF. ``doc/layout.png`` still shows the
+layout of main.
 
 Checks
 ------
 
-``make check-floorplan`` passes on run 56 with every unit at 100% of its cell
-area inside its region. On a copy of run 54's placement whose select region was
-moved onto the hub (the ``region_moved`` fault in ``signoff/csic.toml``) it
-fails:
+``make check-floorplan`` passes on run 59's placement and final layout. On a
+copy of run 59's placement and scan DEF whose select region was moved onto the
+hub, by the build command of the ``region_moved`` fault in
+``signoff/csic.toml`` (which now edits the scan DEF), it fails:
 
 .. code-block:: text
 
-   FAIL region select: 0.0% of 2776 um2 of cells inside 1 boxes, at least 90%
+   FAIL region select: 0.0% of 2725 um2 of cells inside 1 boxes, at least 90%
    1 of the checks failed
 
 What failed and what is open
 ----------------------------
 
-- The regions break placement timing: -247.7 ps against +17.8 ps. The branch
-  holds the fences, so it must not replace the base layout until this is
-  mended. The macro move alone (run 53) is safe.
-- Not tried: giving the configuration registers one registered copy per region
-  (an RTL change), and a timing-driven step that sees the region cells.
-- Nothing went through the clock tree. The tree's buffers join no region, and
-  the clock tree stage legalizes them in the channels or in rows free of
-  regions, which is unmeasured.
-- The region share is measured on the groups that the flow fills, so it shows a
-  lost or moved region and not a unit placed by another rule.
+- Runs 52 to 56 kept the groups through the repairs and missed setup by up to
+  248 ps. Run 59 meets every final timing figure that the flow reports.
+- The routed wire is 5.5% longer than without the regions, and hold at FF is
+  2.5 ps lower (+5.5 ps).
+- Once the groups are removed nothing holds a unit to its region. The clock
+  tree, routing and ECO stages move cells only locally today, and a later stage
+  that places again would lose the regions without the check noticing until
+  it runs on that layout.
+- The region share is measured on the members that the scan stage gave each
+  group, so cells added later (buffers, tree cells) are not counted.
 - ``stall_south`` serves units in two regions and stands in neither.
-- No global route was run, so the wire lengths are HPWL only.
+- The slack and electrical sign-off was not run on this layout.
