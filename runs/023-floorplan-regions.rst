@@ -229,4 +229,14 @@ What failed and what is open
 - The region share is measured on the members that the scan stage gave each
   group, so cells added later (buffers, tree cells) are not counted.
 - ``stall_south`` serves units in two regions and stands in neither.
-- The slack and electrical sign-off was not run on this layout.
+- The slack and electrical sign-off on run 59's final layout
+  (``signoff run signoff/csic.toml --only slack,electrical -j 4``) passes slack
+  (45 of 45, setup +28.9 ps, hold +2.5 ps on extracted wires) and fails
+  electrical on three pins of two hold buffers:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 3 pins over; worst hold1262/Y 0.3444 ns (at most 0.32), hold1258/Y 0.3421 ns (at most 0.32)
+
+  The same check was not run on main's layout, so it is not known whether the
+  regions cause these. The rest of the sign-off was not run.

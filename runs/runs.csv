@@ -57,4 +57,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 56,023-floorplan-regions,3c53f3b,place,-247.7,-95028.8,,,,24101,,,"regions with loads evened to 0.62 to 0.64: HPWL 650,443 um"
 57,023-floorplan-regions,da8bf89 + test script,place,-205.9,-88042.4,,,,,,,"repairs on run 54's fenced trial placement: with the groups 101 violators and -205.9 ps after 3 setup passes; with groups and regions removed 0 and +25.4 ps, TNS 0"
 58,023-floorplan-regions,06073ea + work in progress,place,1.3,0.0,,,,24053,,,"groups and regions removed before repair, timing-driven global placement with the groups: HPWL 579,264 um, units 95.6 to 99.8% in their regions"
-59,023-floorplan-regions,06073ea,final,22.6,0.0,5.5,,0,24659,,,"groups removed before repair, global placement without the timing-driven mode: placement +24.8 ps, HPWL 496,679 um; routed 576,364 um against 546,258 without regions; units 97.1 to 99.8% in their regions on the final layout"
+59,023-floorplan-regions,06073ea,final,22.6,0.0,5.5,,0,24659,,,"groups removed before repair, global placement without the timing-driven mode: placement +24.8 ps, HPWL 496,679 um; routed 576,364 um against 546,258 without regions; units 97.1 to 99.8% in their regions on the final layout; sign-off slack passes (+28.9 ps, hold +2.5 ps), electrical fails on 3 hold-buffer pins at 0.344 ns of 0.32"
