@@ -32,6 +32,7 @@ module csic_beam_group
   logic signed [15:0]       product_q [4];
   logic [3:0][16:0]         rotated_i;
   logic [3:0][16:0]         rotated_q;
+  logic                     clk_beam;
   logic                     clk_acc;
   logic                     clk_hold;
 
@@ -109,7 +110,14 @@ module csic_beam_group
 
   assign ctl_out = ctl3;
 
-  // Gate the accumulators and holding registers
+  // Gate the lanes' beams, the accumulators and holding registers
+  csic_clock_gate u_gate_beam (
+    .clk     (clk),
+    .en      (rst | ((ctl1.start | ctl1.load) & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_beam)
+  );
+
   csic_clock_gate u_gate_acc (
     .clk     (clk),
     .en      (rst | (ctl3.valid & !stall)),
@@ -129,6 +137,7 @@ module csic_beam_group
       .LANE (FIRST_LANE + k)
     ) u_lane (
       .clk      (clk),
+      .clk_beam (clk_beam),
       .clk_acc  (clk_acc),
       .clk_hold (clk_hold),
       .rst      (rst),

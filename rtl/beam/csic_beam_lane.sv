@@ -6,6 +6,7 @@ module csic_beam_lane
   parameter int LANE = 0
 ) (
   input  logic                         clk,
+  input  logic                         clk_beam,
   input  logic                         clk_acc,
   input  logic                         clk_hold,
   input  logic                         rst,
@@ -59,7 +60,7 @@ module csic_beam_lane
   logic        update;
 
   // Take the next block's beam with its first element
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_beam) begin
     if (rst) begin
       beam_next <= '0;
       beam_current <= '0;
