@@ -44,6 +44,7 @@ module csic_beam_arm
   logic [2*PROJ_BITS-1:0]        out_merge;
   logic                          tree_enable;
   logic                          clk_arm;
+  logic                          clk_result;
 
   // Stop the arm's tree outside the passes
   // The stall stays out of this enable, since every register below already holds on it.
@@ -124,15 +125,24 @@ module csic_beam_arm
   end
 
   always_ff @(posedge clk_arm) begin
-    if (rst) begin
+    if (rst)
       result_valid <= 1'b0;
-      result_data <= '0;
-    end else if (!stall) begin
+    else if (!stall)
       result_valid <= |out_valid;
-      if (|out_valid) begin
-        result_data <= out_merge;
-      end
-    end
+  end
+
+  csic_clock_gate u_gate_result (
+    .clk     (clk_arm),
+    .en      (rst | ((|out_valid) & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
+    if (rst)
+      result_data <= '0;
+    else if (!stall && |out_valid)
+      result_data <= out_merge;
   end
 
 endmodule

@@ -69,6 +69,8 @@ module csic_beam_squarer
 
   logic                     shadow_valid;
   logic [31:0]              shadow_out;
+  logic                     shadow_take;
+  logic                     clk_shadow;
 
   for (genvar k = 0; k < LANES; k++) begin : g_hold
     assign hold_word[k] = hold[2*PROJ_BITS*k +: 2*PROJ_BITS];
@@ -251,16 +253,27 @@ module csic_beam_squarer
     shadow_index: assert (rst || stall || !(read_mine && ctl_arm.read_shadow) || read_index < LANES);
 
   // Return a shadow to the hub
+  assign shadow_take = read_mine && ctl_arm.read_shadow;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       shadow_valid <= 1'b0;
+    else if (!stall)
+      shadow_valid <= shadow_take;
+  end
+
+  csic_clock_gate u_gate_shadow (
+    .clk     (clk),
+    .en      (rst | (shadow_take & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_shadow)
+  );
+
+  always_ff @(posedge clk_shadow) begin
+    if (rst)
       shadow_out <= '0;
-    end else if (!stall) begin
-      shadow_valid <= read_mine && ctl_arm.read_shadow;
-      if (read_mine && ctl_arm.read_shadow) begin
-        shadow_out <= shadow_word[read_index[3:0]];
-      end
-    end
+    else if (!stall && shadow_take)
+      shadow_out <= shadow_word[read_index[3:0]];
   end
 
   assign result_valid = operand_out | shadow_valid;
