@@ -9,12 +9,14 @@ module csic_beam_control
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      stall,
+  input  logic                      test_en,
   input  cfg_t                      cfg,
   input  logic                      search_start,
   input  logic                      pass2_start,
   input  logic [1:0]                pass2_layer,
   output logic                      pass2_done,
   output logic                      arm_busy,
+  output logic                      ctl_busy,
   output logic                      select_start,
   input  logic                      select_done,
   input  logic [3:0]                select_group,
@@ -114,6 +116,10 @@ module csic_beam_control
   write_t              write_pipe [RETURN_LAG];
   logic [2:0]          bank_read;
   logic [2*PROJ_BITS-1:0] result_data;
+  logic                write_busy;
+  logic                clk_ctl;
+  logic                clk_write;
+  logic                clk_result;
 
   // Phase steps of beam j along n1 and n2, l * 16 / (O1 * N1) and
   // m * 16 / (O2 * N2) mod 16, where l and m are bit fields of j
@@ -369,22 +375,40 @@ module csic_beam_control
     end
   end
 
+  // Gate the broadcast control from a pass's load to ARM_TAIL cycles past its flush
+  // The control words are zero outside that span, so the root's copy is gated alike.
+  assign ctl_busy = passing || arm_tail != '0;
+
+  csic_clock_gate u_gate_ctl (
+    .clk     (clk),
+    .en      (rst | (ctl_busy & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_ctl)
+  );
+
+  always @(posedge clk)
+    ctl_quiet: assert (rst || stall || ctl_busy || (ctl_issue == ctl_next && ctl_read == ctl_issue && ctl_land == ctl_read));
+
   // Issue registers and the bank read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_ctl) begin
     if (rst) begin
       ctl_issue <= '0;
       ctl_read <= '0;
       ctl_land <= '0;
-      write_issue <= '0;
+    end else if (!stall && ctl_busy) begin
+      ctl_issue <= ctl_next;
+      ctl_read <= ctl_issue;
+      ctl_land <= ctl_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       ev_rd_req <= 1'b0;
       ev_rd_addr <= '0;
       bank_read <= '0;
       bank_land <= '0;
     end else if (!stall) begin
-      ctl_issue <= ctl_next;
-      ctl_read <= ctl_issue;
-      ctl_land <= ctl_read;
-      write_issue <= write_next;
       ev_rd_req <= state == STREAM && slot_valid && !slot[0];
       ev_rd_addr <= {unit, word};
       bank_read <= ev_rd_addr[10:8];
@@ -392,20 +416,59 @@ module csic_beam_control
     end
   end
 
-  // Return from the arms
-  always_ff @(posedge clk) begin
+  // Gate the write line while a read batch or its writes are under way
+  // Every write that a batch issues has power or proj set, so these bits mark every
+  // stage that is not zero.
+  always_comb begin
+    write_busy = read_busy || write_issue.power || write_issue.proj;
+    for (int i = 0; i < RETURN_LAG; i++) begin
+      write_busy = write_busy || write_pipe[i].power || write_pipe[i].proj;
+    end
+  end
+
+  csic_clock_gate u_gate_write (
+    .clk     (clk),
+    .en      (rst | (write_busy & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_write)
+  );
+
+  always @(posedge clk)
+    for (int i = 0; i < RETURN_LAG; i++)
+      write_quiet: assert (rst || stall || write_busy || (write_next == '0 && write_issue == '0 && write_pipe[i] == '0));
+
+  always_ff @(posedge clk_write) begin
     if (rst) begin
+      write_issue <= '0;
       write_pipe <= '{default: '0};
-      result_data <= '0;
-      power_addr <= '0;
-    end else if (!stall) begin
+    end else if (!stall && write_busy) begin
+      write_issue <= write_next;
       write_pipe[0] <= write_issue;
       for (int i = 1; i < RETURN_LAG; i++) begin
         write_pipe[i] <= write_pipe[i - 1];
       end
-      if (west_valid || south_valid) begin
-        result_data <= west_valid ? west_data : south_data;
-      end
+    end
+  end
+
+  // Return from the arms
+  csic_clock_gate u_gate_result (
+    .clk     (clk),
+    .en      (rst | ((west_valid | south_valid) & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
+    if (rst)
+      result_data <= '0;
+    else if (!stall && (west_valid || south_valid))
+      result_data <= west_valid ? west_data : south_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_addr <= '0;
+    end else if (!stall) begin
       if (state == IDLE && search_start) begin
         power_addr <= '0;
       end else if (power_wr) begin

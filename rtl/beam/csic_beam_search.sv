@@ -56,6 +56,7 @@ module csic_beam_search
   logic [31:0]              select_data;
   logic [3:0]               select_group;
   logic                     arm_busy;
+  logic                     ctl_busy;
 
   // Eigenvector banks, written by ingress and read by the broadcast
   assign ev_addr = ev_wr_en ? ev_wr_addr[7:0] : ev_rd_addr[7:0];
@@ -130,12 +131,14 @@ module csic_beam_search
     .clk          (clk),
     .rst          (rst),
     .stall        (stall_hub),
+    .test_en      (test_en),
     .cfg          (cfg),
     .search_start (search_start),
     .pass2_start  (pass2_start),
     .pass2_layer  (pass2_layer),
     .pass2_done   (pass2_done),
     .arm_busy     (arm_busy),
+    .ctl_busy     (ctl_busy),
     .select_start (select_start),
     .select_done  (search_done),
     .select_group (select_group),
@@ -161,6 +164,8 @@ module csic_beam_search
     .clk       (clk),
     .rst       (rst),
     .stall     (stall_hub),
+    .test_en   (test_en),
+    .ctl_busy  (ctl_busy),
     .bank_data (ev_data),
     .bank_land (bank_land),
     .ctl_land  (ctl_land),
