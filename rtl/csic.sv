@@ -128,6 +128,7 @@ module csic
     .clk          (clk_core),
     .rst          (rst_core),
     .stall        (stall_hub),
+    .test_en      (scan_en),
     .slot_hold    (slot_hold),
     .almost_full  (almost_full),
     .ev_valid     (ev_valid),

@@ -6,6 +6,7 @@ module csic_ingress
   input  logic        clk,
   input  logic        rst,
   input  logic        stall,
+  input  logic        test_en,
   input  logic        slot_hold,
   input  logic        almost_full,
   input  logic        ev_valid,
@@ -89,6 +90,8 @@ module csic_ingress
   logic [4:0]  n_tw;
   logic        table_match;
   logic        table_error;
+  logic        take_header;
+  logic        clk_cfg;
 
   // Buffer two beats at the pins
   assign ev_ready = ready_q & ~rst;
@@ -287,8 +290,10 @@ module csic_ingress
     if (rst)
       check <= 3'd0;
     else if (!stall)
-      check <= {check[1:0], pop && state == HEADER && beat_type == 4'd1};
+      check <= {check[1:0], take_header};
   end
+
+  assign take_header = pop && state == HEADER && beat_type == 4'd1;
 
   always_comb begin
     case (cfg.geometry)
@@ -354,7 +359,15 @@ module csic_ingress
 
   assign k0 = beta_beams_q * m1_q;
 
-  always_ff @(posedge clk) begin
+  // Gate the configuration from its header to its last check
+  csic_clock_gate u_gate_cfg (
+    .clk     (clk),
+    .en      (rst | ((take_header | (|check)) & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_cfg)
+  );
+
+  always_ff @(posedge clk_cfg) begin
     if (rst) begin
       cfg <= '0;
       cfg_valid <= 1'b0;
@@ -366,7 +379,7 @@ module csic_ingress
     end else if (!stall) begin
 
       // Take the header fields
-      if (pop && state == HEADER && beat_type == 4'd1) begin
+      if (take_header) begin
         cfg.tag <= beat[29:24];
         cfg.pc <= beat[19:16];
         cfg.n3 <= beat[12:8];
