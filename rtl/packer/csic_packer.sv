@@ -47,6 +47,8 @@ module csic_packer
   logic [4:0]  aligned_width;
   logic        aligned_valid;
   logic [63:0] fill_word;
+  logic        fill_step;
+  logic        clk_fill;
   logic [5:0]  fill;
   logic [6:0]  fill_sum;
   logic [79:0] window;
@@ -99,7 +101,17 @@ module csic_packer
   assign window = {fill_word, 16'd0} | ({aligned, 64'd0} >> fill);
   assign fill_sum = {1'b0, fill} + {2'd0, aligned_width};
 
-  always_ff @(posedge clk) begin
+  // Gate the fill word while no field arrives
+  assign fill_step = aligned_valid || state == CLOSE;
+
+  csic_clock_gate u_gate_fill (
+    .clk     (clk),
+    .en      (rst | (fill_step & !stall)),
+    .test_en (test_en),
+    .gclk    (clk_fill)
+  );
+
+  always_ff @(posedge clk_fill) begin
     if (rst) begin
       fill_word <= 64'd0;
       fill <= 6'd0;
