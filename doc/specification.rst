@@ -495,6 +495,89 @@ ICGx2 at 0.7 V, plus the pin capacitance charged once more for wire and tree
 buffers) at 1.41 GHz, so the savings are estimates until the power check of a
 placed layout measures them.
 
+Register gates
+~~~~~~~~~~~~~~
+
+Synthesis gates only registers without a reset. The synchronized core reset
+lies on the path exception of the reset ports, so synthesis keeps the hold
+multiplexer of every register whose enable includes it, however seldom the
+register loads. The wide groups of such registers that hold through most of a
+report therefore have a ``csic_clock_gate`` of their own in the RTL. Its enable
+is the core reset ORed with the group's load condition while the stall is low,
+as for the lanes' accumulator gates. Each register keeps its own reset, stall
+and load terms, so it takes exactly the value that it took before at every
+edge. A gate in an arm stands below that arm's tree gate.
+
+.. table:: Register gates
+
+   ===========================================================  ====  =========================================  ==========
+   gate                                                         bits  opens, besides the core reset, when the    edges open
+                                                                      stall is low and
+   ===========================================================  ====  =========================================  ==========
+   ``u_beam.u_arm_west.g_group[*].u_group.u_gate_beam``         270   the group's ``ctl1`` carries a start or a  895
+                                                                      beam load (``beam_current``,
+                                                                      ``beam_next`` of its lanes)
+   ``u_beam.u_arm_south.g_group[*].u_group.u_gate_beam``        252   the same                                   895
+   ``u_beam.u_arm_west.g_squarer[*].u_squarer.u_gate_shadow``   32    a shadow read of one of its lanes          430
+   ``u_beam.u_arm_south.g_squarer[*].u_squarer.u_gate_shadow``  32    the same                                   388
+   ``u_beam.u_arm_west.u_gate_result``                          42    a squarer returns a word                   2,254
+   ``u_beam.u_arm_south.u_gate_result``                         42    the same                                   388
+   ``u_beam.u_control.u_gate_ctl``                              99    ``ctl_busy``: the beam control is in       73,588
+                                                                      LOAD, STREAM or FLUSH, or ``arm_tail`` is
+                                                                      not zero (``ctl_issue``, ``ctl_read``,
+                                                                      ``ctl_land``)
+   ``u_beam.u_root.u_gate_ctl``                                 33    ``ctl_busy`` (the root's ``ctl``)          73,588
+   ``u_beam.u_control.u_gate_write``                            96    a read batch runs, or ``power`` or         6,481
+                                                                      ``proj`` is set in ``write_issue`` or any
+                                                                      stage of ``write_pipe``
+   ``u_beam.u_control.u_gate_result``                           42    either arm returns a word                  2,617
+   ``u_ingress.u_gate_cfg``                                     96    a configuration header is taken, or one    37
+                                                                      of the three check cycles after it runs
+   ``u_packer.u_gate_fill``                                     77    an aligned field arrives, or the packer    622
+                                                                      is in CLOSE (``fill_word``, ``fill``,
+                                                                      ``fill_addr``)
+   ===========================================================  ====  =========================================  ==========
+
+The bits are those behind each gate in the synthesized netlist, summed over
+the gates of an arm. The edges are counted on the workload run, out of 96,054
+core edges, of which the arms' tree gates pass 73,588. Outside ``ctl_busy`` the
+broadcast control is zero in every stage, and a nonzero write carries
+``power`` or ``proj``. The assertions ``ctl_quiet`` (beam control and root) and
+``write_quiet`` check in every cycle that a closed gate hides no change, and
+``make index-assertions`` counts them with the others.
+
+.. table:: Register gates on the workload run (estimate)
+
+   ==========================================  =================  ================  =============
+   registers                                   flop power,        edges newly       clock power
+                                               release 1.3        stopped           saved
+   ==========================================  =================  ================  =============
+   lanes' ``beam_current`` and ``beam_next``   0.82 mW            75.7%             0.62 mW
+   ``write_pipe``                              0.15 mW            93.3%             0.14 mW
+   ingress ``cfg``                             0.13 mW            100.0%            0.13 mW
+   packer ``fill_word``                        0.11 mW            99.4%             0.11 mW
+   arms' ``result_data``                       0.14 mW            75.2%             0.10 mW
+   squarers' ``shadow_out``                    0.10 mW            76.2%             0.08 mW
+   control's ``result_data``                   0.07 mW            97.3%             0.07 mW
+   control and root ``ctl`` copies             0.24 mW            23.4%             0.06 mW
+   ==========================================  =================  ================  =============
+
+Each saving is the group's flop power from the power check of release 1.3
+times the share of all core edges that reached its flops before and no longer
+do, so about 1.3 mW in all, less about 0.03 mW for the 14 new gates' own clock
+pins. The groups held almost still on release 1.3, so nearly all of their
+power was clock power. The figures are estimates until the power check of a
+placed layout measures them.
+
+The gates and their enables add 349 cells and 29 µm² in synthesis, and the
+cell area at the start of placement comes to 14,776 µm² (62.9% of the L).
+
+The lane groups' ``ctl0`` to ``ctl3`` and the arms' ``ctl`` stay on the arm
+clock. They follow the broadcast, which changes in most cycles of a pass, and
+the tree gates already stop them outside the passes. The ingress ``head`` and
+``tail`` stay ungated, because their load starts at ``ev_valid`` and a gate
+would put the port's input delay in front of a clock gate enable.
+
 Resets
 ------
 
@@ -503,9 +586,9 @@ which asserts at once and releases on the third clock edge after the port is
 released. All logic behind a synchronizer uses synchronous reset. Every
 clock gate that the RTL instantiates is open while its domain's reset is
 asserted, so every gated register sees at least one edge of the reset. The
-clock gates that synthesis adds for registers with a shared enable carry the
-reset in their enable wherever their registers have one, and the equivalence
-check proves the gated netlist against the RTL.
+clock gates that synthesis adds serve registers without a reset only (see
+Register gates), and the equivalence check proves the gated netlist against
+the RTL.
 
 ev_ready and rpt_valid are gated after their port registers by their domain's
 synchronized reset, which asserts at once, so no transfer completes while the
