@@ -21,6 +21,12 @@ module csic_sram_128x64 (
   assign enable = req & ~stall & ~rst;
   assign read = enable & ~we;
 
+  // Check that a write never loads the landing register
+  // A word landed after a write is replaced before anything uses it, so the
+  // testbench alone would not see a read enable that also fires on writes.
+  always @(posedge clk)
+    write_not_read: assert (!(read && we));
+
   // Clock the macro only in cycles that access it
   csic_clock_gate u_gate (
     .clk     (clk),
