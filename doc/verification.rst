@@ -240,21 +240,28 @@ The scan simulation has no delays, so it proves the chains' connections, not
 shift timing (which the sign-off command times in the ``shift`` mode). The
 equivalence checks compare the functional mode only.
 
-Five drawn mutants survive the bench:
+Six drawn mutants survive the bench:
 
 .. table:: Surviving mutants
 
-   ==========================================================  ==================================================
-   mutant                                                      why the bench does not see it
-   ==========================================================  ==================================================
-   two memory wrappers: ``~we`` stuck at 1 in the read enable  changes only the read-data register after a write
-                                                               that no legal traffic reads
-   ``u_egress.u_level_sync`` first stage stuck at 1            needs a fabric clock faster than the core clock
-   basis sort slot: ``count == k`` inverted                    changes a basis slot that no legal configuration
-                                                               uses
-   phase unit: reset of ``test_first`` dropped                 the register is overwritten before any
-                                                               coefficient uses it
-   ==========================================================  ==================================================
+   ============================================================  ==================================================
+   mutant                                                        why the bench does not see it
+   ============================================================  ==================================================
+   three memory wrappers: ``~we`` stuck at 1 in the read enable  changes only the read-data register after a write
+                                                                 that no legal traffic reads
+   ``u_egress.u_level_sync`` first stage stuck at 1              needs a fabric clock faster than the core clock
+   basis sort slot: ``count == k`` inverted                      changes a basis slot that no legal configuration
+                                                                 uses
+   phase unit: reset of ``test_first`` dropped                   the register is overwritten before any
+                                                                 coefficient uses it
+   ============================================================  ==================================================
+
+The wrapper mutants are the same fault in the twiddle memory, a projection
+bank and an eigenvector bank. The assertion ``write_not_read`` in each
+single-port wrapper fails at the first write on such a copy, and ``make
+index-assertions`` runs it on every bench run. The sign-off mutates a
+synthesized form of the design without the assertions, so it still counts
+these three as survivors.
 
 The ``ties`` run catches the mutant that inverts the write condition of one
 lane's holding register (``hold_low_i`` of lane 20, south arm, group 0, lane 5).
