@@ -54,6 +54,19 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 mode = "func"
 workload = "test=workload"
 
+# Power of release 2.0 on the workload run at TT
+# Release 1.3 drew 158.19 mW, of which the cells drew 38.54 mW (power_mw less
+# macro_power_mw, which holds the macros' full-access charges); the cells' part must
+# come out at least 15% lower.
+[[goal]]
+figure = "power_mw"
+max = 100
+
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 32.75
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
