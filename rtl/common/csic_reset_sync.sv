@@ -8,6 +8,7 @@ module csic_reset_sync (
 );
 
   logic [2:0] stages;
+  logic       test_mode_n;
 
   // Assert at once, release on the third edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -18,6 +19,20 @@ module csic_reset_sync (
   end
 
   // Bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stages[2];
+  // The multiplexer is built from kit cells as two product terms, so that test_mode = 0
+  // blocks the only term that holds rst_in_n. Left to synthesis it became an OA222 whose
+  // consensus term kept a timing arc from the reset pin past the case analysis.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stages[2]),
+    .Y  (rst_out_n)
+  );
 
 endmodule
