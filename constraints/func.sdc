@@ -61,10 +61,8 @@ set_input_delay {*}$fab_edge -min 0 -add_delay $test_inputs
 
 # Asynchronous resets
 # Each reset port clears its own reset synchronizer, whose release is resynchronized, so
-# the port is bounded instead of timed and hold is not checked. The bound also covers the
-# synchronizers' test-mode bypass, which test_mode = 0 turns off in this mode but which
-# synthesis merges into the logic behind it. It is loose enough for the bypass paths to
-# the report outputs, whose output delay takes 500 ps of it.
+# the port is bounded instead of timed and hold is not checked. With test_mode = 0 the
+# synchronizers' test-mode bypass blocks the port, so the bound ends at their clear pins.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
