@@ -79,12 +79,6 @@ to = ["u_fab_reset.stages"]
 modes = ["func"]
 reason = "asynchronous fabric reset into its own synchronizer, which test_mode bypasses only in the shift mode"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n"]
-modes = ["func"]
-reason = "each synchronizer's clear asserts its reset net at once, by design, so that ev_ready and rpt_valid drop before the next edge; every register behind the net takes it as a synchronous reset, which is held for at least three edges and released synchronously on the third"
-
 # Own checks, each given a fault that it must catch
 [[fault]]
 name = "ingress_busy_reset"
