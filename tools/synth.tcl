@@ -22,9 +22,10 @@ set_register_policy keep
 set_keep_registers
 
 # Keep the reset synchronizers whole
-# Their test-mode bypass must stay one multiplexer in front of the synchronized
-# reset net. Merged into the logic behind it, the raw reset port reaches thousands
-# of registers past the synchronizer, and case analysis on test_mode cannot cut it.
+# Their test-mode bypass, an AO22 and an inverter from the kit, must stay in front of
+# the synchronized reset net, where test_mode = 0 cuts the reset port from it. Merged
+# into the logic behind it, the port would reach thousands of registers past the
+# synchronizer, and a mapping with a consensus term keeps that arc under case analysis.
 set_keep_hierarchy -in_place csic_reset_sync
 
 # Aim at the clock with a margin for layout
