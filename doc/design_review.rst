@@ -116,12 +116,12 @@ its layout, reports and documents.
    =====  ==================================================  ========  ===================================================  =======================================
    ID     failing case                                        severity  fix                                                  covered by
    =====  ==================================================  ========  ===================================================  =======================================
-   R4-1   each reset synchronizer's test bypass is one        minor     none in release 1.3, because the frozen design       open until the base layout is built
-          OA222, whose consensus term carries the reset pin             stays as it is; when the base layout is built        again; the bounds report of
-          into every synchronous reset of its domain, so                again, a bypass made so that no consensus term       ``make timing-reports`` counts the
-          the 1,000 ps reset bound covers 11,245 endpoints              forms leaves the bound on the synchronizers alone    endpoints
-          and not the synchronizers alone; the integration
-          notes state this correctly
+   R4-1   each reset synchronizer's test bypass is one        minor     the bypass is an AO22 and an inverter taken from     the bounds report of
+          OA222, whose consensus term carries the reset pin             the kit in the RTL, whose only term with the reset   ``make timing-reports`` on the layout
+          into every synchronous reset of its domain, so                pin test_mode = 0 blocks (commit ``377e610``); the   of ``377e610``: 4 endpoints from each
+          the 1,000 ps reset bound covers 11,245 endpoints              bound then ends at each synchronizer's three clear   reset port (11,250 in release 1.3)
+          and not the synchronizers alone; the integration              pins and the bypass input, and the crossing check    and the crossing check
+          notes state this correctly                                    drops its entry for the reset net
    R4-2   synthesis warns that three reads in coefficient     minor     immediate assertions in the RTL beside the three     ``make index-assertions``, which runs
           selection can pass the end of a vector:                       reads and beside both uses of ``basis_of``, whose    them in every bench run; the bench
           ``flags[read_global]``,                                       read synthesis warns of too; synthesis ignores       in sign-off runs them as well

@@ -286,12 +286,11 @@ fan-out query on the same layout with the held values lifted.
                                                                               scan flops, 677 clock gates)
    test_mode held at 0           func    ``set_case_analysis 0``              11,237 pins behind the reset      the bypass serves only in test
                                                                               synchronizers' bypass
-   reset bound                   func    ``set_max_delay 1000                 11,128 from rst_core_n, 117       the resets are asynchronous, and the bound
-                                         -ignore_clock_latency -from``        from rst_fab_n                    also covers the bypass, which synthesis
-                                         the reset ports                                                        merged into the logic behind it, and the
-                                                                                                                report outputs, whose output delay takes
-                                                                                                                500 ps of it
-   reset hold                    func    ``set_false_path -hold -from`` the   the same 11,245                   hold has no meaning for an asynchronous input
+   reset bound                   func    ``set_max_delay 1000                 4 from each reset port: the       the resets are asynchronous, and test_mode
+                                         -ignore_clock_latency -from``        three clear pins of its           at 0 blocks the synchronizers' bypass, so
+                                         the reset ports                      synchronizer and the reset input  the bound ends at their clear pins
+                                                                              of the bypass gate
+   reset hold                    func    ``set_false_path -hold -from`` the   the same 8                        hold has no meaning for an asynchronous input
                                          reset ports
    synchronizer bound            both    ``set_max_delay 600                  9 from clk_core (fabric side),    the clocks are asynchronous, and the bound
                                          -ignore_clock_latency -from``        9 from clk_fab (core side)        keeps the bits of a Gray pointer less than
@@ -301,24 +300,32 @@ fan-out query on the same layout with the held values lifted.
    scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,773 and 11,237                 shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
-The reset bound covers so many endpoints because of the test-mode bypass. In
-the layout each bypass is one OA222 gate (``u_core_reset/_14_`` and
-``u_fab_reset/_11_``), which joins test_mode, the synchronizer's last stage
-and the inverted reset pin, and which also forms the multiplexer's consensus
-term of the reset pin and the last stage. With test_mode at 0 that term is
-redundant, but a timer cannot see it, so it follows the reset pin through the
-gate and the whole synchronized reset net to the synchronous reset of every
-register of the domain, and the bound applies to all of those paths. Their
-slack at SS is at least 166.6 ps, at ``rpt_valid``, and 205.5 ps behind
-rst_core_n, at ``ev_ready``.
+The reset bound ends at the synchronizers because of the way their test-mode
+bypass is built. Each bypass is an AO22 with an inverter on test_mode
+(``u_core_reset/u_bypass`` and ``u_fab_reset/u_bypass``), taken from the kit
+in the RTL so that synthesis keeps it as written. Its two product terms are
+test_mode with the reset pin and the inverted test_mode with the last stage.
+With test_mode held at 0 the first term is constant, so the timer stops the
+reset pin at the gate's input and times it only into the three clear pins.
+On the layout of commit ``377e610`` the bound leaves at least 774.5 ps of
+slack at SS behind rst_core_n and 847.8 ps behind rst_fab_n.
+
+Up to release 1.3 the bypass was left to synthesis, which made it one OA222
+that also formed the multiplexer's consensus term of the reset pin and the
+last stage. With test_mode at 0 that term is redundant, but a timer cannot see
+it, so it followed the reset pin through the gate and the whole synchronized
+reset net to the synchronous reset of every register of the domain. Release
+1.3 thus had 11,133 endpoints under the bound behind rst_core_n and 117 behind
+rst_fab_n, with the least slack 166.6 ps at ``rpt_valid``.
 
 The release run counted 22,562 excepted endpoints of 76,130 for its 14
 exceptions. The timed endpoints are those of both modes (38,065 each), and the
 excepted figure is the sum over the exceptions that name paths, each in every
 mode in which it stands. That is 11,245 for the reset bound and 11,245 for its
 hold false path in the functional mode, and 18 for each of the two
-synchronizer exceptions in both modes (2 x 11,245 + 4 x 18 = 22,562). The
-reset exceptions thus account for 22,490 of them.
+synchronizer exceptions in both modes (2 x 11,245 + 4 x 18 = 22,562). With the
+bypass of commit ``377e610`` the same sum is 2 x 8 + 4 x 18 = 88, which no
+sign-off run has counted yet.
 
 Stall and broadcast
 -------------------
