@@ -1,6 +1,6 @@
 # Hand-off reports and trials of the views
 
-.PHONY: stall-report broadcast-report timing-reports try-views
+.PHONY: stall-report broadcast-report timing-reports try-views lef-pins
 
 # Routed layout and its extraction
 REPORT_DEF ?= $(BUILD_DIR)/final.def
@@ -80,3 +80,12 @@ try-views:
 	done; \
 	if [ -n "$$failed" ]; then echo "try-views FAIL:$$failed"; exit 1; fi; \
 	echo "try-views PASS: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes"
+
+# Pins of the LEF view against an earlier release's
+# Build the earlier view from its release commit (release 1.3: make eco1-views at 3a26258)
+# and name it here.
+REFERENCE_LEF ?=
+lef-pins:
+	@[ -n "$(REFERENCE_LEF)" ] || { echo "lef-pins: REFERENCE_LEF names no view"; exit 1; }
+	$(call need_files,$(REFERENCE_LEF) $(VIEW_DIR)/$(TOP).lef)
+	$(PYTHON) scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEW_DIR)/$(TOP).lef
