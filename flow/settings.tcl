@@ -50,7 +50,7 @@ set CLOCK_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_MAX_SKEW 35
-set CTS_MAX_SLEW 55
+set CTS_MAX_SLEW 70
 
 # Macro clock gates
 # The wrapper's gate drives one 25 fF macro clock pin from beside the macro. Every size
