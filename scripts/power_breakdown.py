@@ -18,7 +18,7 @@ TOLERANCE_MW = 0.05
 # Layout-added cells come first because their names say who added them.
 UNIT_RULES = (
     ("clock tree", r"^(clkbuf|clkload|clknet|cts)"),
-    ("layout repair", r"^(rebuffer|hold|load_slew|remap|split|max_length|wire)\d"),
+    ("layout repair", r"^(rebuffer|hold|load_slew|remap|split|max_length|max_cap|wire)\d"),
     ("port buffers", r"^(input|output)\d+$"),
     ("SRAM clock gates", r"^(u_\w+[./])?u_(ev_bank\d|power_mem|proj_bank\d|coef_bank\d|twiddle_mem|report|fifo)[./]"
                          r"u_(gate|write_gate|read_gate)[./]u_cell$"),
