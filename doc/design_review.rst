@@ -6,8 +6,8 @@ and a second time by reading the plan alone for reset, flush and ownership
 hazards. Each finding below was shown with a concrete failing case. The fix is
 now part of the specification, and the last column names the bench run
 (``tb/csic_tb.sv``, by its ``+test=`` name) or the flow run that covers it.
-The routed layout, release 1.2, the change of release 1.3 and release 1.3
-itself were reviewed later in the same form.
+The routed layout, release 1.2, the change of release 1.3, release 1.3 itself
+and the power recovery of release 2.0 were reviewed later in the same form.
 
 First review
 ------------
@@ -176,4 +176,63 @@ release 1.2's layout, was reviewed in the same way as the plan.
           which the frozen clock tree check refuses                     on an ungated leaf and take hold multiplexers        checks, and ``skew-check`` and
                                                                         instead of a new clock gate; skew, stall-enable      ``stall-slack`` on the ECO layout
                                                                         slack and FF hold are measured again
+   =====  ==================================================  ========  ===================================================  =======================================
+
+Review of the power recovery
+----------------------------
+
+Change request 2 takes release 2.0's power down by gating the macro clocks,
+the clock tree above idle units and the registers that hold, and by holding
+each unit to its floorplan region. It was reviewed in the same way as the plan.
+The review recomputed about 96 mW from gating the macro clocks alone, and the
+power goal was then set at 100 mW.
+
+.. table:: Findings of the review of Change request 2
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   CR2-1  with the stall in a packer tree gate's enable,      serious   no tree gate's enable holds the stall; the           ``stalls`` (a full report backed up to
+          almost-full stops the almost-full register and the            almost-full flag, the pointer synchronizers, the     almost-full) and ``reset_fab`` (a
+          read-pointer synchronizer that would clear it, so             flush handshake, the last-word confirm and the       fabric reset under backpressure), on
+          the stall never drops once rpt_ready returns                  ingress port registers stand behind no tree gate,    the gated RTL
+          (DR-13 again)                                                 and the packer stays on the free tree
+   CR2-2  a core reset in pass 1 with slot_hold high leaves   serious   every new gate's enable is the core reset ORed with  ``reset_core`` (a reset in pass 1 with
+          the squarers' busy, count and power registers at              its activity, as for the existing gates              slot_hold high); the tree gate
+          their old values behind a closed gate, and the                                                                     assertions, which fire in all twelve
+          next report's beam powers differ from the model                                                                    runs on an arm gate without the reset;
+                                                                                                                             no run resets within a layer, so the
+                                                                                                                             transform gate's reset term rests on
+                                                                                                                             its assertion
+   CR2-3  a transform gate closed outside its rows loses the  serious   no SRAM wrapper stands behind a tree gate, and each  all twelve bench runs on the gated RTL;
+          projections written in pass 2 of layer 0, the                 gate is open over its own unit's span from start to  the tree gate assertions with their
+          twiddle packets and selection's coefficient reads,            done, drain included (the arms until twelve cycles   planted enables, the short arm span
+          and freezes the basis tree before its done; an arm            past FLUSH)                                          (``arm_gate_short_tail``) among the
+          gate closed at the last element loses the                                                                          sign-off faults; ``workload``
+          squarers' flush of the last beam powers                                                                            report_cycles 31,808
+   CR2-4  the tree stage takes every macro clock pin off its  serious   each macro's gate takes that buffer's place beside   the equivalence check of the layout
+          net and hangs it on a buffer of its own at an                 its macro, sized to ICGx4 for the 25 fF pin, and is  netlist against the RTL; ``skew-check``
+          ungated leaf, so the wrappers' gates would drive              raised up the tree until its macro is clocked with   over the register and macro clock pins
+          nothing, the saving would vanish and the layout's             the registers; the tree stage stops unless every     (43.8 ps at SS in run 62, after 83.4 ps
+          macro clocks would no longer follow the RTL                   macro is clocked only through its own gate on an     in run 61); the power check's
+                                                                        ungated net                                          macro_power_mw, 57.23 mW against
+                                                                                                                             119.65 mW (run 60)
+   CR2-5  a tree built to the 60 ps skew alone can spend the  minor     setup and hold are read with the skew on every       runs 60 to 64; run 63, whose clock-pin
+          slacks that it sets, which were setup +25.1 ps at             lever's routed layout, and the stall enables on the  slew is not yet judged
+          SS, hold +6.1 ps at FF and +28.1 ps at the stall              layout of the macro gates; a tree slew target of
+          enables in release 1.3                                        70 ps saves 0.48 mW and waits for the clocks check
+   CR2-6  the locked SRAM models return X only on a clock     minor     each wrapper and the egress assert that read data    ``make index-assertions`` on all twelve
+          edge without a read, so once a macro's clock is               is taken only in the cycle after its read;           runs, and its sign-off fault
+          gated the bench no longer shows a consumer that               synthesis ignores the assertions                     ``landing_without_read``
+          relies on held read data
+   CR2-7  most units are already gated by their activity, so  minor     the specification's estimate counts only the pins    run 61: the cells' part falls by
+          a tree gate stops only the tree above those gates,            that hang directly on each tree gate, about 2.6 mW   2.29 mW, the group selector by 1.21 mW
+          and an estimate from a unit's whole clock power               in all                                               against 1.16 mW, the arms and their
+          overstates it                                                                                                      squarers by 0.61 mW against 1.38 mW
+   CR2-8  gating more hold multiplexers takes cell area out   minor     the cell area at the start of placement is budgeted  ``util-check``; 14,776 µm², 62.9% of
+          and can bring the starting utilization of the L               at about 13,900 to 15,000 µm²                        the L, with the register gates (run 64)
+          below 60.5%
+   CR2-9  a gate spanning both arms would take its stall      minor     each tree gate serves one region and has no stall    the specification's table of tree
+          term from one region's cause register and drive               term (CR2-1)                                         gates; ``stalls`` on the gated RTL
+          enables in the other region
    =====  ==================================================  ========  ===================================================  =======================================
