@@ -148,6 +148,9 @@ Release 1.3, as signed off, was reviewed in the same way as release 1.2.
           of 15 and 14 lanes, whose 4-bit indices reach 15,             R4-2's two assertions on the basis column;           sign-off runs them as well
           and the ``list`` read of ``basis_of`` in                      synthesis ignores them, so the netlist is
           coefficient selection                                         byte-identical
+   R5-2   no document gives release 1.3's power by group,     minor     the power section of the specification gives the     run 51, and the power check of the
+          unit or macro, and the README's table of targets              breakdown and release 2.0's goals, and the README's  final sign-off
+          has no power row                                              table has a power row
    =====  ==================================================  ========  ===================================================  =======================================
 
 Review of the twiddle table length check
