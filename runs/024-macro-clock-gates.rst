@@ -39,7 +39,7 @@ Run 60 is this layout. The power check gave:
 The macros' Liberty rows fell from 68.65 to 6.23 mW, by the 62.42 mW that run
 51 estimated from the access counts. The cells' part fell by 1.10 mW as well,
 most of it in the clock group (7.24 to 6.30 mW), since the tree no longer
-drives 17 macro clock pins on every edge. The 18 gates themselves draw
+drives the macro clock pins on every edge. The 18 gates themselves draw
 0.03 mW. The saving against release 1.3 is 63.5 mW. The flow took 4 min 41 s.
 
 Timing and the stall enables still close. The stall reaches 705 enables
@@ -50,13 +50,13 @@ Skew from the macro pins
 ------------------------
 
 The skew check counts the macro clock pins behind their gates, and in run 60
-the latest pin at every corner was a macro pin (``u_beam.u_ev_bank2.u_macro/clk``
-at 308.9 ps at SS, against the earliest register at 261.8 ps). The skew at SS
-rose from 34.6 to 47.1 ps, which still meets the specification's 60 ps. A gate
-behind its 25 fF pin is slower than a leaf buffer behind its flops, so a
-macro hung like a leaf arrives late. Once the tree gates deepened the tree
-(run 61) the macros arrived 35 to 62 ps after the mean register and the skew at
-SS reached 83.4 ps.
+the latest pin at every corner was a macro pin
+(``u_beam.u_ev_bank2.u_macro/clk`` at 308.9 ps at SS, against the earliest
+register at 261.8 ps). The skew at SS rose from 34.6 to 47.1 ps, which still
+meets the specification's 60 ps. A gate behind its 25 fF pin is slower than a
+leaf buffer behind its flops, so a macro hung like a leaf arrives late. Once
+the tree gates deepened the tree (run 61) the macros arrived 35 to 62 ps after
+the mean register and the skew at SS reached 83.4 ps.
 
 The tree stage now raises each late gate (commit ``98d02fd``). After the tree
 is built, it takes the mean clock arrival of the registers of each clock. A

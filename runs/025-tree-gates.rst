@@ -12,9 +12,10 @@ workload run, and each gate's assertion fires on its planted enable
 
 Run 61 is the routed layout of commit ``eb12c6b``, which holds the tree gates
 (merged in ``abad231``) beside the macro clock gates of run 60. As for every
-lever of release 2.0, it was judged by the sign-off's power check on the routed
-layout, since the whole flow takes under five minutes. The placement estimate
-(Verification, Power estimate) was not used to judge it.
+lever of release 2.0, it was judged by the sign-off's power check on the
+routed layout, since the whole flow takes under five minutes. The placement
+estimate (Verification, Power estimate) was built and compared with the
+sign-off on release 1.3, but not used to judge it.
 
 .. code-block:: text
 

@@ -7,26 +7,28 @@ register with a synchronous reset and keeps its hold multiplexer, however
 seldom the register loads. Fourteen clock gates in the RTL now stop the wide
 groups of such registers that hold through most of a report (the
 specification, Register gates). They came in commits ``c78a029`` to
-``be1e391``, and their estimated saving is 1.30 mW of release 1.3's flop power: 0.62 mW in the lanes'
-beam registers, 0.14 mW in ``write_pipe``, 0.13 mW in ``cfg``, 0.11 mW in
-``fill_word``, 0.10 and 0.07 mW in the arms' and the control's
-``result_data``, 0.08 mW in ``shadow_out`` and 0.06 mW in the ``ctl`` copies.
+``be1e391``, and their estimated saving is 1.30 mW of release 1.3's flop
+power: 0.62 mW in the lanes' beam registers, 0.14 mW in ``write_pipe``, 0.13
+mW in ``cfg``, 0.11 mW in ``fill_word``, 0.10 and 0.07 mW in the arms' and the
+control's ``result_data``, 0.08 mW in ``shadow_out`` and 0.06 mW in the
+``ctl`` copies.
 
 Synthesis gives 90,384 cells against 90,035 without these gates, and the cell
-area at the start of placement goes from 14,747 to 14,776 µm² (62.9% of the L),
-inside the band of 13,900 to 15,000 µm² that a starting utilization of 62%
-(±1.5%) allows. On the RTL the bench covers 99.41% of
-lines and 94.75% of branches, and catches 27 of 30 drawn mutants and 17 of 20
-in control logic. The draw put the known ``~we`` stuck at 1 of a wrapper's read
-enable into a third wrapper, which makes six survivors in all (Verification,
-What is not checked).
+area at the start of placement goes from 14,747 to 14,776 µm² (62.9% of the
+L), inside the band of 13,900 to 15,000 µm² that a starting utilization of 62%
+(±1.5%) allows. On the RTL the bench covers 99.41% of lines and 94.75% of
+branches, and catches 27 of 30 drawn mutants and 17 of 20 in control logic.
+The draw put the known ``~we`` stuck at 1 of a wrapper's read enable into a
+third wrapper, which makes six survivors in all (Verification, What is not
+checked).
 
 Run 64 is the routed layout of commit ``f0162be``, which holds every lever but
 the tree slew: the macro clock gates and their raise, the tree gates, the
 register gates and the unit regions. Like every lever of release 2.0 it was
-judged by the sign-off's power check on the routed layout, since the whole flow
-takes under five minutes (4 min 9 s here). The placement estimate (Verification,
-Power estimate) was not used to judge it.
+judged by the sign-off's power check on the routed layout, since the whole
+flow takes under five minutes (4 min 9 s here). The placement estimate
+(Verification, Power estimate) was built and compared with the sign-off on
+release 1.3, but not used to judge it.
 
 .. code-block:: text
 

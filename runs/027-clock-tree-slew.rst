@@ -13,7 +13,8 @@ The trial is commit ``eb12c6b`` with ``CTS_MAX_SLEW`` at 70 in a scratch
 worktree, and the whole flow was run again at 8 threads. Like every lever of
 release 2.0 it was judged by the sign-off's power check on the routed layout,
 since the whole flow takes under five minutes. The placement estimate
-(Verification, Power estimate) was not used to judge it.
+(Verification, Power estimate) was built and compared with the sign-off on
+release 1.3, but not used to judge it.
 
 .. code-block:: text
 
@@ -25,8 +26,8 @@ The builder made 1,698 buffers, 1,418 of them at the leaves, against 1,853 and
 1,527 in run 61. The largest slew at a register clock pin was 70.8 ps at the
 tree stage. The clock tree fell from 6.26 to 5.81 mW and the cells' part by
 0.48 mW. The sequential group rose by 0.14 mW, which the slower clock edges at
-the flops would explain. Timing closes as before: setup +19.4 ps at SS, hold +6.7 ps at FF,
-and shift +429.5 and +520.0 ps at SS and FF.
+the flops would explain. Timing closes as before: setup +19.4 ps at SS, hold
++6.7 ps at FF, and shift +429.5 and +520.0 ps at SS and FF.
 
 The sign-off's clocks check limits the slew at every clock pin to 60 ps at TT
 on ASAP7. The tree stage's 70.8 ps is above that figure, but the check reads
