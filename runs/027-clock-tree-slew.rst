@@ -52,15 +52,36 @@ trial's layout.
    hold WNS func FF                 +6.1 ps             +8.0 ps             +6.7 ps
    setup WNS shift SS, FF                               +430.1, +519.9 ps   +429.5, +520.0 ps
    core skew SS, TT, FF (ps)        34.6, 27.7, 28.9    83.4, 59.7, 49.3    not recorded
-   clock-pin slew at TT                                                     not yet judged
+   clock-pin slew at TT                                                     48.7 ps (limit 60)
    ===============================  ==================  ==================  ==================
 
 What was not checked
 --------------------
 
-* The clocks check of the sign-off was still running when this record was
-  written, so the clock-pin slew at TT is not yet judged.
+* The sign-off's clocks check on the trial layout passed all 16 items in
+  1,238 s, with a clock-pin slew of 48.7 ps at TT against the specification's
+  60 ps, a clock skew of 39.3 ps and a port skew of 28.9 ps.
 * The trial layout lacks the raise of the macro gates (run 62), and its skew is
   not recorded.
 * The trial was not combined with the register gates and regions of run 64, so
   its 0.48 mW is known on run 61's layout only.
+
+The slew on the layout with every lever (run 65)
+------------------------------------------------
+
+The 70 ps target was then taken into the flow (commit ``07630b5`` onwards) and
+the layout of run 64 built again with it and the blocked reset bypass. The tree
+stage made 943 clock buffers against 1,787, and the clock tree fell from 5.45
+to 4.54 mW, more than on run 61's layout. Power fell from 90.09 to 89.37 mW,
+and the cells' part from 32.85 to 32.13 mW, below the goal of 32.75 mW.
+Setup at SS came out at +20.5 ps and hold at FF at +9.5 ps, against +1.5 and
++3.2 ps in run 64, and the skew check passed at 41.6, 27.6 and 25.8 ps at SS, TT
+and FF.
+
+.. code-block:: text
+
+   [INFO CTS-0018]     Created 943 clock buffers.
+   [INFO CTS-0901]  Latency 296.4 - 324.5 ps, skew 28.1 ps, largest slew at a register 69.9 ps, wire 31770 um
+   final: slow setup WNS    20.5 ps TNS       0.0 ps, hold WNS    16.5 ps TNS       0.0 ps
+   final: fast setup WNS   184.3 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps
+   power-breakdown: cells' part 32.13 mW of 89.37 mW (workload 68102.4 ns)

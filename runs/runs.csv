@@ -61,5 +61,6 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 60,024-macro-clock-gates,eefc38a,final,17.8,0.0,7.1,,,,,31808,"macro clock gates in place of the tree stage's macro buffers: power check 94.68 mW at TT, cells' part 37.44 mW, macro_power_mw 57.23; skew 47.1 ps at SS with a macro pin latest; 705 stall-driven enables, worst +33.7 ps"
 61,025-tree-gates,eb12c6b,final,17.6,0.0,8.0,,,,90035,31808,"tree gates: 92.38 mW, cells' part 35.15 mW; 1,853 clock buffers against 1,021; skew check fails at SS with 83.4 ps, the macro pins 35 to 62 ps after the mean register"
 62,024-macro-clock-gates,98d02fd,final,23.3,0.0,6.9,,,,90035,31808,"macro gates raised up the tree, 18 of 18 in pass 1: skew 43.8 ps at SS, 35.1 at TT, 29.7 at FF; no power run"
-63,027-clock-tree-slew,eb12c6b + tree slew 70 ps,final,19.4,0.0,6.7,,,,90035,31808,"1,698 clock buffers against 1,853: 91.90 mW, cells' part 34.67 mW; clock-pin slew at TT not yet judged"
+63,027-clock-tree-slew,eb12c6b + tree slew 70 ps,final,19.4,0.0,6.7,,,,90035,31808,"1,698 clock buffers against 1,853: 91.90 mW, cells' part 34.67 mW; sign-off clocks check passes, clock-pin slew 48.7 ps at TT"
 64,026-register-gates,f0162be,final,1.5,0.0,3.2,,,,90384,31808,"register gates with every lever but the tree slew: 90.09 mW, cells' part 32.85 mW against the goal of 32.75; worst setup from the ev_* ports through seven hold buffers"
+65,027-clock-tree-slew,07630b5,final,20.5,0.0,9.5,0,0,,90384,31808,"every lever with the 70 ps leaf slew and the blocked reset bypass: 943 clock buffers against 1,787, 89.37 mW, cells' part 32.13 mW; skew 41.6 ps at SS; stall enables 719, worst +27.1 ps; units 97.1 to 99.8% in their regions"
