@@ -96,6 +96,8 @@ if [ "$flow_target" != place ]; then
 fi
 
 step floorplan make check-floorplan
+step index-assertions make index-assertions
+step access-record make access-record
 step early make early
 step equivalence make equivalence
 for check in reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check; do
