@@ -68,7 +68,7 @@ synth: $(BUILD_DIR)/synth.v
 # Layout stages, each from the DEF of the one before
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(FUNC_SDC)
 
-$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pin_table.tcl $(LAYOUT_COMMON) FORCE
 	$(call stamp,$(filter-out FORCE,$^),PNR)
 $(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/floorplan.stamp
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log

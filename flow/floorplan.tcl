@@ -12,15 +12,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Bit names of a bus, most significant first
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
 # Measure the cells and macros
 # Flops count at the area of their scan flop, which they become before placement.
 set cell_area 0.0
@@ -63,21 +54,18 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Cut the rows of the northeast quarter
 set notch_x [expr {round(($margin + $quarter_width) * $dbu)}]
 set notch_y [expr {round(($margin + $quarter_height) * $dbu)}]
-proc cut_notch_rows {block notch_x notch_y} {
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < $notch_y} {
-      continue
-    }
-    set name [$row getName]
-    set row_site [$row getSite]
-    set orient [$row getOrient]
-    lassign [$row getOrigin] row_x row_y
-    set sites [expr {($notch_x - $row_x) / [$row_site getWidth]}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites [$row_site getWidth]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $notch_y} {
+    continue
   }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {($notch_x - $row_x) / [$row_site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites [$row_site getWidth]
 }
-cut_notch_rows $block $notch_x $notch_y
 
 # Keep the northeast quarter clear
 # A hard placement blockage and a routing blockage on every layer leave the quarter to the
@@ -175,29 +163,7 @@ foreach {label pattern master_name x_expr y_expr orient} $macro_plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   dict set macro_boxes $label [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-  dict set macro_places $label [list [$inst getName] $x $y $orient]
   puts [format "Floorplan: %-8s %-40s %s at (%.3f, %.3f)" $label [$inst getName] $orient $x $y]
-}
-
-# Stand the moved macros at their places of the RTL freeze while the pins are placed
-# The pin placer weighs the macros and the edge slots beside them, so the pins come out
-# where the outline froze them only against the frozen macro plan.
-set t_pair_middle [expr {(2 * $bank_width + $channel + $Wq - $proj_width) / 2}]
-set south_arm_middle [expr {($Wq + $W - $bank_width) / 2}]
-set frozen_plan [dict create \
-  T0 {{$t_pair_middle - $bank_width} {$H - $bank_height} R0} \
-  T1 {{$t_pair_middle} {$H - $bank_height} MY} \
-  T2 {{$W - $bank_width} {0} R0} \
-  T3 {{$W - $bank_width} {$Hq - $bank_height} R0} \
-  REPORT {{$south_arm_middle - $proj_width / 2} {0} R0} \
-]
-dict for {label place} $frozen_plan {
-  lassign $place x_expr y_expr orient
-  set name [lindex [dict get $macro_places $label] 0]
-  [$block findInst $name] setPlacementStatus PLACED
-  place_macro -macro_name $name -location [list [expr {$margin + [expr $x_expr]}] [expr {$margin + [expr $y_expr]}]] \
-    -orientation $orient -exact
-  [$block findInst $name] setPlacementStatus FIRM
 }
 
 # Cut rows around the macros, then add end caps and taps
@@ -205,70 +171,25 @@ dict for {label place} $frozen_plan {
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
 
-# Place the report stream pins on the south arm's notch edge
-# They start beside the FIFO, east of P2 and P3, with the fabric clock first, and reach
-# down from the notch edge so that the blockage above stays clear. A slot over a pair of
-# core M5 straps is skipped, because the pair would stop short of the pin and leave the
-# top two rails under it without vias.
-set fifo_right [lindex [dict get $macro_boxes FIFO] 2]
-set notch_pins [concat clk_fab rpt_valid rpt_ready rpt_last rpt_part \
-  [bus_bits rpt_bits 6] [bus_bits rpt_tag 6] [bus_bits rpt_data 32]]
-set v_pitch 0.048
-set v_offset 0.012
-set pin_length 0.4
-set pin_x [expr {ceil(($fifo_right + 2.0 - $v_offset) / $v_pitch) * $v_pitch + $v_offset}]
-set pin_y [expr {$notch_y / double($dbu) - $pin_length / 2}]
-set strap_clearance 0.12
-set strap_low [expr {$PDN_M5_OFFSET - $PDN_M5_WIDTH / 2 - $strap_clearance}]
-set strap_high [expr {$PDN_M5_OFFSET + 1.5 * $PDN_M5_WIDTH + $PDN_M5_SPACING + $strap_clearance}]
-foreach pin $notch_pins {
-  while {fmod($pin_x - $margin, $PDN_M5_PITCH) > $strap_low && fmod($pin_x - $margin, $PDN_M5_PITCH) < $strap_high} {
-    set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
+# Place every signal pin where release 1.3 shipped it
+# Ports, pin shapes and pin order are part of the block's interface, so they come from a
+# table of the released layout rather than from the pin placer, which orders the west
+# and south pins by the netlist and moves them with any change of the logic.
+source flow/pin_table.tcl
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  place_pin -pin_name $pin -layer $IO_PLACER_V -location [list $pin_x $pin_y] -pin_size [list 0.024 $pin_length]
-  set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
-}
-
-# Place the eigenvector pins on the west edge below the first bank column
-set e0_bottom [lindex [dict get $macro_boxes E0] 1]
-set ev_pins [concat ev_valid ev_last ev_ready [bus_bits ev_data 64]]
-set_io_pin_constraint -pin_names $ev_pins -region [format "left:%.3f-%.3f" [expr {$margin + 2.0}] [expr {$e0_bottom - 2.0}]]
-
-# Place clocks, resets, slot timing and scan pins on the south edge
-set south_pins [concat clk_core rst_core_n rst_fab_n slot_hold scan_en test_mode \
-  [bus_bits scan_in 17] [bus_bits scan_out 17]]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $margin [expr {$margin + $W}]]
-
-set south_macros {}
-foreach label {POWER REPORT T2} {
-  set box [[$block findInst [lindex [dict get $macro_places $label] 0]] getBBox]
-  lappend south_macros -exclude [format "bottom:%.3f-%.3f" [expr {[$box xMin] / double($dbu) - 1.0}] \
-    [expr {[$box xMax] / double($dbu) + 1.0}]]
-}
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $IO_PIN_PITCH \
-  -exclude [format "top:%.3f-%.3f" [expr {$notch_x / double($dbu)}] $die_width] \
-  -exclude [format "right:%.3f-%.3f" [expr {$notch_y / double($dbu)}] $die_height] \
-  {*}$south_macros
-
-# Make the rows again with the macros at their places
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $TAP_CELL_NAME} {
-    odb::dbInst_destroy $inst
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "Floorplan: pin [$bterm getName] is not in the pin table"
   }
+  incr placed
 }
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
+if {$placed != $pin_table_count} {
+  error "Floorplan: $placed signal pins placed, the pin table has $pin_table_count"
 }
-make_rows -site $PLACE_SITE -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-cut_notch_rows $block $notch_x $notch_y
-foreach label [lreverse [dict keys $frozen_plan]] {
-  lassign [dict get $macro_places $label] name x y orient
-  [$block findInst $name] setPlacementStatus PLACED
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-  [$block findInst $name] setPlacementStatus FIRM
-}
-tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
-  -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
+puts "Floorplan: $placed signal pins placed from the pin table"
 
 # Unit regions, in the data flow's order
 # Boxes count from the core's lower left corner. The arms share the west of the L beside
