@@ -124,16 +124,22 @@ and know which words are still owed.
    ``l6``           32 ports rank 2 N3 = 9 pc 7, then 32 ports rank 1 N3 = 13 pc 8 (L = 6 in both)
    ``excluded``     a good configuration, then every kind of rejected configuration, each followed by
                     an eigenvector packet that is discarded; a good report; eigenvector packets one
-                    beat short, one beat long and empty (status 2); a report on the kept configuration
+                    beat short, one beat long and empty (status 2); a report on the kept configuration;
+                    length errors under tables of 7 and 9 twiddles at N3 = 8 (status 2), packets of
+                    the right length under them (status 3), and a report after a table of 8
    ``weak_layer``   32 ports rank 4 N3 = 8 pc 6 with layer 3 scaled by 2^−8, which keeps only its
                     strongest coefficient
    ``four_port``    4 ports, rank 1 pc 1 and rank 2 pc 2 (every beam of a group is chosen)
    ``geometries``   one small report for each of geometry codes 1 to 3
-   ``reset_core``   two reports of 16 ports rank 2 N3 = 6 pc 3, for a core reset in mid-report
-   ``reset_fab``    the same shape with other data, for a fabric reset in mid-report
-   ``unknown``      packets of types 5 and 0, a twiddle packet of 70 data beats whose last 6 must be
-                    dropped, a configuration packet with two extra beats, then a report that uses
-                    those twiddles
+   ``reset_core``   two reports of 16 ports rank 2 N3 = 6 pc 3, for a core reset in mid-report; after
+                    a core reset a packet without a twiddle packet (status 3) and a report; a twiddle
+                    packet of 40 beats within which the core is reset, then status 3 and a report
+   ``reset_fab``    the same shape with other data, for a fabric reset in mid-report, then a report
+                    and an eigenvector packet alone on the kept configuration and table
+   ``unknown``      packets of types 5 and 0, a twiddle packet of 70 data beats whose last 6 are not
+                    written, a configuration packet with two extra beats, then status 3 (the count
+                    stops at 20); tables of 0, 5 and 7 twiddles (status 3) and of 6 (a report); new
+                    N3 of 5 and 7 without a table (status 3), and N3 = 6 again on the old table
    ``beam_tie``     32 ports rank 1 N3 = 4 pc 3, then 32 ports rank 2 N3 = 5 pc 6, each with four
                     beams of group 1 at exactly equal power (see below)
    ===============  ================================================================================
@@ -164,22 +170,21 @@ the legal set, the tie rules, group, basis and coefficient selection, the
 phase and amplitude quantizers, field and word packing, the stream's error and
 discard rules, and that the committed vectors still match the generator.
 
-Release 1.3
------------
+Twiddle table length
+--------------------
 
-The twiddle table length check of release 1.3 changes the model in the ECO's
-patch (``eco/twiddle_check.patch``), not on the main sources, which stay those
-of release 1.2. ``make eco1-source`` applies the patch to a copy under
-``build/eco1/src`` and runs the patched generator there. In the patched model,
-``Stream`` keeps ``n_tw``: a twiddle header sets it to 0, each twiddle data
-beat adds one up to 20, and ``Stream.reset_core()`` clears it with the
-configuration. An eigenvector packet of the right length whose configuration's
-N3 differs from ``n_tw`` gives the one error word with status 3. The generator
-marks each core reset in a case's ``.len.hex`` with a comment line, and
-``python3 -m model.csic_model check`` and ``dump`` replay those resets. The
-patched tests (``model/tests/test_table_length.py`` and the changed
-``test_stream.py`` and ``test_cases.py``) cover 0, N3 − 1, N3, N3 + 1, 19, 20,
-51, 64, 65 and 70 twiddle beats, a header with ev_last, a new N3 without a
-twiddle packet, a core reset before and inside a twiddle packet, a length
-error with a mismatch, and a packet without a configuration. Run them in the
-copy with ``cd build/eco1/src && python3 -m pytest -q model``.
+The model keeps ``n_tw`` in ``Stream`` as the ingress does: a twiddle header
+sets it to 0, each twiddle data beat adds one up to 20, and
+``Stream.reset_core()`` clears it with the configuration. An eigenvector packet
+of the right length whose configuration's N3 differs from ``n_tw`` gives the
+one error word with status 3. The generator marks each core reset in a case's
+``.len.hex`` with a comment line, and ``python3 -m model.csic_model check`` and
+``dump`` replay those resets.
+
+``model/tests/test_table_length.py`` covers 0, N3 − 1, N3, N3 + 1, 19, 20, 21,
+51, 64, 65 and 70 twiddle beats, a header with ev_last, a new N3 without a twiddle
+packet, a core reset before and inside a twiddle packet, a length error with a
+mismatch, and a packet without a configuration. Release 1.3 carried this
+change as a patch to a copy of the sources. From release 2.0 on it is part of
+the main model, generator and vectors, which are those that the locked
+testbench checks.
