@@ -396,7 +396,7 @@ Release 1.2 has no n_tw. In it an eigenvector packet of the right length with
 a configuration in force always starts a report, with whatever twiddles the
 memory holds, and status 3 does not exist. Release 1.3 adds n_tw and the
 status-3 outcome, and leaves every other register, the ports and the report
-latency as they were.
+latency as they were. Release 2.0 builds the check from the main sources.
 
 Clocks
 ------
@@ -415,6 +415,46 @@ Clocks
 The clocks are asynchronous. Only the FIFO pointers and the reset levels and
 acknowledges of the flush handshake cross between them, each through a
 two-flop synchronizer.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage builds both trees to a skew of 35 ps and a slew of at most
+70 ps at the leaves at SS (``CTS_MAX_SKEW`` and ``CTS_MAX_SLEW`` in
+``flow/settings.tcl``). The tree is sized to the slacks that it leaves and not
+to the skew alone. With 55 ps the same design took 1,787 clock buffers, and with
+70 ps it takes 943, and every slack of the flow still holds. The sign-off's
+clocks check judged the 70 ps target on a trial layout, with a clock-pin slew
+of 48.7 ps at TT against its limit of 60 ps (see the run record of the clock
+tree slew).
+
+A macro is never a leaf of the tree, because its 25 fF clock pin skews the
+leaf that it hangs on. Before the tree is built, the stage takes each wrapper's
+clock gate off the clock net. Afterwards it places the gate just outside its
+macro, level with the clock pin, resizes it to ``ICGx4_ASAP7_75t_L`` and
+hangs it on the parent net of the nearest ungated register leaf. A gate whose
+macro then arrives more than 10 ps after the mean register of its clock moves
+one level up the tree, to the input net of the buffer that drove it, and goes
+back if that leaves it further from the mean. The stage makes up to four
+passes, and it stops with an error unless every macro clock pin is driven by
+its own gate alone and that gate sits on an ungated net. The 60 ps skew limit
+counts the macro clock pins behind their gates.
+
+.. table:: Clock tree of the release layout
+
+   ==============================  ===============================================
+   figure                          value
+   ==============================  ===============================================
+   clk_core buffers                943, latency 296.4 to 324.5 ps at SS
+   clk_fab buffers                 7, latency 61.1 to 62.0 ps at SS
+   macro gates raised              17 of 18 in the first pass (T3 already stood
+                                   16.9 ps from the mean), none in the second
+   core skew, SS, TT, FF           41.6, 27.6, 25.8 ps (``make skew-check``)
+   clock pins in the skew check    17,992, of which 17 are macro pins
+   ==============================  ===============================================
+
+The latencies are the tree stage's, and the skew is measured on the routed
+layout with extracted parasitics.
 
 Tree gates
 ~~~~~~~~~~
@@ -569,8 +609,8 @@ pins. The groups held almost still on release 1.3, so nearly all of their
 power was clock power. The figures are estimates until the power check of a
 placed layout measures them.
 
-The gates and their enables add 349 cells and 29 µm² in synthesis, and the
-cell area at the start of placement comes to 14,776 µm² (62.9% of the L).
+The gates and their enables add 349 cells and 29 µm² in synthesis. The L
+still starts placement at 62.7% (see Floorplan).
 
 The lane groups' ``ctl0`` to ``ctl3`` and the arms' ``ctl`` stay on the arm
 clock. They follow the broadcast, which changes in most cycles of a pass, and
@@ -657,14 +697,15 @@ The stage splits and the synthesis margin that followed the freeze (see Sizes
 and margins) added 7% of cell area, and the L then started at 65.0%. The
 outline is fixed from the RTL freeze on, so the area was taken back in
 synthesis instead: registers that share an enable get a clock gate in place of
-the hold multiplexer of each bit, which brings the L to 62.7%.
+the hold multiplexer of each bit, which brings the L to 62.7%. The clock gates
+of release 2.0 leave it there.
 
 .. table:: Outline
 
    ===========================  ======================  ======================  ======================
    item                         at the RTL freeze       after the stage splits  now
    ===========================  ======================  ======================  ======================
-   cell area at start           14,516 µm²              15,549 µm²              14,691 µm²
+   cell area at start           14,516 µm²              15,549 µm²              14,707 µm²
    macro area                   8,667 µm²               8,667 µm²               8,667 µm²
    L area                       37,271 µm²              37,271 µm²              37,271 µm²
    utilization of the L         62.2%                   65.0%                   62.7%
@@ -672,6 +713,13 @@ the hold multiplexer of each bit, which brings the L to 62.7%.
    die                          278.208 x 185.760 µm    278.208 x 185.760 µm    278.208 x 185.760 µm
    die area                     51,680 µm²              51,680 µm²              51,680 µm²
    ===========================  ======================  ======================  ======================
+
+The cell area is the floorplan stage's count (``Floorplan: cells`` in its log),
+which takes the synthesized cells with every flop at the area of the scan flop
+that it becomes. ``make check-floorplan`` counts every component of the scan
+stage's DEF but the tap cells, macros included, against the same L, and it also
+gives 62.7% on the release layout. The figure of 62.9% in the run record of the
+register gates was taken on an earlier build.
 
 The regions follow the data flow around the L. The eigenvector banks stand on
 the west edge between the ingress, which writes them, and the broadcast root
@@ -733,9 +781,26 @@ loads. They follow the regions of the earlier plan: ``stall_south`` drives the
 south lane arm as well as selection and the packer, which now stand in
 different regions.
 
-With the regions the final layout meets setup at SS by 22.6 ps and every unit
-has 97% or more of its cell area in its region. The routed wires are about 5%
-longer than without the regions (see the run record on the floorplan regions).
+On the release layout every unit keeps 97% or more of its cell area in its
+region, and setup at SS is met by 20.5 ps. The routed wires were about 5% longer
+with the regions than without them when they were introduced (see the run
+record on the floorplan regions).
+
+.. table:: Share of each unit's cell area in its region, release layout
+
+   ===========  =========  ======
+   region       cells      inside
+   ===========  =========  ======
+   hub          862 µm²    97.1%
+   arm_west     3,657 µm²  99.8%
+   arm_south    3,485 µm²  99.7%
+   beam_select  900 µm²    99.8%
+   transform    2,689 µm²  99.7%
+   select       2,641 µm²  99.6%
+   packer       334 µm²    99.2%
+   ===========  =========  ======
+
+The shares come from ``make check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def``.
 
 Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
 stands flush with the core edge where it touches it. Halos are 4 µm or less.
@@ -748,9 +813,10 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. The RTL synthesizes to 89,615 cells at 29 lanes (93,912 at the
-RTL freeze, 98,097 after the stage splits below and before synthesis gated
-the registers' clocks). At 29 lanes pass 1 takes 9 blocks,
+112,708 at 37. The RTL of release 2.0 synthesizes to 88,543 cells at 29 lanes,
+18,113 of them registers (89,615 in release 1.2, 93,912 at the RTL freeze and
+98,097 after the stage splits below and before synthesis gated the registers'
+clocks). At 29 lanes pass 1 takes 9 blocks,
 and the full configuration takes 31,808 core cycles in the workload run, under
 the 32,000 limit.
 
@@ -798,11 +864,16 @@ paths are estimates.
 Synthesis gates the clock of registers that share an enable. Before, 15,357
 of the 18,102 flops held their value through a multiplexer in front of their D
 input. Synthesis now puts 633 clock gates (ICGx2) on 6,771 of those bits, beside
-the 44 gates that the RTL instantiates, and leaves the multiplexer where a set
+the 80 gates that the RTL instantiates, and leaves the multiplexer where a set
 is too small to pay for a gate or its enable arrives late. This takes 856 µm²
 off the cells. The gates' enables are timed to the gates' clock pins, which sit
-one gate delay ahead of the registers, and the stall reaches 688 of them (see
-``doc/stall_report.rst``).
+one gate delay ahead of the registers. On the release layout the stall reaches
+719 enables of clock gates and SRAMs, with at least 27.1 ps of setup slack and
+106.7 ps of hold slack at SS (``make stall-slack``).
+
+The RTL's 80 gates are the 44 of release 1.3 (the lanes' accumulator and holding
+gates, the squarers' power gates and the units' activity gates), the 18 macro
+gates of the SRAM wrappers, the 4 tree gates and the 14 register gates.
 
 Power grid
 ----------
