@@ -875,6 +875,99 @@ The RTL's 80 gates are the 44 of release 1.3 (the lanes' accumulator and holding
 gates, the squarers' power gates and the units' activity gates), the 18 macro
 gates of the SRAM wrappers, the 4 tree gates and the 14 register gates.
 
+Power
+-----
+
+Power is judged on the testbench's workload run (three back-to-back
+full-configuration reports, 68,102.4 ns) at TT, by the sign-off's power check on
+the routed layout with the activity of the layout's own netlist. The check
+charges each SRAM macro its Liberty power plus the 3 mW that the requirements
+give for full access. The SRAMs have typical-only Liberty views, so every macro
+figure below, and every saving that rests on one, is an estimate.
+
+The check's ``macro_power_mw`` holds those full-access charges, 51.00 mW for the
+17 macros, besides the macros' Liberty power. The cells' part is therefore
+defined as ``power_mw`` less ``macro_power_mw``, which is the sum of the clock,
+sequential and combinational groups. Release 2.0 must draw at most 100 mW, and
+its cells' part must be at least 15% below release 1.3's, so at most 32.75 mW.
+Both goals stand in ``signoff/csic.toml``.
+
+.. table:: Power at TT on the workload run by group (mW)
+
+   ===================  ===========  ========  =========  =======  ===========
+   group                release 1.3  internal  switching  leakage  release 2.0
+   ===================  ===========  ========  =========  =======  ===========
+   clock                7.24         1.72      3.14       0.00     4.87
+   sequential           16.15        10.26     2.20       0.07     12.53
+   combinational        15.14        6.68      7.84       0.20     14.72
+   macro (Liberty)      68.65        4.01      0.03       2.19     6.24
+   full-access charges  51.00                                      51.00
+   power_mw             158.19                                     89.37
+   macro_power_mw       119.65                                     57.24
+   cells' part          38.54                                      32.13
+   ===================  ===========  ========  =========  =======  ===========
+
+The internal, switching and leakage columns split release 2.0's total. Release
+1.3's figures are run 51 on its own layout (the run record of the power
+baseline), and release 2.0's are run 65 on the layout of commit ``07630b5``
+(the run record of the clock tree slew). The cells' part is 16.6% below release
+1.3's, and the power 43.5% below. Of the macros' 6.24 mW, 2.19 mW is leakage.
+
+.. table:: Cells' part by unit at TT on the workload run (mW)
+
+   ==========================================  ===========  ===========
+   unit                                        release 1.3  release 2.0
+   ==========================================  ===========  ===========
+   beam west arm                               10.06        9.21
+   beam south arm                              9.56         8.87
+   clock tree                                  6.98         4.54
+   beam squarers                               3.63         3.36
+   layout repair                               2.93         2.37
+   transform                                   1.93         1.98
+   beam rest                                   1.12         0.89
+   ingress                                     0.47         0.31
+   coefficient selection                       0.21         0.24
+   packer                                      0.23         0.10
+   egress                                      0.11         0.11
+   beam selection                              1.26         0.05
+   others (sequencer, stall, port buffers,     0.06         0.09
+   reset synchronizers, SRAM clock gates)
+   cells' part                                 38.54        32.13
+   ==========================================  ===========  ===========
+
+A cell named by the RTL hierarchy belongs to its unit, and a cell that
+synthesis named goes to the units of the named cells that it drives. The clock
+tree unit holds the tree's 950 buffers of both clocks. A clock gate counts with
+its unit, except the 18 macro gates, which draw 0.03 mW together.
+
+Each lever was measured by the same check on a routed layout before the next
+was added:
+
+.. table:: What each lever saved (power at TT on the workload run)
+
+   =========================================  ====  ========  ===========  ===============================================
+   lever                                      run   power_mw  cells' part  saving
+   =========================================  ====  ========  ===========  ===============================================
+   release 1.3                                51    158.19    38.54
+   macro clock gates                          60    94.68     37.44        63.51 mW, of which 62.42 mW in the macros'
+                                                                           Liberty power (an estimate) and 0.94 mW in
+                                                                           the clock group
+   tree gates                                 61    92.38     35.15        2.29 mW of the cells, 1.21 mW of it in beam
+                                                                           selection; the deeper tree took back 0.25 mW
+   macro gates raised up the tree             62    not run                skew at SS from 83.4 to 43.8 ps
+   register gates and the unit regions        64    90.09     32.85        2.30 mW of the cells, 1.73 mW of it in the
+                                                                           sequential group
+   leaf slew target of 70 ps                  65    89.37     32.13        0.72 mW of the cells, 0.91 mW of it in the
+                                                                           clock tree
+   =========================================  ====  ========  ===========  ===============================================
+
+The records of runs 60 to 65 are the run records of the macro clock gates, the
+tree gates, the register gates and the clock tree slew. Run 64 holds the
+register gates, the regions and the raise of run 62 in one layout, so the table
+does not split their shares. The threshold flavours were not changed, because
+the cells' leakage at TT is only about 0.2 mW. Release 2.0's figures are those
+of run 65, and the release sign-off measures them again on its own build.
+
 Power grid
 ----------
 
@@ -891,6 +984,10 @@ Currents
 Each macro is taken at 3 mW at full access. The sign-off adds these 3 mW to
 the power that the macro's Liberty view gives in the workload run, so the grid
 is sized for the sum. The cells draw the rest of the workload's 160.2 mW at TT.
+These are the figures of release 1.2, for which the grid was designed. Release
+2.0 keeps the grid and draws 89.37 mW (see Power), about 3.4 mW a macro with
+its charge and 32.1 mW in the cells. Its drop is measured by the release
+sign-off.
 
 .. table:: Current on each rail
 
@@ -1034,15 +1131,15 @@ finding or a failing test, and goes through the same review.
 Release 1.3 ECO
 ---------------
 
-Release 1.3 adds the twiddle length check (see Ingress) to the signed-off
-layout of release 1.2 as an ECO. Release 1.2's RTL, testbench, model and
-scripts stay as they are, and ``make`` still rebuilds its layout unchanged.
-The only later edit to that RTL adds immediate assertions to coefficient
-selection, which synthesis ignores.
-The change to the RTL, the model, the testbench and the case generator is one
-patch under ``eco/``. ``make`` applies it to a copy of the sources in the build
-folder, where the patched model writes the vectors that the patched testbench
-checks.
+Release 1.3 added the twiddle length check (see Ingress) to the signed-off
+layout of release 1.2 as an ECO. Both releases rebuild from commit ``3a26258``,
+in which release 1.2's RTL, testbench, model and scripts stand as they were
+signed off, and the change to the RTL, the model, the testbench and the case
+generator is one patch under ``eco/``. ``make`` in that commit applies the
+patch to a copy of the sources in the build folder, where the patched model
+writes the vectors that the patched testbench checks. Later commits hold the
+check in the main sources, and the patch, the ECO's scripts and its sign-off
+configuration are gone from them.
 
 The ECO is a scripted set of stages on release 1.2's routed database:
 
@@ -1074,3 +1171,23 @@ layout.
 
 This ECO is not the flow's ``eco`` stage, which repairs timing on the routed
 layout of every build, release 1.2's included.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout, built by the whole flow from the main
+sources, which hold release 1.3's twiddle length check. Its function is release
+1.3's bit for bit, and the locked testbench passes all twelve runs with
+report_cycles 31,808. It recovers power by the levers of the Power section:
+a clock gate for every SRAM macro, four tree gates, 14 register gates, unit
+regions that follow the data flow, and a leaf slew target of 70 ps. The reset
+synchronizers' bypass is built from an inverter and an AO22, so the reset
+bound ends at the synchronizers (see the integration notes, Timing
+exceptions).
+
+The outline, the ports, the pin sides and spans, the clocks, the modes and the
+port budgets are those of release 1.3. The pin placer orders the west and south
+pins from the netlist, and on the release layout 76 of the 158 pins stand at
+other slots of their edge than in release 1.3 (see the integration notes,
+Release 2.0). The report stream and clk_fab keep their places on the notch
+edge.
