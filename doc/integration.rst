@@ -8,7 +8,9 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-Every figure on this page comes from the released layout, built at commit
+Release 2.0 is a new base layout with the same outline, ports and budgets,
+and the Release 2.0 section below gives what it changes for you. Every other
+figure on this page comes from release 1.2's layout, built at commit
 ``8a25f69``. Pins, ports, scan and views are taken from that layout and the
 flow's own reports of it, and slack, IR drop and the exception counts from the
 whole sign-off run on it (run 38, ``runs/018-signoff.rst``).
@@ -22,6 +24,78 @@ figures. The sign-off's slack item passes in every mode and corner, with
 meets its budget. The static IR drop of the block is 1.14% on VDD and 1.08% on
 VSS, within the limit of 2%, and the L starts placement at 62.7% utilization
 against the specification's 62%.
+
+Release 2.0
+-----------
+
+Release 2.0 is a rebuild of the base layout from the main sources, which hold
+release 1.3's twiddle table length check. Its reports are release 1.3's bit for
+bit, and it draws 89.37 mW at TT on the workload run against 158.19 mW. Every
+SRAM macro is now clocked through its own clock gate beside it, which stops the
+macro's clock while it is not accessed, and four tree gates and 14 register
+gates stop idle parts of the core's tree (the specification, Power).
+
+The figures below are those of the layout of commit ``07630b5`` (run 65): the
+flow's own reports and the project's checks on it. The release sign-off builds
+the same sources from a fresh clone, and the slack on the sign-off's own
+extraction, the port budgets, the exception counts, the IR drop and the views
+come from its record. Those items say "see the release sign-off record" below.
+
+.. table:: What release 2.0 changes for integration
+
+   ==========================  =================================================================
+   item                        release 2.0
+   ==========================  =================================================================
+   outline, ports, pin sides   unchanged: the same box, quarter, 158 pins and layers, and every
+                               pin within the span of its edge given under Pins
+   pin positions               76 of the 158 pins stand at other slots of their edge than in
+                               release 1.3, because the pin placer orders the west and south
+                               pins from the netlist: 53 of ev_data[63:0], clk_core (x = 105.852
+                               µm, was 85.692 µm), rst_core_n, rst_fab_n, slot_hold, test_mode,
+                               scan_en and scan_out[16:0]; the notch-edge pins, ev_valid,
+                               ev_last, ev_ready and scan_in[16:0] are where they were
+   first cells inside          the clk_core root buffer stands 85 µm inside (along x and y from
+                               the pin), and the first buffer of rst_core_n 31 µm inside
+   report words                those of release 1.3, status 3 included
+   power at TT                 89.37 mW on the workload run: clock 4.87, sequential 12.53,
+                               combinational 14.72, macros 57.24 (6.24 Liberty, an estimate,
+                               and 51.00 of full-access charges)
+   SRAM clocks                 each macro clock pin is driven only by its wrapper's gate
+                               (``u_gate``, and ``u_write_gate`` and ``u_read_gate`` on the
+                               FIFO), an ICGx4_ASAP7_75t_L beside the macro; release 1.3's
+                               ``clkbuf_sram_*`` buffers are gone
+   clock tree                  clk_core 943 buffers, latency 296.4 to 324.5 ps at SS at the
+                               tree stage; clk_fab 7 buffers, 61.1 to 62.0 ps
+   mean clock arrival          clk_core 311.7, 227.0 and 179.8 ps at SS, TT and FF, over the
+                               17,992 register and macro clock pins of the skew check; the
+                               mean register arrival of the timing reports, on which the port
+                               budgets count: see the release sign-off record
+   core skew                   41.6 ps at SS, 27.6 at TT and 25.8 at FF, with the macro clock
+                               pins behind their gates (limit 60 ps)
+   slack, flow's extraction    setup +20.5 ps at SS and +184.3 ps at FF, hold +16.5 ps at SS
+                               and +9.5 ps at FF; shift setup +404.0 and +509.7 ps at SS and FF
+   slack, sign-off, ports      see the release sign-off record
+   stall-driven enables        719, the worst with +27.1 ps of setup and +106.7 ps of hold at SS
+   scan                        chains 0 to 14 hold 1,124 flops, chain 15 1,112 and chain 16
+                               135, so a load takes 1,124 shifts; 18,107 scan flops in all
+   reset bound                 4 endpoints from each reset port, the clear pins of its
+                               synchronizer and the reset input of the bypass gate (see Timing
+                               exceptions); its slack on this layout: see the release sign-off
+                               record
+   excepted endpoints          88 by the sum under Timing exceptions; the sign-off's count: see
+                               the release sign-off record
+   IR drop                     see the release sign-off record; the grid is release 1.2's and
+                               the load is lower
+   ==========================  =================================================================
+
+The pin positions were compared between the PINS sections of release 1.3's
+ECO layout and of the release layout. Compare the LEF views of two releases
+with ``make lef-pins REFERENCE_LEF=...``. The tree stage's latencies are taken
+before routing, and the skew and the mean arrival are ``make skew-check`` on
+the routed layout with extracted parasitics. The chains are those that ``make
+check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def`` traces. The power
+figures are the sign-off's power check on the routed layout, and the SRAMs
+have typical-only Liberty views, so the macro figures are estimates.
 
 Release 1.3
 -----------
@@ -130,7 +204,7 @@ along them.
 The static IR drop limit is 2% of the supply on each rail, and it is shared
 between the block and its parent, because their drops add. The block's drop
 is measured by the sign-off from its pins at the power of the workload run
-(158.2 mW at TT in all). Each of the 17 SRAM macros is charged its own Liberty
+(158.2 mW at TT in all up to release 1.3, 89.37 mW in release 2.0). Each of the 17 SRAM macros is charged its own Liberty
 power plus the 3 mW that the specification gives for full access, about 7 mW
 a macro. The SRAM views are typical only, so the drop is an estimate.
 
@@ -145,7 +219,7 @@ a macro. The SRAM views are typical only, so the drop is an estimate.
    =====  ===============  =====  =================================================
 
 The worst point is a standard cell, the strongest clock buffer of the SRAM
-clocks. The block thus leaves at least 0.86% of each rail to its parent. The sign-off feeds the block at every
+clocks, which release 2.0 no longer has. The block thus leaves at least 0.86% of each rail to its parent. The sign-off feeds the block at every
 M9 pin shape, so plan your grid to feed the M9 straps over their whole length,
 with as many feed points as your bumps allow.
 
