@@ -42,15 +42,32 @@ eigenvector beat until its last word is accepted. The bench was seen to fail on
 a corrupted expected word in each of three runs, and on a port-level stand-in
 with five planted faults.
 
+Release 2.0
+~~~~~~~~~~~
+
+The bench, the model and the vectors of release 2.0 are the locked ones, which
+hold the twiddle table length check of release 1.3. On the RTL of release 2.0,
+with its macro, tree and register gates, all twelve runs pass and the workload
+run prints ``FIGURE report_cycles 31808``, as on release 1.3. The bench covers
+99.41% of lines and 94.75% of branches, and catches 27 of 30 drawn mutants and
+17 of 20 in control logic (see What is not checked). The run record of the
+register gates gives these figures.
+
+A gated macro holds its last output word, where the locked SRAM models give X
+on an edge without a read, so the bench alone no longer shows a consumer that
+takes read data late. The assertions under Read data and gates cover that, and
+those of the tree and register gates show that no closed gate hides a change.
+
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3's testbench, model and vectors are those of the ECO's patch
-(``eco/twiddle_check.patch``), which ``make eco1-source`` applies to a copy in
-``build/eco1/src``. The patched bench takes ``+cases=DIR`` for the folder of the
-vectors, and the ECO's runs name the copy's folder. The bench keeps its twelve
-runs, and the new cases of the twiddle table length check join four of them.
-The other eight runs and their expected output are unchanged.
+Release 1.3's testbench, model and vectors were those of the ECO's patch
+(``eco/twiddle_check.patch`` in commit ``3a26258``), which ``make eco1-source``
+there applies to a copy in ``build/eco1/src``. From release 2.0 on they are the
+main sources. The bench takes ``+cases=DIR`` for the folder of the vectors,
+which the ECO's runs pointed at the copy. The bench keeps its twelve runs, and
+the new cases of the twiddle table length check join four of them. The other
+eight runs and their expected output are unchanged.
 
 .. table:: Runs whose expected output changed in release 1.3
 
@@ -117,17 +134,19 @@ Own checks
    ``skew-check``         core clock skew over every register and macro clock      a DEF copy with one flop's clock pin on the
                           pin at SS, TT and FF                                     clock root (``flop_on_clock_root``)
    ``check-floorplan``    utilization, keep-outs, pin sides, macro orientation,    a DEF copy with eigenvector bank E0 turned
-                          routing layers and scan chain count of the layout        to S (``macro_turned``)
+                          routing layers, scan chains, and each unit's share of    to S (``macro_turned``), and a scan DEF copy
+                          cell area inside its region                              whose select region lies on the hub
+                                                                                   (``region_moved``)
    ``equivalence``        the layout netlist proved equal to the RTL, scan held    a netlist copy with an inverter in place of
                           off                                                      the output buffer of rpt_data[0]
                                                                                    (``inverted_report_bit``)
    ``index-assertions``   every bench run in the four-state simulator, with the    an RTL copy whose beam field runs one item
                           assertions on three lane indices of each squarer, five   past L (``beam_index_past_end``), one whose
                           index bounds of coefficient selection, the read-data     squarer serve count runs one lane past the
-                          assertions of the SRAM wrappers and the egress, and      last (``squarer_lane_past_end``), one whose
-                          those of the four tree gates                             landing takes words without a read
-                                                                                   (``landing_without_read``), and one whose
-                                                                                   arms stay open only two cycles past a pass
+                          assertions of the SRAM wrappers and the egress,          last (``squarer_lane_past_end``), one whose
+                          ``write_not_read`` in the single-port wrappers, and      landing takes words without a read
+                          those of the four tree gates and of the register         (``landing_without_read``), and one whose
+                          gates of the beam control and root                       arms stay open only two cycles past a pass
                                                                                    (``arm_gate_short_tail``)
    ``try-views``          the hand-off views read as an integrator would: GDS      a views folder with a pin shape moved and a
                           and LEF against the DEF, the Liberty of each corner in   filler deleted in the GDS, the LEF's
@@ -234,6 +253,50 @@ wrong, and neither resets it while a layer is transformed. The transform
 gate's reset term is therefore covered by the assertion at every reset and by
 the planted enable above, but not by a reset within a layer.
 
+Read data and gates
+-------------------
+
+Every SRAM macro is clocked through its own gate, so a macro that is not
+accessed holds its last output word. The following assertions, which synthesis
+ignores, take the place of the X that the locked models give on an edge
+without a read. The bench in sign-off and ``make index-assertions`` run them on
+all twelve runs, and CI runs ``make index-assertions`` on every landing.
+
+.. table:: Assertions of the gated clocks
+
+   ====================  ===========================  ===========================================================
+   assertion             where                        fails in a cycle in which
+   ====================  ===========================  ===========================================================
+   ``read_data_taken``   ``csic_sram_landing``, in    the landing or the skid takes the macro output, out of
+                         every single-port wrapper    reset, and the wrapper did not read in the cycle before
+   ``fifo_data_taken``   ``csic_egress``              a FIFO word is taken, out of reset, without a read enable
+                                                      in the fabric cycle before
+   ``write_not_read``    each single-port wrapper     the read enable is high together with the write enable
+   ``ctl_quiet``         beam control and root        the ``ctl`` gate is closed out of reset and stall while the
+                                                      broadcast control would still change
+   ``write_quiet``       beam control                 the write-line gate is closed out of reset and stall while
+                                                      ``write_next``, ``write_issue`` or a stage of ``write_pipe``
+                                                      is not zero
+   ====================  ===========================  ===========================================================
+
+The tree gates' assertions are under Tree gate assertions. The other ten
+register gates (the lanes' beam registers, the squarers' shadow return, the
+arms' and the control's results, the ingress configuration and the packer's
+fill word) have no assertion of their own. Each of their registers keeps its
+own reset, stall and load terms and the gate opens on every load, so the bench's
+bit-exact reports are what covers them.
+
+The sign-off faults that fire these checks, each through ``make
+index-assertions``, are ``landing_without_read`` (a landing that takes the
+macro output in every unstalled cycle, which fires ``read_data_taken``),
+``arm_gate_short_tail`` (the arms' gates close two cycles after FLUSH, which
+fires ``squarer_quiet``), ``squarer_lane_past_end`` and
+``beam_index_past_end``. A landing without its skid, which takes the held word
+after a stall, passed all twelve runs while ``read_data_taken`` fired in the
+stall and dense-hold runs. A wrapper copy whose read enable stays on during
+writes fails ``write_not_read`` at its first write, while the bench alone
+passes it.
+
 Power estimate
 --------------
 
@@ -315,10 +378,21 @@ What is not checked
 -------------------
 
 The SRAMs have typical timing views only, so their paths are estimates with a
-10% derate, and their power is the 3 mW a macro that the specification gives.
-The scan simulation has no delays, so it proves the chains' connections, not
-shift timing (which the sign-off command times in the ``shift`` mode). The
-equivalence checks compare the functional mode only.
+10% derate, and their power is their Liberty figure plus the 3 mW a macro that
+the requirements give, so every macro power figure is an estimate. The scan
+simulation has no delays, so it proves the chains' connections, not shift
+timing (which the sign-off command times in the ``shift`` mode). The
+equivalence checks compare the functional mode only, and they prove the layout
+netlist equal to the RTL of release 2.0, not that RTL equal to release 1.3's.
+That the gated RTL keeps release 1.3's function rests on the bench's bit-exact
+reports and the assertions above.
+
+No bench run resets the core while a layer is transformed, so the transform
+gate's reset term is covered only by its assertion at every reset and by its
+planted enable (see Tree gate assertions). The power activity comes from a run
+without cell delays, so glitch power is left out. The register gates' savings
+were measured together with the unit regions and the raise of the macro gates
+in one layout, so their shares are not split.
 
 Six drawn mutants survive the bench:
 
