@@ -396,7 +396,7 @@ Release 1.2 has no n_tw. In it an eigenvector packet of the right length with
 a configuration in force always starts a report, with whatever twiddles the
 memory holds, and status 3 does not exist. Release 1.3 adds n_tw and the
 status-3 outcome, and leaves every other register, the ports and the report
-latency as they were.
+latency as they were. Release 2.0 builds the check from the main sources.
 
 Clocks
 ------
@@ -415,6 +415,46 @@ Clocks
 The clocks are asynchronous. Only the FIFO pointers and the reset levels and
 acknowledges of the flush handshake cross between them, each through a
 two-flop synchronizer.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage builds both trees to a skew of 35 ps and a slew of at most
+70 ps at the leaves at SS (``CTS_MAX_SKEW`` and ``CTS_MAX_SLEW`` in
+``flow/settings.tcl``). The tree is sized to the slacks that it leaves and not
+to the skew alone. With 55 ps the same design took 1,787 clock buffers, and with
+70 ps it takes 943, and every slack of the flow still holds. The sign-off's
+clocks check judged the 70 ps target on a trial layout, with a clock-pin slew
+of 48.7 ps at TT against its limit of 60 ps (see the run record of the clock
+tree slew).
+
+A macro is never a leaf of the tree, because its 25 fF clock pin skews the
+leaf that it hangs on. Before the tree is built, the stage takes each wrapper's
+clock gate off the clock net. Afterwards it places the gate just outside its
+macro, level with the clock pin, resizes it to ``ICGx4_ASAP7_75t_L`` and
+hangs it on the parent net of the nearest ungated register leaf. A gate whose
+macro then arrives more than 10 ps after the mean register of its clock moves
+one level up the tree, to the input net of the buffer that drove it, and goes
+back if that leaves it further from the mean. The stage makes up to four
+passes, and it stops with an error unless every macro clock pin is driven by
+its own gate alone and that gate sits on an ungated net. The 60 ps skew limit
+counts the macro clock pins behind their gates.
+
+.. table:: Clock tree of the release layout
+
+   ==============================  ===============================================
+   figure                          value
+   ==============================  ===============================================
+   clk_core buffers                943, latency 296.4 to 324.5 ps at SS
+   clk_fab buffers                 7, latency 61.1 to 62.0 ps at SS
+   macro gates raised              17 of 18 in the first pass (T3 already stood
+                                   16.9 ps from the mean), none in the second
+   core skew, SS, TT, FF           41.6, 27.6, 25.8 ps (``make skew-check``)
+   clock pins in the skew check    17,992, of which 17 are macro pins
+   ==============================  ===============================================
+
+The latencies are the tree stage's, and the skew is measured on the routed
+layout with extracted parasitics.
 
 Tree gates
 ~~~~~~~~~~
@@ -569,8 +609,8 @@ pins. The groups held almost still on release 1.3, so nearly all of their
 power was clock power. The figures are estimates until the power check of a
 placed layout measures them.
 
-The gates and their enables add 349 cells and 29 µm² in synthesis, and the
-cell area at the start of placement comes to 14,776 µm² (62.9% of the L).
+The gates and their enables add 349 cells and 29 µm² in synthesis. The L
+still starts placement at 62.7% (see Floorplan).
 
 The lane groups' ``ctl0`` to ``ctl3`` and the arms' ``ctl`` stay on the arm
 clock. They follow the broadcast, which changes in most cycles of a pass, and
@@ -657,14 +697,15 @@ The stage splits and the synthesis margin that followed the freeze (see Sizes
 and margins) added 7% of cell area, and the L then started at 65.0%. The
 outline is fixed from the RTL freeze on, so the area was taken back in
 synthesis instead: registers that share an enable get a clock gate in place of
-the hold multiplexer of each bit, which brings the L to 62.7%.
+the hold multiplexer of each bit, which brings the L to 62.7%. The clock gates
+of release 2.0 leave it there.
 
 .. table:: Outline
 
    ===========================  ======================  ======================  ======================
    item                         at the RTL freeze       after the stage splits  now
    ===========================  ======================  ======================  ======================
-   cell area at start           14,516 µm²              15,549 µm²              14,691 µm²
+   cell area at start           14,516 µm²              15,549 µm²              14,707 µm²
    macro area                   8,667 µm²               8,667 µm²               8,667 µm²
    L area                       37,271 µm²              37,271 µm²              37,271 µm²
    utilization of the L         62.2%                   65.0%                   62.7%
@@ -672,6 +713,13 @@ the hold multiplexer of each bit, which brings the L to 62.7%.
    die                          278.208 x 185.760 µm    278.208 x 185.760 µm    278.208 x 185.760 µm
    die area                     51,680 µm²              51,680 µm²              51,680 µm²
    ===========================  ======================  ======================  ======================
+
+The cell area is the floorplan stage's count (``Floorplan: cells`` in its log),
+which takes the synthesized cells with every flop at the area of the scan flop
+that it becomes. ``make check-floorplan`` counts every component of the scan
+stage's DEF but the tap cells, macros included, against the same L, and it also
+gives 62.7% on the release layout. The 62.9% in the run record of the register
+gates was taken on the build of run 64 (commit ``f0162be``).
 
 The regions follow the data flow around the L. The eigenvector banks stand on
 the west edge between the ingress, which writes them, and the broadcast root
@@ -733,9 +781,26 @@ loads. They follow the regions of the earlier plan: ``stall_south`` drives the
 south lane arm as well as selection and the packer, which now stand in
 different regions.
 
-With the regions the final layout meets setup at SS by 22.6 ps and every unit
-has 97% or more of its cell area in its region. The routed wires are about 5%
-longer than without the regions (see the run record on the floorplan regions).
+On the release layout every unit keeps 97% or more of its cell area in its
+region, and setup at SS is met by 20.5 ps. The routed wires were about 5% longer
+with the regions than without them when they were introduced (see the run
+record on the floorplan regions).
+
+.. table:: Share of each unit's cell area in its region, release layout
+
+   ===========  =========  ======
+   region       cells      inside
+   ===========  =========  ======
+   hub          862 µm²    97.1%
+   arm_west     3,657 µm²  99.8%
+   arm_south    3,485 µm²  99.7%
+   beam_select  900 µm²    99.8%
+   transform    2,689 µm²  99.7%
+   select       2,641 µm²  99.6%
+   packer       334 µm²    99.2%
+   ===========  =========  ======
+
+The shares come from ``make check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def``.
 
 Every macro keeps N or FN orientation, with its M4 pins facing the logic, and
 stands flush with the core edge where it touches it. Halos are 4 µm or less.
@@ -748,9 +813,10 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. The RTL synthesizes to 89,615 cells at 29 lanes (93,912 at the
-RTL freeze, 98,097 after the stage splits below and before synthesis gated
-the registers' clocks). At 29 lanes pass 1 takes 9 blocks,
+112,708 at 37. The RTL of release 2.0 synthesizes to 88,543 cells at 29 lanes,
+18,113 of them registers (89,615 in release 1.2, 93,912 at the RTL freeze and
+98,097 after the stage splits below and before synthesis gated the registers'
+clocks). At 29 lanes pass 1 takes 9 blocks,
 and the full configuration takes 31,808 core cycles in the workload run, under
 the 32,000 limit.
 
@@ -798,11 +864,109 @@ paths are estimates.
 Synthesis gates the clock of registers that share an enable. Before, 15,357
 of the 18,102 flops held their value through a multiplexer in front of their D
 input. Synthesis now puts 633 clock gates (ICGx2) on 6,771 of those bits, beside
-the 44 gates that the RTL instantiates, and leaves the multiplexer where a set
+the 80 gates that the RTL instantiates, and leaves the multiplexer where a set
 is too small to pay for a gate or its enable arrives late. This takes 856 µm²
 off the cells. The gates' enables are timed to the gates' clock pins, which sit
-one gate delay ahead of the registers, and the stall reaches 688 of them (see
-``doc/stall_report.rst``).
+one gate delay ahead of the registers. On the release layout the stall reaches
+719 enables of clock gates and SRAMs, with at least 27.1 ps of setup slack and
+106.7 ps of hold slack at SS (``make stall-slack``).
+
+The RTL's 80 gates are the 44 of release 1.3 (the lanes' accumulator and holding
+gates, the squarers' power gates and the units' activity gates), the 18 macro
+gates of the SRAM wrappers, the 4 tree gates and the 14 register gates.
+
+Power
+-----
+
+Power is judged on the testbench's workload run (three back-to-back
+full-configuration reports, 68,102.4 ns) at TT, by the sign-off's power check on
+the routed layout with the activity of the layout's own netlist. The check
+charges each SRAM macro its Liberty power plus the 3 mW that the requirements
+give for full access. The SRAMs have typical-only Liberty views, so every macro
+figure below, and every saving that rests on one, is an estimate.
+
+The check's ``macro_power_mw`` holds those full-access charges, 51.00 mW for the
+17 macros, besides the macros' Liberty power. The cells' part is therefore
+defined as ``power_mw`` less ``macro_power_mw``, which is the sum of the clock,
+sequential and combinational groups. Release 2.0 must draw at most 100 mW, and
+its cells' part must be at least 15% below release 1.3's, so at most 32.75 mW.
+Both goals stand in ``signoff/csic.toml``.
+
+.. table:: Power at TT on the workload run by group (mW)
+
+   ===================  ===========  ========  =========  =======  ===========
+   group                release 1.3  internal  switching  leakage  release 2.0
+   ===================  ===========  ========  =========  =======  ===========
+   clock                7.24         1.72      3.14       0.00     4.87
+   sequential           16.15        10.26     2.20       0.07     12.53
+   combinational        15.14        6.68      7.84       0.20     14.72
+   macro (Liberty)      68.65        4.01      0.03       2.19     6.24
+   full-access charges  51.00                                      51.00
+   power_mw             158.19                                     89.37
+   macro_power_mw       119.65                                     57.24
+   cells' part          38.54                                      32.13
+   ===================  ===========  ========  =========  =======  ===========
+
+The internal, switching and leakage columns split release 2.0's total. Release
+1.3's figures are run 51 on its own layout (the run record of the power
+baseline), and release 2.0's are run 65 on the layout of commit ``07630b5``
+(the run record of the clock tree slew). The cells' part is 16.6% below release
+1.3's, and the power 43.5% below. Of the macros' 6.24 mW, 2.19 mW is leakage.
+
+.. table:: Cells' part by unit at TT on the workload run (mW)
+
+   ==========================================  ===========  ===========
+   unit                                        release 1.3  release 2.0
+   ==========================================  ===========  ===========
+   beam west arm                               10.06        9.21
+   beam south arm                              9.56         8.87
+   clock tree                                  6.98         4.54
+   beam squarers                               3.63         3.36
+   layout repair                               2.93         2.37
+   transform                                   1.93         1.98
+   beam rest                                   1.12         0.89
+   ingress                                     0.47         0.31
+   coefficient selection                       0.21         0.24
+   packer                                      0.23         0.10
+   egress                                      0.11         0.11
+   beam selection                              1.26         0.05
+   others (sequencer, stall, port buffers,     0.06         0.09
+   reset synchronizers, SRAM clock gates)
+   cells' part                                 38.54        32.13
+   ==========================================  ===========  ===========
+
+A cell named by the RTL hierarchy belongs to its unit, and a cell that
+synthesis named goes to the units of the named cells that it drives. The clock
+tree unit holds the tree's 950 buffers of both clocks. A clock gate counts with
+its unit, except the 18 macro gates, which draw 0.03 mW together.
+
+Each lever was measured by the same check on a routed layout before the next
+was added:
+
+.. table:: What each lever saved (power at TT on the workload run)
+
+   =========================================  ====  ========  ===========  ===============================================
+   lever                                      run   power_mw  cells' part  saving
+   =========================================  ====  ========  ===========  ===============================================
+   release 1.3                                51    158.19    38.54
+   macro clock gates                          60    94.68     37.44        63.51 mW, of which 62.42 mW in the macros'
+                                                                           Liberty power (an estimate) and 0.94 mW in
+                                                                           the clock group
+   tree gates                                 61    92.38     35.15        2.29 mW of the cells, 1.21 mW of it in beam
+                                                                           selection; the deeper tree took back 0.25 mW
+   macro gates raised up the tree             62    not run                skew at SS from 83.4 to 43.8 ps
+   register gates and the unit regions        64    90.09     32.85        2.30 mW of the cells, 1.73 mW of it in the
+                                                                           sequential group
+   leaf slew target of 70 ps                  65    89.37     32.13        0.72 mW of the cells, 0.91 mW of it in the
+                                                                           clock tree
+   =========================================  ====  ========  ===========  ===============================================
+
+The records of runs 60 to 65 are the run records of the macro clock gates, the
+tree gates, the register gates and the clock tree slew. Run 64 holds the
+register gates, the regions and the raise of run 62 in one layout, so the table
+does not split their shares. The threshold flavours were not changed, because
+the cells' leakage at TT is only about 0.2 mW. Release 2.0's figures are those
+of run 65, and the release sign-off measures them again on its own build.
 
 Power grid
 ----------
@@ -820,6 +984,10 @@ Currents
 Each macro is taken at 3 mW at full access. The sign-off adds these 3 mW to
 the power that the macro's Liberty view gives in the workload run, so the grid
 is sized for the sum. The cells draw the rest of the workload's 160.2 mW at TT.
+These are the figures of release 1.2, for which the grid was designed. Release
+2.0 keeps the grid and draws 89.37 mW (see Power), about 3.4 mW a macro with
+its charge and 32.1 mW in the cells. Its drop is measured by the release
+sign-off.
 
 .. table:: Current on each rail
 
@@ -963,15 +1131,15 @@ finding or a failing test, and goes through the same review.
 Release 1.3 ECO
 ---------------
 
-Release 1.3 adds the twiddle length check (see Ingress) to the signed-off
-layout of release 1.2 as an ECO. Release 1.2's RTL, testbench, model and
-scripts stay as they are, and ``make`` still rebuilds its layout unchanged.
-The only later edit to that RTL adds immediate assertions to coefficient
-selection, which synthesis ignores.
-The change to the RTL, the model, the testbench and the case generator is one
-patch under ``eco/``. ``make`` applies it to a copy of the sources in the build
-folder, where the patched model writes the vectors that the patched testbench
-checks.
+Release 1.3 added the twiddle length check (see Ingress) to the signed-off
+layout of release 1.2 as an ECO. Both releases rebuild from commit ``3a26258``,
+in which release 1.2's RTL, testbench, model and scripts stand as they were
+signed off, and the change to the RTL, the model, the testbench and the case
+generator is one patch under ``eco/``. ``make`` in that commit applies the
+patch to a copy of the sources in the build folder, where the patched model
+writes the vectors that the patched testbench checks. Later commits hold the
+check in the main sources, and the patch, the ECO's scripts and its sign-off
+configuration are gone from them.
 
 The ECO is a scripted set of stages on release 1.2's routed database:
 
@@ -1003,3 +1171,23 @@ layout.
 
 This ECO is not the flow's ``eco`` stage, which repairs timing on the routed
 layout of every build, release 1.2's included.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout, built by the whole flow from the main
+sources, which hold release 1.3's twiddle length check. Its function is release
+1.3's bit for bit, and the locked testbench passes all twelve runs with
+report_cycles 31,808. It recovers power by the levers of the Power section:
+a clock gate for every SRAM macro, four tree gates, 14 register gates, unit
+regions that follow the data flow, and a leaf slew target of 70 ps. The reset
+synchronizers' bypass is built from an inverter and an AO22, so the reset
+bound ends at the synchronizers (see the integration notes, Timing
+exceptions).
+
+The outline, the ports, the pin sides and spans, the clocks, the modes and the
+port budgets are those of release 1.3. The pin placer orders the west and south
+pins from the netlist, and on the release layout 76 of the 158 pins stand at
+other slots of their edge than in release 1.3 (see the integration notes,
+Release 2.0). The report stream and clk_fab keep their places on the notch
+edge.
