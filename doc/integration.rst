@@ -48,12 +48,9 @@ come from its record. Those items say "see the release sign-off record" below.
    ==========================  =================================================================
    outline, ports, pin sides   unchanged: the same box, quarter, 158 pins and layers, and every
                                pin within the span of its edge given under Pins
-   pin positions               76 of the 158 pins stand at other slots of their edge than in
-                               release 1.3, because the pin placer orders the west and south
-                               pins from the netlist: 53 of ev_data[63:0], clk_core (x = 105.852
-                               µm, was 85.692 µm), rst_core_n, rst_fab_n, slot_hold, test_mode,
-                               scan_en and scan_out[16:0]; the notch-edge pins, ev_valid,
-                               ev_last, ev_ready and scan_in[16:0] are where they were
+   pin positions               equal to release 1.3's: every signal pin is placed from a table of
+                               release 1.3's layout (``flow/pin_table.tcl``), and ``make lef-pins``
+                               compares the LEF views' pins
    first cells inside          the clk_core root buffer stands 85 µm inside (along x and y from
                                the pin), and the first buffer of rst_core_n 31 µm inside
    report words                those of release 1.3, status 3 included

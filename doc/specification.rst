@@ -1186,8 +1186,8 @@ bound ends at the synchronizers (see the integration notes, Timing
 exceptions).
 
 The outline, the ports, the pin sides and spans, the clocks, the modes and the
-port budgets are those of release 1.3. The pin placer orders the west and south
-pins from the netlist, and on the release layout 76 of the 158 pins stand at
-other slots of their edge than in release 1.3 (see the integration notes,
-Release 2.0). The report stream and clk_fab keep their places on the notch
-edge.
+port budgets are those of release 1.3. So are the pin positions and the pin
+order: the floorplan places every signal pin from a table of release 1.3's
+layout (``flow/pin_table.tcl``, written by ``scripts/pin_table.py``), because the
+pin placer orders the west and south pins by the netlist and had moved 76 of
+the 158 pins once the gates were added.
