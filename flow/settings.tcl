@@ -44,7 +44,9 @@ set PLACE_SEED 1
 set CLOCK_WIRE_LAYER M5
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
-set CTS_MAX_SKEW 35
+# The tree builder keeps back about 54 ps of the limit for routing, which adds less.
+# At 35 ps it gave 1,771 buffers and at 50 ps 829, both routed at 46 ps of skew at SS.
+set CTS_MAX_SKEW 50
 set CTS_MAX_SLEW 70
 
 # Macro clock gates
