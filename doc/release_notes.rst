@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is a rebuild of the base layout that recovers power. Its function
+is release 1.3's, bit for bit: the twiddle table length check is now part of
+the main RTL, model, bench and vectors, and the locked bench passes every run
+with the same report words and the same 31,808 cycles for the full
+configuration. Ports, pin positions and pin order, the outline, the clocks, the
+modes and the port budgets are those of release 1.3.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every SRAM wrapper gates its macro's clock with the chip enable ORed with
+  reset, and the FIFO its write and read clocks with their enables. The tree
+  stage hangs each gate beside its macro, sized for the 25 fF clock pin, and
+  raises it up the tree until its macro is clocked with the registers. A macro
+  is clocked only through its own gate, which the tree stage checks. Each
+  wrapper, and the egress for the FIFO, asserts that read data is taken only in
+  the cycle after its read (``runs/024-macro-clock-gates.rst``).
+* Tree gates stop the two lane arms, the group selector and the transform
+  outside their busy spans. Their enables have a reset term and no stall term,
+  and no SRAM wrapper, port register, synchronizer or handshake stands behind
+  them (``runs/025-tree-gates.rst``).
+* 14 register gates written in the RTL stop groups that hold nearly always,
+  such as the lanes' beam indices and the ingress configuration. Synthesis does
+  not gate registers with a synchronous reset here (``runs/026-register-gates.rst``).
+* The floorplan follows the data flow: T0 to T3 stand in a row between the
+  transform and coefficient selection, and the report memory beside the FIFO.
+  Each unit is held to its region at global placement, and the floorplan check
+  fails a unit with less than 90% of its cells in its region
+  (``runs/023-floorplan-regions.rst``).
+* The clock tree's leaf slew target is 70 ps at SS (``runs/027-clock-tree-slew.rst``).
+* The reset synchronizers' test bypass is an inverter and an AO22, so the reset
+  bound ends at the synchronizers' clear pins (R4-1, closed).
+* Every signal pin is placed from a table of release 1.3's layout
+  (``flow/pin_table.tcl``), since the pin placer orders pins by the netlist.
+* Index assertions cover the squarers' three lane reads (R5-1), and
+  ``make index-assertions`` (formerly ``select-assertions``) runs every
+  assertion of the RTL on every bench run.
+* New own tools: ``make power-estimate`` (power at TT of a placed, tree or
+  routed layout), ``make access-record`` (the workload's phases and macro
+  accesses), ``scripts/power_breakdown.py`` (the power check's table by group
+  and unit) and ``make lef-pins``.
+* The twiddle patch, the ECO's configuration and its make targets left the main
+  line; releases 1.2 and 1.3 rebuild from ``3a26258``.
+
 Release 1.3
 -----------
 
