@@ -32,7 +32,7 @@ the flops would explain. Timing closes as before: setup +19.4 ps at SS, hold
 The sign-off's clocks check limits the slew at every clock pin to 60 ps at TT
 on ASAP7. The tree stage's 70.8 ps is above that figure, but the check reads
 the routed layout at TT. The flow keeps 55 ps until the check has judged the
-trial's layout.
+trial's layout. It passed there (below), and the flow took 70 ps from run 65 on.
 
 .. table:: Release 1.3 against runs 61 and 63 (power at TT on the workload run, timing from the flow)
 

@@ -64,3 +64,6 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 63,027-clock-tree-slew,eb12c6b + tree slew 70 ps,final,19.4,0.0,6.7,,,,90035,31808,"1,698 clock buffers against 1,853: 91.90 mW, cells' part 34.67 mW; sign-off clocks check passes, clock-pin slew 48.7 ps at TT"
 64,026-register-gates,f0162be,final,1.5,0.0,3.2,,,,90384,31808,"register gates with every lever but the tree slew: 90.09 mW, cells' part 32.85 mW against the goal of 32.75; worst setup from the ev_* ports through seven hold buffers"
 65,027-clock-tree-slew,07630b5,final,20.5,0.0,9.5,0,0,,90384,31808,"every lever with the 70 ps leaf slew and the blocked reset bypass: 943 clock buffers against 1,787, 89.37 mW, cells' part 32.13 mW; skew 41.6 ps at SS; stall enables 719, worst +27.1 ps; units 97.1 to 99.8% in their regions"
+66,028-pin-table-and-tree-skew,d1b4857,signoff,,,,,,,,,"first whole sign-off of release 2.0 in a fresh clone, stopped after 9 checks passed (placement, size, structure, grid, design, crossings, equiv, lvs, coverage) when 76 of 158 pins were found moved from release 1.3"
+67,028-pin-table-and-tree-skew,f3028b8,final,23.9,0.0,6.2,0,0,,,31808,"pins from release 1.3's table, all 156 equal; the tree builder made 1,771 buffers: 90.26 mW, cells' part 33.03 mW, over the goal"
+68,028-pin-table-and-tree-skew,f3028b8 + tree skew 50 ps,final,20.4,0.0,4.8,0,0,,,31808,"tree skew limit 50 ps: 829 buffers, routed skew 46.1 ps at SS, 89.27 mW, cells' part 32.03 mW"
