@@ -232,8 +232,8 @@ power goal was then set at 100 mW.
           a tree gate stops only the tree above those gates,            that hang directly on each tree gate, about 2.6 mW   2.29 mW, the group selector by 1.21 mW
           and an estimate from a unit's whole clock power               in all                                               against 1.16 mW, the arms and their
           overstates it                                                                                                      squarers by 0.61 mW against 1.38 mW
-   CR2-8  gating more hold multiplexers takes cell area out   minor     the cell area at the start of placement is budgeted  ``util-check``; 14,776 µm², 62.9% of
-          and can bring the starting utilization of the L               at about 13,900 to 15,000 µm²                        the L, with the register gates (run 64)
+   CR2-8  gating more hold multiplexers takes cell area out   minor     the cell area at the start of placement is budgeted  ``util-check``; 14,706.5 µm², 62.7%
+          and can bring the starting utilization of the L               at about 13,900 to 15,000 µm²                        of the L, on the release build (run 69)
           below 60.5%
    CR2-9  a gate spanning both arms would take its stall      minor     each tree gate serves one region and has no stall    the specification's table of tree
           term from one region's cause register and drive               term (CR2-1)                                         gates; ``stalls`` on the gated RTL

@@ -719,7 +719,7 @@ which takes the synthesized cells with every flop at the area of the scan flop
 that it becomes. ``make check-floorplan`` counts every component of the scan
 stage's DEF but the tap cells, macros included, against the same L, and it also
 gives 62.7% on the release layout. The 62.9% in the run record of the register
-gates was taken on the build of run 64 (commit ``f0162be``).
+gates was taken on a build at 4 threads, where synthesis gives more cells.
 
 The regions follow the data flow around the L. The eigenvector banks stand on
 the west edge between the ingress, which writes them, and the broadcast root

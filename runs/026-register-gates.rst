@@ -13,9 +13,11 @@ mW in ``cfg``, 0.11 mW in ``fill_word``, 0.10 and 0.07 mW in the arms' and the
 control's ``result_data``, 0.08 mW in ``shadow_out`` and 0.06 mW in the
 ``ctl`` copies.
 
-Synthesis gives 90,384 cells against 90,035 without these gates, and the cell
-area at the start of placement goes from 14,747 to 14,776 µm² (62.9% of the
-L), inside the band of 13,900 to 15,000 µm² that a starting utilization of 62%
+In the change's own builds at 4 threads, synthesis gave 90,384 cells against
+90,035 without these gates, and the cell area at the start of placement went
+from 14,747 to 14,776 µm² (62.9% of the L). The flow at its 8 pinned threads
+synthesizes fewer cells: the release build has 88,543 and starts at
+14,706.5 µm² (62.7%). Both lie inside the band of 13,900 to 15,000 µm² that a starting utilization of 62%
 (±1.5%) allows. On the RTL the bench covers 99.41% of lines and 94.75% of
 branches, and catches 27 of 30 drawn mutants and 17 of 20 in control logic.
 The draw put the known ``~we`` stuck at 1 of a wrapper's read enable into a
@@ -102,7 +104,7 @@ Before and after
    hold WNS func FF                 +6.1 ps             +8.0 ps             +3.2 ps
    setup WNS shift SS, FF                               +430.1, +519.9 ps   +426.2, +518.5 ps
    core skew SS, TT, FF (ps)        34.6, 27.7, 28.9    83.4, 59.7, 49.3    not recorded
-   synthesized cells                                    90,035              90,384
+   synthesized cells, at 4 threads                      90,035              90,384
    ===============================  ==================  ==================  ==================
 
 What failed and what is open

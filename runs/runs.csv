@@ -59,11 +59,11 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 58,023-floorplan-regions,06073ea + work in progress,place,1.3,0.0,,,,24053,,,"groups and regions removed before repair, timing-driven global placement with the groups: HPWL 579,264 um, units 95.6 to 99.8% in their regions"
 59,023-floorplan-regions,06073ea,final,22.6,0.0,5.5,,0,24659,,,"groups removed before repair, global placement without the timing-driven mode: placement +24.8 ps, HPWL 496,679 um; routed 576,364 um against 546,258 without regions; units 97.1 to 99.8% in their regions on the final layout; sign-off slack passes (+28.9 ps, hold +2.5 ps), electrical fails on 3 hold-buffer pins at 0.344 ns of 0.32"
 60,024-macro-clock-gates,eefc38a,final,17.8,0.0,7.1,,,,,31808,"macro clock gates in place of the tree stage's macro buffers: power check 94.68 mW at TT, cells' part 37.44 mW, macro_power_mw 57.23; skew 47.1 ps at SS with a macro pin latest; 705 stall-driven enables, worst +33.7 ps"
-61,025-tree-gates,eb12c6b,final,17.6,0.0,8.0,,,,90035,31808,"tree gates: 92.38 mW, cells' part 35.15 mW; 1,853 clock buffers against 1,021; skew check fails at SS with 83.4 ps, the macro pins 35 to 62 ps after the mean register"
-62,024-macro-clock-gates,98d02fd,final,23.3,0.0,6.9,,,,90035,31808,"macro gates raised up the tree, 18 of 18 in pass 1: skew 43.8 ps at SS, 35.1 at TT, 29.7 at FF; no power run"
-63,027-clock-tree-slew,eb12c6b + tree slew 70 ps,final,19.4,0.0,6.7,,,,90035,31808,"1,698 clock buffers against 1,853: 91.90 mW, cells' part 34.67 mW; sign-off clocks check passes, clock-pin slew 48.7 ps at TT"
-64,026-register-gates,f0162be,final,1.5,0.0,3.2,,,,90384,31808,"register gates with every lever but the tree slew: 90.09 mW, cells' part 32.85 mW against the goal of 32.75; worst setup from the ev_* ports through seven hold buffers"
-65,027-clock-tree-slew,07630b5,final,20.5,0.0,9.5,0,0,,90384,31808,"every lever with the 70 ps leaf slew and the blocked reset bypass: 943 clock buffers against 1,787, 89.37 mW, cells' part 32.13 mW; skew 41.6 ps at SS; stall enables 719, worst +27.1 ps; units 97.1 to 99.8% in their regions"
+61,025-tree-gates,eb12c6b,final,17.6,0.0,8.0,,,,,31808,"tree gates: 92.38 mW, cells' part 35.15 mW; 1,853 clock buffers against 1,021; skew check fails at SS with 83.4 ps, the macro pins 35 to 62 ps after the mean register"
+62,024-macro-clock-gates,98d02fd,final,23.3,0.0,6.9,,,,,31808,"macro gates raised up the tree, 18 of 18 in pass 1: skew 43.8 ps at SS, 35.1 at TT, 29.7 at FF; no power run"
+63,027-clock-tree-slew,eb12c6b + tree slew 70 ps,final,19.4,0.0,6.7,,,,,31808,"1,698 clock buffers against 1,853: 91.90 mW, cells' part 34.67 mW; sign-off clocks check passes, clock-pin slew 48.7 ps at TT"
+64,026-register-gates,f0162be,final,1.5,0.0,3.2,,,,,31808,"register gates with every lever but the tree slew: 90.09 mW, cells' part 32.85 mW against the goal of 32.75; worst setup from the ev_* ports through seven hold buffers"
+65,027-clock-tree-slew,07630b5,final,20.5,0.0,9.5,0,0,,,31808,"every lever with the 70 ps leaf slew and the blocked reset bypass: 943 clock buffers against 1,787, 89.37 mW, cells' part 32.13 mW; skew 41.6 ps at SS; stall enables 719, worst +27.1 ps; units 97.1 to 99.8% in their regions"
 66,028-pin-table-and-tree-skew,d1b4857,signoff,,,,,,,,,"first whole sign-off of release 2.0 in a fresh clone, stopped after 9 checks passed (placement, size, structure, grid, design, crossings, equiv, lvs, coverage) when 76 of 158 pins were found moved from release 1.3"
 67,028-pin-table-and-tree-skew,f3028b8,final,23.9,0.0,6.2,0,0,,,31808,"pins from release 1.3's table, all 156 equal; the tree builder made 1,771 buffers: 90.26 mW, cells' part 33.03 mW, over the goal"
 68,028-pin-table-and-tree-skew,f3028b8 + tree skew 50 ps,final,20.4,0.0,4.8,0,0,,,31808,"tree skew limit 50 ps: 829 buffers, routed skew 46.1 ps at SS, 89.27 mW, cells' part 32.03 mW"
