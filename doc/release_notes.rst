@@ -48,6 +48,45 @@ Changes since release 1.3
 * The twiddle patch, the ECO's configuration and its make targets left the main
   line; releases 1.2 and 1.3 rebuild from ``3a26258``.
 
+Figures and verdict
+~~~~~~~~~~~~~~~~~~~
+
+.. table:: What the release's figures come from
+
+   ===========================  ======================================================
+   item                         source
+   ===========================  ======================================================
+   commit of the layout         ``bef5f87``
+   sign-off run                 ``make signoff`` in a fresh clone at ``bef5f87``, with
+                                ``build`` linked to an empty folder (run 69)
+   verdict                      SIGNOFF PASS, 29 checks pass; every own check and the
+                                equivalence proof pass
+   layout                       ``final.def`` SHA-256 ``7e9123ba…``, as in run 68
+   hand-off                     views, timing reports, stall and broadcast reports and
+                                the picture from the same build; the LEF view's pins
+                                equal release 1.3's (``make lef-pins``)
+   ===========================  ======================================================
+
+Power at TT on the workload run is 89.27 mW against 158.19 mW, and the cells'
+part 32.03 mW against 38.54 mW (16.9% lower). Setup is +27.7 ps at SS, hold
++5.2 ps at FF, the core skew 46.1 ps at SS with the macro pins behind their
+gates, and the IR drop 0.72%. The README's table has every target.
+
+Open items
+~~~~~~~~~~
+
+* ``make try-views`` fails: 13 of 150 ports of the slow Liberty view differ
+  from the flat timing by more than its 3.0 ps tolerance, worst 5.0 ps. The
+  netlist, SPEF and SDC views give the flat worst slacks within 0.5 ps. The
+  row stands in ``signoff/pending``.
+* Six drawn mutants survive the bench (three of 30, three of 20 in control
+  logic); the sixth is the known write-enable class drawn in a third wrapper.
+* The SRAMs have typical timing and power views only, so their paths, the
+  power and the drop figures are estimates.
+* The sign-off's DRC deck runs on 107 of the die's 532 windows a run.
+* The units are held to their regions at global placement only.
+* No bench run resets the core within a transform layer.
+
 Release 1.3
 -----------
 
