@@ -30,16 +30,14 @@ Release 2.0
 
 Release 2.0 is a rebuild of the base layout from the main sources, which hold
 release 1.3's twiddle table length check. Its reports are release 1.3's bit for
-bit, and it draws 89.37 mW at TT on the workload run against 158.19 mW. Every
+bit, and it draws 89.27 mW at TT on the workload run against 158.19 mW. Every
 SRAM macro is now clocked through its own clock gate beside it, which stops the
 macro's clock while it is not accessed, and four tree gates and 14 register
 gates stop idle parts of the core's tree (the specification, Power).
 
-The figures below are those of the layout of commit ``07630b5`` (run 65): the
-flow's own reports and the project's checks on it. The release sign-off builds
-the same sources from a fresh clone, and the slack on the sign-off's own
-extraction, the port budgets, the exception counts, the IR drop and the views
-come from its record. Those items say "see the release sign-off record" below.
+The figures below are those of the release build, ``make signoff`` in a fresh
+clone of ``bef5f87`` (run 69): the sign-off's figures, the timing reports and
+the project's checks on that layout.
 
 .. table:: What release 2.0 changes for integration
 
@@ -51,42 +49,45 @@ come from its record. Those items say "see the release sign-off record" below.
    pin positions               equal to release 1.3's: every signal pin is placed from a table of
                                release 1.3's layout (``flow/pin_table.tcl``), and ``make lef-pins``
                                compares the LEF views' pins
-   first cells inside          the clk_core root buffer stands 85 µm inside (along x and y from
-                               the pin), and the first buffer of rst_core_n 31 µm inside
+   first cells inside          the clk_core root buffer stands 35.6 µm east and 52.9 µm north of
+                               its pin, and the first buffer of rst_core_n 29.9 µm west and 3.5
+                               µm north of its pin
    report words                those of release 1.3, status 3 included
-   power at TT                 89.37 mW on the workload run: clock 4.87, sequential 12.53,
-                               combinational 14.72, macros 57.24 (6.24 Liberty, an estimate,
+   power at TT                 89.27 mW on the workload run: clock 4.74, sequential 12.58,
+                               combinational 14.71, macros 57.24 (6.24 Liberty, an estimate,
                                and 51.00 of full-access charges)
    SRAM clocks                 each macro clock pin is driven only by its wrapper's gate
                                (``u_gate``, and ``u_write_gate`` and ``u_read_gate`` on the
                                FIFO), an ICGx4_ASAP7_75t_L beside the macro; release 1.3's
                                ``clkbuf_sram_*`` buffers are gone
-   clock tree                  clk_core 943 buffers, latency 296.4 to 324.5 ps at SS at the
-                               tree stage; clk_fab 7 buffers, 61.1 to 62.0 ps
-   mean clock arrival          clk_core 311.7, 227.0 and 179.8 ps at SS, TT and FF, over the
-                               17,992 register and macro clock pins of the skew check; the
-                               mean register arrival of the timing reports, on which the port
-                               budgets count: see the release sign-off record
-   core skew                   41.6 ps at SS, 27.6 at TT and 25.8 at FF, with the macro clock
-                               pins behind their gates (limit 60 ps)
-   slack, flow's extraction    setup +20.5 ps at SS and +184.3 ps at FF, hold +16.5 ps at SS
-                               and +9.5 ps at FF; shift setup +404.0 and +509.7 ps at SS and FF
-   slack, sign-off, ports      see the release sign-off record
-   stall-driven enables        719, the worst with +27.1 ps of setup and +106.7 ps of hold at SS
+   clock tree                  clk_core 829 buffers, latency 294.6 to 320.1 ps at SS at the
+                               tree stage; clk_fab 11 buffers, 60.9 to 61.7 ps
+   mean clock arrival          clk_core 281.5, 205.9 and 163.4 ps at SS, TT and FF at the
+                               registers (the timing reports, on which the port budgets
+                               count); clk_fab 62.2, 45.8 and 36.5 ps
+   core skew                   46.1 ps at SS, 35.4 at TT and 32.8 at FF, with the macro clock
+                               pins behind their gates (limit 60 ps); the sign-off's clock
+                               skew 43.6 ps and port skew 23.5 ps
+   slack, sign-off             setup +27.7 ps at SS, +135.2 at TT and +193.9 at FF, hold +8.4,
+                               +10.4 and +5.2 ps; shift setup +426.4, +487.8 and +519.6 ps
+   stall-driven enables        719, the worst with +29.5 ps of setup at SS and +23.5 ps of hold
+                               at FF
    scan                        chains 0 to 14 hold 1,124 flops, chain 15 1,112 and chain 16
                                135, so a load takes 1,124 shifts; 18,107 scan flops in all
    reset bound                 4 endpoints from each reset port, the clear pins of its
                                synchronizer and the reset input of the bypass gate (see Timing
-                               exceptions); its slack on this layout: see the release sign-off
-                               record
-   excepted endpoints          88 by the sum under Timing exceptions; the sign-off's count: see
-                               the release sign-off record
-   IR drop                     see the release sign-off record; the grid is release 1.2's and
-                               the load is lower
+                               exceptions), worst slack 726.0 ps (rst_core_n) and 866.8 ps
+                               (rst_fab_n) at SS
+   excepted endpoints          88, as the sign-off counts them (22,572 in release 1.3)
+   IR drop                     0.72% on VDD and 0.68% on VSS; the grid is release 1.2's and the
+                               load is lower
+   views                       the LEF's pins equal release 1.3's; the Liberty views' port times
+                               differ from flat timing by up to 5.0 ps at SS, over the 3.0 ps
+                               that ``make try-views`` allows (listed in ``signoff/pending``)
    ==========================  =================================================================
 
-The pin positions were compared between the PINS sections of release 1.3's
-ECO layout and of the release layout. Compare the LEF views of two releases
+The pin positions equal release 1.3's by ``make lef-pins`` on the release
+build's view. Compare the LEF views of two releases
 with ``make lef-pins REFERENCE_LEF=...``. The tree stage's latencies are taken
 before routing, and the skew and the mean arrival are ``make skew-check`` on
 the routed layout with extracted parasitics. The chains are those that ``make
@@ -201,7 +202,7 @@ along them.
 The static IR drop limit is 2% of the supply on each rail, and it is shared
 between the block and its parent, because their drops add. The block's drop
 is measured by the sign-off from its pins at the power of the workload run
-(158.2 mW at TT in all up to release 1.3, 89.37 mW in release 2.0). Each of the 17 SRAM macros is charged its own Liberty
+(158.2 mW at TT in all up to release 1.3, 89.27 mW in release 2.0). Each of the 17 SRAM macros is charged its own Liberty
 power plus the 3 mW that the specification gives for full access, about 7 mW
 a macro. The SRAM views are typical only, so the drop is an estimate.
 

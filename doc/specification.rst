@@ -897,21 +897,21 @@ Both goals stand in ``signoff/csic.toml``.
    ===================  ===========  ========  =========  =======  ===========
    group                release 1.3  internal  switching  leakage  release 2.0
    ===================  ===========  ========  =========  =======  ===========
-   clock                7.24         1.72      3.14       0.00     4.87
-   sequential           16.15        10.26     2.20       0.07     12.53
-   combinational        15.14        6.68      7.84       0.20     14.72
+   clock                7.24         1.62      3.12       0.00     4.74
+   sequential           16.15        10.27     2.24       0.07     12.58
+   combinational        15.14        6.64      7.88       0.19     14.71
    macro (Liberty)      68.65        4.01      0.03       2.19     6.24
    full-access charges  51.00                                      51.00
-   power_mw             158.19                                     89.37
+   power_mw             158.19                                     89.27
    macro_power_mw       119.65                                     57.24
-   cells' part          38.54                                      32.13
+   cells' part          38.54                                      32.03
    ===================  ===========  ========  =========  =======  ===========
 
 The internal, switching and leakage columns split release 2.0's total. Release
 1.3's figures are run 51 on its own layout (the run record of the power
-baseline), and release 2.0's are run 65 on the layout of commit ``07630b5``
-(the run record of the clock tree slew). The cells' part is 16.6% below release
-1.3's, and the power 43.5% below. Of the macros' 6.24 mW, 2.19 mW is leakage.
+baseline), and release 2.0's are run 69, the release sign-off of commit
+``bef5f87``. The cells' part is 16.9% below release 1.3's, and the power 43.6%
+below. Of the macros' 6.24 mW, 2.19 mW is leakage.
 
 .. table:: Cells' part by unit at TT on the workload run (mW)
 
@@ -920,10 +920,10 @@ baseline), and release 2.0's are run 65 on the layout of commit ``07630b5``
    ==========================================  ===========  ===========
    beam west arm                               10.06        9.21
    beam south arm                              9.56         8.87
-   clock tree                                  6.98         4.54
-   beam squarers                               3.63         3.36
-   layout repair                               2.93         2.37
-   transform                                   1.93         1.98
+   clock tree                                  6.98         4.41
+   beam squarers                               3.63         3.35
+   layout repair                               2.93         2.43
+   transform                                   1.93         1.95
    beam rest                                   1.12         0.89
    ingress                                     0.47         0.31
    coefficient selection                       0.21         0.24
@@ -932,12 +932,12 @@ baseline), and release 2.0's are run 65 on the layout of commit ``07630b5``
    beam selection                              1.26         0.05
    others (sequencer, stall, port buffers,     0.06         0.09
    reset synchronizers, SRAM clock gates)
-   cells' part                                 38.54        32.13
+   cells' part                                 38.54        32.03
    ==========================================  ===========  ===========
 
 A cell named by the RTL hierarchy belongs to its unit, and a cell that
 synthesis named goes to the units of the named cells that it drives. The clock
-tree unit holds the tree's 950 buffers of both clocks. A clock gate counts with
+tree unit holds the tree's 840 buffers of both clocks. A clock gate counts with
 its unit, except the 18 macro gates, which draw 0.03 mW together.
 
 Each lever was measured by the same check on a routed layout before the next
@@ -959,6 +959,9 @@ was added:
                                                                            sequential group
    leaf slew target of 70 ps                  65    89.37     32.13        0.72 mW of the cells, 0.91 mW of it in the
                                                                            clock tree
+   pins from release 1.3's table              67    90.26     33.03        none; the tree builder made 1,771 buffers
+   tree skew limit of 50 ps (the release)     68    89.27     32.03        1.00 mW of the cells against run 67, 0.96 mW
+                                                                           of it in the clock tree
    =========================================  ====  ========  ===========  ===============================================
 
 The records of runs 60 to 65 are the run records of the macro clock gates, the
@@ -966,7 +969,7 @@ tree gates, the register gates and the clock tree slew. Run 64 holds the
 register gates, the regions and the raise of run 62 in one layout, so the table
 does not split their shares. The threshold flavours were not changed, because
 the cells' leakage at TT is only about 0.2 mW. Release 2.0's figures are those
-of run 65, and the release sign-off measures them again on its own build.
+of run 69, the release sign-off, whose layout equals run 68's.
 
 Power grid
 ----------
@@ -985,9 +988,9 @@ Each macro is taken at 3 mW at full access. The sign-off adds these 3 mW to
 the power that the macro's Liberty view gives in the workload run, so the grid
 is sized for the sum. The cells draw the rest of the workload's 160.2 mW at TT.
 These are the figures of release 1.2, for which the grid was designed. Release
-2.0 keeps the grid and draws 89.37 mW (see Power), about 3.4 mW a macro with
-its charge and 32.1 mW in the cells. Its drop is measured by the release
-sign-off.
+2.0 keeps the grid and draws 89.27 mW (see Power), about 3.4 mW a macro with
+its charge and 32.0 mW in the cells. Its drop in the release sign-off (run
+69) is 0.72% on VDD and 0.68% on VSS.
 
 .. table:: Current on each rail
 
