@@ -49,9 +49,10 @@ The bench, the model and the vectors of release 2.0 are the locked ones, which
 hold the twiddle table length check of release 1.3. On the RTL of release 2.0,
 with its macro, tree and register gates, all twelve runs pass and the workload
 run prints ``FIGURE report_cycles 31808``, as on release 1.3. The bench covers
-99.41% of lines and 94.75% of branches, and catches 27 of 30 drawn mutants and
-17 of 20 in control logic (see What is not checked). The run record of the
-register gates gives these figures.
+99.41% of lines and 94.84% of branches, and catches 27 of 30 drawn mutants and
+17 of 20 in control logic (see What is not checked), in the release sign-off
+(run 69). The run record of the register gates gave 94.75% of branches on its
+own build, before the blocked reset bypass.
 
 A gated macro holds its last output word, where the locked SRAM models give X
 on an edge without a read, so the bench alone no longer shows a consumer that
