@@ -68,3 +68,4 @@ run,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,report_cy
 67,028-pin-table-and-tree-skew,f3028b8,final,23.9,0.0,6.2,0,0,,,31808,"pins from release 1.3's table, all 156 equal; the tree builder made 1,771 buffers: 90.26 mW, cells' part 33.03 mW, over the goal"
 68,028-pin-table-and-tree-skew,f3028b8 + tree skew 50 ps,final,20.4,0.0,4.8,0,0,,,31808,"tree skew limit 50 ps: 829 buffers, routed skew 46.1 ps at SS, 89.27 mW, cells' part 32.03 mW"
 69,029-release-signoff,bef5f87,signoff,27.7,0.0,5.2,0,0,15556,97549,31808,"make signoff in a fresh clone: SIGNOFF PASS, 29 checks, 14 of 14 faults; 89.27 mW, cells' part 32.03 mW; own checks and equivalence pass; lef-pins equal to release 1.3; try-views misses its 3.0 ps port tolerance (worst 5.0 ps)"
+70,029-release-signoff,1d8f1a8,ci,,,,,,,,,"local CI in a fresh clone with an empty HOME: 16 steps passed in 752 s"
