@@ -25,7 +25,6 @@ once.
 
 .. code-block:: text
 
-   pin-table: 156 signal pins from /var/cache/csic/r13-build/eco1/final.def
    Floorplan: 156 signal pins placed from the pin table
 
 Run 67 is the whole flow with the pin table (``f3028b8``). Its placement moved

@@ -27,8 +27,8 @@ proof. The whole target took 57 minutes.
    util-check PASS: 62.7% at the start of placement (target 62 +/- 1.5%), then 63.7%, 64.7%, 65.0%, 65.0%
    skew-check PASS: SS skew 46.1 ps (limit 60), insertion 283.6 to 329.7 ps, mean 305.5 ps, extracted
    scan-check PASS: 17 chains shift 64 bits each, out after exactly their lengths
-   equivalence: eqcheck exit 0 after 60 s
 
+The equivalence proof of the layout netlist against the RTL passed in 60 s.
 The goals of release 2.0 passed: 89.269 mW against at most 100, and a cells'
 part of 32.03 mW against at most 32.75 mW. All 14 planted faults were caught,
 among them the four new ones (a landing that takes words without a read, an
