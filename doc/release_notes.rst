@@ -86,6 +86,9 @@ Open items
 * The sign-off's DRC deck runs on 107 of the die's 532 windows a run.
 * The units are held to their regions at global placement only.
 * No bench run resets the core within a transform layer.
+* Operands whose result is unused (the broadcast words outside the passes,
+  the MAC operands between rows, the comparator inputs) are not held, where
+  no tree gate stops them.
 
 Release 1.3
 -----------
