@@ -3,12 +3,27 @@
 TOP := csic
 LANES ?=
 NUM_THREADS ?= 8
-BUILD_DIR ?= build/$(TOP)
+
+# Speed grades
+# Both grades lay out the base grade's synthesized netlist, so that they start placement
+# at the same utilization. The fast grade times the core clock at 666 ps.
+GRADES := csic csic_fast
+GRADE ?= csic
+SYNTH_DIR := build/csic
+FUNC_SDC_csic := constraints/func.sdc
+FUNC_SDC_csic_fast := constraints/func_fast.sdc
+DESIGN_JSON_csic := design.json
+DESIGN_JSON_csic_fast := design_fast.json
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+BUILD_DIR ?= build/$(GRADE)
+DESIGN_JSON := $(DESIGN_JSON_$(GRADE))
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci signoff release clean FORCE
+.PHONY: all grade-files grade-files-check synth floorplan scan pdn place cts route eco final views gds picture check-floorplan early layout-signoff test ci signoff release clean FORCE
 
 all: final gds
 
@@ -41,11 +56,11 @@ RTL_DIR ?= rtl
 RTL_INCLUDE ?= $(RTL_DIR)
 RTL_PACKAGES := $(RTL_DIR)/csic_pkg.sv $(filter-out $(RTL_DIR)/csic_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv $(RTL_DIR)/*/*_pkg.sv)))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/*/*.sv)))
-FUNC_SDC := constraints/func.sdc
+FUNC_SDC := $(FUNC_SDC_$(GRADE))
 SHIFT_SDC := constraints/shift.sdc
 SYNTH_EFFORT ?= medium
 
-export TOP LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS \
+export TOP GRADE LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS \
   TECH_LEF CELL_LEFS DONT_USE_CELLS RTL_INCLUDE RTL_FILES FUNC_SDC SHIFT_SDC SYNTH_EFFORT
 
 # Tool commands
@@ -58,11 +73,26 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# Fast grade's constraints and design description, derived from the base grade's
+grade-files:
+	$(PYTHON) scripts/grade_files.py
+grade-files-check:
+	$(PYTHON) scripts/grade_files.py --check
+
 # Synthesis
+# The fast grade takes a copy of the base grade's netlist and synthesis stages.
+ifeq ($(GRADE),csic)
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) FORCE
 	$(call stamp,$(filter-out FORCE,$^),LANES SYNTH_EFFORT DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SYNTH)
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	$(SYNTH) 2>&1 | tee $(BUILD_DIR)/synth.log
+else
+$(BUILD_DIR)/synth.v: FORCE
+	$(MAKE) GRADE=csic BUILD_DIR=$(SYNTH_DIR) synth
+	@mkdir -p $(@D) $(@D)/synth.stages
+	@cmp -s $(SYNTH_DIR)/synth.v $@ || cp $(SYNTH_DIR)/synth.v $@
+	@rsync -a --checksum --delete $(SYNTH_DIR)/synth.stages/ $(@D)/synth.stages/
+endif
 synth: $(BUILD_DIR)/synth.v
 
 # Layout stages, each from the DEF of the one before
@@ -167,11 +197,12 @@ check-floorplan:
 
 # Constraints and taps before routing, in every mode
 early: $(BUILD_DIR)/place.def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out build/signoff/early
+	$(SIGNOFF) run signoff/$(GRADE).toml --early $< --out build/signoff/early-$(GRADE)
 
 # Placement, macros, grid, routing and slack of the routed layout
 layout-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml --only placement,macros,grid,routing,slack -j $(NUM_THREADS) --out build/signoff/layout
+	$(SIGNOFF) run signoff/$(GRADE).toml --only placement,macros,grid,routing,slack -j $(NUM_THREADS) \
+	  --out build/signoff/layout-$(GRADE)
 
 # Model and bench only
 test:
@@ -182,23 +213,20 @@ test:
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from the sources to GDS, then the own checks
-# The run records its figures in runs/signoff.csv, which you commit with its verdict. A
-# failure of the sign-off does not stop the own checks.
-# Six jobs keep the sign-off under the machine's memory at this size.
+# Whole sign-off of both grades from the sources to GDS, then the own checks
+# The runs record their figures in runs/signoff.csv, which you commit with their verdicts.
+# A failure of either sign-off stops neither the other grade nor the own checks. The
+# grades are signed off one after the other, since six jobs of one run keep it under the
+# machine's memory at this size.
 SIGNOFF_JOBS ?= 6
-signoff: all
+grade_make = $(MAKE) GRADE=$(1) BUILD_DIR=build/$(1)
+signoff release: grade-files-check
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks equivalence || status=1; \
-	exit $$status
-
-# The same with the release bars: an item still listed in signoff/pending fails
-# A release compares its figures with runs/signoff.csv and records none.
-release: all
-	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k own-checks equivalence || status=1; \
+	for grade in $(GRADES); do $(call grade_make,$$grade) all || status=1; done; \
+	for grade in $(GRADES); do \
+	  $(SIGNOFF) run signoff/$$grade.toml $(if $(filter release,$@),--release,--record) -j $(SIGNOFF_JOBS) || status=1; \
+	  $(call grade_make,$$grade) -k own-checks equivalence || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -36,14 +36,14 @@ reset-check: $(RESET_SOURCES)
 # The bench's top, files, runs and clock period are read from design.json, so that the
 # RTL's assertions run in the four-state simulator on the same runs as at sign-off.
 # Each simulation reads its standard input from /dev/null, so that it cannot take lines of the run list.
-design_entry = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print($(1))')
+design_entry = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))')
 BENCH_TOP = $(call design_entry,design["bench"]["top"])
 BENCH_SOURCES = $(call design_entry," ".join(design["files"] + design["bench"]["files"]))
 BENCH_PERIOD = $(call design_entry,design["clocks"][0]["period_ns"])
 INDEX_DIR = $(CHECK_DIR)/index_assertions
-index-assertions: design.json
+index-assertions: $(DESIGN_JSON)
 	@mkdir -p $(INDEX_DIR)
-	$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(INDEX_DIR)/runs.txt
+	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' > $(INDEX_DIR)/runs.txt
 	@total=$$(grep -c . $(INDEX_DIR)/runs.txt || true); \
 	if [ "$$total" -eq 0 ]; then echo "index-assertions FAIL: design.json lists no bench run"; exit 1; fi; \
 	echo "index-assertions: $$total runs of $(BENCH_TOP) at $(BENCH_PERIOD) ns, logs in $(INDEX_DIR)"; \
@@ -80,7 +80,7 @@ ACCESS_MACROS = u_beam.u_ev_bank0 u_beam.u_ev_bank1 u_beam.u_ev_bank2 u_beam.u_e
   u_transform.u_proj_bank3 u_transform.u_twiddle_mem u_transform.u_coef_bank0 u_transform.u_coef_bank1 \
   u_transform.u_coef_bank2 u_transform.u_coef_bank3 u_packer.u_report u_fifo.write u_fifo.read
 ACCESS_PHASES = ingress search first_pass2 layers select pack idle_after_start
-access-record: design.json $(ACCESS_PROBE)
+access-record: $(DESIGN_JSON) $(ACCESS_PROBE)
 	@mkdir -p $(ACCESS_DIR)
 	@if [ -z "$(ACCESS_RUN)" ]; then echo "access-record FAIL: design.json lists no +test=workload run"; exit 1; fi
 	@echo "access-record: $(BENCH_TOP) $(ACCESS_RUN) at $(BENCH_PERIOD) ns with $(ACCESS_PROBE)"
@@ -181,7 +181,7 @@ POWER_DIR = $(CHECK_DIR)/power
 POWER_STAGE = $(basename $(notdir $(LAYOUT_DEF)))
 POWER_FROM_NS = 20
 POWER_SOURCES = $(POWER_DIR)/layout_sim.v $(BENCH_MODELS) scripts/scan_flop_model.sv tb/csic_tb.sv
-power-estimate: design.json
+power-estimate: $(DESIGN_JSON)
 	$(call need_files,$(LAYOUT_DEF))
 	@mkdir -p $(POWER_DIR)
 	@rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.json $(POWER_DIR)/annotation.txt $(CHECK_DIR)/power_estimate.tsv
