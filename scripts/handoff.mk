@@ -1,6 +1,6 @@
 # Hand-off reports and trials of the views
 
-.PHONY: stall-report broadcast-report timing-reports try-views lef-pins
+.PHONY: stall-report broadcast-report timing-reports try-views lef-pins pin-order
 
 # Routed layout and its extraction
 REPORT_DEF ?= $(BUILD_DIR)/final.def
@@ -89,3 +89,10 @@ lef-pins:
 	@[ -n "$(REFERENCE_LEF)" ] || { echo "lef-pins: REFERENCE_LEF names no view"; exit 1; }
 	$(call need_files,$(REFERENCE_LEF) $(VIEW_DIR)/$(TOP).lef)
 	$(PYTHON) scripts/compare_lef_pins.py $(REFERENCE_LEF) $(VIEW_DIR)/$(TOP).lef
+
+# Pin order of every port along its edge, for the integration notes
+PIN_ORDER_LEF ?= $(VIEW_DIR)/$(TOP).lef
+PIN_ORDER ?= doc/pin_order.rst
+pin-order:
+	$(call need_files,$(PIN_ORDER_LEF))
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_LEF) --out $(PIN_ORDER)
