@@ -48,6 +48,73 @@ Changes since release 1.3
 * The twiddle patch, the ECO's configuration and its make targets left the main
   line; releases 1.2 and 1.3 rebuild from ``3a26258``.
 
+Changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes describe release 2.0 in full. Against release 1.3 it
+changes the following for you.
+
+.. table:: What release 2.0 changes for integration
+
+   ==========================  =================================================================
+   item                        release 2.0
+   ==========================  =================================================================
+   outline, ports, pin sides   unchanged: the same box, quarter, 158 pins and layers, and every
+                               pin on its edge (the integration notes, Pins)
+   pin positions               equal to release 1.3's: every signal pin is placed from a table of
+                               release 1.3's layout (``flow/pin_table.tcl``), and ``make lef-pins``
+                               compares the LEF views' pins
+   first cells inside          the clk_core root buffer stands 35.6 µm east and 52.9 µm north of
+                               its pin, and the first buffer of rst_core_n 29.9 µm west and 3.5
+                               µm north of its pin
+   report words                those of release 1.3, status 3 included
+   power at TT                 89.27 mW on the workload run: clock 4.74, sequential 12.58,
+                               combinational 14.71, macros 57.24 (6.24 Liberty, an estimate,
+                               and 51.00 of full-access charges)
+   SRAM clocks                 each macro clock pin is driven only by its wrapper's gate
+                               (``u_gate``, and ``u_write_gate`` and ``u_read_gate`` on the
+                               FIFO), an ICGx4_ASAP7_75t_L beside the macro; release 1.3's
+                               ``clkbuf_sram_*`` buffers are gone
+   clock tree                  clk_core 829 buffers, latency 294.6 to 320.1 ps at SS at the
+                               tree stage; clk_fab 11 buffers, 60.9 to 61.7 ps
+   mean clock arrival          clk_core 281.5, 205.9 and 163.4 ps at SS, TT and FF at the
+                               registers (the timing reports, on which the port budgets
+                               count); clk_fab 62.2, 45.8 and 36.5 ps
+   core skew                   46.1 ps at SS, 35.4 at TT and 32.8 at FF, with the macro clock
+                               pins behind their gates (limit 60 ps); the sign-off's clock
+                               skew 43.6 ps and port skew 23.5 ps
+   slack, sign-off             setup +27.7 ps at SS, +135.2 at TT and +193.9 at FF, hold +8.4,
+                               +10.4 and +5.2 ps; shift setup +426.4, +487.8 and +519.6 ps
+   stall-driven enables        719, the worst with +29.5 ps of setup at SS and +23.5 ps of hold
+                               at FF
+   scan                        chains 0 to 14 hold 1,124 flops, chain 15 1,112 and chain 16
+                               135, so a load takes 1,124 shifts; 18,107 scan flops in all
+   reset bound                 4 endpoints from each reset port, the clear pins of its
+                               synchronizer and the reset input of the bypass gate (see Timing
+                               exceptions), worst slack 726.0 ps (rst_core_n) and 866.8 ps
+                               (rst_fab_n) at SS
+   excepted endpoints          88, as the sign-off counts them (22,572 in release 1.3)
+   IR drop                     0.72% on VDD and 0.68% on VSS; the grid is release 1.2's and the
+                               load is lower
+   views                       the LEF's pins equal release 1.3's; the Liberty views' port times
+                               differ from flat timing by up to 5.0 ps at SS, over the 3.0 ps
+                               that ``make try-views`` allows (listed in ``signoff/pending``)
+   ==========================  =================================================================
+
+The pin positions equal release 1.3's by ``make lef-pins`` on the release
+build's view. Compare the LEF views of two releases
+with ``make lef-pins REFERENCE_LEF=...``. The tree stage's latencies are taken
+before routing. The skew is ``make skew-check`` and the mean arrival ``make
+timing-reports``, both on the routed layout with extracted parasitics. The chains are those that ``make
+check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def`` traces. The power
+figures are the sign-off's power check on the routed layout, and the SRAMs
+have typical-only Liberty views, so the macro figures are estimates.
+
+On the layout of commit ``377e610``, before the release, the reset bound left
+at least 774.5 ps of slack at SS behind rst_core_n and 847.8 ps behind
+rst_fab_n. With that bypass the excepted endpoints come to 2 x 8 + 4 x 18 =
+88, the figure that run 69 then counted.
+
 Figures and verdict
 ~~~~~~~~~~~~~~~~~~~
 
@@ -76,7 +143,8 @@ Open items
 ~~~~~~~~~~
 
 * ``make try-views`` fails: 13 of 150 ports of the slow Liberty view differ
-  from the flat timing by more than its 3.0 ps tolerance, worst 5.0 ps. The
+  from the flat timing by more than its 3.0 ps tolerance, worst 5.0 ps, and 7
+  of the typical and 14 of the fast view's ports, up to 3.5 and 3.9 ps. The
   netlist, SPEF and SDC views give the flat worst slacks within 0.5 ps. The
   row stands in ``signoff/pending``.
 * Six drawn mutants survive the bench (three of 30, three of 20 in control
@@ -149,6 +217,44 @@ Changes since release 1.2
   fault at sign-off, with the synthesized netlist unchanged (R4-2), and the
   layout picture draws the placed cells by unit (R4-3).
 
+Changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changed only the following for integration. Everything else that
+the integration notes gave for release 1.2's layout (see Release 1.2, Figures
+for integration) held for release 1.3 too.
+
+.. table:: What release 1.3 changes for integration
+
+   ==========================  =================================================================
+   item                        release 1.3
+   ==========================  =================================================================
+   ports, pins, outline        unchanged: the ECO's LEF has the same size and the same 158 pins
+                               with 575 shapes as release 1.2's (``make eco1-lef-pins``), and
+                               its Liberty views give every port within 2.8 ps of flat timing
+   report words                an error report with status 3 when the last twiddle packet did
+                               not have N3 data beats (``doc/interface.rst``, Part 1 word)
+   scan                        chain 6 holds 1,128 flops, so a load takes 1,128 shifts; 18,101
+                               scan flops and 18,778 scan-enable pins in all
+   reset bound                 11,133 endpoints from rst_core_n and 117 from rst_fab_n (11,250),
+                               the worst at ``u_ingress.n_tw[4]`` with 202.5 ps at SS
+   excepted endpoints          22,572 of 76,150 timed endpoints (38,075 a mode)
+   slack, skew, IR drop        setup +25.1 ps at SS and hold +6.1 ps at FF; core skew 34.6 ps
+                               at SS; IR drop 1.14% VDD and 1.08% VSS (run 49)
+   ==========================  =================================================================
+
+Up to release 1.3 the reset synchronizers' test bypass was left to synthesis,
+which made it one OA222
+that also formed the multiplexer's consensus term of the reset pin and the
+last stage. With test_mode at 0 that term is redundant, but a timer cannot see
+it, so it followed the reset pin through the gate and the whole synchronized
+reset net to the synchronous reset of every register of the domain. Release
+1.3 thus had 11,133 endpoints under the bound behind rst_core_n and 117 behind
+rst_fab_n, with the least slack 166.6 ps at ``rpt_valid``.
+
+At ``3a26258``, ``make eco1-views`` writes release 1.3's views into
+``build/eco1/views``, and ``make eco1-try-views`` tries them.
+
 Open items
 ~~~~~~~~~~
 
@@ -205,6 +311,80 @@ Changes since release 1.1
 * The integration notes give the hold slack that the block leaves inside it
   for a parent timed flat.
 
+Figures for integration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.3 the integration notes described release 1.2's layout, built
+at commit ``8a25f69``. Pins, ports, scan and views came from that layout and
+the flow's own reports of it, and slack, IR drop and the exception counts from
+the whole sign-off run on it (run 38, ``runs/018-signoff.rst``). ``make
+release`` at ``936da42`` (run 42) gave the same figures on the same layout.
+
+.. table:: Release 1.2's layout for integration (runs 38 and 42)
+
+   ==========================  =================================================================
+   item                        release 1.2
+   ==========================  =================================================================
+   slack, sign-off             setup +25.1 ps at SS and hold +6.0 ps at FF, every port within
+                               its budget
+   starting utilization        62.7% of the L
+   port buffers                within about 16 µm of their pins, but the clk_core root buffer
+                               79 µm inside and the first buffer of rst_core_n 22 µm inside
+   IR drop                     1.14% (8.01 mV) on VDD and 1.08% (7.55 mV) on VSS, both at
+                               ``clkbuf_sram_0`` (48.2, 98.6 and 48.2, 98.3), a BUFx12f of the
+                               SRAM clocks beside eigenvector bank E4, at 158.2 mW at TT with
+                               about 7 mW a macro (its Liberty power and 3 mW of full access),
+                               so at least 0.86% of each rail was left to the parent
+   mean clock arrival          clk_core 262.3, 193.3 and 154.8 ps at SS, TT and FF at the
+                               registers, clk_fab 62.9, 46.3 and 36.8 ps (the timing reports);
+                               the release run read clk_core at SS 0.3 ps later (262.6 ps)
+   scan                        chains 0 to 14 hold 1,123 flops each, chain 15 1,116 and chain
+                               16 135, so a load took 1,123 shifts
+   held inputs                 scan_en 18,773 scan-enable pins (18,096 scan flops, 677 clock
+                               gates), test_mode 11,237 pins behind the reset synchronizers'
+                               bypass, by a fan-out query with the held values lifted
+   reset bound                 11,245 endpoints (11,128 from rst_core_n, 117 from rst_fab_n),
+                               the least slack 166.6 ps at ``rpt_valid`` from rst_fab_n
+   excepted endpoints          22,562 of 76,130 timed (38,065 a mode) for 14 exceptions: 11,245
+                               for the reset bound and 11,245 for its hold false path in the
+                               functional mode, and 18 for each of the two synchronizer
+                               exceptions in both modes (2 x 11,245 + 4 x 18)
+   views                       the GDS with 193,651 cells of 259 masters; every port of the
+                               Liberty views (150 of 150) within 2.8 ps of flat timing at SS,
+                               TT and FF; the netlist, SPEF and SDC within 0.1 ps
+   parent timed flat           6.1 ps of hold slack at FF inside the block (write data of the
+                               ingress buffer into eigenvector bank E2) and at least 9.5 ps
+                               between its registers, with BUFx4_ASAP7_75t_L on the clock pins
+   sign-off extraction         worst setup slack at SS 6.3 ps better than the flow's extraction
+                               gave (25.1 ps against 18.8 ps), worst hold slack at FF 0.1 ps
+                               worse (6.0 ps against 6.1 ps)
+   ==========================  =================================================================
+
+The port slacks below are ``make timing-reports`` on the layout of commit
+``8a25f69``. Every port met its budget in both modes, ``ev_valid`` with 25.1 ps
+of setup slack at SS.
+
+.. table:: Worst port slack by interface, functional mode, release 1.2 (``make timing-reports``)
+
+   ===========================  ==============  =============  =============
+   ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
+   ===========================  ==============  =============  =============
+   ev_valid, ev_data, ev_last   25.1            22.0           11.4
+   slot_hold                    102.9           62.9           24.3
+   ev_ready                     69.0            153.4          80.0
+   rpt_ready                    529.1           58.0           24.0
+   rpt_* outputs                166.6           106.7          48.8
+   scan_in[15:0]                194.7           42.1           19.1
+   scan_out[15:0]               83.2            105.6          57.8
+   scan_in[16]                  737.4           129.8          55.2
+   scan_out[16]                 657.2           246.7          113.9
+   rst_core_n, rst_fab_n        166.6 (bound)   not timed      not timed
+   ===========================  ==============  =============  =============
+
+The setup figure of the rpt_* outputs is the reset bound's path from
+rst_fab_n to ``rpt_valid``. In the shift mode every port had over 3.4 ns of
+setup slack at SS, and the least hold slack was 11.4 ps at FF
+(``ev_data[17]``).
 Open items
 ~~~~~~~~~~
 
