@@ -8,121 +8,28 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-Release 2.0 is a new base layout with the same outline, ports and budgets,
-and the Release 2.0 section below gives what it changes for you. Every other
-figure on this page comes from release 1.2's layout, built at commit
-``8a25f69``. Pins, ports, scan and views are taken from that layout and the
-flow's own reports of it, and slack, IR drop and the exception counts from the
-whole sign-off run on it (run 38, ``runs/018-signoff.rst``).
+This page describes release 2.0 of the base part, ``csic``, with clk_core at
+709 ps. Its figures come from the layout of commit ``bef5f87``, which ``make
+signoff`` built in a fresh clone (run 69, ``runs/029-release-signoff.rst``):
+the sign-off's report of that run, and the flow's timing reports, own checks
+and views from the same build, and each measured figure names its run. Earlier
+releases, and
+what each of them changed for integration, are given in the release notes.
 
-The block is signed off. ``make signoff`` from a fresh clone of ``8a25f69``
-gave SIGNOFF PASS (27 checks pass), and every own check and the equivalence
-proof passed. ``make release`` from a fresh clone of ``936da42`` (run 42)
-passed again under the release bars, on the same layout and with the same
-figures. The sign-off's slack item passes in every mode and corner, with
-25.1 ps of setup slack at SS and 6.0 ps of hold slack at FF, and every port
-meets its budget. The static IR drop of the block is 1.14% on VDD and 1.08% on
-VSS, within the limit of 2%, and the L starts placement at 62.7% utilization
-against the specification's 62%.
+Release 3.0 adds the fast grade ``csic_fast``, with clk_core at 666 ps. It is a
+second layout of the same sources with the same outline, ports, pin positions
+and pin layers, so that it can take the base part's place in your floorplan.
+The tables on this page hold for the base part, and the fast grade's figures
+are given in a section of their own.
 
-Release 2.0
------------
-
-Release 2.0 is a rebuild of the base layout from the main sources, which hold
-release 1.3's twiddle table length check. Its reports are release 1.3's bit for
-bit, and it draws 89.27 mW at TT on the workload run against 158.19 mW. Every
-SRAM macro is now clocked through its own clock gate beside it, which stops the
-macro's clock while it is not accessed, and four tree gates and 14 register
-gates stop idle parts of the core's tree (the specification, Power).
-
-The figures below are those of the release build, ``make signoff`` in a fresh
-clone of ``bef5f87`` (run 69): the sign-off's figures, the timing reports and
-the project's checks on that layout.
-
-.. table:: What release 2.0 changes for integration
-
-   ==========================  =================================================================
-   item                        release 2.0
-   ==========================  =================================================================
-   outline, ports, pin sides   unchanged: the same box, quarter, 158 pins and layers, and every
-                               pin within the span of its edge given under Pins
-   pin positions               equal to release 1.3's: every signal pin is placed from a table of
-                               release 1.3's layout (``flow/pin_table.tcl``), and ``make lef-pins``
-                               compares the LEF views' pins
-   first cells inside          the clk_core root buffer stands 35.6 µm east and 52.9 µm north of
-                               its pin, and the first buffer of rst_core_n 29.9 µm west and 3.5
-                               µm north of its pin
-   report words                those of release 1.3, status 3 included
-   power at TT                 89.27 mW on the workload run: clock 4.74, sequential 12.58,
-                               combinational 14.71, macros 57.24 (6.24 Liberty, an estimate,
-                               and 51.00 of full-access charges)
-   SRAM clocks                 each macro clock pin is driven only by its wrapper's gate
-                               (``u_gate``, and ``u_write_gate`` and ``u_read_gate`` on the
-                               FIFO), an ICGx4_ASAP7_75t_L beside the macro; release 1.3's
-                               ``clkbuf_sram_*`` buffers are gone
-   clock tree                  clk_core 829 buffers, latency 294.6 to 320.1 ps at SS at the
-                               tree stage; clk_fab 11 buffers, 60.9 to 61.7 ps
-   mean clock arrival          clk_core 281.5, 205.9 and 163.4 ps at SS, TT and FF at the
-                               registers (the timing reports, on which the port budgets
-                               count); clk_fab 62.2, 45.8 and 36.5 ps
-   core skew                   46.1 ps at SS, 35.4 at TT and 32.8 at FF, with the macro clock
-                               pins behind their gates (limit 60 ps); the sign-off's clock
-                               skew 43.6 ps and port skew 23.5 ps
-   slack, sign-off             setup +27.7 ps at SS, +135.2 at TT and +193.9 at FF, hold +8.4,
-                               +10.4 and +5.2 ps; shift setup +426.4, +487.8 and +519.6 ps
-   stall-driven enables        719, the worst with +29.5 ps of setup at SS and +23.5 ps of hold
-                               at FF
-   scan                        chains 0 to 14 hold 1,124 flops, chain 15 1,112 and chain 16
-                               135, so a load takes 1,124 shifts; 18,107 scan flops in all
-   reset bound                 4 endpoints from each reset port, the clear pins of its
-                               synchronizer and the reset input of the bypass gate (see Timing
-                               exceptions), worst slack 726.0 ps (rst_core_n) and 866.8 ps
-                               (rst_fab_n) at SS
-   excepted endpoints          88, as the sign-off counts them (22,572 in release 1.3)
-   IR drop                     0.72% on VDD and 0.68% on VSS; the grid is release 1.2's and the
-                               load is lower
-   views                       the LEF's pins equal release 1.3's; the Liberty views' port times
-                               differ from flat timing by up to 5.0 ps at SS, over the 3.0 ps
-                               that ``make try-views`` allows (listed in ``signoff/pending``)
-   ==========================  =================================================================
-
-The pin positions equal release 1.3's by ``make lef-pins`` on the release
-build's view. Compare the LEF views of two releases
-with ``make lef-pins REFERENCE_LEF=...``. The tree stage's latencies are taken
-before routing, and the skew and the mean arrival are ``make skew-check`` on
-the routed layout with extracted parasitics. The chains are those that ``make
-check-floorplan FLOORPLAN_CHECK_DEF=build/csic/final.def`` traces. The power
-figures are the sign-off's power check on the routed layout, and the SRAMs
-have typical-only Liberty views, so the macro figures are estimates.
-
-Release 1.3
------------
-
-Release 1.3 is release 1.2's layout with the twiddle table length check added
-by an ECO (``runs/021-eco-twiddle-check.rst``). For integration it changes
-only the following. Everything else on this page holds for both releases.
-
-.. table:: What release 1.3 changes for integration
-
-   ==========================  =================================================================
-   item                        release 1.3
-   ==========================  =================================================================
-   ports, pins, outline        unchanged: the ECO's LEF has the same size and the same 158 pins
-                               with 575 shapes as release 1.2's (``make eco1-lef-pins``), and
-                               its Liberty views give every port within 2.8 ps of flat timing
-   report words                an error report with status 3 when the last twiddle packet did
-                               not have N3 data beats (``doc/interface.rst``, Part 1 word)
-   scan                        chain 6 holds 1,128 flops, so a load takes 1,128 shifts; 18,101
-                               scan flops and 18,778 scan-enable pins in all
-   reset bound                 11,133 endpoints from rst_core_n and 117 from rst_fab_n (11,250),
-                               the worst at ``u_ingress.n_tw[4]`` with 202.5 ps at SS
-   excepted endpoints          22,572 of 76,150 timed endpoints (38,075 a mode)
-   slack, skew, IR drop        setup +25.1 ps at SS and hold +6.1 ps at FF; core skew 34.6 ps
-                               at SS; IR drop 1.14% VDD and 1.08% VSS (run 49)
-   ==========================  =================================================================
-
-Make release 1.3's views with ``make eco1-views`` (in ``build/eco1/views``),
-and try them with ``make eco1-try-views``.
+The base part is signed off. In run 69 the sign-off gave SIGNOFF PASS with 29
+checks passing, and every own check and the equivalence proof passed. The
+sign-off reads +27.7 ps of setup slack at SS and +5.2 ps of hold slack at FF,
+and every port meets its budget. The static IR drop is 0.72% on VDD and 0.68%
+on VSS, within the limit of 2%, and the L starts placement at 62.7%
+utilization against the specification's 62%. One hand-off check fails: the
+port times of the Liberty views miss the tolerance of ``make try-views`` (see
+Views).
 
 Outline
 -------
@@ -132,7 +39,7 @@ quarter belongs to the encoder: it has no rows, no cells, no power grid and
 no wires of the block, so you can place the encoder there and route it as
 your own area. The L is the box without that quarter.
 
-.. table:: Outline (µm, origin at the lower left corner of the box)
+.. table:: Outline (µm, origin at the lower left corner of the box, LEF view of run 69)
 
    ==========================  =====================================
    item                        value
@@ -154,30 +61,34 @@ with a placement region for its cells.
 Pins
 ----
 
-Every signal pin lies on an edge of the L, on a 0.48 µm grid, and has its
-port buffer within about 16 µm. The exceptions are the clk_core pin, whose
-root buffer stands 79 µm inside, and rst_core_n, whose first buffer stands
-22 µm inside. The layout holds each port's buffer where the port buffering
-put it, so that timing repair cannot move the first cell away from the pin.
-On the notch edge, five
-slots of the grid are left empty where a pair of the block's M5 power straps
-reaches the edge.
+Every signal pin lies on an edge of the L, on a 0.48 µm grid. The eigenvector
+stream uses the west edge on M4, the report stream and clk_fab the notch edge
+of the south arm on M5, and the core clock, resets, test controls, slot_hold
+and scan the south edge on M5. The notch pins reach 0.4 µm below the edge, and
+the others 0.084 µm into the block. On the notch edge, five slots of the grid
+are left empty where a pair of the block's M5 power straps reaches the edge.
 
-.. table:: Signal pins by edge
+The bits of ev_data, scan_in and scan_out are not in bit order along their
+edges (ev_data[0] lies at y = 49.2 µm and ev_data[1] at 46.8 µm), and the
+report buses run from their top bit in the west to bit 0 in the east. Every
+signal pin of release 2.0 is placed from a table of release 1.3's layout
+(``flow/pin_table.tcl``), and the order stays as released, so that both grades
+fit the same parent routing. Route each bit to its own position in the tables
+below, which are generated from release 2.0's LEF view (run 69).
 
-   ============================  =====  ==================================  ===============================================
-   edge                          layer  span (µm)                           pins
-   ============================  =====  ==================================  ===============================================
-   west, x = 0                   M4     y 22.8 to 54.5                      ev_valid, ev_last, ev_ready, ev_data[63:0]
-   south arm's notch, y = 92.88  M5     x 190.7 to 216.1, pins 0.4 µm long  clk_fab, rpt_valid, rpt_ready, rpt_last,
-                                        below the edge                      rpt_part, rpt_bits[5:0], rpt_tag[5:0],
-                                                                            rpt_data[31:0]
-   south, y = 0                  M5     x 2.2 to 258.0                      clk_core, rst_core_n, rst_fab_n, slot_hold,
-                                                                            scan_en, test_mode, scan_in[16:0],
-                                                                            scan_out[16:0]
-   ============================  =====  ==================================  ===============================================
+.. include:: pin_order.rst
 
-The exact shapes are in the LEF.
+Make the tables again with ``make pin-order`` after ``make views``, or name
+another view with ``PIN_ORDER_LEF``. ``make lef-pins REFERENCE_LEF=...``
+compares the pins of two views, so a view whose pins equal release 2.0's has
+these tables too. The exact shapes are in the LEF.
+
+Each port's first cell is a buffer near its pin. The layout holds it where the
+port buffering put it, so that timing repair cannot move it away from the pin.
+In release 2.0's layout (run 69) these buffers stand within 23 µm of their
+pins, except for the clk_core root buffer, 35.6 µm east and 52.9 µm north of
+its pin, and the first buffers of slot_hold, rst_core_n, test_mode and
+rst_fab_n, 28 to 31 µm west of theirs.
 
 Supplies
 --------
@@ -190,7 +101,7 @@ half and over the west arm in the north half. Signals never leave M1 to M7,
 so you can drop vias from your own M9 or pad straps onto these pins anywhere
 along them.
 
-.. table:: Supply pins
+.. table:: Supply pins (LEF view of run 69)
 
    =====  =========================================  ==================
    net    M9 straps (x of the first, pitch)          M8 straps
@@ -200,26 +111,26 @@ along them.
    =====  =========================================  ==================
 
 The static IR drop limit is 2% of the supply on each rail, and it is shared
-between the block and its parent, because their drops add. The block's drop
-is measured by the sign-off from its pins at the power of the workload run
-(158.2 mW at TT in all up to release 1.3, 89.27 mW in release 2.0). Each of the 17 SRAM macros is charged its own Liberty
-power plus the 3 mW that the specification gives for full access, about 7 mW
-a macro. The SRAM views are typical only, so the drop is an estimate.
+between the block and its parent, because their drops add. The sign-off
+measures the block's drop from its pins at the power of the workload run,
+89.27 mW at TT. The 17 SRAM macros are charged 57.24 mW of it, their Liberty
+power (6.24 mW) and the 3 mW that the specification gives for full access to
+each (51.00 mW). The SRAM views are typical only, so the drop is an estimate.
 
-.. table:: Static IR drop of the block (release run)
+.. table:: Static IR drop of the block (run 69)
 
    =====  ===============  =====  =================================================
    rail   drop             limit  worst point
    =====  ===============  =====  =================================================
-   VDD    1.14% (8.01 mV)  2%     ``clkbuf_sram_0`` (48.2, 98.6), a BUFx12f of the SRAM
-                                  clocks beside eigenvector bank E4
-   VSS    1.08% (7.55 mV)  2%     ``clkbuf_sram_0`` (48.2, 98.3)
+   VDD    0.72% (5.03 mV)  2%     ``clkbuf_leaf_15_clk_core`` (48.2, 66.7), a
+                                  BUFx12f leaf buffer of the core clock tree
+   VSS    0.68% (4.78 mV)  2%     ``clkbuf_leaf_15_clk_core`` (48.2, 67.0)
    =====  ===============  =====  =================================================
 
-The worst point is a standard cell, the strongest clock buffer of the SRAM
-clocks, which release 2.0 no longer has. The block thus leaves at least 0.86% of each rail to its parent. The sign-off feeds the block at every
-M9 pin shape, so plan your grid to feed the M9 straps over their whole length,
-with as many feed points as your bumps allow.
+The block thus leaves at least 1.28% of each rail to its parent. The sign-off
+feeds the block at every M9 pin shape (125 of VDD, 127 of VSS), so plan your
+grid to feed the M9 straps over their whole length, with as many feed points
+as your bumps allow.
 
 The grid is built by ``flow/pdn.tcl``. The two smallest macros, the egress
 FIFO and the twiddle memory, have M5, M6 and M7 straps of their own, joined to
@@ -234,14 +145,14 @@ The two clocks are asynchronous. Only the egress FIFO's Gray pointers and the
 flush handshake's levels cross between them, each through a two-flop
 synchronizer, so you need not relate the clocks in your constraints.
 
-.. table:: Clocks
+.. table:: Clocks (mean insertion delay from ``make timing-reports``, run 69)
 
    ========  ========  ========  =================  =========  ==========================================
    clock     func      shift     uncertainty        hold       mean insertion delay at the registers
                                  (setup)            margin     (SS, TT, FF)
    ========  ========  ========  =================  =========  ==========================================
-   clk_core  709 ps    10 ns     21 ps              8 ps       262.3, 193.3, 154.8 ps
-   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.9, 46.3, 36.8 ps
+   clk_core  709 ps    10 ns     21 ps              8 ps       281.5, 205.9, 163.4 ps
+   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.2, 45.8, 36.5 ps
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
@@ -249,8 +160,11 @@ BUFx4_ASAP7_75t_L, to the mean of the registers' clock pins, in the flow's
 timing reports. Balance your own tree against them, because the block's port
 budgets count from that mean arrival. The Liberty views give the same latency
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin), so a
-parent timed with propagated clocks sees it without your help. The release run
-reads clk_core's mean arrival at SS 0.3 ps later (262.6 ps).
+parent timed with propagated clocks sees it without your help. The sign-off
+reads clk_core's mean arrival 0.5 to 0.8 ps later (282.0, 206.6 and 164.2 ps
+at SS, TT and FF). The core skew, with every SRAM macro's clock pin behind its
+own clock gate, is 46.1 ps at SS, 35.4 ps at TT and 32.8 ps at FF by ``make
+skew-check`` (run 69), within the limit of 60 ps.
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
@@ -289,51 +203,51 @@ BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
                                                   1,000 ps, no hold   of their domain
    =================================  ==========  ==================  ==========================
 
-The released layout meets every budget in both modes, ``ev_valid`` with
-25.1 ps of setup slack at SS. The worst slack of each interface is given
-below, from ``make timing-reports`` on the layout of commit ``8a25f69``.
+The layout meets every budget in both modes. The worst slack of each interface
+is given below, from ``make timing-reports``, which times the flow's
+extraction of the routed layout with propagated clocks.
 
-.. table:: Worst port slack by interface, functional mode (``make timing-reports``)
+.. table:: Worst port slack by interface, functional mode (``make timing-reports``, run 69)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   25.1            22.0           11.4
-   slot_hold                    102.9           62.9           24.3
-   ev_ready                     69.0            153.4          80.0
-   rpt_ready                    529.1           58.0           24.0
-   rpt_* outputs                166.6           106.7          48.8
-   scan_in[15:0]                194.7           42.1           19.1
-   scan_out[15:0]               83.2            105.6          57.8
-   scan_in[16]                  737.4           129.8          55.2
-   scan_out[16]                 657.2           246.7          113.9
-   rst_core_n, rst_fab_n        166.6 (bound)   not timed      not timed
+   ev_valid, ev_data, ev_last   26.1            39.6           15.2
+   slot_hold                    81.9            34.2           12.6
+   ev_ready                     58.1            87.2           44.7
+   rpt_ready                    501.5           36.1           15.3
+   rpt_* outputs                503.3           102.1          47.1
+   scan_in[15:0]                203.5           5.8            8.1
+   scan_out[15:0]               119.6           100.5          39.2
+   scan_in[16]                  765.4           104.1          44.5
+   scan_out[16]                 676.0           232.8          107.3
+   rst_core_n, rst_fab_n        726.0 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
-The setup figure of the rpt_* outputs is the reset bound's path from
-rst_fab_n to ``rpt_valid``. In the shift mode every port has over 3.4 ns of
-setup slack at SS, and the least hold slack is 11.4 ps at FF
-(``ev_data[17]``).
+The least setup slack of the rpt_* outputs is that of ``rpt_valid``, whose
+path passes the reset gate behind its register. In the shift mode every port
+has over 3.4 ns of setup slack at SS, and the least hold slack is 5.8 ps at SS
+(``scan_in[3]``) and 8.1 ps at FF (``scan_in[9]``).
 
 Scan
 ----
 
-The block has 16 chains on clk_core and one on clk_fab. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The six flops of the reset synchronizers
-have an asynchronous clear and stay out of the chains.
+The block has 16 chains on clk_core and one on clk_fab, with 18,107 scan flops
+in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The six flops of
+the reset synchronizers have an asynchronous clear and stay out of the chains.
 
-.. table:: Chains
+.. table:: Chains (``make scan-check``, run 69)
 
    ========  ========  ==========================
    chains    clock     flops
    ========  ========  ==========================
-   0 to 14   clk_core  1,123 each
-   15        clk_core  1,116
+   0 to 14   clk_core  1,124 each
+   15        clk_core  1,112
    16        clk_fab   135
    ========  ========  ==========================
 
 To shift, hold test_mode and scan_en at 1 and run both clocks at 100 MHz or
-slower. A load takes 1,123 shifts. The scan flops have only an inverted
+slower. A load takes 1,124 shifts. The scan flops have only an inverted
 output, so a chain inverts its data from flop to flop, and a bit reaches
 ``scan_out`` inverted or not according to the number of inverting stages on
 its chain. The own check ``make scan-check`` works this out for every chain
@@ -346,18 +260,19 @@ Timing exceptions
 
 Every exception is in ``constraints/func.sdc`` or ``constraints/shift.sdc``
 with its reason beside it. The endpoints of the bounds are counted in the
-bounds report of ``make timing-reports``, and those of the held inputs by a
-fan-out query on the same layout with the held values lifted.
+bounds report of ``make timing-reports``, and those of the held inputs by
+tracing each held port's fan-out through its buffers and inverters in the
+routed layout, both in run 69.
 
-.. table:: Timing exceptions
+.. table:: Timing exceptions (run 69)
 
    ============================  ======  ===================================  ================================  ============================================
    exception                     mode    SDC                                  endpoints                         reason
    ============================  ======  ===================================  ================================  ============================================
-   scan_en held at 0             func    ``set_case_analysis 0``              18,773 scan-enable pins (18,096   scan shift is timed in the shift mode
-                                                                              scan flops, 677 clock gates)
-   test_mode held at 0           func    ``set_case_analysis 0``              11,237 pins behind the reset      the bypass serves only in test
-                                                                              synchronizers' bypass
+   scan_en held at 0             func    ``set_case_analysis 0``              18,820 scan-enable pins (18,107   scan shift is timed in the shift mode
+                                                                              scan flops, 713 clock gates)
+   test_mode held at 0           func    ``set_case_analysis 0``              4 inputs of the two bypass gates  the bypass serves only in test
+                                                                              of the reset synchronizers
    reset bound                   func    ``set_max_delay 1000                 4 from each reset port: the       the resets are asynchronous, and test_mode
                                          -ignore_clock_latency -from``        three clear pins of its           at 0 blocks the synchronizers' bypass, so
                                          the reset ports                      synchronizer and the reset input  the bound ends at their clear pins
@@ -369,7 +284,7 @@ fan-out query on the same layout with the held values lifted.
                                          each clock ``-to`` the first stages                                    one core period apart
    synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
                                          each clock ``-to`` the first stages
-   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              18,773 and 11,237                 shift, with the reset synchronizers bypassed
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              the same 18,820 and 4             shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
 The reset bound ends at the synchronizers because of the way their test-mode
@@ -379,34 +294,27 @@ in the RTL so that synthesis keeps it as written. Its two product terms are
 test_mode with the reset pin and the inverted test_mode with the last stage.
 With test_mode held at 0 the first term is constant, so the timer stops the
 reset pin at the gate's input and times it only into the three clear pins.
-On the layout of commit ``377e610`` the bound leaves at least 774.5 ps of
-slack at SS behind rst_core_n and 847.8 ps behind rst_fab_n.
+In run 69's timing reports the bound leaves 726.0 ps of slack at SS behind
+rst_core_n and 866.8 ps behind rst_fab_n.
 
-Up to release 1.3 the bypass was left to synthesis, which made it one OA222
-that also formed the multiplexer's consensus term of the reset pin and the
-last stage. With test_mode at 0 that term is redundant, but a timer cannot see
-it, so it followed the reset pin through the gate and the whole synchronized
-reset net to the synchronous reset of every register of the domain. Release
-1.3 thus had 11,133 endpoints under the bound behind rst_core_n and 117 behind
-rst_fab_n, with the least slack 166.6 ps at ``rpt_valid``.
-
-The release run counted 22,562 excepted endpoints of 76,130 for its 14
-exceptions. The timed endpoints are those of both modes (38,065 each), and the
-excepted figure is the sum over the exceptions that name paths, each in every
-mode in which it stands. That is 11,245 for the reset bound and 11,245 for its
-hold false path in the functional mode, and 18 for each of the two
-synchronizer exceptions in both modes (2 x 11,245 + 4 x 18 = 22,562). With the
-bypass of commit ``377e610`` the same sum is 2 x 8 + 4 x 18 = 88, which no
-sign-off run has counted yet.
+Run 69 counted 88 excepted endpoints of 76,246 timed ones for the 14
+exceptions. The timed endpoints are those of both modes, and the excepted
+figure is the sum over the exceptions that name paths, each in every mode in
+which it stands. That is 8 for the reset bound and 8 for its hold false path
+in the functional mode, and 18 for each of the two synchronizer exceptions in
+both modes (2 x 8 + 4 x 18 = 88).
 
 Stall and broadcast
 -------------------
 
 The slack of every stall-driven enable is in the generated page
 ``doc/stall_report.rst``, and the cycle in which the broadcast reaches each
-lane from each eigenvector bank is in ``doc/broadcast_report.rst``. Make them
-again from the routed layout with ``make stall-report`` and
-``make broadcast-report``.
+lane from each eigenvector bank is in ``doc/broadcast_report.rst``. Both were
+made from release 2.0's layout (run 69). Its 719 stall-driven enables have at
+least 29.5 ps of setup slack at SS and 23.5 ps of hold slack at FF, and every
+element of all five banks reaches all 29 lanes in cycle 4, within the
+specification's five cycles. Make the pages again from the routed layout with
+``make stall-report`` and ``make broadcast-report``.
 
 Views
 -----
@@ -417,13 +325,13 @@ whose flat figures it compares them with). The parasitics of every view and
 report are the flow's own extraction of the routed layout
 (``build/csic/final.spef``).
 
-.. table:: Views
+.. table:: Views (``make views`` and ``make try-views``, run 69)
 
    =======  ======================  ==============================  ==============================  ==============================
    view     files                   made by                         checked                         not checked
    =======  ======================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (193,651 of     DRC and LVS of this copy (the
-                                    with the cells' layouts         259 masters), die box, all 158  release run passed both on the
+   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (190,902 of     DRC and LVS of this copy (the
+                                    with the cells' layouts         266 masters), die box, all 158  release run passed both on the
                                     (``scripts/merge_gds.py``)      pins with their 575 shapes and  same layout, its DRC deck on
                                                                     labels, against the DEF         107 of the die's 532 windows),
                                                                                                     and the SRAMs, which are empty
@@ -436,9 +344,8 @@ report are the flow's own extraction of the routed layout
                                                                     obstructed over the L
    Liberty  ``csic_slow.lib``,      ``write_timing_model``, one     port times in a test top in     the shift mode, which has no
             ``csic_typical.lib``,   corner a session, from the      OpenROAD against the flat       model, and the synchronizer
-            ``csic_fast.lib``       functional constraints without  timing of the same corner: 150  bounds, which the model leaves
-                                    drivers                         of 150 ports within 3 ps at     out
-                                                                    SS, TT and FF
+            ``csic_fast.lib``       functional constraints without  timing of the same corner,      bounds, which the model leaves
+                                    drivers                         within 3.0 ps (see below)       out
    netlist  ``csic.v``              ``write_verilog`` of the        with the SPEF and the SDC, the  equivalence of this file (the
                                     routed layout                   flat worst setup and hold       release run proved the routed
                                                                     slack of both modes at SS       layout's netlist equal to the
@@ -461,20 +368,26 @@ The arcs carry no on-chip variation, so apply the specification's 5% derates
 late output times came out 5% shorter than in flat timing and the early ones
 5% longer.
 
-Every port's time in the models lies within 2.8 ps of flat timing at SS, TT
-and FF. Each port's first buffer stands beside its pin, so the pin
-capacitance of the models is that of one buffer input and a short wire.
+In release 2.0 the Liberty views miss the 3.0 ps tolerance of ``make
+try-views`` (run 69). At SS 13 of 150 ports differ from flat timing by more,
+the worst by 5.0 ps (slot_hold), at TT 7 ports by up to 3.5 ps and at FF 14
+ports by up to 3.9 ps. Most of them are scan outputs, with slot_hold,
+ev_valid, ev_ready and one scan input. The miss is listed in
+``signoff/pending``. Where your budget at one of these ports is tight, time
+the parent flat with the netlist and parasitics, which give the flat figures.
+The pin capacitance of the models is that of the first buffer's input and its
+wire from the pin.
 
 If you time the parent flat, with the block's netlist and parasitics in place
 of the models, your own driver on the clock pins sets the slew into the
 block's tree, which can move hold slack inside the block by a few
-picoseconds. The block leaves 6.1 ps of hold slack at FF inside it (write
-data of the ingress buffer into eigenvector bank E2) and at least 9.5 ps
-between its registers, with BUFx4_ASAP7_75t_L on the clock pins
-(``make timing-reports``).
+picoseconds. The block leaves 8.1 ps of hold slack at FF inside it
+(``scan_in[9]`` into the report memory's landing register
+``u_packer.u_report.u_landing.skid[26]``) and at least 9.4 ps between its
+registers, with BUFx4_ASAP7_75t_L on the clock pins (``make timing-reports``,
+run 69).
 
 The parasitics of the views and of the reports are the flow's own
-extraction. The sign-off extracts again, with its own settings. In the
-release run it reads the worst setup slack at SS 6.3 ps better (25.1 ps
-against 18.8 ps) and the worst hold slack at FF 0.1 ps worse (6.0 ps against
-6.1 ps).
+extraction. The sign-off extracts again, with its own settings. In run 69 it
+reads the worst setup slack at SS 7.3 ps better (27.7 ps against 20.4 ps) and
+the worst hold slack at FF 2.9 ps worse (5.2 ps against 8.1 ps).
