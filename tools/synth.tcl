@@ -33,7 +33,12 @@ set_keep_hierarchy -in_place csic_reset_sync
 # stage is out of the estimate's reach, where a given period would make the whole
 # clock slower. The 30 ps margin covers the scan multiplexer and the skew between
 # regions that the estimate does not see.
-set_free_period -margin 30 -least 709
+# A trial for the fast grade gives its own least period.
+set least_period 709
+if {[info exists ::env(SYNTH_LEAST_PERIOD)] && $::env(SYNTH_LEAST_PERIOD) ne ""} {
+  set least_period $::env(SYNTH_LEAST_PERIOD)
+}
+set_free_period -margin 30 -least $least_period
 
 # Gate the clock of registers that share an enable
 # A clock gate in place of the hold multiplexer of each bit saves about 6% of the cell
