@@ -60,17 +60,19 @@ FUNC_SDC := $(FUNC_SDC_$(GRADE))
 SHIFT_SDC := constraints/shift.sdc
 SYNTH_EFFORT ?= medium
 
-export TOP GRADE LANES NUM_THREADS BUILD_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS \
+export TOP GRADE LANES NUM_THREADS BUILD_DIR SYNTH_LEAST_PERIOD PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS \
   TECH_LEF CELL_LEFS DONT_USE_CELLS RTL_INCLUDE RTL_FILES FUNC_SDC SHIFT_SDC SYNTH_EFFORT
 
 # Tool commands
 include tools/tools.mk
 
 # Stamp of a stage's inputs, rewritten only when their content or settings change
+# The new stamp's name holds the shell's process id, since the fast grade's make call
+# also checks the base grade's synthesis stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(foreach v,$(2),echo '$(v)=$($(v))';) sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ $(foreach v,$(2),echo '$(v)=$($(v))';) sha256sum $(1); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Fast grade's constraints and design description, derived from the base grade's
@@ -83,7 +85,7 @@ grade-files-check:
 # The fast grade takes a copy of the base grade's netlist and synthesis stages.
 ifeq ($(GRADE),csic)
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$(filter-out FORCE,$^),LANES SYNTH_EFFORT DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SYNTH)
+	$(call stamp,$(filter-out FORCE,$^),LANES SYNTH_EFFORT SYNTH_LEAST_PERIOD DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SYNTH)
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	$(SYNTH) 2>&1 | tee $(BUILD_DIR)/synth.log
 else

@@ -1,7 +1,7 @@
 # Own checks on the RTL and the layout
 
 .PHONY: own-checks reset-check scan-check stall-slack broadcast-check slvt-check util-check skew-check index-assertions \
-  access-record power-estimate
+  access-record power-estimate path-shares
 
 CHECK_DIR = $(BUILD_DIR)/checks
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -212,3 +212,16 @@ power-estimate: $(DESIGN_JSON)
 	$(PYTHON) scripts/power_table.py --def $(LAYOUT_DEF) $(LEF_ARGS) --power-dir $(POWER_DIR) \
 	  --stage $(POWER_STAGE) --table $(CHECK_DIR)/power_estimate.tsv; \
 	echo "power-estimate: done in $$((SECONDS - begin)) s"
+
+# Failing setup endpoints by unit and the worst paths' shares of logic, buffers and wire
+SHARES_STAGE ?= final
+SHARES_FROM ?=
+SHARES_PATHS ?= 10
+path-shares:
+	$(call need_files,$(BUILD_DIR)/$(SHARES_STAGE).def)
+	@mkdir -p $(BUILD_DIR)/reports
+	SHARES_TABLE=$(BUILD_DIR)/reports/$(SHARES_STAGE)$(if $(SHARES_FROM),.ports).shares.tsv \
+	  SHARES_FROM="$(SHARES_FROM)" SHARES_PATHS=$(SHARES_PATHS) \
+	  $(call layout_env,SS) LAYOUT_DEF=$(BUILD_DIR)/$(SHARES_STAGE).def LAYOUT_SPEF=$(BUILD_DIR)/$(SHARES_STAGE).spef \
+	  $(LAYOUT_TOOL) scripts/path_shares.tcl 2>&1 | tee $(BUILD_DIR)/reports/$(SHARES_STAGE)$(if $(SHARES_FROM),.ports).shares.log
+	@grep -q '^path-shares: wrote' $(BUILD_DIR)/reports/$(SHARES_STAGE)$(if $(SHARES_FROM),.ports).shares.log

@@ -83,18 +83,21 @@ for target in final route cts; do
 done
 
 # Model, bench, coverage and mutants beside the flow
+step grade-files make grade-files-check
 start model python3 -m pytest -q model
 start function signoff run signoff/csic.toml --only lock,design,bench,coverage,mutants -j "$SIDE_JOBS" \
   --out build/signoff/ci-function
+start function-fast signoff run signoff/csic_fast.toml --only design,bench -j 2 --out build/signoff/ci-function-fast
 step flow make "$flow_target"
 
-# Checks of the placed and routed design
+# Checks of the base grade's layout beside the fast grade's flow
 # Only steps that build nothing run beside others, since two make calls on one build
-# folder would rewrite the same stage stamps.
+# folder would rewrite the same stage stamps. The fast grade's flow only reads the base
+# grade's netlist.
 if [ "$flow_target" != place ]; then
   start layout make layout-signoff
 fi
-
+start flow-fast make GRADE=csic_fast "$flow_target"
 step floorplan make check-floorplan
 step index-assertions make index-assertions
 step access-record make access-record
@@ -104,6 +107,14 @@ for check in reset-check scan-check stall-slack broadcast-check slvt-check util-
   step "$check" make "$check"
 done
 collect
+
+# The fast grade's layout
+step floorplan-fast make GRADE=csic_fast check-floorplan
+step early-fast make GRADE=csic_fast early
+step equivalence-fast make GRADE=csic_fast equivalence
+for check in scan-check stall-slack broadcast-check slvt-check util-check skew-check; do
+  step "$check-fast" make GRADE=csic_fast "$check"
+done
 
 echo "ci: flow reached $flow_target"
 if [ "$failed" -gt 0 ]; then
