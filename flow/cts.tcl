@@ -247,6 +247,10 @@ report_stage tree
 # Repair setup, then hold, in both modes at both corners
 repair_limits
 repair_timing -setup -setup_margin $SETUP_MARGIN
+if {[llength $PORT_HOLD_PORTS]} {
+  port_hold_delays $PORT_HOLD_PORTS $PORT_HOLD_CELL [expr {$HOLD_MARGIN + $PORT_HOLD_EXTRA}] $PORT_HOLD_SETUP_ROOM \
+    $PORT_HOLD_PASSES
+}
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
 # Legalize the new cells and tie their supplies

@@ -57,44 +57,41 @@ proc total_miss {} {
   return $total
 }
 
-# Repair in rounds while a corner of either mode misses and the last round gained
-set miss [total_miss]
-for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
-  puts [format "ECO: round %d starts %.1f ps short" $round [expr {1e12 * $miss}]]
+# Start a round of changes on the routed layout
+proc start_changes {} {
   set before [cell_states]
-
-  # Repair on the extracted wires
   remove_fillers
   global_route -start_incremental
-  repair_limits
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-  detailed_placement
+  return $before
+}
 
-  # Unroute every net whose cells changed, moved or went
+# Legalize the changes, route every net whose cells changed, moved or went, and time it
+proc finish_changes {before name} {
+  global block build reports FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  detailed_placement
   set after [cell_states]
   set touched {}
-  dict for {name state} $after {
-    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
+  dict for {inst state} $after {
+    if {![dict exists $before $inst] || [lrange [dict get $before $inst] 0 1] ne [lrange $state 0 1]} {
       foreach net [lindex $state 2] {
         dict set touched $net 1
       }
     }
   }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} {
+  dict for {inst state} $before {
+    if {![dict exists $after $inst]} {
       foreach net [lindex $state 2] {
         dict set touched $net 1
       }
     }
   }
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: round $round reroutes [dict size $touched] nets"
+  puts "ECO: $name reroutes [dict size $touched] nets"
   global_route -end_incremental
 
   # Fill again and route the changes
@@ -105,7 +102,108 @@ for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
   write_def $build/eco.def
   write_db $build/eco.odb
   extract_and_time eco
-  report_stage eco.round$round
+  report_stage eco.$name
+}
+
+# Narrow the core clock's skew at the slow corner
+# The tree builder balances the registers behind the synthesized clock gates coarsely, and
+# routing spreads them further. Each driver of a sink later than the mean by more than
+# SKEW_ECO_LATE is made one size stronger, and each macro clock gate whose macro is earlier
+# than the mean by more than SKEW_ECO_EARLY one size weaker, while the spread of the
+# register and macro clock pins exceeds SKEW_ECO_LIMIT. Times are in ps.
+proc skew_sinks {} {
+  set sinks [all_registers -clock clk_core -clock_pins]
+  foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "direction==input"] {
+    foreach clock [get_property $pin clocks] {
+      if {[get_property $clock name] eq "clk_core" && [lsearch -exact $sinks $pin] < 0} {
+        lappend sinks $pin
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin $sinks {
+    dict set arrivals $pin [expr {1e12 * [sta::time_ui_sta [get_property $pin arrival_max_rise]]}]
+  }
+  return $arrivals
+}
+
+proc resize_step {inst sizes step} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+    return 0
+  }
+  set index [lsearch -exact $sizes $size]
+  set next [expr {$index + $step}]
+  if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster [lindex $sizes $next]_$flavour]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $new
+  return 1
+}
+
+proc skew_resize {limit late early} {
+  set arrivals [skew_sinks]
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  puts [format "ECO: clk_core spread %.1f ps over %d clock pins at the slow corner, mean %.1f ps" \
+    $spread [llength $times] $mean]
+  if {$spread <= $limit} {
+    return 0
+  }
+  set stronger {}
+  set weaker {}
+  dict for {pin arrival} $arrivals {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    if {$arrival > $mean + $late} {
+      dict set stronger [get_full_name $driver] 1
+    } elseif {$arrival < $mean - $early && [get_property [get_cells -of_objects $pin] is_memory]} {
+      dict set weaker [get_full_name $driver] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set gates {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set buffers {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  set changed 0
+  foreach name [dict keys $stronger] {
+    set inst [$block findInst $name]
+    incr changed [expr {[resize_step $inst $gates 1] || [resize_step $inst $buffers 1]}]
+  }
+  foreach name [dict keys $weaker] {
+    incr changed [resize_step [$block findInst $name] $gates -1]
+  }
+  puts "ECO: [dict size $stronger] late clock drivers and [dict size $weaker] early macro gates, $changed resized"
+  return $changed
+}
+
+if {$SKEW_ECO_LIMIT ne ""} {
+  for {set pass 1} {$pass <= $SKEW_ECO_PASSES} {incr pass} {
+    set before [start_changes]
+    if {![skew_resize $SKEW_ECO_LIMIT $SKEW_ECO_LATE $SKEW_ECO_EARLY]} {
+      global_route -end_incremental
+      filler_placement $FILL_CELLS
+      connect_supplies
+      break
+    }
+    finish_changes $before skew$pass
+  }
+}
+
+# Repair in rounds while a corner of either mode misses and the last round gained
+set miss [total_miss]
+for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {
+  puts [format "ECO: round %d starts %.1f ps short" $round [expr {1e12 * $miss}]]
+  set before [start_changes]
+
+  # Repair on the extracted wires
+  repair_limits
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  finish_changes $before round$round
   set last_miss $miss
   set miss [total_miss]
   if {$miss > 0.95 * $last_miss} {

@@ -59,6 +59,11 @@ set MACRO_GATE_PASSES 4
 # Repair after the tree
 set SETUP_MARGIN 10
 set HOLD_MARGIN 10
+set PORT_HOLD_PORTS {}
+set PORT_HOLD_CELL BUFx2_ASAP7_75t_R
+set PORT_HOLD_EXTRA 5
+set PORT_HOLD_SETUP_ROOM 100
+set PORT_HOLD_PASSES 4
 
 # Routing
 # M6 runs over the projection banks at the notch corner, where M2 and M4 are blocked,
@@ -75,3 +80,17 @@ foreach flavour {L R SL} {
 set ECO_ROUNDS 2
 set ECO_SETUP_MARGIN 0
 set ECO_HOLD_MARGIN 5
+set SKEW_ECO_LIMIT {}
+set SKEW_ECO_LATE 25
+set SKEW_ECO_EARLY 22
+set SKEW_ECO_PASSES 2
+
+# Fast grade
+# The ingress ports give their data bits' hold delay on the bits' own branches, where the
+# base grade leaves it to the hold repair at the skid buffer's D pins.
+# Its tree spread to 71 ps at SS once routed, against the 60 ps limit, so the routed
+# layout's late clock drivers are sized up until the spread is within 54 ps.
+if {$::env(GRADE) eq "csic_fast"} {
+  set PORT_HOLD_PORTS {ev_valid ev_data[*] ev_last slot_hold}
+  set SKEW_ECO_LIMIT 54
+}
