@@ -53,24 +53,32 @@ timing-reports:
 	@for summary in $(TIMING_REPORTS)/*.summary.txt; do echo "== $$summary"; cat $$summary; done
 
 # Views tried as an integrator would, against the flat timing and the routed DEF
-# Port times of the Liberty models may differ from flat timing by the interpolation of their
-# tables. The netlist, parasitics and constraints must give the flat figures within rounding.
+# The Liberty models are compared with a flat session under the constraints that they were
+# written from, and both sessions give the pins the slews of tests/cases/view_pins.sdc in
+# place of drivers. A driver's delay into a pin is the parent's. The parent's timer sees a
+# model pin as one capacitance, where flat timing sees the block's wire behind it, and timers
+# differ in whether an input's first path point includes its driver. Port times of the
+# models may then differ from flat timing by the interpolation of their tables. The netlist,
+# parasitics and constraints must give the flat figures within rounding.
 VIEW_DIR ?= $(BUILD_DIR)/views
+VIEW_FLAT = $(REPORT_DIR)/view_flat
 PORT_TOLERANCE ?= 3.0
 FLAT_TOLERANCE ?= 0.5
+CORE_PERIOD := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
 try-views:
-	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF) $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) \
+	$(call need_files,$(REPORT_DEF) $(REPORT_SPEF) $(addprefix $(VIEW_DIR)/,$(VIEW_FILES) func.nodrive.sdc) \
 	  $(foreach mode,func shift,$(foreach corner,SS FF,$(TIMING_REPORTS)/$(mode).$(corner).summary.txt)))
-	@mkdir -p $(REPORT_DIR)
-	TIMING_REPORTS=$(TIMING_REPORTS) CHECK_MODE=func $(call report_env,TT) $(LAYOUT_TOOL) scripts/timing_reports.tcl \
-	  2>&1 | tee $(TIMING_REPORTS)/func.TT.log
+	@mkdir -p $(REPORT_DIR) $(VIEW_FLAT)
+	cat $(VIEW_DIR)/func.nodrive.sdc tests/cases/view_pins.sdc > $(VIEW_FLAT)/func.sdc
 	failed=""; \
 	$(PYTHON) scripts/compare_views.py --def $(REPORT_DEF) --gds $(VIEW_DIR)/$(TOP).gds --abstract $(VIEW_DIR)/$(TOP).lef \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEF_ARGS) 2>&1 | tee $(REPORT_DIR)/views.layout.log || failed="layout"; \
 	for corner in slow typical fast; do \
 	  flat=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_TOLERANCE=$(PORT_TOLERANCE) \
-	    FLAT_PORTS=$(TIMING_REPORTS)/func.$$flat.ports.tsv VIEW_TABLE=$(REPORT_DIR)/views.$$corner.tsv \
+	  TIMING_REPORTS=$(VIEW_FLAT) CHECK_MODE=func FUNC_SDC=$(VIEW_FLAT)/func.sdc $(call report_env,$$flat) $(LAYOUT_TOOL) \
+	    scripts/timing_reports.tcl > $(VIEW_FLAT)/func.$$flat.log 2>&1 || failed="$$failed flat-$$corner"; \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_TOLERANCE=$(PORT_TOLERANCE) CORE_PERIOD=$(CORE_PERIOD) \
+	    FLAT_PORTS=$(VIEW_FLAT)/func.$$flat.ports.tsv VIEW_TABLE=$(REPORT_DIR)/views.$$corner.tsv \
 	    $(OPENROAD) scripts/try_views.tcl 2>&1 | tee $(REPORT_DIR)/views.$$corner.log || failed="$$failed $$corner"; \
 	done; \
 	for mode in func shift; do \

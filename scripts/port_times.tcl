@@ -3,8 +3,9 @@
 # Give the latest (max) or earliest (min) time at a port on the paths of its budget clock,
 # from that clock's edge at the block's clock port. An input gives the arrival that its worst
 # path allows, an output its own arrival. Both are read the same way in a flat session and
-# in a parent with the block's model, so the two can be compared. Paths from the reset ports
-# are bounded, not clocked, and stay out.
+# in a parent with the block's model, so the two can be compared, as long as no driving cell
+# stands on an input: some timers count its delay into the port's point and others don't.
+# Paths from the reset ports are bounded, not clocked, and stay out.
 proc port_time {port direction delay clock} {
   if {$direction eq "input"} {
     set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $delay]
