@@ -1,4 +1,4 @@
-Run 71: the Liberty views against flat timing
+Run 75: the Liberty views against flat timing
 =============================================
 
 Run 69 left ``make try-views`` failing on the Liberty views of release 2.0: 13
@@ -113,7 +113,7 @@ of the slow view were raised by 4 ps:
 .. table:: Worst port difference by corner, model against flat timing
 
    ===============  ==============================  ==============================
-   corner           before (run 69)                 after (run 71)
+   corner           before (run 69)                 after (run 75)
    ===============  ==============================  ==============================
    SS               -5.0 ps, 13 ports over 3.0 ps   -1.0 ps, none (scan_out[0])
    TT               3.5 ps, 7 ports (ev_valid)      2.4 ps, none (ev_valid)
