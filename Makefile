@@ -19,6 +19,7 @@ $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
 BUILD_DIR ?= build/$(GRADE)
 DESIGN_JSON := $(DESIGN_JSON_$(GRADE))
+DOC_SUFFIX := $(if $(filter csic_fast,$(GRADE)),_fast)
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -91,9 +92,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 else
 $(BUILD_DIR)/synth.v: FORCE
 	$(MAKE) GRADE=csic BUILD_DIR=$(SYNTH_DIR) synth
-	@mkdir -p $(@D) $(@D)/synth.stages
+	@mkdir -p $(@D)
 	@cmp -s $(SYNTH_DIR)/synth.v $@ || cp $(SYNTH_DIR)/synth.v $@
-	@rsync -a --checksum --delete $(SYNTH_DIR)/synth.stages/ $(@D)/synth.stages/
+	@rm -rf $(@D)/synth.stages && cp -a $(SYNTH_DIR)/synth.stages $(@D)/synth.stages
 endif
 synth: $(BUILD_DIR)/synth.v
 
@@ -183,11 +184,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
 	  --allow-empty 'fake.*' --out $@ 2>&1 | tee $(BUILD_DIR)/gds.log
 gds: $(BUILD_DIR)/final.gds
 
-# Picture of the layout for the README
-doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
+# Picture of the layout for the README, one for each grade
+PICTURE := doc/layout$(DOC_SUFFIX).png
+$(PICTURE): $(BUILD_DIR)/final.def scripts/layout_picture.py scripts/layout_reader.py
 	$(PYTHON) scripts/layout_picture.py --def $< --regions-def $(BUILD_DIR)/scan.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --png $@
-picture: doc/layout.png
+picture: $(PICTURE)
 
 # Floorplan and scan targets on the placed design
 PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -81,44 +81,52 @@ proc remove_port_buffers {} {
   }
 }
 
-# Give the short port paths their hold delay on their own branches
-# The hold repair buffers a path near its endpoint or on the port's trunk. In the ingress
-# skid buffer an ev_data bit and the enable from ev_valid meet in the same mux, and
-# ev_valid's short paths branch off its long ones, so the delay that a short path needs
-# lands on the long paths as well. Here each port path that misses hold by the margin is
-# buffered ahead of its first pin with setup slack to spare, nearest the port, so that
-# only paths with that much slack pass the buffer. Slacks are in ps.
+# Give the short port paths their hold delay ahead of the capture muxes
+# The hold repair buffers an endpoint at its D pin. In the ingress skid buffer an ev_data
+# bit and the enable from ev_valid meet in the same mux, so the delay that the data bit
+# needs for hold lands on the enable's long path as well. Here each load of a port's first
+# buffer that still misses hold, and has setup slack to spare, is moved behind a buffer on
+# its own branch, until it meets hold with the margin. Slacks are in ps.
 proc port_hold_delays {ports cell hold_margin setup_room passes} {
+  set block [ord::get_db_block]
   set escape {[ \\[ ] \\] * \\* ? \\?}
   set inserted 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set branches [dict create]
-    set paths [find_timing_paths -from [get_ports $ports] -path_delay min -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $hold_margin]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
-          continue
-        }
-        if {[get_property $pin slack_max] > $setup_room} {
-          dict set branches [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] 1
-          break
-        }
+  foreach port [get_ports $ports] {
+    set port_net [[$block findBTerm [get_full_name $port]] getNet]
+    set first [lindex [$port_net getITerms] 0]
+    set output ""
+    foreach iterm [[$first getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
       }
     }
-    puts "Ports: pass $pass, [llength $paths] port paths under the hold margin, [dict size $branches] branches to buffer"
-    if {![dict size $branches]} {
-      break
+    if {$output eq ""} {
+      continue
     }
-    dict for {net pins} $branches {
-      set loads [get_pins [lmap pin [dict keys $pins] {string map $escape $pin}]]
+    set net [$output getNet]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [string map $escape [$iterm getName]]]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold < $hold_margin && $setup > $setup_room} {
+          lappend loads $pin
+        }
+      }
+      if {![llength $loads]} {
+        break
+      }
       set name port_hold_${inserted}
-      insert_buffer -net [get_nets [string map $escape $net]] -load_pins $loads -buffer_cell $cell \
+      insert_buffer -net [get_nets [string map $escape [$net getName]]] -load_pins $loads -buffer_cell $cell \
         -buffer_name $name -net_name ${name}_net
       incr inserted
+      estimate_parasitics -placement
+      set net [$block findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]]
     }
-    estimate_parasitics -placement
   }
   puts "Ports: $inserted hold buffers on the branches of [llength [get_ports $ports]] ports"
 }
