@@ -239,3 +239,53 @@ power goal was then set at 100 mW.
           term from one region's cause register and drive               term (CR2-1)                                         gates; ``stalls`` on the gated RTL
           enables in the other region
    =====  ==================================================  ========  ===================================================  =======================================
+
+Review of the fast speed grade
+------------------------------
+
+Change request 3 adds ``csic_fast``, a second layout of the same sources with
+the core clock at 666 ps, as a drop-in replacement for the base part. The
+review of its plan found six items, and the release 2.0 review left three
+minor ones for release 3.0.
+
+.. table:: Findings of the review of Change request 3
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   CR3-1  the L leaves about 290 µm² of cells before the      serious   both grades lay out one netlist; levers that cost    ``util-check`` on both grades (62.7% at
+          62% (+/- 1.5%) band is left, and stage splits in              no area first; synthesis at 666 ps tried once; no    the start of placement); run 71, the
+          shared RTL would cost the base part about 1 mW                RTL change was needed, so the base layout is         fast grade placed from release 2.0's
+          against its cells' goal, 0.72 mW from the limit               release 2.0's (final.def 7e9123ba…)                  netlist before any change; run 74; the
+                                                                                                                             base part's power goals in the release
+                                                                                                                             sign-off
+   CR3-2  ev_ready from a bare register accepts beats         serious   the port logic stays as released, with the reset     the bench's ``reset_core`` runs on the
+          during a core reset                                           gate after the port flop                             RTL and, in the sign-off's gatesim,
+                                                                                                                             on both grades' netlists; the RTL of
+                                                                                                                             the ingress and egress unchanged
+                                                                                                                             against release 2.0
+   CR3-3  a pin register on slot_hold adds a stall cycle      serious   slot_hold and its regional copies stay as released   the bench's ``stalls`` runs; ``make
+                                                                                                                             stall-slack`` on the fast grade's
+                                                                                                                             routed layout
+   CR3-4  pin registers on ev_valid and ev_last change the    serious   the ready reaction stays one cycle; the port paths   the bench's handshake and reset runs;
+          handshake, so a third beat lands in the two-entry             gain their slack from where their hold delay         the fast grade's port slack table
+          skid buffer                                                   stands (runs 72, 73 and 76)                          (integration notes)
+   CR3-5  the ev_* paths carry about 220 ps of hold buffers   minor     the cause is in ``runs/031-fast-grade-measure.rst``  runs 71 and 73 to 76
+          where the budgets need far less                               (OCV on the reference and capture clocks, the
+                                                                        skid buffer's leaf after the mean, the margins,
+                                                                        2.3 times the delay at SS, and the buffers at the
+                                                                        D pins and trunks); the fast grade puts the delay
+                                                                        on the short paths' own branches
+   CR3-6  the cells' goal of 35.8 mW is looser than the base  minor     the reason stands in the specification (Release      the goal in ``signoff/csic_fast.toml``
+          part's goal scaled to 666 ps                                  3.0 speed grades): 32.03 mW scaled by 709/666, plus
+                                                                        5% for upsized and SLVT cells
+   R6-1   ``make try-views`` misses its 3.0 ps tolerance on   minor     the views are compared with a flat session under     ``runs/030-try-views.rst`` (run 75);
+          13 ports of release 2.0's slow view                           the constraints that they were written from, with    ``make try-views`` on both grades
+                                                                        the pins given the same slews and no drivers; the
+                                                                        view writer's hold table of ``ev_valid`` stays a
+                                                                        tool fault
+   R6-2   the ev_data pins are not in bit order along the     minor     the order stays, and ``make pin-order`` writes       ``doc/pin_order.rst`` in the
+          west edge                                                     every bus's order from a LEF view                    integration notes
+   R6-3   the integration notes quote release 1.2's layout    minor     they describe the current release of each grade,     ``doc/integration.rst``,
+                                                                        and earlier releases stand in the release notes      ``doc/release_notes.rst``
+   =====  ==================================================  ========  ===================================================  =======================================

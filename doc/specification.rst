@@ -1194,3 +1194,61 @@ order: the floorplan places every signal pin from a table of release 1.3's
 layout (``flow/pin_table.tcl``, written by ``scripts/pin_table.py``), because the
 pin placer orders the west and south pins by the netlist and had moved 76 of
 the 158 pins once the gates were added.
+
+Release 3.0 speed grades
+------------------------
+
+Release 3.0 adds a faster speed grade, ``csic_fast``, as a second layout of
+the same sources. It is a drop-in replacement for the base part ``csic``: the
+outline, ports, pin positions, pin order, pin layers, function, port logic and
+port budgets are the base part's, so a parent can take either layout. Only the
+core clock's period and the layout differ.
+
+.. table:: Speed grades
+
+   ===========================  ======================  ======================
+   item                         ``csic``                ``csic_fast``
+   ===========================  ======================  ======================
+   clk_core in func             709 ps (1.41 GHz)       666 ps (1.50 GHz)
+   core scan ports in func      30% of 709 ps           30% of 666 ps
+   clk_fab, scan shift          1,428 ps, 10 ns         the same
+   full-access charge a macro   3.0 mW                  3.2 mW
+   power at TT, workload run    at most 100 mW          at most 100 mW
+   cells' part of the power     at most 32.75 mW        at most 35.8 mW
+   constraints                  ``constraints/func.sdc``  ``constraints/func_fast.sdc``
+   sign-off configuration       ``signoff/csic.toml``   ``signoff/csic_fast.toml``
+   build folder                 ``build/csic``          ``build/csic_fast``
+   ===========================  ======================  ======================
+
+Every other target holds for both grades: setup and hold at SS, TT and FF
+with 5% on-chip variation, 21 ps setup and 8 ps hold uncertainty, the port
+budgets in picoseconds (300 ps for ``ev_*`` and ``slot_hold``, 500 ps for
+``rpt_*``), core skew at most 60 ps with the macro clock pins, SLVT at most
+35% of the cells, a starting utilization of 62% (+/- 1.5%) in the same L,
+routing on M1 to M7, IR drop at most 2% a rail, the full report in at most
+32,000 cycles, the broadcast within five cycles and the stall one cycle after
+its cause.
+
+An access takes the same energy at either period and comes more often at
+666 ps, so the fast grade charges each macro 3 mW scaled by 709/666, that is
+3.2 mW. Its cells' goal is the base part's 32.03 mW scaled the same way
+(34.10 mW) plus 5% for the upsized and SLVT cells that the shorter period
+needs, which gives 35.8 mW.
+
+Both grades lay out the base part's synthesized netlist, aimed at 709 ps, so
+that they start placement at the same utilization. The fast grade's
+constraints are derived from the base part's by ``make grade-files``
+(``scripts/grade_files.py``), which changes the core period and the core scan
+budgets and nothing else, and the same script writes its design description
+``design_fast.json``. The grade selects one block of flow settings at the end
+of ``flow/settings.tcl``. The base part leaves that block's levers off, so its
+layout stays release 2.0's.
+
+The fast grade's block turns on two levers:
+
+- The short paths from the ingress ports take their hold delay on their own
+  branches, ahead of the skid buffer's muxes, before the tree stage's hold
+  repair. The repair would buffer them at the skid buffer's D pins and on
+  ``ev_valid``'s trunk, where the enable and ready paths pay it too.
+- The routed layout's late clock drivers are sized up, and early macro gates
+  sized down, while the core clock's spread at SS exceeds 54 ps.
