@@ -94,7 +94,8 @@ $(BUILD_DIR)/synth.v: FORCE
 	$(MAKE) GRADE=csic BUILD_DIR=$(SYNTH_DIR) synth
 	@mkdir -p $(@D)
 	@cmp -s $(SYNTH_DIR)/synth.v $@ || cp $(SYNTH_DIR)/synth.v $@
-	@rm -rf $(@D)/synth.stages && cp -a $(SYNTH_DIR)/synth.stages $(@D)/synth.stages
+	@diff -rq $(SYNTH_DIR)/synth.stages $(@D)/synth.stages >/dev/null 2>&1 || \
+	  { rm -rf $(@D)/synth.stages && cp -a $(SYNTH_DIR)/synth.stages $(@D)/synth.stages; }
 endif
 synth: $(BUILD_DIR)/synth.v
 
