@@ -17,7 +17,11 @@ DESIGN_JSON_csic_fast := design_fast.json
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
-BUILD_DIR ?= build/$(GRADE)
+# A build folder given on the command line is kept; one inherited from the environment
+# is not, since a make call of one grade exports its folder to the commands it runs.
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := build/$(GRADE)
+endif
 DESIGN_JSON := $(DESIGN_JSON_$(GRADE))
 DOC_SUFFIX := $(if $(filter csic_fast,$(GRADE)),_fast)
 
