@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds a faster speed grade, ``csic_fast``, with clk_core at 666 ps
+(1.50 GHz), as a second layout of the same sources. It is a drop-in
+replacement for the base part: its outline, ports, pin positions, pin order,
+pin layers, function and port logic are release 2.0's. The base part ``csic``
+is unchanged. Its RTL, netlist and layout are release 2.0's, and ``make``
+rebuilds its final.def with release 2.0's SHA-256 (``7e9123ba…``).
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The fast grade has its own locked limits (``signoff/csic_fast.limits.toml``),
+  sign-off configuration (``signoff/csic_fast.toml``), constraints
+  (``constraints/func_fast.sdc``) and design description (``design_fast.json``).
+  The last two are derived from the base part's by ``make grade-files``, and
+  CI checks that they follow them. ``GRADE=csic_fast`` selects the grade for
+  every make target, with ``build/csic_fast`` as its build folder, and
+  ``make signoff`` signs off both grades.
+* Both grades lay out the base part's synthesized netlist. Synthesis aimed at
+  666 ps was tried once and not taken (``runs/033-synthesis-at-666.rst``).
+* The fast grade's block of flow settings gives the ingress ports' short
+  paths their hold delay on their own branches, and sizes the routed layout's
+  late clock drivers up while the clock's spread at SS exceeds 54 ps
+  (``runs/031-fast-grade-measure.rst``, ``runs/032-fast-grade-ports-and-skew.rst``).
+* ``make try-views`` compares the Liberty views with a flat session under the
+  constraints that they were written from, with the same pin slews and no
+  drivers (R6-1, ``runs/030-try-views.rst``).
+* ``make pin-order`` writes every port's order along its edge
+  (``doc/pin_order.rst``, R6-2). The integration notes describe the current
+  release of each grade, and the earlier releases' figures moved here (R6-3).
+* ``make path-shares`` reports failing setup endpoints by unit and the worst
+  paths' shares of logic, buffers, hold buffers and wire.
+* ``make handoff`` builds one grade's views, timing reports, stall and
+  broadcast reports and picture, and tries the views; the fast grade's pins
+  are compared with the base part's LEF.
+* The runs table has a grade column.
+
+
 Release 2.0
 -----------
 

@@ -42,6 +42,19 @@ eigenvector beat until its last word is accepted. The bench was seen to fail on
 a corrupted expected word in each of three runs, and on a port-level stand-in
 with five planted faults.
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 changes no RTL, bench, model or vectors. The fast grade runs the
+same twelve runs at its own period: the sign-off reads ``design_fast.json``,
+whose clk_core period is 0.666 ns, so the bench, the gate simulation of both
+netlists and the power check's workload run at 666 ps. Coverage and mutants
+are the base part's, since both grades have the same RTL and bench, and they
+run in the base part's configuration only. The fast grade's configuration
+plants the nine faults of its layout checks and of its equivalence (faults
+9 of 9 on run 77's layout), and the RTL faults stay in the base part's.
+``make path-shares`` is a report, not a check, and has no planted fault.
+
 Release 2.0
 ~~~~~~~~~~~
 

@@ -43,8 +43,29 @@ against 1,323 and 1,884 for the base part. SLVT cells rose from 19.0% to 23.9%
 of 99,724 cells, within the 35% limit. The L starts placement at 62.7%, as the
 netlist is the base part's, and ends at 65.6%.
 
-The ten worst paths of the routed layout (``make path-shares``, SS, extracted)
-are below. Seven of them start at a port, and each of those carries 28 to
+At placement, with ideal clocks and wires estimated from the placement, the
+ten worst paths (``make path-shares SHARES_STAGE=place``) lay in selection,
+the transform's power unit and the groups' constant products, and none
+carried a hold buffer, since hold is first repaired after the tree:
+
+.. code-block:: text
+
+   slack  start                                end                                    logic  buffer  hold  wire
+    -7.1  u_select.pipe[7][21]                 u_select.u_amplitude.below_count[3]    496.3    66.2   0.0  12.3
+    -5.3  u_select.pipe[7][21]                 u_select.u_amplitude.below_count[2]    479.3    82.3   0.0  12.1
+     6.1  u_select.pipe[7][21]                 u_select.u_amplitude.below_count[1]    457.7    95.9   0.0  12.4
+     7.9  u_transform.u_power.operand_i[13]    u_transform.u_power.cross_i[20]        451.6    83.8   0.0   4.8
+     8.0  u_transform.u_power.operand_i[13]    u_transform.u_power.cross_i[22]        464.6    83.8   0.0   4.6
+     9.9  u_arm_west.g_group[1].element[17]    product_q[2][11]                       462.0    43.0   0.0   3.1
+    10.9  u_arm_south.g_group[1].element[27]   product_q[2][10]                       486.1    50.5   0.0   4.3
+    11.0  u_transform.u_power.operand_i[13]    u_transform.u_power.cross_i[17]        490.5    46.9   0.0   3.7
+    11.2  u_arm_south.g_group[1].element[27]   product_q[2][13]                       494.8    50.5   0.0   4.5
+    11.7  u_arm_south.g_group[1].element[27]   product_q[2][11]                       483.6    50.5   0.0   4.4
+
+The flow's own report after the tree stage's repair had the same single
+failing register, ``u_select.u_amplitude.below_count``, at -2.2 ps. The ten
+worst paths of the routed layout (``make path-shares``, SS, extracted) are
+below. Seven of them start at a port, and each of those carries 28 to
 128 ps of hold buffers.
 
 .. code-block:: text
@@ -129,7 +150,7 @@ wrong place. Run 72 takes two fixes, both in the fast grade's block of
 - The ingress ports' data bits take their hold delay on their own branches,
   ahead of the skid buffer's muxes, before the tree stage's hold repair
   (``port_hold_delays`` in ``flow/modes.tcl``). Only loads with more than
-  100 ps of setup slack are moved.
+  100 ps of setup slack are moved (run 72; runs 73 and 76 tried a variant).
 - The routed layout's late clock drivers (synthesized clock gates and leaf
   buffers of sinks more than 25 ps after the mean) are sized up, and the
   macro gates more than 22 ps before the mean sized down, while the spread at
