@@ -16,7 +16,7 @@ Ports
    ==============  =====  =====  ==========  ============================================================
    port            dir    bits   clock       function
    ==============  =====  =====  ==========  ============================================================
-   clk_core        in     1                  core clock, 1.41 GHz
+   clk_core        in     1                  core clock, 1.41 GHz (csic) or 1.50 GHz (csic_fast)
    clk_fab         in     1                  fabric clock, 700 MHz, asynchronous to clk_core
    rst_core_n      in     1      async       core reset, active low
    rst_fab_n       in     1      async       fabric reset, active low
