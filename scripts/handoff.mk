@@ -1,14 +1,23 @@
 # Hand-off reports and trials of the views
 
-.PHONY: stall-report broadcast-report timing-reports try-views lef-pins pin-order
+.PHONY: handoff stall-report broadcast-report timing-reports try-views lef-pins pin-order
+
+# Every hand-off view, report and picture of one grade
+# The fast grade's pins are compared with the base grade's LEF, which is release 2.0's
+# while the base layout is unchanged.
+handoff: views timing-reports
+	status=0; \
+	$(MAKE) -k try-views stall-report broadcast-report picture || status=1; \
+	if [ "$(GRADE)" != csic ]; then $(MAKE) lef-pins REFERENCE_LEF=build/csic/views/$(TOP).lef || status=1; fi; \
+	exit $$status
 
 # Routed layout and its extraction
 REPORT_DEF ?= $(BUILD_DIR)/final.def
 REPORT_SPEF ?= $(BUILD_DIR)/final.spef
 REPORT_DIR = $(BUILD_DIR)/reports/handoff
 TIMING_REPORTS = $(BUILD_DIR)/reports/timing
-STALL_REPORT ?= doc/stall_report.rst
-BROADCAST_REPORT ?= doc/broadcast_report.rst
+STALL_REPORT ?= doc/stall_report$(DOC_SUFFIX).rst
+BROADCAST_REPORT ?= doc/broadcast_report$(DOC_SUFFIX).rst
 report_env = LAYOUT_DEF=$(REPORT_DEF) LAYOUT_SPEF=$(REPORT_SPEF) CHECK_CORNER=$(1)
 
 # Stall-driven enables, setup at SS and hold at FF
