@@ -8,28 +8,32 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-This page describes release 2.0 of the base part, ``csic``, with clk_core at
-709 ps. Its figures come from the layout of commit ``bef5f87``, which ``make
-signoff`` built in a fresh clone (run 69, ``runs/029-release-signoff.rst``):
-the sign-off's report of that run, and the flow's timing reports, own checks
-and views from the same build, and each measured figure names its run. Earlier
-releases, and
-what each of them changed for integration, are given in the release notes.
+This page describes release 3.0, which holds two speed grades of the same
+sources: the base part ``csic`` with clk_core at 709 ps, and the fast grade
+``csic_fast`` at 666 ps. The fast grade has the base part's outline, ports,
+pin positions, pin order, pin layers, function and port budgets in
+picoseconds, so that it can take the base part's place in your floorplan and
+routing without a change. Only the core clock's period, the core scan
+budgets (30% of the period) and the timing inside the block differ.
 
-Release 3.0 adds the fast grade ``csic_fast``, with clk_core at 666 ps. It is a
-second layout of the same sources with the same outline, ports, pin positions
-and pin layers, so that it can take the base part's place in your floorplan.
-The tables on this page hold for the base part, and the fast grade's figures
-are given in a section of their own.
+The base part's layout is release 2.0's, unchanged (final.def SHA-256
+``7e9123ba…``), so the tables on this page, which were measured on release
+2.0's layout (run 69, ``runs/029-release-signoff.rst``), hold for it. The
+release 3.0 sign-off of both grades (runs 78 and 79,
+``runs/034-release-signoff.rst``) read the same figures for the base part.
+The fast grade's figures are given in the section Fast grade below. Earlier
+releases, and what each of them changed for integration, are given in the
+release notes.
 
-The base part is signed off. In run 69 the sign-off gave SIGNOFF PASS with 29
-checks passing, and every own check and the equivalence proof passed. The
-sign-off reads +27.7 ps of setup slack at SS and +5.2 ps of hold slack at FF,
-and every port meets its budget. The static IR drop is 0.72% on VDD and 0.68%
-on VSS, within the limit of 2%, and the L starts placement at 62.7%
-utilization against the specification's 62%. One hand-off check fails: the
-port times of the Liberty views miss the tolerance of ``make try-views`` (see
-Views).
+Both grades are signed off. In the release run the sign-off gave SIGNOFF
+PASS for each, and every own check and both equivalence proofs passed. The
+base part reads +27.7 ps of setup slack at SS and +5.2 ps of hold slack at FF,
+and the fast grade reads +11.0 ps and +8.9 ps. Every port of both grades meets its budget.
+The static IR drop is 0.72% on VDD and 0.68% on VSS for the base part and
+0.66% and 0.73% for the fast grade, within the limit of 2%, and the L starts
+placement at 62.7% utilization in both, against the specification's 62%. One
+hand-off check fails on the fast grade only: one port time of its slow
+Liberty view misses the tolerance of ``make try-views`` (see Views).
 
 Outline
 -------
@@ -368,15 +372,27 @@ The arcs carry no on-chip variation, so apply the specification's 5% derates
 late output times came out 5% shorter than in flat timing and the early ones
 5% longer.
 
-In release 2.0 the Liberty views miss the 3.0 ps tolerance of ``make
-try-views`` (run 69). At SS 13 of 150 ports differ from flat timing by more,
-the worst by 5.0 ps (slot_hold), at TT 7 ports by up to 3.5 ps and at FF 14
-ports by up to 3.9 ps. Most of them are scan outputs, with slot_hold,
-ev_valid, ev_ready and one scan input. The miss is listed in
-``signoff/pending``. Where your budget at one of these ports is tight, time
-the parent flat with the netlist and parasitics, which give the flat figures.
-The pin capacitance of the models is that of the first buffer's input and its
-wire from the pin.
+``make try-views`` compares the models with a flat session of the block under
+the constraints that the models were written from, with every input given a
+20 ps slew and the clock pins 45 ps in place of drivers in both sessions
+(``tests/cases/view_pins.sdc``), because a driver's delay into a pin belongs to
+the parent, and timers differ in whether an input's first path point holds its
+driver. The base part's models give every port within 1.0, 2.4 and 2.5 ps of
+flat timing at SS, TT and FF (run 78). The fast grade's typical and fast
+models are within 2.9 and 0.4 ps, and its slow model gives ev_valid's
+earliest time 5.0 ps from flat timing against the check's 3.0 ps (run 79).
+The view writer's hold table of ev_valid lies 4.2 to 4.8 ps above the
+writer's own session's timing there, which is listed as a fault of the view
+writer in ``signoff/pending``. Where your hold budget at ev_valid is tight,
+time the parent flat with the netlist and parasitics, which give the flat
+figures.
+
+A model's pin capacitance holds the first buffer's input and its wire from the
+pin. For clk_core that wire is about 88 µm long to the root buffer and carries
+10.4 fF, which the model gives as one capacitance, so a parent that drives the
+pin with BUFx4_ASAP7_75t_L reads the clock about 3.4 ps later at SS from the
+models than flat timing does, since no Liberty view carries that wire's
+resistance.
 
 If you time the parent flat, with the block's netlist and parasitics in place
 of the models, your own driver on the clock pins sets the slew into the
@@ -391,3 +407,69 @@ The parasitics of the views and of the reports are the flow's own
 extraction. The sign-off extracts again, with its own settings. In run 69 it
 reads the worst setup slack at SS 7.3 ps better (27.7 ps against 20.4 ps) and
 the worst hold slack at FF 2.9 ps worse (5.2 ps against 8.1 ps).
+
+Fast grade
+----------
+
+``csic_fast`` takes the base part's place without a change to your floorplan,
+supplies, pin routing or scan set-up. Its LEF view's size and all 158 pins
+with their 575 shapes equal the base part's (``make lef-pins``), whose LEF is
+release 2.0's byte for byte, so the Outline, Pins, Supplies and Scan sections
+above hold for it, and so do the chains (17 chains, 18,107 flops, ``make
+scan-check``). The port budgets are the same in picoseconds, except the core
+scan ports, which keep 30% of the period, 199.8 ps. Its views have the base
+part's file names in ``build/csic_fast/views``, so ``csic_fast.lib`` there is
+the fast grade's FF model. The figures below come from its release layout
+(final.def SHA-256 ``57581d78…``, run 79) and the hand-off targets of the same
+build.
+
+.. table:: Fast grade against the base part (runs 78 and 79)
+
+   ====================================  ==========================  ==========================
+   figure                                ``csic``                    ``csic_fast``
+   ====================================  ==========================  ==========================
+   clk_core in func                      709 ps                      666 ps
+   mean clk_core arrival, SS and FF      281.5, 163.4 ps             289.6, 168.5 ps
+   core skew SS, TT, FF                  46.1, 35.4, 32.8 ps         53.2, 39.3, 34.0 ps
+   setup WNS func SS, TT, FF             +27.7, +135.2, +193.9 ps    +11.0, +111.6, +161.8 ps
+   hold WNS SS, TT, FF                   +8.4, +10.4, +5.2 ps        +11.5, +12.8, +8.9 ps
+   static IR drop VDD, VSS               0.72%, 0.68%                0.66%, 0.73%
+   power at TT, workload run             89.27 mW                    95.78 mW
+   cells' part of the power              32.03 mW                    34.89 mW
+   SLVT share                            19.0% of 97,549             24.5% of 99,865
+   stall enables, worst setup SS         +29.5 ps                    +26.3 ps
+   stall enables, worst hold FF          +23.5 ps                    +28.3 ps
+   broadcast                             t+4 at all 29 lanes         t+4 at all 29 lanes
+   full report                           31,808 cycles               31,810 cycles
+   ====================================  ==========================  ==========================
+
+Balance your clock tree to the fast grade's own insertion delay, which is
+8.1 ps longer at SS than the base part's, because the port budgets count from
+that mean arrival. The Liberty views carry it.
+
+.. table:: Worst port slack by interface of the fast grade, functional mode (``make timing-reports``, run 79)
+
+   ===========================  ==============  =============  =============
+   ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
+   ===========================  ==============  =============  =============
+   ev_valid, ev_data, ev_last   9.5             70.8           33.3
+   slot_hold                    46.5            85.5           37.9
+   ev_ready                     66.2            88.7           35.7
+   rpt_ready                    501.2           37.1           15.5
+   rpt_* outputs                520.9           104.4          46.9
+   scan_in[15:0]                153.1           44.0           15.3
+   scan_out[15:0]               99.6            84.0           38.3
+   scan_in[16]                  770.3           91.0           41.1
+   scan_out[16]                 680.8           226.9          106.2
+   ===========================  ==============  =============  =============
+
+The ingress ports' short paths take their hold delay on their own branches in
+this layout, so the eigenvector inputs have more hold slack than the base
+part's and the least setup slack of the block, 9.5 ps from ``ev_valid``. In
+the shift mode every port has over 3.4 ns of setup slack at SS, and the least
+hold slack is 12.3 ps at FF. The block leaves 9.3 ps of hold slack at FF
+between its registers in the functional mode.
+
+The stall and broadcast pages of the fast grade are
+``doc/stall_report_fast.rst`` and ``doc/broadcast_report_fast.rst``. Make the
+fast grade's views, reports and picture with ``make GRADE=csic_fast handoff``.

@@ -40,6 +40,35 @@ Changes since release 2.0
   are compared with the base part's LEF.
 * The runs table has a grade column.
 
+Sign-off
+~~~~~~~~
+
+``make signoff`` in a fresh clone of ``b7daef9`` gave SIGNOFF PASS for both
+grades, 29 checks each (runs 78 and 79, ``runs/034-release-signoff.rst``), and
+every own check and both equivalence proofs passed. The base part's figures
+are release 2.0's. The fast grade reads +11.0 ps of setup slack at SS and
++8.9 ps of hold slack at FF at 666 ps, 95.78 mW at TT with a cells' part of
+34.89 mW, 0.66% and 0.73% of IR drop, 53.2 ps of core skew at SS and 24.5%
+SLVT cells, and its LEF pins equal release 2.0's. CI passed 28 steps in
+1,051 s (run 80).
+
+Open in release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+* ``make try-views`` fails on the fast grade's slow Liberty view at ev_valid
+  (5.0 ps against 3.0 ps), because the view writer's hold table of that pin
+  lies above its own session's timing. It is listed in ``signoff/pending``.
+* At 666 ps a fourth mutant of 30 survives (``'req & ~stall'`` stuck at 1 in
+  the beam power memory's enable), which the locked bench catches at 709 ps.
+* The fast grade's ingress paths from ev_valid still carry 30 to 110 ps of
+  hold buffers, placed by the repair on logic that the enable's long path
+  shares.
+* Everything listed open for release 2.0 stays open: typical-only SRAM views,
+  the DRC deck's window sampling, regions held at global placement only, the
+  transform gate's reset term, the operand holds and the tree builder's
+  variance.
+
+
 
 Release 2.0
 -----------

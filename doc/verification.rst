@@ -48,9 +48,17 @@ Release 3.0
 Release 3.0 changes no RTL, bench, model or vectors. The fast grade runs the
 same twelve runs at its own period: the sign-off reads ``design_fast.json``,
 whose clk_core period is 0.666 ns, so the bench, the gate simulation of both
-netlists and the power check's workload run at 666 ps. Coverage and mutants
-are the base part's, since both grades have the same RTL and bench, and they
-run in the base part's configuration only. The fast grade's configuration
+netlists, coverage, mutants and the power check's workload run at 666 ps. In
+the release run (run 79) coverage came out as the base part's, 99.41% of lines
+and 94.84% of branches, and the bench caught 26 of 30 mutants and 17 of 20 in
+control logic. The fourth survivor of the 30 is ``'req & ~stall'`` stuck at 1
+in the enable of the beam power memory (``rtl/common/csic_sram_256x32.sv``),
+which the bench catches at 709 ps. At 666 ps the fabric clock keeps its
+1,428 ps, so the two clocks meet in other phases of the runs (the full report
+takes 31,810 cycles against 31,808). Why this mutant escapes at 666 ps was not
+traced. The bench is locked, so no run was added, and the survivor is listed
+as open.
+The fast grade's configuration
 plants the nine faults of its layout checks and of its equivalence (faults
 9 of 9 on run 77's layout), and the RTL faults stay in the base part's.
 ``make path-shares`` is a report, not a check, and has no planted fault.
