@@ -1206,19 +1206,19 @@ core clock's period and the layout differ.
 
 .. table:: Speed grades
 
-   ===========================  ======================  ======================
-   item                         ``csic``                ``csic_fast``
-   ===========================  ======================  ======================
-   clk_core in func             709 ps (1.41 GHz)       666 ps (1.50 GHz)
-   core scan ports in func      30% of 709 ps           30% of 666 ps
-   clk_fab, scan shift          1,428 ps, 10 ns         the same
-   full-access charge a macro   3.0 mW                  3.2 mW
-   power at TT, workload run    at most 100 mW          at most 100 mW
-   cells' part of the power     at most 32.75 mW        at most 35.8 mW
-   constraints                  ``constraints/func.sdc``  ``constraints/func_fast.sdc``
-   sign-off configuration       ``signoff/csic.toml``   ``signoff/csic_fast.toml``
-   build folder                 ``build/csic``          ``build/csic_fast``
-   ===========================  ======================  ======================
+   ===========================  ==========================  ==============================
+   item                         ``csic``                    ``csic_fast``
+   ===========================  ==========================  ==============================
+   clk_core in func             709 ps (1.41 GHz)           666 ps (1.50 GHz)
+   core scan ports in func      30% of 709 ps               30% of 666 ps
+   clk_fab, scan shift          1,428 ps, 10 ns             the same
+   full-access charge a macro   3.0 mW                      3.2 mW
+   power at TT, workload run    at most 100 mW              at most 100 mW
+   cells' part of the power     at most 32.75 mW            at most 35.8 mW
+   constraints                  ``constraints/func.sdc``    ``constraints/func_fast.sdc``
+   sign-off configuration       ``signoff/csic.toml``       ``signoff/csic_fast.toml``
+   build folder                 ``build/csic``              ``build/csic_fast``
+   ===========================  ==========================  ==============================
 
 Every other target holds for both grades: setup and hold at SS, TT and FF
 with 5% on-chip variation, 21 ps setup and 8 ps hold uncertainty, the port

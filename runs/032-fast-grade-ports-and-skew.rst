@@ -56,22 +56,21 @@ run 72.
 
 .. table:: Fast grade after routing, SS unless noted
 
-   ============================  ==========  ==========  ==========  ==========
-   figure                        run 71      run 72      run 73      run 76
-   ============================  ==========  ==========  ==========  ==========
-   port hold lever               none        first loads path walk   path walk
-   setup room of a branch                    100 ps      100 ps      160 ps
-   branch buffers, repair's      0, 2,146    222, 1,864  234, 1,861  172, 1,922
-   own timing, worst setup       +6.1 ps     +9.5 ps     +5.7 ps     +2.3 ps
-   flow, setup SS / hold FF      +9.9 / +9.3 +8.5 / +9.3 +6.6 / +9.4 +2.4 / +9.3
-   worst path                    ev_valid    ev_valid    ev_data[62] ev_valid
-                                 to head[36] to head[11] to ready_q  to tail[64]
-   its hold buffers              84.1 ps     64.8 ps     80.6 ps     61.6 ps
-   clock spread SS, TT, FF       71.4, 56.2, 53.2, 39.3, 52.7, 41.0, not read
-                                 47.1        34.0        35.3
-   stall enables, worst setup    +15.8 ps    +26.3 ps    +14.2 ps    not read
-   SLVT share                    23.9%       24.5%       23.0%       not read
-   ============================  ==========  ==========  ==========  ==========
+   ============================  ====================  ====================  ====================  ====================
+   figure                        run 71                run 72                run 73                run 76
+   ============================  ====================  ====================  ====================  ====================
+   port hold lever               none                  first loads           path walk             path walk
+   setup room of a branch                              100 ps                100 ps                160 ps
+   branch buffers, repair's      0, 2,146              222, 1,864            234, 1,861            172, 1,922
+   own timing, worst setup       +6.1 ps               +9.5 ps               +5.7 ps               +2.3 ps
+   flow, setup SS, hold FF       +9.9, +9.3 ps         +8.5, +9.3 ps         +6.6, +9.4 ps         +2.4, +9.3 ps
+   worst path                    ev_valid, head[36]    ev_valid, head[11]    ev_data[62], ready_q  ev_valid, tail[64]
+   its hold buffers              84.1 ps               64.8 ps               80.6 ps               61.6 ps
+   clock spread SS               71.4 ps               53.2 ps               52.7 ps               not read
+   clock spread TT, FF           56.2, 47.1 ps         39.3, 34.0 ps         41.0, 35.3 ps         not read
+   stall enables, worst setup    +15.8 ps              +26.3 ps              +14.2 ps              not read
+   SLVT share                    23.9%                 24.5%                 23.0%                 not read
+   ============================  ====================  ====================  ====================  ====================
 
 Every run kept the starting utilization at 62.7% and the broadcast at t+4. The
 sign-off's slack, clocks, electrical, power and IR items were run on run 73's
