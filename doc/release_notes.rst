@@ -60,6 +60,8 @@ Open in release 3.0
   lies above its own session's timing. It is listed in ``signoff/pending``.
 * At 666 ps a fourth mutant of 30 survives (``'req & ~stall'`` stuck at 1 in
   the beam power memory's enable), which the locked bench catches at 709 ps.
+  The request assertion added to ``make index-assertions`` after the release
+  commit catches it in the simulator.
 * The fast grade's ingress paths from ev_valid still carry 30 to 110 ps of
   hold buffers, placed by the repair on logic that the enable's long path
   shares.

@@ -56,8 +56,14 @@ in the enable of the beam power memory (``rtl/common/csic_sram_256x32.sv``),
 which the bench catches at 709 ps. At 666 ps the fabric clock keeps its
 1,428 ps, so the two clocks meet in other phases of the runs (the full report
 takes 31,810 cycles against 31,808). Why this mutant escapes at 666 ps was not
-traced. The bench is locked, so no run was added, and the survivor is listed
-as open.
+traced. The bench is locked, so no run was added. ``make index-assertions``
+now also binds ``scripts/request_assertions.sv`` into the four SRAM wrappers,
+whose ``enable_on_request`` assertion fails as soon as a macro is enabled
+without a request or in a stalled cycle. With the mutant planted by hand, it
+failed in all twelve runs (up to 57,803 times in one) while the bench passed,
+and with only the stall term removed in five. The sign-off's mutants read the
+bench's verdict alone, so there the mutant stays a survivor, as the
+write-enable class does.
 The fast grade's configuration
 plants the nine faults of its layout checks and of its equivalence (faults
 9 of 9 on run 77's layout), and the RTL faults stay in the base part's.

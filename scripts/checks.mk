@@ -41,7 +41,8 @@ BENCH_TOP = $(call design_entry,design["bench"]["top"])
 BENCH_SOURCES = $(call design_entry," ".join(design["files"] + design["bench"]["files"]))
 BENCH_PERIOD = $(call design_entry,design["clocks"][0]["period_ns"])
 INDEX_DIR = $(CHECK_DIR)/index_assertions
-index-assertions: $(DESIGN_JSON)
+REQUEST_ASSERTIONS = scripts/request_assertions.sv
+index-assertions: $(DESIGN_JSON) $(REQUEST_ASSERTIONS)
 	@mkdir -p $(INDEX_DIR)
 	$(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' > $(INDEX_DIR)/runs.txt
 	@total=$$(grep -c . $(INDEX_DIR)/runs.txt || true); \
@@ -54,8 +55,8 @@ index-assertions: $(DESIGN_JSON)
 	  log=$(INDEX_DIR)/$$name.log; \
 	  start=$$SECONDS; \
 	  status=0; \
-	  $(call simulate,$(BENCH_TOP),$(BENCH_SOURCES) $$plusargs +period_ns=$(BENCH_PERIOD)) < /dev/null > $$log 2>&1 \
-	    || status=$$?; \
+	  $(call simulate,$(BENCH_TOP),$(BENCH_SOURCES) $(REQUEST_ASSERTIONS) $$plusargs +period_ns=$(BENCH_PERIOD)) \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
 	  fired=$$(grep -c -F '$(SIM_ASSERTION_FAILED)' $$log || true); \
 	  last=$$(tail -n 1 $$log); \
 	  verdict=pass; \
