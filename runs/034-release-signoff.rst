@@ -112,7 +112,10 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` in a fresh clone of ``b7daef9`` with an empty HOME passed 28 steps
-in 1,051 s (run 80), both grades' flows included. A first CI run at
+in 1,051 s (run 80), both grades' flows included, and in a fresh clone of
+``f99b79e``, which adds the request assertions to ``make index-assertions``,
+in 810 s (run 81). Both runs built the two layouts with the release's
+final.def SHA-256s. A first CI run at
 ``0258119`` was stopped: a make call for the fast grade inside ``make ci``
 took the base grade's build folder from the environment, so its fast-grade
 steps ran on the base layout. ``b7daef9`` keeps the folder only when it is

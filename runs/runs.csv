@@ -79,3 +79,4 @@ run,grade,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,rep
 78,csic,034-release-signoff,b7daef9,signoff,27.7,0.0,5.2,0,0,15556,97549,31808,"make signoff in a fresh clone, base part: SIGNOFF PASS, 29 checks, 14 of 14 faults; final.def 7e9123ba... (release 2.0's); 89.27 mW, cells' part 32.03 mW; own checks and equivalence (47 s) pass; try-views passes within 2.5 ps"
 79,csic_fast,034-release-signoff,b7daef9,signoff,11.0,0.0,8.9,0,0,15788,99865,31810,"make signoff in the same clone, fast grade at 666 ps: SIGNOFF PASS, 29 checks, 9 of 9 faults; final.def 57581d78...; 95.78 mW, cells' part 34.89 mW; IR 0.66/0.73%; skew 53.2 ps at SS; SLVT 24.5%; own checks and equivalence (44 s) pass; lef-pins equal to release 2.0; try-views misses 5.0 ps at SS on ev_valid (view writer)"
 80,both,034-release-signoff,b7daef9,ci,,,,,,,,,"local CI in a fresh clone with an empty HOME: 28 steps passed in 1,051 s, both grades' flows through routing"
+81,both,034-release-signoff,f99b79e,ci,,,,,,,,,local CI in a fresh clone with an empty HOME after the request assertions: 28 steps passed in 810 s; both final.def SHA-256s equal the release's
