@@ -65,8 +65,10 @@ set_input_delay {*}$fab_edge -min 0 -add_delay $test_inputs
 # Each reset port clears its own reset synchronizer, whose release is resynchronized, so
 # the port is bounded instead of timed and hold is not checked. With test_mode = 0 the
 # synchronizers' test-mode bypass blocks the port, so the bound ends at their clear pins.
+# The bound leaves the clear arc, the bypass gate and the reset copy's setup within one
+# core period of the fast grade, so the copy takes the reset at the first or second edge.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay 400 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock domain crossings

@@ -25,7 +25,7 @@ set fab_edge [at_mean_arrival clk_fab]
 set port_delay [expr {0.3 * 10000}]
 
 # Core clock ports
-# The resets reach the logic straight through the bypass and are timed as data here.
+# The resets reach the reset copies through the bypass and are timed as data here.
 set core_inputs [get_ports {ev_valid ev_data[*] ev_last slot_hold rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_outputs [get_ports {ev_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_edge -max $port_delay $core_inputs

@@ -12,7 +12,7 @@ module csic_request_check (
   // A read the consumer did not ask for lands words that nothing uses, so the
   // testbench alone does not see an enable that ignores the request or the stall.
   always @(posedge clk)
-    enable_on_request: assert (rst || !enable || (req && !stall));
+    enable_on_request: assert ($isunknown(rst) || rst || !enable || (req && !stall));
 
 endmodule
 

@@ -87,7 +87,7 @@ module csic_beam_arm
 
     // Check that the closed tree gate hides no step of the group's pipeline
     always @(posedge clk)
-      group_quiet: assert (tree_enable || (!rst && u_group.ctl0 == '0 && u_group.ctl1 == '0 && u_group.ctl2 == '0 && u_group.ctl3 == '0));
+      group_quiet: assert ($isunknown(rst) || tree_enable || (!rst && u_group.ctl0 == '0 && u_group.ctl1 == '0 && u_group.ctl2 == '0 && u_group.ctl3 == '0));
   end
 
   for (genvar s = 0; s < SQUARERS; s++) begin : g_squarer
@@ -108,13 +108,13 @@ module csic_beam_arm
 
     // Check that the closed tree gate hides no squarer step or flush
     always @(posedge clk)
-      squarer_quiet: assert (tree_enable || (!rst && !(u_squarer.busy || u_squarer.operand_valid || u_squarer.operand_out
+      squarer_quiet: assert ($isunknown(rst) || tree_enable || (!rst && !(u_squarer.busy || u_squarer.operand_valid || u_squarer.operand_out
         || u_squarer.square_valid || u_squarer.pair_valid || u_squarer.term_valid || u_squarer.shadow_valid)));
   end
 
   // Check that the closed tree gate hides no broadcast word or return
   always @(posedge clk)
-    arm_quiet: assert (tree_enable || (!rst && ctl_in == '0 && ctl == '0 && !result_valid && out_valid == '0));
+    arm_quiet: assert ($isunknown(rst) || tree_enable || (!rst && ctl_in == '0 && ctl == '0 && !result_valid && out_valid == '0));
 
   // Merge the squarers' returns, of which at most one is valid
   always_comb begin

@@ -387,7 +387,7 @@ module csic_beam_control
   );
 
   always @(posedge clk)
-    ctl_quiet: assert (rst || stall || ctl_busy || (ctl_issue == ctl_next && ctl_read == ctl_issue && ctl_land == ctl_read));
+    ctl_quiet: assert ($isunknown(rst) || rst || stall || ctl_busy || (ctl_issue == ctl_next && ctl_read == ctl_issue && ctl_land == ctl_read));
 
   // Issue registers and the bank read
   always_ff @(posedge clk_ctl) begin
@@ -435,7 +435,7 @@ module csic_beam_control
 
   always @(posedge clk)
     for (int i = 0; i < RETURN_LAG; i++)
-      write_quiet: assert (rst || stall || write_busy || (write_next == '0 && write_issue == '0 && write_pipe[i] == '0));
+      write_quiet: assert ($isunknown(rst) || rst || stall || write_busy || (write_next == '0 && write_issue == '0 && write_pipe[i] == '0));
 
   always_ff @(posedge clk_write) begin
     if (rst) begin

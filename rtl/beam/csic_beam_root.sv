@@ -26,7 +26,7 @@ module csic_beam_root
   );
 
   always @(posedge clk)
-    ctl_quiet: assert (rst || stall || ctl_busy || ctl == ctl_land);
+    ctl_quiet: assert ($isunknown(rst) || rst || stall || ctl_busy || ctl == ctl_land);
 
   always_ff @(posedge clk_ctl) begin
     if (rst)

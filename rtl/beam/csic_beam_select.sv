@@ -109,7 +109,7 @@ module csic_beam_select
 
   // Check that the closed tree gate hides no step, read or leaf write
   always @(posedge clk)
-    select_quiet: assert (tree_enable || (!rst && !start && state == IDLE && !done && !rd_req && fill_valid == '0
+    select_quiet: assert ($isunknown(rst) || tree_enable || (!rst && !start && state == IDLE && !done && !rd_req && fill_valid == '0
       && fill_index[0] == index && fill_index[1] == fill_index[0]));
 
   // Read one group's powers, then take its L strongest in turn

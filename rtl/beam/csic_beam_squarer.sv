@@ -107,7 +107,7 @@ module csic_beam_squarer
   // Check the lane of every projection taken
   // The serve count and a decoded read both stay below this squarer's lanes.
   always @(posedge clk)
-    hold_index: assert (rst || stall || !take || pick < LANES);
+    hold_index: assert ($isunknown(rst) || rst || stall || !take || pick < LANES);
 
   // Fetch the operand
   always_ff @(posedge clk) begin
@@ -208,7 +208,7 @@ module csic_beam_squarer
 
   // Check the lane of every sum fetched with its term
   always @(posedge clk)
-    power_index: assert (rst || stall || !pair_valid || pair_lane < LANES);
+    power_index: assert ($isunknown(rst) || rst || stall || !pair_valid || pair_lane < LANES);
 
   // Accumulate the lane's sum, fetched with its term. The sum needs no
   // saturation because it stays below 2^31. A projection is under 741,600 in
@@ -250,7 +250,7 @@ module csic_beam_squarer
 
   // Check the lane of every shadow read, on the whole index before its low bits are taken
   always @(posedge clk)
-    shadow_index: assert (rst || stall || !(read_mine && ctl_arm.read_shadow) || read_index < LANES);
+    shadow_index: assert ($isunknown(rst) || rst || stall || !(read_mine && ctl_arm.read_shadow) || read_index < LANES);
 
   // Return a shadow to the hub
   assign shadow_take = read_mine && ctl_arm.read_shadow;

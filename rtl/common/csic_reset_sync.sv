@@ -9,6 +9,7 @@ module csic_reset_sync (
 
   logic [2:0] stages;
   logic       test_mode_n;
+  logic       bypass_n;
 
   // Assert at once, release on the third edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -32,7 +33,15 @@ module csic_reset_sync (
     .A2 (rst_in_n),
     .B1 (test_mode_n),
     .B2 (stages[2]),
-    .Y  (rst_out_n)
+    .Y  (bypass_n)
   );
+
+  // Register the reset for the logic
+  // The ports and the registers behind them all take this copy, so that a port closes at
+  // the edge before its registers take the reset, and every path from the copy is timed.
+  // Only the clear pins above see the reset port asynchronously.
+  always_ff @(posedge clk) begin
+    rst_out_n <= bypass_n;
+  end
 
 endmodule

@@ -25,7 +25,7 @@ module csic_sram_256x32 (
   // A word landed after a write is replaced before anything uses it, so the
   // testbench alone would not see a read enable that also fires on writes.
   always @(posedge clk)
-    write_not_read: assert (!(read && we));
+    write_not_read: assert ($isunknown(rst) || !(read && we));
 
   // Clock the macro only in cycles that access it
   csic_clock_gate u_gate (

@@ -34,7 +34,7 @@ module csic_sram_landing #(
   // The gated macro holds its last word where the model would give X, so the testbench
   // alone no longer shows a late capture.
   always @(posedge clk)
-    read_data_taken: assert (rst || !(park || take) || $past(read));
+    read_data_taken: assert ($isunknown(rst) || rst || !(park || take) || $past(read));
 
   // Park a word that lands during a stall
   always_ff @(posedge clk) begin

@@ -38,6 +38,7 @@ module csic_egress
   logic       open;
   logic       empty;
   logic       open_report;
+  logic       stale;
   logic [5:0] rd_bin;
   logic [5:0] rd_bin_next;
   logic [5:0] wr_sync;
@@ -107,7 +108,7 @@ module csic_egress
   // Check that no FIFO word is taken without a read in the cycle before
   // The gated read clock holds the last word where the model would give X.
   always @(posedge clk)
-    fifo_data_taken: assert (rst || !arriving || $past(fifo_ren));
+    fifo_data_taken: assert ($isunknown(rst) || rst || !arriving || $past(fifo_ren));
 
   always_comb begin
     abort_word = '0;
@@ -167,11 +168,23 @@ module csic_egress
     end
   end
 
+  // Mark a word held on the port across a core reset
+  // Such a word belongs to the abandoned report, so its acceptance must not confirm the
+  // report that the core packs after the flush.
+  always_ff @(posedge clk) begin
+    if (rst)
+      stale <= 1'b0;
+    else if (out_free)
+      stale <= core_req_sync;
+    else if (core_req_sync)
+      stale <= 1'b1;
+  end
+
   // Confirm the last word of a report until the core answers
   always_ff @(posedge clk) begin
     if (rst || core_req_sync)
       confirm <= 1'b0;
-    else if (accept && out_word.last && out_word.bits != 6'd0)
+    else if (accept && out_word.last && out_word.bits != 6'd0 && !stale)
       confirm <= 1'b1;
     else if (confirm_ack_sync)
       confirm <= 1'b0;

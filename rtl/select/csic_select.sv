@@ -263,7 +263,7 @@ module csic_select (
   // Check the basis index of the walk while candidates are issued
   // Mv is at most 10, so a column stays below 10 and the entry inside the 40 stored.
   always @(posedge gclk)
-    walk_basis_index: assert (rst || stall || issue_state == ISSUE_IDLE || walk_col < 4'd10);
+    walk_basis_index: assert ($isunknown(rst) || rst || stall || issue_state == ISSUE_IDLE || walk_col < 4'd10);
 
   always_comb begin
     walk_item = '0;
@@ -534,7 +534,7 @@ module csic_select (
   // The emit scan takes it in ISSUE_EMIT, and bus_flag whenever pipe[7] is valid.
   // Reset cycles are left out because the state is unknown until the first reset edge.
   always @(posedge gclk)
-    flag_index: assert (rst || stall || (issue_state != ISSUE_EMIT && !pipe[7].valid) || read_global < FLAGS);
+    flag_index: assert ($isunknown(rst) || rst || stall || (issue_state != ISSUE_EMIT && !pipe[7].valid) || read_global < FLAGS);
 
   always_ff @(posedge gclk) begin
     if (rst)
@@ -698,7 +698,7 @@ module csic_select (
 
   // Check that the window ends inside the padded flags while a bitmap field is sent
   always @(posedge gclk)
-    bitmap_window_index: assert (rst || stall || field_state != FIELD_BITMAP || !selected
+    bitmap_window_index: assert ($isunknown(rst) || rst || stall || field_state != FIELD_BITMAP || !selected
                                  || {bitmap_byte, 3'd0} + 16 <= FLAGS + 16);
 
   always_comb begin
@@ -749,11 +749,11 @@ module csic_select (
 
   // Check the basis index while a basis field is sent
   always @(posedge gclk)
-    field_basis_index: assert (rst || stall || field_state != FIELD_BASIS || field_item < 4'd10);
+    field_basis_index: assert ($isunknown(rst) || rst || stall || field_state != FIELD_BASIS || field_item < 4'd10);
 
   // Check the beam index while a beam field is sent
   always @(posedge gclk)
-    beam_field_index: assert (rst || stall || field_state != FIELD_BEAM || 4 * field_item + 4 <= 24);
+    beam_field_index: assert ($isunknown(rst) || rst || stall || field_state != FIELD_BEAM || 4 * field_item + 4 <= 24);
 
   // Step through the fields, each waiting for the step that makes it
   always_ff @(posedge gclk) begin

@@ -117,7 +117,7 @@ module csic_transform (
 
   // Check that the closed tree gate hides no issue, read or coefficient count
   always @(posedge clk)
-    layer_quiet: assert (tree_enable || (!rst && !xform_start && !busy && !u_seq.running && !odd_read && odd_addr == issue_addr && read_valid == '0
+    layer_quiet: assert ($isunknown(rst) || tree_enable || (!rst && !xform_start && !busy && !u_seq.running && !odd_read && odd_addr == issue_addr && read_valid == '0
       && read_first == '0 && read_last == '0 && !even_valid && !odd_valid && !xform_done));
 
   // Read odd rows one cycle later and follow both reads to the MACs
