@@ -156,4 +156,70 @@ close $bounded
 report_checks -to $sync_inputs -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
   -digits 1 >> $prefix.bounds.rpt
 
+# Report the reset copies' paths to the two port gates
+# ev_ready and rpt_valid are gated by their domain's reset copy, a register, so these are
+# ordinary output paths within the port budgets.
+set reset_copies {rst_core_n u_core_reset/rst_out_n$_DFF_P_ clk_core ev_ready rst_fab_n u_fab_reset/rst_out_n$_DFF_P_ clk_fab rpt_valid}
+if {$mode eq "func"} {
+  set copies [open $prefix.reset.rpt w]
+  puts $copies [format "%-12s %-34s %-10s %10s %10s" port "reset copy" gate setup hold]
+  foreach {port copy clock gate} $reset_copies {
+    set figures {}
+    foreach delay {max min} {
+      set path [find_timing_paths -from [get_cells $copy] -to [get_ports $gate] -path_delay $delay]
+      if {![llength $path]} {
+        error "timing-reports: no timed path from $copy to $gate"
+      }
+      lappend figures [format %.1f [get_property $path slack]]
+    }
+    puts $copies [format "%-12s %-34s %-10s %10s %10s" $port $copy $gate {*}$figures]
+  }
+  close $copies
+  foreach {port copy clock gate} $reset_copies {
+    foreach delay {max min} {
+      report_checks -from [get_cells $copy] -to [get_ports $gate] -path_delay $delay -format full_clock_expanded \
+        -digits 1 >> $prefix.reset.rpt
+    }
+  }
+}
+
+# Trace each reset port through its synchronizer's clear arcs into the reset copy
+# The timer stops a path at a clear pin unless these arcs are enabled, which is done last,
+# since it adds paths to the session. The copy takes the reset at the first or second edge
+# after the port falls only if the whole path and the copy's setup fit in one period.
+# The bound on the reset ports then covers the whole path, so the copy's setup is the
+# difference between the bound and the required time.
+if {$mode eq "func"} {
+  set sdc [open $::env(FUNC_SDC)]
+  if {![regexp {set_max_delay (\S+) -ignore_clock_latency -from \$reset_ports} [read $sdc] -> reset_bound]} {
+    error "timing-reports: no reset bound found in $::env(FUNC_SDC)"
+  }
+  close $sdc
+  set ::sta_preset_clear_arcs_enabled 1
+  set copies [open $prefix.reset.rpt a]
+  puts $copies ""
+  puts $copies [format "%-12s %-34s %12s %10s %10s" port "reset copy" "arrival" allowed margin]
+  set late 0
+  foreach {port copy clock gate} $reset_copies {
+    set path [find_timing_paths -from [get_ports $port] -to [get_pins $copy/D] -path_delay max -unconstrained]
+    if {![llength $path]} {
+      error "timing-reports: no path from $port through the clear arcs to $copy"
+    }
+    set arrival [get_property $path arrival]
+    set setup [expr {$reset_bound - [get_property $path required]}]
+    set allowed [expr {[get_property [get_clocks $clock] period] - $setup}]
+    set margin [expr {$allowed - $arrival}]
+    puts $copies [format "%-12s %-34s %12.1f %10.1f %10.1f" $port $copy $arrival $allowed $margin]
+    if {$margin < 0} {
+      incr late
+    }
+  }
+  close $copies
+  report_checks -from [get_ports {rst_core_n rst_fab_n}] -to [get_pins [lmap {port copy clock gate} $reset_copies {set pin $copy/D}]] \
+    -path_delay max -unconstrained -group_path_count 2 -endpoint_path_count 1 -format full -digits 1 >> $prefix.reset.rpt
+  if {$late} {
+    error "timing-reports: $late reset ports reach their reset copy later than one period less setup"
+  }
+}
+
 puts "timing-reports: $mode $corner done"
