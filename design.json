@@ -90,7 +90,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_core +seed=2",
       "+test=reset_fab +seed=1",
-      "+test=unknown"
+      "+test=held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,7 @@ Testbench
 
 ``tb/csic_tb.sv`` drives the eigenvector stream from the vectors in
 ``tests/cases`` and compares every report word bit for bit with the words that
-the model wrote. It runs in twelve runs, about 4 s together in the simulator.
+the model wrote. It runs in twelve runs, about 6 s together in the simulator.
 
 .. table:: Bench runs
 
@@ -25,7 +25,8 @@ the model wrote. It runs in twelve runs, about 4 s together in the simulator.
                                      every phase, a full report backed up to almost-full
    ``+test=l6``                      L = 6 at rank 2, and pc 8
    ``+test=excluded``                every excluded configuration, discarded eigenvector packets,
-                                     length errors and recovery
+                                     length errors and recovery, then a packet of unknown type and a
+                                     long twiddle packet (``unknown``)
    ``+test=weak_layer``              one weak layer that keeps its strongest coefficient
    ``+test=ties``                    4 ports, where every group metric is equal, then 32 ports with
                                      four beams of one group at exactly equal power, one of them on
@@ -33,14 +34,25 @@ the model wrote. It runs in twelve runs, about 4 s together in the simulator.
    ``+test=geometries +hold=dense``  geometries 1 to 3 under short slot_hold pulses
    ``+test=reset_core +seed=1`` , 2  a core reset in every phase, during slot_hold and in egress
    ``+test=reset_fab +seed=1``       a fabric reset in egress, under backpressure and after a last word
-   ``+test=unknown``                 a packet of unknown type and a long twiddle packet
+   ``+test=held``                    a status-1 error word (``held_error``), then a report's last
+                                     word (``held_last``), held on the port across a core reset with
+                                     the next report sent behind it, then a fabric reset before that
+                                     report's first word and one as the following report's last word
+                                     is taken
    ================================  ===============================================================
 
-Assertions in every run check that no handshake completes in reset, that held
+Assertions in every run check that no handshake completes from the third clock
+edge after a reset falls or at the first four edges after it rises, that
+ev_ready and rpt_valid change only at rising edges of their clocks, that held
 report words stay stable, and that ev_ready stays low from a report's last
-eigenvector beat until its last word is accepted. The bench was seen to fail on
-a corrupted expected word in each of three runs, and on a port-level stand-in
-with five planted faults.
+eigenvector beat until its last word is accepted. A beat or word taken at the
+first two edges of a reset counts as taken before it. The bench was seen to
+fail on a corrupted expected word in each of three runs, and on a port-level
+stand-in with five planted faults. On an RTL copy whose port gates take the
+unregistered synchronizer output, the ev_ready check fails in both reset_core
+runs and the rpt_valid check in the reset_fab and held runs. The held run
+also fails on a copy in which a word held across a core reset confirms the
+next report.
 
 Release 3.0
 ~~~~~~~~~~~

@@ -63,6 +63,8 @@ module reset_check_tb;
   bit  core_released = 1'b0;
   bit  fab_released = 1'b0;
   bit  report_seen = 1'b0;
+  bit  core_copy_set = 1'b0;
+  bit  fab_copy_set = 1'b0;
 
   // Run the clocks out of phase
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
@@ -79,14 +81,18 @@ module reset_check_tb;
   endtask
 
   // Check ev_ready on both core edges
+  // The reset copy takes the reset at the first rising edge after it is asserted, so the
+  // port is known to be low from just after that edge.
   always @(clk_core) begin
     if (core_released) begin
       core_checks++;
       if ($isunknown(ev_ready))
         fail($sformatf("ev_ready is %b after the core reset", ev_ready));
-    end else if (asserted && ev_ready !== 1'b0) begin
+    end else if (core_copy_set && ev_ready !== 1'b0) begin
       fail($sformatf("ev_ready is %b during the core reset", ev_ready));
     end
+    if (asserted && clk_core)
+      core_copy_set = 1'b1;
   end
 
   // Check rpt_valid on both fabric edges, and the word fields while it is high
@@ -99,9 +105,11 @@ module reset_check_tb;
       if (rpt_valid === 1'b1 && $isunknown({rpt_last, rpt_part, rpt_bits, rpt_tag, rpt_data}))
         fail($sformatf("word fields unknown while rpt_valid is high: last %b part %b bits %b tag %b",
                        rpt_last, rpt_part, rpt_bits, rpt_tag));
-    end else if (asserted && rpt_valid !== 1'b0) begin
+    end else if (fab_copy_set && rpt_valid !== 1'b0) begin
       fail($sformatf("rpt_valid is %b during the fabric reset", rpt_valid));
     end
+    if (asserted && clk_fab)
+      fab_copy_set = 1'b1;
   end
 
   // Count the report words

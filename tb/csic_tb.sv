@@ -11,12 +11,20 @@ module csic_tb;
   // Port rules
   localparam int  REPORT_CYCLES_MAX = 32000;
   localparam real FABRIC_PERIOD_NS  = 1.428;
-  localparam int  RELEASE_EDGES     = 3;
+  localparam int  RELEASE_EDGES     = 4;
 
-  // A core reset reaches the fabric side through a two-flop synchronizer, so a
-  // word first shown within four fabric edges of the reset may still belong to
-  // the report. Any later word of that report must be the abort word.
-  localparam int ABORT_WINDOW = 4;
+  // A port closes at the first or second edge after its reset falls, so a
+  // transfer at those edges was taken before the reset and counts as normal
+  localparam int RESET_OPEN_EDGES = 2;
+
+  // A core reset reaches the fabric side through the core's reset copy and a
+  // two-flop synchronizer, so a word first shown within five fabric edges of the
+  // reset may still belong to the report. Any later word of that report must be
+  // the abort word.
+  localparam int ABORT_WINDOW = 5;
+
+  // A report held back by a fabric reset is sent again within this many core cycles
+  localparam int RESEND_CYCLES_MAX = 2000;
 
   // Watchdog, in core cycles without a handshake on either stream
   localparam int IDLE_CYCLES_MAX = 60000;
@@ -112,6 +120,8 @@ module csic_tb;
   int fab_edge = 0;
   int core_quiet = 0;
   int fab_quiet = 0;
+  int core_low_edges = 0;
+  int fab_low_edges = 0;
   int idle_cycles = 0;
   int cycle_limit = 60000;
 
@@ -122,6 +132,7 @@ module csic_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_COUNT = 3;
   localparam int HOLD_OFF = 0;
   localparam int HOLD_ON = 1;
   localparam int HOLD_RANDOM = 2;
@@ -285,6 +296,37 @@ module csic_tb;
     join_none
   end
 
+  // Port timing
+  // The cell models run without timing, so a port register's output changes in
+  // the time step of its clock edge. A change at any other time comes from an
+  // asynchronous path.
+  realtime core_edge_time = 0.0;
+  realtime fab_edge_time = 0.0;
+  logic    ev_ready_before = 1'bx;
+  logic    rpt_valid_before = 1'bx;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(posedge clk_fab)
+    fab_edge_time = $realtime;
+
+  // Check that ev_ready moves only at clk_core edges
+  always @(ev_ready) begin
+    if (!$isunknown({ev_ready_before, ev_ready}) && $realtime != core_edge_time)
+      fail($sformatf("ev_ready changed to %b %.3f ns after a clk_core edge",
+                     ev_ready, $realtime - core_edge_time));
+    ev_ready_before = ev_ready;
+  end
+
+  // Check that rpt_valid moves only at clk_fab edges
+  always @(rpt_valid) begin
+    if (!$isunknown({rpt_valid_before, rpt_valid}) && $realtime != fab_edge_time)
+      fail($sformatf("rpt_valid changed to %b %.3f ns after a clk_fab edge",
+                     rpt_valid, $realtime - fab_edge_time));
+    rpt_valid_before = rpt_valid;
+  end
+
   // Eigenvector driver
 
   int drive_entry = 0;
@@ -353,12 +395,38 @@ module csic_tb;
       gap_left = ($urandom % 64 == 0) ? pick(100, 400) : pick(1, 12);
   endtask
 
+  // Count a beat taken at the first edges of a core reset. The reset abandons
+  // its packet, so nothing is expected of it and the packet is offered again.
+  task automatic take_beat_in_reset();
+    int segment;
+    segment = entry_segment[drive_entry];
+    if (drive_beat == 0) begin
+      entry_plays[drive_entry]++;
+      entry_beats_taken[drive_entry] = 0;
+    end
+    $display("[%0t] tb: entry %0d beat %0d taken at core reset edge %0d", $time, drive_entry,
+             drive_beat, core_low_edges + 1);
+    beats_taken++;
+    entry_beats_taken[drive_entry]++;
+    drive_beat++;
+    if (drive_beat == segment_beats[segment]) begin
+      drive_entry++;
+      drive_beat = 0;
+    end
+  endtask
+
+  function automatic bit core_port_closed();
+    return rst_core_n ? core_quiet < RELEASE_EDGES : core_low_edges >= RESET_OPEN_EDGES;
+  endfunction
+
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
 
-    // No beat may be taken in reset or in the synchronizer's release window
-    if (ev_valid && ev_ready && (!rst_core_n || core_quiet < RELEASE_EDGES))
-      fail("ev handshake while the core reset or its release window is active");
+    // No beat may be taken from the third edge of a core reset, nor in the
+    // synchronizer's release window
+    if (ev_valid && ev_ready && core_port_closed())
+      fail($sformatf("ev handshake while the core reset or its release window is active (%s edge %0d)",
+                     rst_core_n ? "release" : "reset", rst_core_n ? core_quiet + 1 : core_low_edges + 1));
 
     // ev_ready stays low while a report is outstanding
     if (report_pending && ev_ready)
@@ -386,6 +454,10 @@ module csic_tb;
       core_quiet <= 0;
     else if (core_quiet < 1000)
       core_quiet <= core_quiet + 1;
+    if (rst_core_n)
+      core_low_edges <= 0;
+    else if (core_low_edges < 1000)
+      core_low_edges <= core_low_edges + 1;
 
     // Watchdogs
     idle_cycles++;
@@ -398,11 +470,15 @@ module csic_tb;
       finish_run();
     end
 
-    // Offer beats
+    // Offer beats, also in reset, so that a port left open takes one
     if (!rst_core_n) begin
-      ev_valid <= 1'b0;
+      if (ev_valid && ev_ready && !core_port_closed()) begin
+        idle_cycles = 0;
+        take_beat_in_reset();
+      end
       driver_in_reset = 1'b1;
       gap_left = 0;
+      offer_beat();
     end else begin
       if (driver_in_reset) begin
         driver_in_reset = 1'b0;
@@ -427,6 +503,7 @@ module csic_tb;
   logic [47:0] held_word;
   int  shown_since = 0;
   int  ready_low_run = 0;
+  int  resend_edge = -1;
 
   // Queue the words of a segment play
   task automatic expect_entry(int entry);
@@ -542,19 +619,22 @@ module csic_tb;
         && !(rpt_valid && shown_since < expect_cut[0] + ABORT_WINDOW))
       finish_head(expect_queue[0], "dropped");
 
-    // Held words stay put
-    if (held && rst_fab_n && fab_quiet >= RELEASE_EDGES) begin
+    // Held words stay put, also at the first edge of a fabric reset
+    if (held && (rst_fab_n ? fab_quiet >= RELEASE_EDGES : fab_low_edges == 0)) begin
       if (!rpt_valid)
         fail({"rpt_valid fell before the word was taken: ", describe(held_word)});
       else if (word !== held_word)
         fail({"rpt word changed while not ready: ", describe(held_word), " became ", describe(word)});
     end
 
-    // Check each taken word
+    // Check each taken word, also one taken at the first edges of a fabric reset
     if (rpt_valid && rpt_ready) begin
-      if (!rst_fab_n || fab_quiet < RELEASE_EDGES)
-        fail("rpt handshake while the fabric reset or its release window is active");
+      if (rst_fab_n ? fab_quiet < RELEASE_EDGES : fab_low_edges >= RESET_OPEN_EDGES)
+        fail($sformatf("rpt handshake while the fabric reset or its release window is active (%s edge %0d)",
+                       rst_fab_n ? "release" : "reset", rst_fab_n ? fab_quiet + 1 : fab_low_edges + 1));
       else begin
+        if (!rst_fab_n)
+          $display("[%0t] tb: word taken at fabric reset edge %0d", $time, fab_low_edges + 1);
         idle_cycles = 0;
         words_seen++;
         check_word(word);
@@ -563,10 +643,20 @@ module csic_tb;
     held = rpt_valid && !rpt_ready && rst_fab_n;
     held_word = word;
 
+    // Expect the head report again from its Part 1 word once the port has closed
+    if (resend_edge >= 0 && fab_edge >= resend_edge) begin
+      head_position = 0;
+      resend_edge = -1;
+    end
+
     if (!rst_fab_n)
       fab_quiet <= 0;
     else if (fab_quiet < 1000)
       fab_quiet <= fab_quiet + 1;
+    if (rst_fab_n)
+      fab_low_edges <= 0;
+    else if (fab_low_edges < 1000)
+      fab_low_edges <= fab_low_edges + 1;
 
     // Count backpressure
     if (!rpt_ready) begin
@@ -587,12 +677,18 @@ module csic_tb;
   // Traffic shaping
 
   int ready_left = 0;
+  int ready_words = 0;
   int hold_left = 0;
 
   always @(posedge clk_fab) begin
     case (ready_mode)
       READY_HIGH: rpt_ready <= 1'b1;
       READY_LOW: rpt_ready <= 1'b0;
+      READY_COUNT: begin
+        if (rpt_valid && rpt_ready && ready_words > 0)
+          ready_words--;
+        rpt_ready <= (ready_words > 0);
+      end
       default: begin
         if (ready_left > 0)
           ready_left--;
@@ -644,7 +740,7 @@ module csic_tb;
 
   // Assert a reset a random fraction into the current cycle, as a port
   // would see it
-  task automatic core_reset(int cycles);
+  task automatic assert_core_reset();
     #(core_period * pick(5, 95) / 100.0);
     rst_core_n = 1'b0;
     core_resets++;
@@ -659,8 +755,9 @@ module csic_tb;
     for (int entry = 0; entry < entry_total; entry++)
       if (entry_abandon[entry] && entry_plays[entry] > 0)
         entry_done[entry] = 1'b1;
-    repeat (cycles) @(posedge clk_core);
-    #(core_period * pick(5, 95) / 100.0);
+  endtask
+
+  task automatic release_core_reset();
     rst_core_n = 1'b1;
     $display("[%0t] tb: core reset released", $time);
     fork
@@ -668,19 +765,36 @@ module csic_tb;
     join_none
   endtask
 
-  task automatic fab_reset(int cycles);
+  task automatic core_reset(int cycles);
+    assert_core_reset();
+    repeat (cycles) @(posedge clk_core);
+    #(core_period * pick(5, 95) / 100.0);
+    release_core_reset();
+  endtask
+
+  // Words taken at the first two edges are still checked in order, so the head
+  // report restarts only after the second edge
+  task automatic assert_fab_reset();
     #(FABRIC_PERIOD_NS * pick(5, 95) / 100.0);
     rst_fab_n = 1'b0;
     fab_resets++;
     $display("[%0t] tb: fabric reset asserted with %0d words of the report taken", $time, head_position);
-    head_position = 0;
-    repeat (cycles) @(posedge clk_fab);
-    #(FABRIC_PERIOD_NS * pick(5, 95) / 100.0);
+    resend_edge = fab_edge + RESET_OPEN_EDGES - 1;
+  endtask
+
+  task automatic release_fab_reset();
     rst_fab_n = 1'b1;
     $display("[%0t] tb: fabric reset released", $time);
     fork
       first_word_after_release();
     join_none
+  endtask
+
+  task automatic fab_reset(int cycles);
+    assert_fab_reset();
+    repeat (cycles) @(posedge clk_fab);
+    #(FABRIC_PERIOD_NS * pick(5, 95) / 100.0);
+    release_fab_reset();
   endtask
 
   // Measure cycles from a release to the first accepted beat
@@ -764,6 +878,14 @@ module csic_tb;
     hold_mode = HOLD_OFF;
     if (dense_holds)
       $display("tb: %0d hold cycles", hold_cycles);
+  endtask
+
+  // Excluded configurations and length errors, then packets of unknown type
+  task automatic run_excluded();
+    plan_case("excluded");
+    plan_case("unknown");
+    release_resets();
+    wait_all();
   endtask
 
   // Equal group metrics at 4 ports, then four beams tied at 32 ports
@@ -1083,6 +1205,113 @@ module csic_tb;
     wait_all();
   endtask
 
+  // Hold the last word of a report or an error report on the port across a core
+  // reset, send the next report, then take the old word alone. Only the next
+  // report's own last word may end it, and a fabric reset must bring it again.
+  // A last fabric reset then falls as the report after it is ending.
+  task automatic play_held(string name);
+    int first;
+    int old;
+    int next;
+    int later;
+    int words;
+    int taken;
+    int seen;
+    int beats;
+    int start;
+
+    first = load_case(name);
+    if (first < 0)
+      return;
+    if (segment_total - first != 3) begin
+      fail({name, " case does not hold three segments"});
+      return;
+    end
+    words = segment_words[first];
+
+    // Take every word of the first report but the last
+    ready_words = words - 1;
+    ready_mode = READY_COUNT;
+    old = add_entry(first);
+    next = add_entry(first + 1);
+    later = add_entry(first + 2);
+    entry_abandon[old] = 1'b1;
+    entry_gated[next] = 1'b1;
+    while (ready_words > 0)
+      @(posedge clk_fab);
+    do
+      @(posedge clk_fab);
+    while (!rpt_valid);
+    $display("[%0t] tb: entry %0d word %0d held on the port: %s", $time, old, words - 1, describe(port_word()));
+
+    // Reset the core for 3 ns with the word still there
+    wait_core(50);
+    assert_core_reset();
+    #(3.0);
+    release_core_reset();
+
+    // Send the next report while rpt_ready stays low
+    wait_core(100);
+    entry_gated[next] = 1'b0;
+    wait_fed(next);
+    beats = beats_taken;
+    $display("[%0t] tb: entry %0d fed, entry %0d offered", $time, next, later);
+    wait_core(20000);
+
+    // Take the old word alone
+    seen = words_seen;
+    ready_words = 1;
+    repeat (4) @(posedge clk_fab);
+    if (words_seen != seen + 1 || entry_words_seen[old] != words)
+      fail($sformatf("one rpt_ready cycle took %0d words, and %0d of %0d words of entry %0d are seen",
+                     words_seen - seen, entry_words_seen[old], words, old));
+    else
+      $display("[%0t] tb: held word taken alone", $time);
+    wait_core(500);
+
+    // Reset the fabric side for 2 ns and take every word from then on
+    assert_fab_reset();
+    ready_mode = READY_HIGH;
+    #(2.0);
+    release_fab_reset();
+    start = core_cycle;
+    seen = errors;
+    while (!entry_done[next] && core_cycle - start < RESEND_CYCLES_MAX)
+      @(posedge clk_core);
+    if (!entry_done[next])
+      fail($sformatf("entry %0d not sent again within %0d core cycles of the fabric reset, %0d words taken",
+                     next, RESEND_CYCLES_MAX, entry_words_seen[next]));
+    else if (errors == seen)
+      $display("[%0t] tb: entry %0d sent again from its Part 1 word, done %0d core cycles after the fabric reset",
+               $time, next, core_cycle - start);
+    if (beats_taken != beats)
+      fail($sformatf("%0d beats taken before the last word of entry %0d", beats_taken - beats, next));
+
+    // Reset the fabric side again just before the last report's last word is
+    // taken. That word still confirms its report at the first edge of the reset,
+    // so the report must not come again.
+    taken = 0;
+    while (taken < segment_words[first + 2] - 1) begin
+      @(posedge clk_fab);
+      if (rpt_valid && rpt_ready)
+        taken++;
+    end
+    assert_fab_reset();
+    #(2.0);
+    release_fab_reset();
+
+    wait_all();
+  endtask
+
+  // Play the error word case, then the report case once the engine is idle.
+  // The wait between them also catches a report that comes again.
+  task automatic run_held();
+    release_resets();
+    play_held("held_error");
+    repeat (300) @(posedge clk_fab);
+    play_held("held_last");
+  endtask
+
   // Run
 
   task automatic finish_run();
@@ -1107,7 +1336,7 @@ module csic_tb;
     case (test_name)
       "workload": cycle_limit = 180000;
       "stalls": cycle_limit = 150000;
-      "reset_fab": cycle_limit = 100000;
+      "reset_fab", "held": cycle_limit = 100000;
       default: cycle_limit = 60000;
     endcase
     case (test_name)
@@ -1115,8 +1344,10 @@ module csic_tb;
       "stalls": run_stalls();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
+      "excluded": run_excluded();
       "ties": run_ties();
-      "l6", "excluded", "weak_layer", "geometries", "unknown": run_plain(test_name);
+      "held": run_held();
+      "l6", "weak_layer", "geometries": run_plain(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 

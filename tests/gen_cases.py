@@ -393,8 +393,29 @@ def beam_tie():
     return case
 
 
+def held_tail(case):
+    # the testbench resets the core while the last word of the first report waits
+    # at the port, then sends these two with that word still there
+    case.reset_core()
+    case.report(3, 4, 3, 4, 17)
+    case.report(3, 4, 3, 4, 17, twiddles=False, configure=False)
+    return case
+
+
+def held_last():
+    case = Case("held_last", 112)
+    case.report(1, 2, 6, 3, 21)
+    return held_tail(case)
+
+
+def held_error():
+    case = Case("held_error", 113)
+    case.add(config_beats(6, 2, 6, 3, 21))
+    return held_tail(case)
+
+
 BUILDERS = [workload, mixed, l6, excluded, weak_layer, four_port, geometries,
-            reset_core, reset_fab, unknown, beam_tie]
+            reset_core, reset_fab, unknown, beam_tie, held_last, held_error]
 
 
 def build():
