@@ -6,8 +6,9 @@ and a second time by reading the plan alone for reset, flush and ownership
 hazards. Each finding below was shown with a concrete failing case. The fix is
 now part of the specification, and the last column names the bench run
 (``tb/csic_tb.sv``, by its ``+test=`` name) or the flow run that covers it.
-The routed layout, release 1.2, the change of release 1.3, release 1.3 itself
-and the power recovery of release 2.0 were reviewed later in the same form.
+The routed layout, release 1.2, the change of release 1.3, release 1.3 itself,
+the power recovery of release 2.0, the fast grade of release 3.0 and two reset
+faults at the ports of release 3.0 were reviewed later in the same form.
 
 First review
 ------------
@@ -164,9 +165,10 @@ release 1.2's layout, was reviewed in the same way as the plan.
    =====  ==================================================  ========  ===================================================  =======================================
    ID     failing case                                        severity  fix                                                  covered by
    =====  ==================================================  ========  ===================================================  =======================================
-   CR1-1  a twiddle packet longer than N3 (70 beats at        serious   the check is stated as a change of the interface,    the patched ``unknown`` run, and new
-          N3 = 6 in ``unknown``) gave a correct report in               which asks for exactly N3 data beats; equality is    cases of 0, N3 − 1, N3, N3 + 1 and more
-          release 1.2 and is refused with status 3 by the               kept, because a longer table was made for a          than 64 twiddle beats
+   CR1-1  a twiddle packet longer than N3 (70 beats at        serious   the check is stated as a change of the interface,    the ``unknown`` case, played in the
+          N3 = 6 in ``unknown``) gave a correct report in               which asks for exactly N3 data beats; equality is    ``excluded`` run, and new cases of 0,
+          release 1.2 and is refused with status 3 by the               kept, because a longer table was made for a          N3 − 1, N3, N3 + 1 and more than 64
+                                                                                                                             twiddle beats
           check                                                         larger N3; n_tw saturates at 20; the expected
                                                                         output of ``unknown`` changes in the patch
    CR1-2  the released layout has a filler or decap on        serious   fillers and decaps are taken out of a window         the ECO sign-off's frozen check and its
@@ -253,17 +255,15 @@ minor ones for release 3.0.
    =====  ==================================================  ========  ===================================================  =======================================
    ID     failing case                                        severity  fix                                                  covered by
    =====  ==================================================  ========  ===================================================  =======================================
-   CR3-1  the L leaves about 290 µm² of cells before the      serious   both grades lay out one netlist; levers that cost    ``util-check`` on both grades (62.7% at
-          62% (+/- 1.5%) band is left, and stage splits in              no area first; synthesis at 666 ps tried once; no    the start of placement); run 71, the
-          shared RTL would cost the base part about 1 mW                RTL change was needed, so the base layout is         fast grade placed from release 2.0's
-          against its cells' goal, 0.72 mW from the limit               release 2.0's (final.def 7e9123ba…)                  netlist before any change; run 74; the
-                                                                                                                             base part's power goals in the release
-                                                                                                                             sign-off
-   CR3-2  ev_ready from a bare register accepts beats         serious   the port logic stays as released, with the reset     the bench's ``reset_core`` runs on the
-          during a core reset                                           gate after the port flop                             RTL and, in the sign-off's gatesim,
-                                                                                                                             on both grades' netlists; the RTL of
-                                                                                                                             the ingress and egress unchanged
-                                                                                                                             against release 2.0
+   CR3-1  the L leaves about 290 µm² of cells before the      serious   both grades lay out one netlist; levers that cost    ``util-check`` on both grades at the
+          62% (+/- 1.5%) band is left, and stage splits in              no area first; synthesis at 666 ps tried once; the   start of placement; run 71, the fast
+          shared RTL would cost the base part about 1 mW                fast grade needed no RTL change                      grade placed from release 2.0's
+          against its cells' goal, 0.72 mW from the limit                                                                    netlist before any change; run 74; the
+                                                                                                                             base part's power goals in each
+                                                                                                                             release sign-off
+   CR3-2  ev_ready from a bare register accepts beats         serious   ev_ready keeps its reset gate after the port flop,   the bench's ``reset_core`` runs on the
+          during a core reset                                           fed by the reset copy (R7-2)                         RTL and, in the sign-off's gatesim,
+                                                                                                                             on both grades' netlists
    CR3-3  a pin register on slot_hold adds a stall cycle      serious   slot_hold and its regional copies stay as released   the bench's ``stalls`` runs; ``make
                                                                                                                              stall-slack`` on the fast grade's
                                                                                                                              routed layout
@@ -288,4 +288,33 @@ minor ones for release 3.0.
           west edge                                                     every bus's order from a LEF view                    integration notes
    R6-3   the integration notes quote release 1.2's layout    minor     they describe the current release of each grade,     ``doc/integration.rst``,
                                                                         and earlier releases stand in the release notes      ``doc/release_notes.rst``
+   =====  ==================================================  ========  ===================================================  =======================================
+
+Review of the port resets of release 3.0
+----------------------------------------
+
+Two faults were found at the ports of release 3.0 by working reset cases
+through the RTL and the constraints. Both grades carried them, and release 3.1
+mends both.
+
+.. table:: Faults at the ports of release 3.0
+
+   =====  ==================================================  ========  ===================================================  =======================================
+   ID     failing case                                        severity  fix                                                  covered by
+   =====  ==================================================  ========  ===================================================  =======================================
+   R7-1   a report's last word (or a status-1 error word)     serious   the egress marks a word that is on the port when     ``held`` (an error word, then a
+          held on the port by rpt_ready low across a core               the synchronized core reset level arrives, and its   report's last word, held), failing on
+          reset confirms, when it is taken, the report                  acceptance confirms nothing, so only a report's      release 3.0's RTL; the ``reset_core``
+          packed after the reset: ev_ready rises with that              own last word confirms it                            and ``reset_fab`` runs; the sign-off's
+          report outstanding, and a fabric reset then loses                                                                  gatesim on both grades' netlists
+          it
+   R7-2   ev_ready and rpt_valid are gated by the             serious   each synchronizer's output is registered once        the bench's port edge checks (ev_ready
+          synchronizers' asynchronously asserted output, so             more, and that reset copy feeds both the port gate   and rpt_valid change only at their
+          a port can fall after the edge at which the                   and every register of its domain, so a port closes   clock's rising edges), failing on
+          registers behind it take the reset, or inside the             at the edge before its registers take the reset;     release 3.0's RTL; the reset tables of
+          partner's setup window; the reset bound of                    the reset bound is 400 ps, so that the whole path    ``make timing-reports`` (copy to port
+          1,000 ps ends at the clear pins and is longer than            to the copy, clear arcs traced, fits one clk_core    setup and hold slack, and the reset
+          a clk_core period                                             period of the fast grade less setup                  pins' arrival at the copies against
+                                                                                                                             one period less setup); the sign-off's
+                                                                                                                             timing and port budgets
    =====  ==================================================  ========  ===================================================  =======================================

@@ -172,14 +172,18 @@ skew-check`` (run 69), within the limit of 60 ps.
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
-asserts the domain's reset at once and releases it on the third clock edge
-after the pin rises, so both clocks must run while a reset is released. The
-interface description gives what each reset alone does to the streams.
+asserts at once and releases on the third clock edge after the pin rises. Its
+output is registered once more, and that copy resets the domain's logic and
+gates the domain's port (ev_ready or rpt_valid). The copy is set at the first
+or second clock edge after the pin falls and cleared at the fourth edge after
+the pin rises, so each clock must run while its own reset is released. Either
+clock may stay stopped while its own reset is held. The interface description
+gives what each reset alone does to the streams.
 
-test_mode must be 0 in functional operation. It bypasses both reset
-synchronizers, so that the reset pins drive the logic directly during scan.
-scan_en must be 0 in functional operation, and it opens every clock gate when
-it is 1.
+test_mode must be 0 in functional operation. It bypasses the stages of both
+reset synchronizers, so that during scan each reset pin reaches the logic
+through its reset copy alone. scan_en must be 0 in functional operation, and
+it opens every clock gate when it is 1.
 
 Port budgets
 ------------
@@ -192,20 +196,21 @@ BUFx4_ASAP7_75t_L or stronger, and load no output with more than 4 fF.
 
 .. table:: Budgets (maximum delay, every minimum is 0 ps)
 
-   =================================  ==========  ==================  ==========================
-   ports                              clock       func                shift
-   =================================  ==========  ==================  ==========================
-   ev_valid, ev_data, ev_last (in)    clk_core    300 ps              3,000 ps (30% of 10 ns)
-   slot_hold (in)                     clk_core    300 ps              3,000 ps
-   ev_ready (out)                     clk_core    300 ps              3,000 ps
-   rpt_ready (in)                     clk_fab     500 ps              3,000 ps
-   every other rpt_* port (out)       clk_fab     500 ps              3,000 ps
-   scan_in[15:0], scan_out[15:0]      clk_core    212.7 ps (30%)      3,000 ps
-   scan_in[16], scan_out[16]          clk_fab     428.4 ps (30%)      3,000 ps
-   scan_en, test_mode                 both        held at 0           held at 1
-   rst_core_n, rst_fab_n              none        bounded at          3,000 ps on the clock
-                                                  1,000 ps, no hold   of their domain
-   =================================  ==========  ==================  ==========================
+   =================================  ==========  ==========================  ==========================
+   ports                              clock       func                        shift
+   =================================  ==========  ==========================  ==========================
+   ev_valid, ev_data, ev_last (in)    clk_core    300 ps                      3,000 ps (30% of 10 ns)
+   slot_hold (in)                     clk_core    300 ps                      3,000 ps
+   ev_ready (out)                     clk_core    300 ps                      3,000 ps
+   rpt_ready (in)                     clk_fab     500 ps                      3,000 ps
+   every other rpt_* port (out)       clk_fab     500 ps                      3,000 ps
+   scan_in[15:0], scan_out[15:0]      clk_core    212.7 ps (30%)              3,000 ps
+   scan_in[16], scan_out[16]          clk_fab     428.4 ps (30%)              3,000 ps
+   scan_en, test_mode                 both        held at 0                   held at 1
+   rst_core_n, rst_fab_n              none        bounded at 400 ps to the    3,000 ps on the clock
+                                                  synchronizer's clear pins   of their domain
+                                                  and bypass gate, no hold
+   =================================  ==========  ==========================  ==========================
 
 The layout meets every budget in both modes. The worst slack of each interface
 is given below, from ``make timing-reports``, which times the flow's
@@ -228,9 +233,11 @@ extraction of the routed layout with propagated clocks.
    rst_core_n, rst_fab_n        726.0 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
-The least setup slack of the rpt_* outputs is that of ``rpt_valid``, whose
-path passes the reset gate behind its register. In the shift mode every port
-has over 3.4 ns of setup slack at SS, and the least hold slack is 5.8 ps at SS
+ev_ready and rpt_valid each leave through a gate that joins their port
+register with the domain's reset copy, so both are timed as register outputs
+within their budgets. The least setup slack of the rpt_* outputs is that of
+``rpt_valid``, whose path passes that gate. In the shift mode every port has
+over 3.4 ns of setup slack at SS, and the least hold slack is 5.8 ps at SS
 (``scan_in[3]``) and 8.1 ps at FF (``scan_in[9]``).
 
 Scan
@@ -277,7 +284,7 @@ routed layout, both in run 69.
                                                                               scan flops, 713 clock gates)
    test_mode held at 0           func    ``set_case_analysis 0``              4 inputs of the two bypass gates  the bypass serves only in test
                                                                               of the reset synchronizers
-   reset bound                   func    ``set_max_delay 1000                 4 from each reset port: the       the resets are asynchronous, and test_mode
+   reset bound                   func    ``set_max_delay 400                  4 from each reset port: the       the resets are asynchronous, and test_mode
                                          -ignore_clock_latency -from``        three clear pins of its           at 0 blocks the synchronizers' bypass, so
                                          the reset ports                      synchronizer and the reset input  the bound ends at their clear pins
                                                                               of the bypass gate
@@ -298,8 +305,16 @@ in the RTL so that synthesis keeps it as written. Its two product terms are
 test_mode with the reset pin and the inverted test_mode with the last stage.
 With test_mode held at 0 the first term is constant, so the timer stops the
 reset pin at the gate's input and times it only into the three clear pins.
-In run 69's timing reports the bound leaves 726.0 ps of slack at SS behind
-rst_core_n and 866.8 ps behind rst_fab_n.
+
+The bound is 400 ps so that the whole asynchronous path to the reset copy,
+from the reset pin through a clear pin, the clear arc of the last stage and
+the bypass gate, fits in one clk_core period of the fast grade (666 ps) less
+the copy's setup time. The part beyond the clear pins then has 266 ps less the
+setup, and the copy takes the reset at the first or second edge after the pin
+falls, in both domains and both grades. Paths from the copy register on, to
+ev_ready, to rpt_valid and to the reset of every register, are timed as
+ordinary paths. In run 69's timing reports the bound leaves 726.0 ps of slack
+at SS behind rst_core_n and 866.8 ps behind rst_fab_n.
 
 Run 69 counted 88 excepted endpoints of 76,246 timed ones for the 14
 exceptions. The timed endpoints are those of both modes, and the excepted

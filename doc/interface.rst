@@ -72,15 +72,15 @@ Configuration packet
 
 Twiddle packet
   The header and then one data beat for each twiddle k = 0, 1, ..., with wi in
-  bits 13:0 and wq in bits 27:14 of beat k. The packet must carry exactly N3
-  data beats for the configuration that uses it. The engine counts the data
-  beats of the last twiddle packet that it accepted, up to 20, and refuses a
-  report when the count differs from N3 (see Eigenvector packet). A header
-  with ev_last high gives a count of 0. The first 64 beats are written to the
-  twiddle memory and later beats are discarded, which the ports cannot show,
-  because a packet that long is always refused. The memory keeps its entries
-  through both resets, but a core reset clears the count (see Core reset
-  alone).
+  bits 13:0 and wq in bits 27:14 of beat k. Bits 63:28 of a data beat are
+  ignored. The packet must carry exactly N3 data beats for the configuration
+  that uses it. The engine counts the data beats of the last twiddle packet
+  that it accepted, up to 20, and refuses a report when the count differs from
+  N3 (see Eigenvector packet). A header with ev_last high gives a count of 0.
+  The first 64 beats are written to the twiddle memory and later beats are
+  discarded, which the ports cannot show, because a packet that long is always
+  refused. The memory keeps its entries through both resets, but a core reset
+  clears the count (see Core reset alone).
 
 Eigenvector packet
   The header and then N3·v·P/2 data beats, in the order s = t·v + l, and within
@@ -97,8 +97,10 @@ Eigenvector packet
 
   The configuration and the twiddle count stay as they are in every case, and
   ev_ready stays low until the last word of the report or error report is
-  confirmed at the port. Without a configuration the packet is accepted and
-  discarded, no report is sent, and the twiddle count is not looked at.
+  confirmed at the port. ev_ready rises again within 20 unstalled clk_core
+  cycles of the acceptance of that word, unless beats held in the pin buffer
+  keep it low. Without a configuration the packet is accepted and discarded, no
+  report is sent, and the twiddle count is not looked at.
 
 Beats after the first of a configuration packet, and every beat of a packet of
 unknown type, are discarded up to ev_last.
@@ -111,7 +113,8 @@ A report is a Part 1 word (rpt_part = 0) followed by the Part 2 words
 bit stream of the specification, 32 bits a word, the first bit of the stream in
 rpt_data[31]. Every Part 2 word but the last has rpt_bits = 32. The last has
 rpt_bits = the remaining 1 to 32 bits, and its unused low bits are 0. Every
-word of a report carries the configuration's tag on rpt_tag.
+word of a report carries the configuration's tag on rpt_tag (for status 1,
+the rejected packet's tag field).
 
 .. table:: Part 1 word
 
@@ -132,9 +135,10 @@ with rpt_last = 1.
 An aborted report ends with one word of rpt_last = 1, rpt_bits = 0,
 rpt_part = 1 and rpt_data = 0, with the tag of the report that it closes. It
 follows a core reset that came while part of the report had already been sent.
-Because the core reset reaches the fabric side through a synchronizer, words
-of the report may still be presented for up to 4 clk_fab edges after
-rst_core_n falls. After that only the abort word follows.
+A word on the port when the core reset comes stays until it is accepted, and
+no abort word follows it if it was the report's last word. No other word of
+the report is first presented after the 5th clk_fab edge that follows the fall
+of rst_core_n.
 
 Where requests meet
 -------------------
@@ -164,8 +168,9 @@ Where requests meet
    stall against egress                             the FIFO read side and the egress registers never stall, so words
                                                     in the FIFO still leave during slot_hold
    slot_hold while idle                             ev_ready is low from the cycle after slot_hold is first sampled
-                                                    high until the cycle after it is sampled low; nothing else
-                                                    changes
+                                                    high (slot_hold sampled high at clk_core edge k: no beat is
+                                                    accepted at edge k+1) until the cycle after it is sampled low;
+                                                    nothing else changes
    rpt_ready low for longer than the FIFO holds     the core stalls on almost-full and resumes when words drain; no
                                                     word is lost
    core reset alone                                 see below
@@ -173,31 +178,45 @@ Where requests meet
    ===============================================  ==================================================================
 
 Core reset alone
-  No handshake on ev_* completes from the edge at which rst_core_n is sampled
-  low until three clk_core edges after it rises. The report in progress is
-  abandoned. If the fabric side has sent part of it, the next word at the port
-  is the abort word. Words of the report that were in the FIFO and not yet sent
-  are dropped. After the reset the engine has no configuration and the twiddle
-  count is 0. The twiddle memory keeps its entries, but no report can use them
-  until the next twiddle packet, and an eigenvector packet under a new
+  A handshake on ev_* can still complete at the first clk_core edge after
+  rst_core_n falls, and also at the second if the fall comes late in the cycle
+  before the first. The engine takes such a beat as it would before the reset,
+  and the reset then abandons it with its packet. No handshake completes from
+  the third edge on while rst_core_n is low, nor at the first four clk_core
+  edges after it rises. ev_ready changes only at rising edges of clk_core. The
+  report in progress is abandoned. If at least one word of it has been
+  accepted at the port, the report is closed by the abort word, unless its
+  last word is already on the port (see Report words). Words of the report that were in the FIFO and not
+  yet sent are dropped. After the reset the engine has no configuration and the
+  twiddle count is 0. The twiddle memory keeps its entries, but no report can
+  use them until the next twiddle packet, and an eigenvector packet under a new
   configuration gets an error report with status 3 until then. The first beat
   offered in the first cycle in which ev_ready is high again is accepted.
 
 Fabric reset alone
-  No handshake on rpt_* completes while the fabric side is in reset. The words
-  in the FIFO are dropped, and the report whose last word was not yet
-  confirmed is sent again from its Part 1 word once the flush ends. A report
-  that was complete at the port is not sent again. The core keeps processing
-  meanwhile and may stall on the full report path, but never loses data. The
-  configuration and the twiddle count stay as they are.
+  A word can still be accepted at the first clk_fab edge after rst_fab_n falls,
+  and also at the second if the fall comes late in the cycle before the first.
+  The engine counts such a word as accepted, as it would before the reset. No
+  handshake on rpt_* completes from the third edge on while rst_fab_n is low,
+  nor at the first four clk_fab edges after it rises. rpt_valid changes only at
+  rising edges of clk_fab. The words in the FIFO are dropped, and the report
+  whose last word was not yet confirmed is sent again from its Part 1 word once
+  the flush ends. A report that was complete at the port is not sent again. The
+  core keeps processing meanwhile and may stall on the full report path, but
+  never loses data. The configuration and the twiddle count stay as they are.
+
+When both resets overlap, the report in progress is abandoned as by a core
+reset alone, and none of its words is sent again. Whether one abort word for
+it is sent is free.
 
 Throughput
 ----------
 
 A full-configuration report (32 ports, rank 4, N3 = 19, pc 6) takes at most
 32,000 clk_core cycles from its first accepted beat to its last accepted
-report word, with ev_valid and rpt_ready held high. The engine takes one
-report at a time.
+report word, with ev_valid and rpt_ready held high. The limit applies at
+LANES 29 (see the specification, Configurations). The engine takes one report
+at a time.
 
 Changes from release 1.2
 ------------------------

@@ -74,7 +74,9 @@ The derived sizes are:
 
 The full configuration is 32 ports, rank 4, N3 = 19 and pc 6. It gives L = 4,
 Mv = 5, M1 = 10, K0 = 40 and B = 80. Its report latency must not exceed
-32,000 core cycles.
+32,000 core cycles. The limit applies at LANES 29. With fewer lanes pass 1
+takes ⌈256/LANES⌉ blocks instead of 9, and each extra block makes the full
+configuration up to 2,432 cycles longer (32 for each subband and layer).
 
 Arithmetic
 ----------
@@ -178,8 +180,8 @@ Merge
 
 Reference amplitude
   With the constants Q = [65536, 55109, 46341, 38968] (Q[k] = round(2^16·2^(−k/4))),
-  ``below(x, e)`` is true when x·2^(16 + ⌊e/4⌋) < pw*·Q[e mod 4], which is
-  x < pw*·2^(−e/4) evaluated exactly. The reference power of a layer, ref, is
+  ``below(x, e)`` is true when x·2^(16 + ⌊e/4⌋) < pw*·Q[e mod 4], which
+  approximates x < pw*·2^(−e/4). The reference power of a layer, ref, is
   the largest pw among its kept coefficients of polarization 1 − p*, or 0 when
   there is none. The reference amplitude is
   kref = 15 − #{n = 0 to 13 : below(ref, 2n + 1)}, from 1 to 15.
@@ -339,9 +341,11 @@ The ingress holds up to two beats in a buffer at the pins and parses packets
 from the head of that buffer. A beat is taken from the buffer only in a cycle
 in which the stall is low, so every register below holds during a stall. After
 a configuration header the parser waits three unstalled cycles, in which the
-ingress decodes the geometry and the parameter combination, derives the sizes and
-checks the legal set. Twiddle beats are written to the twiddle memory at
-address k, and eigenvector beats to the eigenvector banks at word 16·s + w.
+ingress decodes the geometry and the parameter combination, derives the sizes
+and checks the legal set. Up to two beats after a rejected configuration header
+may be accepted before ev_ready falls. They are parsed after the error report
+is confirmed. Twiddle beats are written to the twiddle memory at address k, and
+eigenvector beats to the eigenvector banks at word 16·s + w.
 
 .. table:: Ingress registers
 
@@ -538,13 +542,11 @@ placed layout measures them.
 Register gates
 ~~~~~~~~~~~~~~
 
-Synthesis gates only registers without a reset. The synchronized core reset
-lies on the path exception of the reset ports, so synthesis keeps the hold
-multiplexer of every register whose enable includes it, however seldom the
-register loads. The wide groups of such registers that hold through most of a
-report therefore have a ``csic_clock_gate`` of their own in the RTL. Its enable
-is the core reset ORed with the group's load condition while the stall is low,
-as for the lanes' accumulator gates. Each register keeps its own reset, stall
+The wide groups of registers that hold through most of a report have a
+``csic_clock_gate`` of their own in the RTL. Its enable is the core reset ORed
+with the group's load condition while the stall is low, as for the lanes'
+accumulator gates. Synthesis gates the other registers from their load
+conditions, with the reset copy in the enable of a register that has a reset. Each register keeps its own reset, stall
 and load terms, so it takes exactly the value that it took before at every
 edge. A gate in an arm stands below that arm's tree gate.
 
@@ -623,26 +625,34 @@ Resets
 
 Each reset port is asynchronous and reaches only its own reset synchronizer,
 which asserts at once and releases on the third clock edge after the port is
-released. All logic behind a synchronizer uses synchronous reset. Every
+released. The synchronizer's output is registered once more, and all logic
+behind it takes this copy as a synchronous reset. The copy is set at the first
+or second clock edge after the port falls (see the integration notes, Timing
+exceptions) and cleared at the fourth edge after the port is released. Every
 clock gate that the RTL instantiates is open while its domain's reset is
 asserted, so every gated register sees at least one edge of the reset. The
-clock gates that synthesis adds serve registers without a reset only (see
-Register gates), and the equivalence check proves the gated netlist against
-the RTL.
+clock gates that synthesis adds take the reset copy into their enable where
+their registers have a reset (see Register gates), and the equivalence check
+proves the gated netlist against the RTL.
 
-ev_ready and rpt_valid are gated after their port registers by their domain's
-synchronized reset, which asserts at once, so no transfer completes while the
-logic behind a port is in reset.
+ev_ready and rpt_valid are gated after their port registers by the same copy,
+so both are timed as register outputs. A port closes at the edge at which the
+copy is set, and the registers behind it take the reset at the next edge. A
+transfer that completes at the edge at which the copy is set is therefore taken
+by the logic as any other, and no transfer completes while the logic behind a
+port is in reset.
 
 Core reset alone
-  The report in progress is abandoned and the core returns to idle. The
-  ingress clears its configuration and n_tw, and the twiddle memory keeps its
-  entries, but no report uses them until the next twiddle packet. The fabric
-  side sees the synchronized core reset level, stops reading the FIFO at once,
-  and if it had sent part of a report it closes that report with one word of
-  rpt_last = 1 and rpt_bits = 0 (an aborted report). It then clears its read
-  pointer and its copy of the write pointer and acknowledges. The core side
-  writes nothing until both pointers read zero.
+  The report in progress is abandoned and the core returns to idle. The ingress
+  clears its configuration and n_tw, and the twiddle memory keeps its entries,
+  but no report uses them until the next twiddle packet. The fabric side sees
+  the synchronized core reset level, stops reading the FIFO at once, and if at
+  least one word of the report has been accepted at the port, it closes the
+  report with one word of rpt_last = 1 and rpt_bits = 0 (an aborted report),
+  unless the report's last word is already on the port. Taking a word that was on the port when the
+  level arrived confirms nothing. The fabric side then clears its read pointer
+  and its copy of the write pointer and acknowledges. The core side writes
+  nothing until both pointers read zero.
 
 Fabric reset alone
   The FIFO is flushed and the fabric side restarts empty. The core side sees
@@ -861,12 +871,10 @@ synthesis as in layout. The SRAMs have typical timing only
 (218 ps clock-to-output, 50 ps setup and hold) and are derated by 10%, so their
 paths are estimates.
 
-Synthesis gates the clock of registers that share an enable. Before, 15,357
-of the 18,102 flops held their value through a multiplexer in front of their D
-input. Synthesis now puts 633 clock gates (ICGx2) on 6,771 of those bits, beside
-the 80 gates that the RTL instantiates, and leaves the multiplexer where a set
-is too small to pay for a gate or its enable arrives late. This takes 856 µm²
-off the cells. The gates' enables are timed to the gates' clock pins, which sit
+Synthesis gates the clock of registers that share an enable, with or without a
+reset. It puts 1,350 clock gates (ICGx2) on 14,346 register bits, beside the 80
+gates that the RTL instantiates, and leaves the multiplexer in front of the D
+input where a set is too small to pay for a gate or its enable arrives late. The gates' enables are timed to the gates' clock pins, which sit
 one gate delay ahead of the registers. On the release layout the stall reaches
 719 enables of clock gates and SRAMs, with at least 27.1 ps of setup slack and
 106.7 ps of hold slack at SS (``make stall-slack``).
