@@ -193,6 +193,75 @@ if {$SKEW_ECO_LIMIT ne ""} {
   }
 }
 
+# Give the ingress ports' late paths back the room of one hold buffer
+# The flow's sessions hold both corners, and their port budgets count from a reference
+# register some ps earlier than sign-off's, one corner a session, so a port path that
+# meets setup narrowly here misses there. On each port whose worst path to a register has
+# less than PORT_SETUP_TARGET of setup slack, the hold buffer on that path with the most
+# hold slack to spare beyond its own delay and ECO_HOLD_MARGIN is taken out. Times are in ps.
+proc port_setup_relief {ports target margin} {
+  set names {}
+  foreach port [get_ports $ports] {
+    set path ""
+    foreach mode_path [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {$path eq "" || [get_property $mode_path slack] < [get_property $path slack]} {
+        set path $mode_path
+      }
+    }
+    if {$path eq "" || [get_property $path slack] >= $target} {
+      continue
+    }
+    set best ""
+    set best_room $margin
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {![string match {hold*} $name] && ![string match {port_hold_*} $name]} {
+        continue
+      }
+      set input [get_pins -of_objects $cell -filter "direction==input"]
+      set delay 1e30
+      foreach edge {rise fall} {
+        set through [expr {[get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+        set delay [expr {min($delay, $through)}]
+      }
+      set room [expr {[get_property $pin slack_min] - $delay}]
+      if {$room > $best_room} {
+        set best $name
+        set best_room $room
+      }
+    }
+    if {$best ne ""} {
+      puts [format "ECO: %s setup %.1f ps, takes out %s (%.1f ps of hold slack left)" [get_full_name $port] \
+        [get_property $path slack] $best $best_room]
+      lappend names $best
+    }
+  }
+  set names [lsort -unique $names]
+  puts "ECO: [llength $names] port hold buffers taken out"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+if {$PORT_SETUP_TARGET ne ""} {
+  for {set pass 1} {$pass <= $PORT_SETUP_PASSES} {incr pass} {
+    set before [start_changes]
+    if {![port_setup_relief $PORT_HOLD_PORTS $PORT_SETUP_TARGET $ECO_HOLD_MARGIN]} {
+      global_route -end_incremental
+      filler_placement $FILL_CELLS
+      connect_supplies
+      break
+    }
+    finish_changes $before ports$pass
+  }
+}
+
 # Repair in rounds while a corner of either mode misses and the last round gained
 set miss [total_miss]
 for {set round 1} {$round <= $ECO_ROUNDS && $miss > 0} {incr round} {

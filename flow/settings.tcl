@@ -84,13 +84,18 @@ set SKEW_ECO_LIMIT {}
 set SKEW_ECO_LATE 25
 set SKEW_ECO_EARLY 22
 set SKEW_ECO_PASSES 2
+set PORT_SETUP_TARGET {}
+set PORT_SETUP_PASSES 3
 
 # Fast grade
 # The ingress ports give their data bits' hold delay on the bits' own branches, where the
 # base grade leaves it to the hold repair at the skid buffer's D pins.
 # Its tree spread to 71 ps at SS once routed, against the 60 ps limit, so the routed
 # layout's late clock drivers are sized up until the spread is within 54 ps.
+# Port paths under 15 ps of setup slack here lose a hold buffer on the routed layout,
+# because sign-off read them up to 10.5 ps worse (ev_data[7], -2.1 ps).
 if {$::env(GRADE) eq "csic_fast"} {
   set PORT_HOLD_PORTS {ev_valid ev_data[*] ev_last slot_hold}
   set SKEW_ECO_LIMIT 54
+  set PORT_SETUP_TARGET 15
 }
