@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 3.1 (not yet signed off)
+--------------------------------
+
+Release 3.1 mends two faults at the ports of both grades of release 3.0
+(R7-1 and R7-2 in ``doc/design_review.rst``). Ports, pins and the outline are
+unchanged.
+
+* A word that is on the report port when the synchronized core reset level
+  reaches the fabric side confirms nothing when it is taken, so only a report's
+  own last word confirms that report.
+* Each reset synchronizer's output is registered once more. That reset copy
+  resets the domain's logic and gates ev_ready or rpt_valid, which are then
+  register outputs within their budgets. A handshake can complete at the first
+  two clock edges after a reset falls, none from the third, and none at the
+  first four after the release. The reset bound is 400 ps.
+* The bench has the ``held`` run and checks that ev_ready and rpt_valid change
+  only at rising edges of their clocks. The timing reports give the reset
+  copies' paths to the two ports and the reset pins' arrival at the copies.
+* Synthesis now gates registers with a reset too (1,350 inferred gates), and
+  the fast grade's routed ECO stage takes a hold buffer off ingress port paths
+  with under 15 ps of setup slack.
+* The interface, specification and integration notes close eleven open or
+  wrong statements at the ports.
+
+Both grades were laid out again (runs 82 to 84, ``runs/035-port-resets.rst``).
+The whole sign-off of both grades has not been run on these layouts, so
+release 3.1 is not signed off.
+
 Release 3.0
 -----------
 
