@@ -16,16 +16,19 @@ picoseconds, so that it can take the base part's place in your floorplan and
 routing without a change. Only the core clock's period, the core scan
 budgets (30% of the period) and the timing inside the block differ.
 
-The base part's layout is release 2.0's, unchanged (final.def SHA-256
-``7e9123ba…``), so the tables on this page, which were measured on release
-2.0's layout (run 69, ``runs/029-release-signoff.rst``), hold for it. The
+The measured figures on this page are those of release 3.0's layouts, whose
+base part is release 2.0's (final.def SHA-256 ``7e9123ba…``, run 69,
+``runs/029-release-signoff.rst``). The current sources build release 3.1's
+layouts, with the reset copy and its timing described here, and those are not
+yet signed off: their figures so far are in ``runs/035-port-resets.rst``, and
+the tables below are release 3.0's until release 3.1's sign-off replaces them. The
 release 3.0 sign-off of both grades (runs 78 and 79,
 ``runs/034-release-signoff.rst``) read the same figures for the base part.
 The fast grade's figures are given in the section Fast grade below. Earlier
 releases, and what each of them changed for integration, are given in the
 release notes.
 
-Both grades are signed off. In the release run the sign-off gave SIGNOFF
+Both grades of release 3.0 are signed off. In the release run the sign-off gave SIGNOFF
 PASS for each, and every own check and both equivalence proofs passed. The
 base part reads +27.7 ps of setup slack at SS and +5.2 ps of hold slack at FF,
 and the fast grade reads +11.0 ps and +8.9 ps. Every port of both grades meets its budget.
