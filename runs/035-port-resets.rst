@@ -92,10 +92,18 @@ margin (run 84, commit ``a463cef``). Three passes took out 37, 2 and 1
 buffers, each leaving 7.5 to 54 ps of hold slack, and the sign-off's slack
 check then passed at +6.2 ps of setup and +8.1 ps of hold.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of ``17a5b9c`` with an empty HOME passed 28 steps
+in 750 s (run 85), with both final.def SHA-256s equal to runs 82 and 84. On run
+84's layout the equivalence proof passed in 43 s and the own checks passed:
+core skew 52.2, 32.8 and 29.5 ps at SS, TT and FF, 1,432 stall-driven enables
+with 14.3 ps of setup slack at SS, and 20.9% of 97,594 cells in SLVT.
+
 Not run
 -------
 
 The whole sign-off of both grades (``make signoff`` in a fresh clone), and the
-fast grade's power, IR drop, DRC, LVS, skew, own checks and equivalence on the
-layout of run 84, were not run in this session. Release 3.1 is therefore not
-signed off.
+fast grade's power, IR drop, DRC and LVS on the layout of run 84, were not
+run. Release 3.1 is therefore not signed off.

@@ -83,3 +83,4 @@ run,grade,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,rep
 82,csic,035-port-resets,693a945,final,21.2,0.0,3.6,0,0,21483,86355,31808,"reset copy and held-word fix: final.def dc9804b7...; sign-off timing group passes (+25.5 ps setup SS, +2.6 ps hold); power 89.39 mW, cells' part 32.15 mW; equivalence (74 s) and own checks pass but reset-check, brought to the built timing after"
 83,csic_fast,035-port-resets,693a945,final,3.9,0.0,6.6,0,0,,,,"same netlist at 666 ps: final.def 6833e261...; sign-off slack fails, -2.1 ps setup SS at ev_data[7] to u_ingress.head[7] (4 endpoints); flow reference register 10.5 ps earlier than sign-off's; power 95.36 mW, cells' part 34.46 mW"
 84,csic_fast,035-port-resets,a463cef,final,9.8,0.0,6.6,0,0,,,,"routed ECO takes 40 hold buffers off port paths under 15 ps of setup: final.def 7d2929f5...; sign-off slack passes, +6.2 ps setup SS, +8.1 ps hold; rest of sign-off not run"
+85,both,035-port-resets,17a5b9c,ci,,,,,,,,,"local CI in a fresh clone with an empty HOME: 28 steps passed in 750 s; final.def dc9804b7... and 7d2929f5... as runs 82 and 84; fast grade equivalence (43 s) and own checks pass"
