@@ -316,5 +316,5 @@ mends both.
           1,000 ps ends at the clear pins and is longer than            to the copy, clear arcs traced, fits one clk_core    setup and hold slack, and the reset
           a clk_core period                                             period of the fast grade less setup                  pins' arrival at the copies against
                                                                                                                              one period less setup); the sign-off's
-                                                                                                                             timing and port budgets
+                                                                                                                             timing and port budgets, runs 86, 87
    =====  ==================================================  ========  ===================================================  =======================================

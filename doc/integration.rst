@@ -8,7 +8,7 @@ L. This page gives what you need to place the macro, join its supplies, and
 time and test the paths that cross its edge. The ports and their protocols are
 defined in the interface description (``doc/interface.rst``).
 
-This page describes release 3.0, which holds two speed grades of the same
+This page describes release 3.1, which holds two speed grades of the same
 sources: the base part ``csic`` with clk_core at 709 ps, and the fast grade
 ``csic_fast`` at 666 ps. The fast grade has the base part's outline, ports,
 pin positions, pin order, pin layers, function and port budgets in
@@ -16,27 +16,22 @@ picoseconds, so that it can take the base part's place in your floorplan and
 routing without a change. Only the core clock's period, the core scan
 budgets (30% of the period) and the timing inside the block differ.
 
-The measured figures on this page are those of release 3.0's layouts, whose
-base part is release 2.0's (final.def SHA-256 ``7e9123ba…``, run 69,
-``runs/029-release-signoff.rst``). The current sources build release 3.1's
-layouts, with the reset copy and its timing described here, and those are not
-yet signed off: their figures so far are in ``runs/035-port-resets.rst``, and
-the tables below are release 3.0's until release 3.1's sign-off replaces them. The
-release 3.0 sign-off of both grades (runs 78 and 79,
-``runs/034-release-signoff.rst``) read the same figures for the base part.
-The fast grade's figures are given in the section Fast grade below. Earlier
-releases, and what each of them changed for integration, are given in the
-release notes.
+The measured figures on this page are those of release 3.1's layouts, from
+the release sign-off of both grades (``make signoff`` in a fresh clone,
+runs 86 and 87, ``runs/036-release-signoff.rst``) and the hand-off targets of
+the same build (run 88): final.def SHA-256 ``dc9804b7…`` for the base part and
+``7d2929f5…`` for the fast grade. The fast grade's figures are given in the
+section Fast grade below. Earlier releases, and what each of them changed for
+integration, are given in the release notes.
 
-Both grades of release 3.0 are signed off. In the release run the sign-off gave SIGNOFF
-PASS for each, and every own check and both equivalence proofs passed. The
-base part reads +27.7 ps of setup slack at SS and +5.2 ps of hold slack at FF,
-and the fast grade reads +11.0 ps and +8.9 ps. Every port of both grades meets its budget.
-The static IR drop is 0.72% on VDD and 0.68% on VSS for the base part and
-0.66% and 0.73% for the fast grade, within the limit of 2%, and the L starts
-placement at 62.7% utilization in both, against the specification's 62%. One
-hand-off check fails on the fast grade only: one port time of its slow
-Liberty view misses the tolerance of ``make try-views`` (see Views).
+Both grades of release 3.1 are signed off. In the release run the sign-off gave
+SIGNOFF PASS for each, and every own check and both equivalence proofs passed.
+The base part reads +25.5 ps of setup slack at SS and +2.6 ps of hold slack at
+FF, and the fast grade reads +6.2 ps and +8.1 ps. Every port of both
+grades meets its budget. The static IR drop is 0.62% on VDD and 0.61% on VSS
+for the base part and 0.91% and 0.87% for the fast grade, within the limit of 2%, and
+the L starts placement at 61.9% utilization in both, against the
+specification's 62%. The views of both grades pass ``make try-views``.
 
 Outline
 -------
@@ -46,7 +41,7 @@ quarter belongs to the encoder: it has no rows, no cells, no power grid and
 no wires of the block, so you can place the encoder there and route it as
 your own area. The L is the box without that quarter.
 
-.. table:: Outline (µm, origin at the lower left corner of the box, LEF view of run 69)
+.. table:: Outline (µm, origin at the lower left corner of the box, LEF view of run 88)
 
    ==========================  =====================================
    item                        value
@@ -78,10 +73,11 @@ are left empty where a pair of the block's M5 power straps reaches the edge.
 The bits of ev_data, scan_in and scan_out are not in bit order along their
 edges (ev_data[0] lies at y = 49.2 µm and ev_data[1] at 46.8 µm), and the
 report buses run from their top bit in the west to bit 0 in the east. Every
-signal pin of release 2.0 is placed from a table of release 1.3's layout
+signal pin is placed from a table of release 1.3's layout
 (``flow/pin_table.tcl``), and the order stays as released, so that both grades
-fit the same parent routing. Route each bit to its own position in the tables
-below, which are generated from release 2.0's LEF view (run 69).
+of every release since 2.0 fit the same parent routing. Route each bit to its
+own position in the tables below, which are generated from the LEF view. The
+base part's LEF view of release 3.1 equals release 2.0's byte for byte (run 88).
 
 .. include:: pin_order.rst
 
@@ -92,10 +88,10 @@ these tables too. The exact shapes are in the LEF.
 
 Each port's first cell is a buffer near its pin. The layout holds it where the
 port buffering put it, so that timing repair cannot move it away from the pin.
-In release 2.0's layout (run 69) these buffers stand within 23 µm of their
-pins, except for the clk_core root buffer, 35.6 µm east and 52.9 µm north of
-its pin, and the first buffers of slot_hold, rst_core_n, test_mode and
-rst_fab_n, 28 to 31 µm west of theirs.
+In the base part's layout (run 86) these buffers stand within 28 µm of their
+pins, counted along x and y, except for the clk_core root buffer, 15.7 µm east
+and 78.5 µm north of its pin, and the first buffers of slot_hold, rst_core_n,
+test_mode and rst_fab_n, 29 to 32 µm west of theirs.
 
 Supplies
 --------
@@ -108,7 +104,7 @@ half and over the west arm in the north half. Signals never leave M1 to M7,
 so you can drop vias from your own M9 or pad straps onto these pins anywhere
 along them.
 
-.. table:: Supply pins (LEF view of run 69)
+.. table:: Supply pins (LEF view of run 88)
 
    =====  =========================================  ==================
    net    M9 straps (x of the first, pitch)          M8 straps
@@ -120,21 +116,22 @@ along them.
 The static IR drop limit is 2% of the supply on each rail, and it is shared
 between the block and its parent, because their drops add. The sign-off
 measures the block's drop from its pins at the power of the workload run,
-89.27 mW at TT. The 17 SRAM macros are charged 57.24 mW of it, their Liberty
+89.39 mW at TT. The 17 SRAM macros are charged 57.24 mW of it, their Liberty
 power (6.24 mW) and the 3 mW that the specification gives for full access to
 each (51.00 mW). The SRAM views are typical only, so the drop is an estimate.
 
-.. table:: Static IR drop of the block (run 69)
+.. table:: Static IR drop of the block (run 86)
 
    =====  ===============  =====  =================================================
    rail   drop             limit  worst point
    =====  ===============  =====  =================================================
-   VDD    0.72% (5.03 mV)  2%     ``clkbuf_leaf_15_clk_core`` (48.2, 66.7), a
+   VDD    0.62% (4.34 mV)  2%     ``clkbuf_leaf_2_clk_core`` (101.8, 56.4), a
                                   BUFx12f leaf buffer of the core clock tree
-   VSS    0.68% (4.78 mV)  2%     ``clkbuf_leaf_15_clk_core`` (48.2, 67.0)
+   VSS    0.61% (4.29 mV)  2%     ``clkbuf_leaf_30_clk_core`` (48.2, 131.8), a
+                                  BUFx12f leaf buffer of the core clock tree
    =====  ===============  =====  =================================================
 
-The block thus leaves at least 1.28% of each rail to its parent. The sign-off
+The block thus leaves at least 1.38% of each rail to its parent. The sign-off
 feeds the block at every M9 pin shape (125 of VDD, 127 of VSS), so plan your
 grid to feed the M9 straps over their whole length, with as many feed points
 as your bumps allow.
@@ -152,14 +149,14 @@ The two clocks are asynchronous. Only the egress FIFO's Gray pointers and the
 flush handshake's levels cross between them, each through a two-flop
 synchronizer, so you need not relate the clocks in your constraints.
 
-.. table:: Clocks (mean insertion delay from ``make timing-reports``, run 69)
+.. table:: Clocks (mean insertion delay from ``make timing-reports``, run 88)
 
    ========  ========  ========  =================  =========  ==========================================
    clock     func      shift     uncertainty        hold       mean insertion delay at the registers
                                  (setup)            margin     (SS, TT, FF)
    ========  ========  ========  =================  =========  ==========================================
-   clk_core  709 ps    10 ns     21 ps              8 ps       281.5, 205.9, 163.4 ps
-   clk_fab   1,428 ps  10 ns     40 ps              8 ps       62.2, 45.8, 36.5 ps
+   clk_core  709 ps    10 ns     21 ps              8 ps       311.6, 227.0, 179.7 ps
+   clk_fab   1,428 ps  10 ns     40 ps              8 ps       109.8, 79.9, 63.1 ps
    ========  ========  ========  =================  =========  ==========================================
 
 The insertion delays are measured from the clock pin, driven by
@@ -168,10 +165,10 @@ timing reports. Balance your own tree against them, because the block's port
 budgets count from that mean arrival. The Liberty views give the same latency
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin), so a
 parent timed with propagated clocks sees it without your help. The sign-off
-reads clk_core's mean arrival 0.5 to 0.8 ps later (282.0, 206.6 and 164.2 ps
-at SS, TT and FF). The core skew, with every SRAM macro's clock pin behind its
-own clock gate, is 46.1 ps at SS, 35.4 ps at TT and 32.8 ps at FF by ``make
-skew-check`` (run 69), within the limit of 60 ps.
+reads clk_core's mean arrival up to 1.0 ps earlier (310.6, 226.6 and 179.7 ps
+at SS, TT and FF, run 86). The core skew, with every SRAM macro's clock pin
+behind its own clock gate, is 54.9 ps at SS, 39.9 ps at TT and 32.8 ps at FF
+by ``make skew-check`` (run 86), within the limit of 60 ps.
 
 rst_core_n and rst_fab_n are asynchronous and active low, and you may assert
 either alone. Each reaches only its own three-stage synchronizer, which
@@ -219,45 +216,48 @@ The layout meets every budget in both modes. The worst slack of each interface
 is given below, from ``make timing-reports``, which times the flow's
 extraction of the routed layout with propagated clocks.
 
-.. table:: Worst port slack by interface, functional mode (``make timing-reports``, run 69)
+.. table:: Worst port slack by interface, functional mode (``make timing-reports``, run 88)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   26.1            39.6           15.2
-   slot_hold                    81.9            34.2           12.6
-   ev_ready                     58.1            87.2           44.7
-   rpt_ready                    501.5           36.1           15.3
-   rpt_* outputs                503.3           102.1          47.1
-   scan_in[15:0]                203.5           5.8            8.1
-   scan_out[15:0]               119.6           100.5          39.2
-   scan_in[16]                  765.4           104.1          44.5
-   scan_out[16]                 676.0           232.8          107.3
-   rst_core_n, rst_fab_n        726.0 (bound)   not timed      not timed
+   ev_valid, ev_data, ev_last   21.7            50.1           19.1
+   slot_hold                    83.0            57.2           27.0
+   ev_ready                     150.3           89.2           44.3
+   rpt_ready                    387.0           45.0           15.0
+   rpt_* outputs                534.1           90.7           39.6
+   scan_in[15:0]                175.3           15.2           14.3
+   scan_out[15:0]               119.0           98.6           41.0
+   scan_in[16]                  833.7           37.5           16.3
+   scan_out[16]                 683.8           206.2          96.7
+   rst_core_n                   213.4 (bound)   not timed      not timed
+   rst_fab_n                    291.0 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
 ev_ready and rpt_valid each leave through a gate that joins their port
 register with the domain's reset copy, so both are timed as register outputs
-within their budgets. The least setup slack of the rpt_* outputs is that of
-``rpt_valid``, whose path passes that gate. In the shift mode every port has
-over 3.4 ns of setup slack at SS, and the least hold slack is 5.8 ps at SS
-(``scan_in[3]``) and 8.1 ps at FF (``scan_in[9]``).
+within their budgets. The worst setup path of each starts at its reset copy
+(``u_core_reset/rst_out_n`` and ``u_fab_reset/rst_out_n``), and the timing
+reports list those two paths with their slack (``func.SS.reset.rpt``). In the
+shift mode every port has over 6.4 ns of setup slack at SS, and the least hold
+slack is 15.2 ps at SS (``scan_in[14]``) and 12.3 ps at FF (``rst_fab_n``,
+which the shift mode times on clk_fab).
 
 Scan
 ----
 
-The block has 16 chains on clk_core and one on clk_fab, with 18,107 scan flops
+The block has 16 chains on clk_core and one on clk_fab, with 18,110 scan flops
 in all. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The six flops of
 the reset synchronizers have an asynchronous clear and stay out of the chains.
 
-.. table:: Chains (``make scan-check``, run 69)
+.. table:: Chains (``make scan-check``, run 86)
 
    ========  ========  ==========================
    chains    clock     flops
    ========  ========  ==========================
    0 to 14   clk_core  1,124 each
-   15        clk_core  1,112
-   16        clk_fab   135
+   15        clk_core  1,113
+   16        clk_fab   137
    ========  ========  ==========================
 
 To shift, hold test_mode and scan_en at 1 and run both clocks at 100 MHz or
@@ -276,15 +276,15 @@ Every exception is in ``constraints/func.sdc`` or ``constraints/shift.sdc``
 with its reason beside it. The endpoints of the bounds are counted in the
 bounds report of ``make timing-reports``, and those of the held inputs by
 tracing each held port's fan-out through its buffers and inverters in the
-routed layout, both in run 69.
+routed layout, both in runs 86 and 88.
 
-.. table:: Timing exceptions (run 69)
+.. table:: Timing exceptions (runs 86 and 88)
 
    ============================  ======  ===================================  ================================  ============================================
    exception                     mode    SDC                                  endpoints                         reason
    ============================  ======  ===================================  ================================  ============================================
-   scan_en held at 0             func    ``set_case_analysis 0``              18,820 scan-enable pins (18,107   scan shift is timed in the shift mode
-                                                                              scan flops, 713 clock gates)
+   scan_en held at 0             func    ``set_case_analysis 0``              19,540 scan-enable pins (18,110   scan shift is timed in the shift mode
+                                                                              scan flops, 1,430 clock gates)
    test_mode held at 0           func    ``set_case_analysis 0``              4 inputs of the two bypass gates  the bypass serves only in test
                                                                               of the reset synchronizers
    reset bound                   func    ``set_max_delay 400                  4 from each reset port: the       the resets are asynchronous, and test_mode
@@ -298,7 +298,7 @@ routed layout, both in run 69.
                                          each clock ``-to`` the first stages                                    one core period apart
    synchronizer hold             both    ``set_false_path -hold -from``       the same 18                       the clocks are asynchronous
                                          each clock ``-to`` the first stages
-   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              the same 18,820 and 4             shift, with the reset synchronizers bypassed
+   scan_en, test_mode held at 1  shift   ``set_case_analysis 1``              the same 19,540 and 4             shift, with the reset synchronizers bypassed
    ============================  ======  ===================================  ================================  ============================================
 
 The reset bound ends at the synchronizers because of the way their test-mode
@@ -316,11 +316,13 @@ the copy's setup time. The part beyond the clear pins then has 266 ps less the
 setup, and the copy takes the reset at the first or second edge after the pin
 falls, in both domains and both grades. Paths from the copy register on, to
 ev_ready, to rpt_valid and to the reset of every register, are timed as
-ordinary paths. In run 69's timing reports the bound leaves 726.0 ps of slack
-at SS behind rst_core_n and 866.8 ps behind rst_fab_n.
+ordinary paths. In run 88's timing reports the bound leaves 213.4 ps of slack
+at SS behind rst_core_n and 291.0 ps behind rst_fab_n, and the whole path from
+the pin to the reset copy's input meets the copy's setup with 247.8 ps to spare
+behind rst_core_n and 1,128.4 ps behind rst_fab_n (``func.SS.reset.rpt``).
 
-Run 69 counted 88 excepted endpoints of 76,246 timed ones for the 14
-exceptions. The timed endpoints are those of both modes, and the excepted
+The sign-off (run 86) counted 88 excepted endpoints of 77,652 timed ones for
+the 14 exceptions. The timed endpoints are those of both modes, and the excepted
 figure is the sum over the exceptions that name paths, each in every mode in
 which it stands. That is 8 for the reset bound and 8 for its hold false path
 in the functional mode, and 18 for each of the two synchronizer exceptions in
@@ -332,8 +334,9 @@ Stall and broadcast
 The slack of every stall-driven enable is in the generated page
 ``doc/stall_report.rst``, and the cycle in which the broadcast reaches each
 lane from each eigenvector bank is in ``doc/broadcast_report.rst``. Both were
-made from release 2.0's layout (run 69). Its 719 stall-driven enables have at
-least 29.5 ps of setup slack at SS and 23.5 ps of hold slack at FF, and every
+made from the base part's release layout (run 88). Its 1,432 stall-driven
+enables have at least 32.1 ps of setup slack at SS and 26.0 ps of hold slack at
+FF, and every
 element of all five banks reaches all 29 lanes in cycle 4, within the
 specification's five cycles. Make the pages again from the routed layout with
 ``make stall-report`` and ``make broadcast-report``.
@@ -347,13 +350,13 @@ whose flat figures it compares them with). The parasitics of every view and
 report are the flow's own extraction of the routed layout
 (``build/csic/final.spef``).
 
-.. table:: Views (``make views`` and ``make try-views``, run 69)
+.. table:: Views (``make views`` and ``make try-views``, run 88)
 
    =======  ======================  ==============================  ==============================  ==============================
    view     files                   made by                         checked                         not checked
    =======  ======================  ==============================  ==============================  ==============================
-   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (190,902 of     DRC and LVS of this copy (the
-                                    with the cells' layouts         266 masters), die box, all 158  release run passed both on the
+   GDS      ``csic.gds``            KLayout streams the routed DEF  cells by master (186,399 of     DRC and LVS of this copy (the
+                                    with the cells' layouts         267 masters), die box, all 158  release run passed both on the
                                     (``scripts/merge_gds.py``)      pins with their 575 shapes and  same layout, its DRC deck on
                                                                     labels, against the DEF         107 of the die's 532 windows),
                                                                                                     and the SRAMs, which are empty
@@ -395,36 +398,37 @@ the constraints that the models were written from, with every input given a
 20 ps slew and the clock pins 45 ps in place of drivers in both sessions
 (``tests/cases/view_pins.sdc``), because a driver's delay into a pin belongs to
 the parent, and timers differ in whether an input's first path point holds its
-driver. The base part's models give every port within 1.0, 2.4 and 2.5 ps of
-flat timing at SS, TT and FF (run 78). The fast grade's typical and fast
-models are within 2.9 and 0.4 ps, and its slow model gives ev_valid's
-earliest time 5.0 ps from flat timing against the check's 3.0 ps (run 79).
-The view writer's hold table of ev_valid lies 4.2 to 4.8 ps above the
-writer's own session's timing there, which is listed as a fault of the view
-writer in ``signoff/pending``. Where your hold budget at ev_valid is tight,
-time the parent flat with the netlist and parasitics, which give the flat
-figures.
+driver. The base part's models give every port within 0.9, 0.8 and 0.6 ps of
+flat timing at SS, TT and FF, and the fast grade's within 0.9, 0.7 and 0.8 ps
+(run 88), against the check's 3.0 ps. The netlist, SPEF and SDC views of both
+grades give the flat worst slacks of both modes at SS exactly. The check reads
+the models at one pair of slews (20 and 45 ps), so the tables away from it are
+not compared. Where your hold budget at ev_valid is tight, time the parent
+flat with the netlist and parasitics, which give the flat figures.
 
 A model's pin capacitance holds the first buffer's input and its wire from the
-pin. For clk_core that wire is about 88 µm long to the root buffer and carries
-10.4 fF, which the model gives as one capacitance, so a parent that drives the
-pin with BUFx4_ASAP7_75t_L reads the clock about 3.4 ps later at SS from the
-models than flat timing does, since no Liberty view carries that wire's
-resistance.
+pin. For clk_core the root buffer stands 15.7 µm east and 78.5 µm north of
+the pin, and the net carries 12.1 fF (run 86), which the model gives as one
+capacitance. No Liberty view carries that wire's resistance, so a parent that
+drives the pin reads the clock later from the models than flat timing does:
+about 3.4 ps at SS with BUFx4_ASAP7_75t_L on release 2.0's layout, where the
+net carried 10.4 fF. That difference was not measured again on release 3.1's
+layouts.
 
 If you time the parent flat, with the block's netlist and parasitics in place
 of the models, your own driver on the clock pins sets the slew into the
 block's tree, which can move hold slack inside the block by a few
-picoseconds. The block leaves 8.1 ps of hold slack at FF inside it
-(``scan_in[9]`` into the report memory's landing register
-``u_packer.u_report.u_landing.skid[26]``) and at least 9.4 ps between its
-registers, with BUFx4_ASAP7_75t_L on the clock pins (``make timing-reports``,
-run 69).
+picoseconds. The block leaves 3.6 ps of hold slack at FF inside it, from
+``u_beam.u_control.result_data[35]`` into a write-data pin of the projection
+memory ``u_transform.u_proj_bank1.u_macro``, at least 8.9 ps between its
+registers and 14.3 ps from a port (``scan_in[9]``), with BUFx4_ASAP7_75t_L on
+the clock pins (``make timing-reports``, run 88).
 
 The parasitics of the views and of the reports are the flow's own
-extraction. The sign-off extracts again, with its own settings. In run 69 it
-reads the worst setup slack at SS 7.3 ps better (27.7 ps against 20.4 ps) and
-the worst hold slack at FF 2.9 ps worse (5.2 ps against 8.1 ps).
+extraction. The sign-off extracts again, with its own settings. In run 86 it
+reads the worst setup slack at SS 4.1 ps better (25.5 ps against 21.4 ps) and
+the worst hold slack at FF 1.0 ps worse (2.6 ps against 3.6 ps), on the same
+path into the projection memory.
 
 Fast grade
 ----------
@@ -433,60 +437,65 @@ Fast grade
 supplies, pin routing or scan set-up. Its LEF view's size and all 158 pins
 with their 575 shapes equal the base part's (``make lef-pins``), whose LEF is
 release 2.0's byte for byte, so the Outline, Pins, Supplies and Scan sections
-above hold for it, and so do the chains (17 chains, 18,107 flops, ``make
+above hold for it, and so do the chains (17 chains, 18,110 flops, ``make
 scan-check``). The port budgets are the same in picoseconds, except the core
 scan ports, which keep 30% of the period, 199.8 ps. Its views have the base
 part's file names in ``build/csic_fast/views``, so ``csic_fast.lib`` there is
 the fast grade's FF model. The figures below come from its release layout
-(final.def SHA-256 ``57581d78…``, run 79) and the hand-off targets of the same
-build.
+(final.def SHA-256 ``7d2929f5…``, run 87) and the hand-off targets of the same
+build (run 88).
 
-.. table:: Fast grade against the base part (runs 78 and 79)
+.. table:: Fast grade against the base part (runs 86 to 88)
 
    ====================================  ==========================  ==========================
    figure                                ``csic``                    ``csic_fast``
    ====================================  ==========================  ==========================
    clk_core in func                      709 ps                      666 ps
-   mean clk_core arrival, SS and FF      281.5, 163.4 ps             289.6, 168.5 ps
-   core skew SS, TT, FF                  46.1, 35.4, 32.8 ps         53.2, 39.3, 34.0 ps
-   setup WNS func SS, TT, FF             +27.7, +135.2, +193.9 ps    +11.0, +111.6, +161.8 ps
-   hold WNS SS, TT, FF                   +8.4, +10.4, +5.2 ps        +11.5, +12.8, +8.9 ps
-   static IR drop VDD, VSS               0.72%, 0.68%                0.66%, 0.73%
-   power at TT, workload run             89.27 mW                    95.78 mW
-   cells' part of the power              32.03 mW                    34.89 mW
-   SLVT share                            19.0% of 97,549             24.5% of 99,865
-   stall enables, worst setup SS         +29.5 ps                    +26.3 ps
-   stall enables, worst hold FF          +23.5 ps                    +28.3 ps
+   mean clk_core arrival, SS and FF      311.6, 179.7 ps             304.2, 178.1 ps
+   core skew SS, TT, FF                  54.9, 39.9, 32.8 ps         52.2, 32.8, 29.5 ps
+   setup WNS func SS, TT, FF             +25.5, +133.7, +194.1 ps    +6.2, +115.3, +174.2 ps
+   hold WNS SS, TT, FF                   +15.2, +14.3, +2.6 ps       +14.5, +12.5, +8.1 ps
+   static IR drop VDD, VSS               0.62%, 0.61%                0.91%, 0.87%
+   power at TT, workload run             89.39 mW                    95.36 mW
+   cells' part of the power              32.15 mW                    34.46 mW
+   SLVT share                            15.4% of 96,672             20.9% of 97,594
+   stall enables, worst setup SS         +32.1 ps                    +14.3 ps
+   stall enables, worst hold FF          +26.0 ps                    +16.4 ps
    broadcast                             t+4 at all 29 lanes         t+4 at all 29 lanes
    full report                           31,808 cycles               31,810 cycles
    ====================================  ==========================  ==========================
 
 Balance your clock tree to the fast grade's own insertion delay, which is
-8.1 ps longer at SS than the base part's, because the port budgets count from
+7.4 ps shorter at SS than the base part's, because the port budgets count from
 that mean arrival. The Liberty views carry it.
 
-.. table:: Worst port slack by interface of the fast grade, functional mode (``make timing-reports``, run 79)
+.. table:: Worst port slack by interface of the fast grade, functional mode (``make timing-reports``, run 88)
 
    ===========================  ==============  =============  =============
    ports                        setup SS (ps)   hold SS (ps)   hold FF (ps)
    ===========================  ==============  =============  =============
-   ev_valid, ev_data, ev_last   9.5             70.8           33.3
-   slot_hold                    46.5            85.5           37.9
-   ev_ready                     66.2            88.7           35.7
-   rpt_ready                    501.2           37.1           15.5
-   rpt_* outputs                520.9           104.4          46.9
-   scan_in[15:0]                153.1           44.0           15.3
-   scan_out[15:0]               99.6            84.0           38.3
-   scan_in[16]                  770.3           91.0           41.1
-   scan_out[16]                 680.8           226.9          106.2
+   ev_valid, ev_data, ev_last   5.5             48.1           11.8
+   slot_hold                    50.4            74.7           35.6
+   ev_ready                     73.4            125.6          52.8
+   rpt_ready                    391.7           48.6           16.2
+   rpt_* outputs                536.2           92.9           39.3
+   scan_in[15:0]                122.1           35.1           19.7
+   scan_out[15:0]               101.0           92.7           36.6
+   scan_in[16]                  828.8           40.7           16.2
+   scan_out[16]                 652.4           232.0          109.8
+   rst_core_n                   189.6 (bound)   not timed      not timed
+   rst_fab_n                    285.3 (bound)   not timed      not timed
    ===========================  ==============  =============  =============
 
-The ingress ports' short paths take their hold delay on their own branches in
-this layout, so the eigenvector inputs have more hold slack than the base
-part's and the least setup slack of the block, 9.5 ps from ``ev_valid``. In
-the shift mode every port has over 3.4 ns of setup slack at SS, and the least
-hold slack is 12.3 ps at FF. The block leaves 9.3 ps of hold slack at FF
-between its registers in the functional mode.
+The eigenvector inputs have the least setup slack of the block, 5.5 ps from
+``ev_valid`` into ``u_ingress.head[52]`` in the flow's timing (6.2 ps in the
+sign-off). That path still carries three buffers that hold repair placed
+(about 140 ps at SS), on logic that the enable's long path shares. The reset
+copy's path to ev_ready has 73.4 ps of setup slack at SS, and the whole path
+from rst_core_n to the copy's input meets its setup with 152.5 ps to spare. In
+the shift mode every port has over 6.4 ns of setup slack at SS, and the least
+hold slack is 11.8 ps at FF (``ev_last``). The block leaves 6.6 ps of hold
+slack at FF between its registers in the functional mode.
 
 The stall and broadcast pages of the fast grade are
 ``doc/stall_report_fast.rst`` and ``doc/broadcast_report_fast.rst``. Make the

@@ -1,12 +1,16 @@
 Release notes
 =============
 
-Release 3.1 (not yet signed off)
---------------------------------
+Release 3.1
+-----------
 
 Release 3.1 mends two faults at the ports of both grades of release 3.0
 (R7-1 and R7-2 in ``doc/design_review.rst``). Ports, pins and the outline are
-unchanged.
+unchanged: the base part's LEF view equals release 2.0's byte for byte, and the
+fast grade's pins equal the base part's.
+
+Changes since release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A word that is on the report port when the synchronized core reset level
   reaches the fabric side confirms nothing when it is taken, so only a report's
@@ -19,15 +23,55 @@ unchanged.
 * The bench has the ``held`` run and checks that ev_ready and rpt_valid change
   only at rising edges of their clocks. The timing reports give the reset
   copies' paths to the two ports and the reset pins' arrival at the copies.
-* Synthesis now gates registers with a reset too (1,350 inferred gates), and
-  the fast grade's routed ECO stage takes a hold buffer off ingress port paths
-  with under 15 ps of setup slack.
+* Synthesis now gates registers with a reset too (1,350 inferred gates, 86,355
+  cells against 88,543), and the fast grade's routed ECO stage takes a hold
+  buffer off ingress port paths with under 15 ps of setup slack.
 * The interface, specification and integration notes close eleven open or
   wrong statements at the ports.
 
-Both grades were laid out again (runs 82 to 84, ``runs/035-port-resets.rst``).
-The whole sign-off of both grades has not been run on these layouts, so
-release 3.1 is not signed off.
+Sign-off
+~~~~~~~~
+
+``make signoff`` in a fresh clone of ``03e1ee9`` gave SIGNOFF PASS for both
+grades, 29 checks each (runs 86 and 87, ``runs/036-release-signoff.rst``), and
+every own check and both equivalence proofs passed, in 96 minutes.
+
+.. table:: Release 3.1 against release 3.0 (runs 86 and 87 against 78 and 79)
+
+   =============================  ==========================  ==========================
+   figure                         ``csic``, 3.1 (3.0)         ``csic_fast``, 3.1 (3.0)
+   =============================  ==========================  ==========================
+   setup WNS func SS              +25.5 ps (+27.7)            +6.2 ps (+11.0)
+   hold WNS, FF                   +2.6 ps (+5.2)              +8.1 ps (+8.9)
+   power at TT, workload run      89.39 mW (89.27)            95.36 mW (95.78)
+   cells' part                    32.15 mW (32.03)            34.46 mW (34.89)
+   static IR drop VDD, VSS        0.62%, 0.61% (0.72, 0.68)   0.91%, 0.87% (0.66, 0.73)
+   core skew SS                   54.9 ps (46.1)              52.2 ps (53.2)
+   placed cells, SLVT share       96,672, 15.4% (97,549,      97,594, 20.9% (99,865,
+                                  19.0%)                      24.5%)
+   stall-driven enables           1,432 (719)                 1,432 (719)
+   mutants caught, all            27 of 30 (27)               26 of 30 (26)
+   =============================  ==========================  ==========================
+
+The hand-off targets of both grades passed on the same layouts (run 88),
+``make try-views`` included, so ``signoff/pending`` lists nothing.
+
+Open in release 3.1
+~~~~~~~~~~~~~~~~~~~
+
+* The reset copy samples the synchronizer's asynchronously cleared output, so
+  it can go metastable when a reset is asserted. The documents promise the
+  first or second edge, and no resolution time is computed.
+* The view writer's fault of release 3.0 (below) did not show on release 3.1's
+  views, which pass within 0.9 ps, but nothing corrects the writer.
+* A model lumps clk_core's pin net (12.1 fF) into its pin capacitance, so a
+  parent reads the clock later from the models than flat timing does (3.4 ps
+  at SS on release 2.0's layout, not measured again).
+* At 666 ps the fourth mutant of 30 still survives (``'req & ~stall'`` stuck
+  at 1 in the beam power memory's enable).
+* The fast grade's worst setup path, ev_valid to ``u_ingress.head[52]``,
+  still carries three buffers of hold repair (about 140 ps at SS).
+* Everything else listed open for release 3.0 stays open.
 
 Release 3.0
 -----------
@@ -85,7 +129,8 @@ Open in release 3.0
 
 * ``make try-views`` fails on the fast grade's slow Liberty view at ev_valid
   (5.0 ps against 3.0 ps), because the view writer's hold table of that pin
-  lies above its own session's timing. It is listed in ``signoff/pending``.
+  lies above its own session's timing. It was listed in ``signoff/pending``
+  until release 3.1's views passed.
 * At 666 ps a fourth mutant of 30 survives (``'req & ~stall'`` stuck at 1 in
   the beam power memory's enable), which the locked bench catches at 709 ps.
   The request assertion added to ``make index-assertions`` after the release

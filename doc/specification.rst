@@ -823,8 +823,9 @@ Sizes and margins
 
 LANES is 29, the legal size nearest the planned 85,000 cells. The first
 synthesis at the real clock gave 98,637 cells at 32 lanes, 95,180 at 29 and
-112,708 at 37. The RTL of release 2.0 synthesizes to 88,543 cells at 29 lanes,
-18,113 of them registers (89,615 in release 1.2, 93,912 at the RTL freeze and
+112,708 at 37. The RTL of release 3.1 synthesizes to 86,355 cells at 29 lanes,
+18,116 of them registers (88,543 in release 2.0, where synthesis gated only
+registers without a reset, 89,615 in release 1.2, 93,912 at the RTL freeze and
 98,097 after the stage splits below and before synthesis gated the registers'
 clocks). At 29 lanes pass 1 takes 9 blocks,
 and the full configuration takes 31,808 core cycles in the workload run, under
@@ -875,9 +876,9 @@ Synthesis gates the clock of registers that share an enable, with or without a
 reset. It puts 1,350 clock gates (ICGx2) on 14,346 register bits, beside the 80
 gates that the RTL instantiates, and leaves the multiplexer in front of the D
 input where a set is too small to pay for a gate or its enable arrives late. The gates' enables are timed to the gates' clock pins, which sit
-one gate delay ahead of the registers. On the release layout the stall reaches
-719 enables of clock gates and SRAMs, with at least 27.1 ps of setup slack and
-106.7 ps of hold slack at SS (``make stall-slack``).
+one gate delay ahead of the registers. On release 3.1's base layout the stall
+reaches 1,432 enables of clock gates and SRAMs, with at least 32.1 ps of setup
+slack and 88.6 ps of hold slack at SS (``make stall-slack``, run 86).
 
 The RTL's 80 gates are the 44 of release 1.3 (the lanes' accumulator and holding
 gates, the squarers' power gates and the units' activity gates), the 18 macro
@@ -1250,7 +1251,8 @@ constraints are derived from the base part's by ``make grade-files``
 budgets and nothing else, and the same script writes its design description
 ``design_fast.json``. The grade selects one block of flow settings at the end
 of ``flow/settings.tcl``. The base part leaves that block's levers off, so its
-layout stays release 2.0's.
+layout follows from its netlist and the common settings alone (release 2.0's
+layout in release 3.0, a new one in release 3.1, whose RTL changed).
 
 The fast grade's block turns on two levers:
 

@@ -54,6 +54,18 @@ runs and the rpt_valid check in the reset_fab and held runs. The held run
 also fails on a copy in which a word held across a core reset confirms the
 next report.
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 changes the RTL at the ports' resets and adds the ``held`` run and
+the port edge checks to the bench, within its twelve runs. In the release run
+(runs 86 and 87) all twelve runs passed on the RTL and on both netlists of each
+grade, coverage was 99.42% of lines and 94.86% of branches, and the bench
+caught 27 of 30 mutants at 709 ps and 26 of 30 at 666 ps, and 17 of 20 in
+control logic at both. The survivors are those of release 3.0, the fourth at
+666 ps included. The sign-off's planted faults were caught, 14 of 14 on the
+base part and 9 of 9 on the fast grade.
+
 Release 3.0
 ~~~~~~~~~~~
 
