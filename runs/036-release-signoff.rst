@@ -1,4 +1,4 @@
-Runs 86 to 88: sign-off of release 3.1
+Runs 86 to 89: sign-off of release 3.1
 =======================================
 
 ``make signoff`` ran in a fresh clone of ``03e1ee9`` beside this project's
@@ -151,6 +151,14 @@ of clock gates; test_mode reaches 4 pins of the two bypass gates), and each
 port's first cell's distance from its pin in ``build/csic/final.def``. The same
 distance script gave run 69's figures (35.6 µm east and 52.9 µm north for the
 clk_core root buffer) on release 2.0's layout.
+
+Continuous integration (run 89)
+-------------------------------
+
+``.ci/run`` in a fresh clone of ``ffe5dfc`` with an empty HOME passed 28 steps
+in 829 s. That commit holds release 3.1's sources and the generated stall and
+broadcast pages, and both grades' flows built the final.def SHA-256s of runs 86
+and 87.
 
 What was not checked
 --------------------

@@ -87,3 +87,4 @@ run,grade,record,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,rep
 86,csic,036-release-signoff,03e1ee9,signoff,25.5,0.0,2.6,0,0,15386,96672,31808,"release 3.1 sign-off in a fresh clone: SIGNOFF PASS, 29 checks; final.def dc9804b7... as run 82; 89.39 mW, cells' part 32.15 mW; IR 0.62%/0.61%; own checks and equivalence (48 s) pass"
 87,csic_fast,036-release-signoff,03e1ee9,signoff,6.2,0.0,8.1,0,0,15481,97594,31810,"release 3.1 sign-off in the same run: SIGNOFF PASS, 29 checks; final.def 7d2929f5... as run 84; 95.36 mW, cells' part 34.46 mW; IR 0.91%/0.87%; mutants 26 of 30; own checks and equivalence (57 s) pass"
 88,both,036-release-signoff,03e1ee9,handoff,,,,,,,,,"hand-off targets of both grades on runs 86 and 87's layouts: try-views passes on both (ports within 0.9 ps); lef-pins equal; release 2.0's layout rebuilt at e52f042 (7e9123ba...) and its LEF equals release 3.1's base LEF byte for byte"
+89,both,036-release-signoff,ffe5dfc,ci,,,,,,,,,"local CI in a fresh clone with an empty HOME: 28 steps passed in 829 s; final.def dc9804b7... and 7d2929f5... as runs 86 and 87"
