@@ -108,9 +108,9 @@ grade: ``views`` and ``timing-reports``, then ``try-views``, ``stall-report``,
 ``broadcast-report`` and ``picture``, and for the fast grade ``lef-pins``
 against the base part's LEF. The stall and broadcast pages in ``doc/`` are
 these, generated with the checkout at ``03e1ee9`` and later commits that
-changed none of their inputs (the broadcast pages were written again from a
-clean checkout, so that their header names no local change). The pictures did
-not change.
+changed none of their inputs (the broadcast pages and the fast grade's stall
+page were written again from a clean checkout, so that their header names no
+local change, with the same figures). The pictures did not change.
 
 .. code-block:: text
 
