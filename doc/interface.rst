@@ -181,29 +181,33 @@ Core reset alone
   A handshake on ev_* can still complete at the first clk_core edge after
   rst_core_n falls, and also at the second if the fall comes late in the cycle
   before the first. The engine takes such a beat as it would before the reset,
-  and the reset then abandons it with its packet. No handshake completes from
-  the third edge on while rst_core_n is low, nor at the first four clk_core
-  edges after it rises. ev_ready changes only at rising edges of clk_core. The
-  report in progress is abandoned. If at least one word of it has been
-  accepted at the port, the report is closed by the abort word, unless its
-  last word is already on the port (see Report words). Words of the report that were in the FIFO and not
-  yet sent are dropped. After the reset the engine has no configuration and the
-  twiddle count is 0. The twiddle memory keeps its entries, but no report can
-  use them until the next twiddle packet, and an eigenvector packet under a new
-  configuration gets an error report with status 3 until then. The first beat
-  offered in the first cycle in which ev_ready is high again is accepted.
+  and the reset then abandons it with its packet. After that, no handshake
+  completes before the fifth clk_core edge after rst_core_n rises. ev_ready
+  changes only at rising edges of clk_core. From power-up until the first
+  rising edge of clk_core, ev_ready is unknown, so ev_valid must be low at
+  that edge. The report in progress is abandoned. If at least one word of it
+  has been accepted at the port, the report is closed by the abort word,
+  unless its last word is already on the port (see Report words). Words of the
+  report that were in the FIFO and not yet sent are dropped. After the reset
+  the engine has no configuration and the twiddle count is 0. The twiddle
+  memory keeps its entries, but no report can use them until the next twiddle
+  packet, and an eigenvector packet under a new configuration gets an error
+  report with status 3 until then. The first beat offered in the first cycle
+  in which ev_ready is high again is accepted.
 
 Fabric reset alone
-  A word can still be accepted at the first clk_fab edge after rst_fab_n falls,
-  and also at the second if the fall comes late in the cycle before the first.
-  The engine counts such a word as accepted, as it would before the reset. No
-  handshake on rpt_* completes from the third edge on while rst_fab_n is low,
-  nor at the first four clk_fab edges after it rises. rpt_valid changes only at
-  rising edges of clk_fab. The words in the FIFO are dropped, and the report
-  whose last word was not yet confirmed is sent again from its Part 1 word once
-  the flush ends. A report that was complete at the port is not sent again. The
-  core keeps processing meanwhile and may stall on the full report path, but
-  never loses data. The configuration and the twiddle count stay as they are.
+  A word can still be accepted at the first clk_fab edge after rst_fab_n
+  falls, and also at the second if the fall comes late in the cycle before the
+  first. The engine counts such a word as accepted, as it would before the
+  reset. After that, no handshake on rpt_* completes before the fifth clk_fab
+  edge after rst_fab_n rises. rpt_valid changes only at rising edges of
+  clk_fab. From power-up until the first rising edge of clk_fab, rpt_valid is
+  unknown, so rpt_ready must be low at that edge. The words in the FIFO are
+  dropped, and the report whose last word was not yet confirmed is sent again
+  from its Part 1 word once the flush ends. A report that was complete at the
+  port is not sent again. The core keeps processing meanwhile and may stall on
+  the full report path, but never loses data. The configuration and the
+  twiddle count stay as they are.
 
 When both resets overlap, the report in progress is abandoned as by a core
 reset alone, and none of its words is sent again. Whether one abort word for

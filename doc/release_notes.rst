@@ -18,8 +18,8 @@ Changes since release 3.0
 * Each reset synchronizer's output is registered once more. That reset copy
   resets the domain's logic and gates ev_ready or rpt_valid, which are then
   register outputs within their budgets. A handshake can complete at the first
-  two clock edges after a reset falls, none from the third, and none at the
-  first four after the release. The reset bound is 400 ps.
+  two clock edges after a reset falls, then none before the fifth edge after
+  the release. The reset bound is 400 ps.
 * The bench has the ``held`` run and checks that ev_ready and rpt_valid change
   only at rising edges of their clocks. The timing reports give the reset
   copies' paths to the two ports and the reset pins' arrival at the copies.
